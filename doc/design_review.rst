@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the requirements and the plan,
+each working concrete cases through it and recomputing its budgets. Every finding changed the plan, and
+the specification holds the fixed version. No covering test or run has been made yet, so
+every entry below is planned. A finding stays open until its covering run passes.
+
+Bench runs are named by their case: workload, idle, quarter, resets, spi_weights, links, framing,
+jtag, mbist, and lanes2 (a latency run of the RTL built at LANES = 2 by a project script).
+
+========  ========  ===========================================  ===========================================  =============================================
+finding   severity  failing case                                 fix                                          covered by (all planned)
+========  ========  ===========================================  ===========================================  =============================================
+DR-01     high      In back-to-back passes both weight ports     A weight memory is busy until its            spi_weights, with the weight-memory wrapper's
+                    are busy every cycle, so an SPI access       write-back pipeline is empty. SPI uses       assertion that ports A and B never address one
+                    never finds a slot, and in a gap it can      port B only when idle or in passes 0 and 1   word in one cycle
+                    collide with a pending write-back.           of a burst, with a stated wait bound.
+DR-02     high      Six history registers cannot serve the       Eight decisions per stream, and history and  workload (decisions and read-back weights
+                    update of feedback tap 6, which needs        error signs latched at each pass start.      bit exact against the model, all feedback taps
+                    d(n-8), and d(n-1) arrives mid-pass.                                                      non-zero)
+DR-03     medium    A burst of one link subtracts and trains     Feedback masked per symbol by burst index    links
+                    on the previous link's decisions.            (second table, case 3).
+DR-04     high      At LANES = 2 with antennas in pass halves,   Antennas interleaved within each tap, so     lanes2, and the model's cycle table at both
+                    latency is about 28 cycles against 26.       taps 1 and 0 close the pass (14 cycles).     lane counts
+DR-05     medium    Reads in order 11 down to 0 hold six         Read order 11, 7, 10, 6, 9, 5, 8, 4, 3, 2,   workload (FIGURE symbol_cycles 16), and the
+                    samples live, so the pass slips to 17        1, 0, at most five samples live.             model's cycle table
+                    cycles.
+DR-06     high      A software reset that clears one FIFO side   Only rst_n clears pointers, on both sides.   resets (each software reset alone in
+                    gives phantom decisions, replayed symbols    Software resets flush: the reader discards,  mid-traffic, and an access in the first cycle
+                    and Gray jumps.                              the writer stops at a frame boundary.        after each)
+DR-07     high      Released between strobe beats, smp_rx can    A start pattern that no other strobe bit     framing (reset released in each beat, cut
+                    lock onto a link-id bit for a whole burst.   can form, checked on every frame.            frames)
+DR-08     high      A slow core clock fills the input FIFO, and  Rate contract in core cycles, whole-frame    framing (overflow case: drops, flag, irq,
+                    a half-written frame pairs samples of two    drops, overflow flag, loss tag that stops    frozen weights)
+                    frames.                                      LMS.
+DR-09     high      SRAMs clocked 0.7 ns early give at least     SRAM clock advance at most 0.3 ns, read      clock check script (skew over every sink, SRAM
+                    0.7 ns of skew against 0.6 ns.               path about 1.3 ns, input hold repaired.      clock pins included, every corner and mode),
+                                                                                                              signoff timing at slow and fast
+DR-10     high      TDO launched on the falling edge and timed   The probe samples on the following falling   jtag (TDO sampled on the falling edge), signoff
+                    to the next rising edge has 0 ns left.       edge, about 44 ns of slack; stated in the    timing in every mode
+                                                                 integration notes.
+DR-11     medium    Two 2P macros and a central gap exceed the   Macros abutted in the middle, gaps at the    floorplan check script in CI (utilization, row
+                    53% core width.                              row ends, and the script reports which       clearance, binding bound)
+                                                                 bound binds.
+DR-12     medium    Decision data and dec_clk leave on one       At least 0.5 ns of fixed delay at fast on    signoff output hold in func at slow and fast
+                    edge, so output hold is about -0.4 ns at     dec_data and dec_valid.
+                    fast.
+========  ========  ===========================================  ===========================================  =============================================
+
+Second review of the plan
+-------------------------
+
+A second review of the plan worked four further cases. All four are fixed in the specification.
+
+====  ===========================================  ==================================================================  ==================
+case  failing case                                 status and fix                                                      covered by
+====  ===========================================  ==================================================================  ==================
+1     The link id and burst markers are not        Fixed by burst isolation. Window positions before the burst's       links (planned)
+      delayed with the window offset, so at a      first sample read as zero, and each decision carries its own
+      link change a window holds one link's        frame's tags, so one link's samples never meet another link's
+      samples under another link's weights.        weights. The offset delays the decision within the burst's own
+                                                   stream. Delaying tags and decisions by whole symbols instead
+                                                   would add up to 32 passes (about 500 core cycles) of latency
+                                                   against the 26-cycle limit.
+2     An SPI weight access on port B can hit the   Fixed. The access compares its address with port A's and is held    spi_weights
+      word that port A reads in pass 0 or 1.       one cycle on a match.                                               (planned)
+3     One clear of the decision history at burst   Fixed by masking per symbol with the burst index. The last symbol   links (planned)
+      start corrupts back-to-back bursts, since    of burst A keeps its full feedback, and burst B sees none of A's
+      symbols of A are still in flight.            decisions.
+4     The overflow flag overtakes frames still     Fixed by a loss tag written on the next frame after any dropped     framing (planned)
+      queued, so LMS trains across the lost        frame. It stops LMS at the point of loss until a start marker. A
+      frame.                                       link change without a start marker starts a burst with LMS off.
+====  ===========================================  ==================================================================  ==================

@@ -1,0 +1,393 @@
+fairywren-dfe interface
+=======================
+
+``dfe_chip`` has 36 signal pads and 16 supply pads, 13 pads on each side of a square die. Samples
+arrive on the west and south sides, decisions leave on the east side together with SPI, and the core
+clock, reset, interrupt and JTAG sit on the north side. The arithmetic, the pass schedule and the
+reasons behind the rules below are in the specification.
+
+Ports
+-----
+
+Every output drives a 10 pF board load. Timing figures are at the pins.
+
+==================  ===  ======================  ==========  ===============================================  ==========================
+port                dir  pad cell                side        timing                                           test-mode use
+==================  ===  ======================  ==========  ===============================================  ==========================
+core_clk            in   sg13g2_IOPadIn          N           140 MHz                                          scan_clk (25 MHz shift)
+rst_n               in   sg13g2_IOPadIn          N           asynchronous, active low, at least 200 ns        drives every reset
+irq                 out  sg13g2_IOPadOut16mA     N           level, active high, asynchronous to the host
+tck                 in   sg13g2_IOPadIn          N           10 MHz                                           live
+tms, tdi            in   sg13g2_IOPadIn          N           settled 50 ns after TCK rises, sampled on the    live
+                                                             next rising edge
+tdo                 out  sg13g2_IOPadTriOut16mA  N           launched on TCK falling, 50 ns before the next   live
+                                                             falling edge; Z outside Shift-IR and Shift-DR
+trst_n              in   sg13g2_IOPadIn          N           asynchronous, active low, at least 100 ns        live
+smp_clk             in   sg13g2_IOPadIn          W, south    50 MHz forwarded clock                           unused
+                                                 end
+smp_frame           in   sg13g2_IOPadIn          W           DDR, 4.0 ns after each forwarded edge            scan_en
+smp_data[6:0]       in   sg13g2_IOPadIn          W           DDR, 4.0 ns after each forwarded edge            [3:0] are scan_in[3:0]
+smp_data[15:7]      in   sg13g2_IOPadIn          S           DDR, 4.0 ns after each forwarded edge
+dec_clk             out  sg13g2_IOPadOut16mA     E           returned smp_clk
+dec_valid           out  sg13g2_IOPadOut16mA     E           8 ns before dec_clk's next rising edge
+dec_data[3:0]       out  sg13g2_IOPadOut16mA     E           8 ns before dec_clk's next rising edge           scan_out[3:0]
+spi_sclk            in   sg13g2_IOPadIn          E           at most 10 MHz, oversampled on core_clk
+spi_cs_n, spi_mosi  in   sg13g2_IOPadIn          E           asynchronous, oversampled on core_clk
+spi_miso            out  sg13g2_IOPadTriOut16mA  E           valid 35 ns after spi_sclk falls; Z while
+                                                             spi_cs_n is high
+==================  ===  ======================  ==========  ===============================================  ==========================
+
+In test mode (instruction SCAN) the resets follow ``rst_n`` and the sample-port logic is clocked from
+``core_clk``. The four scan chains are balanced and shift at 25 MHz.
+
+Sample port
+-----------
+
+A frame is 5 ``smp_clk`` cycles, 10 beats of 16 bits, starting on a rising edge. Beat k (k = 0 to 9) is
+in cycle k/2 (integer division), on the rising edge when k is even. Beat k carries bits
+[16(k mod 5)+15 : 16(k mod 5)] of sample k/5, so sample 0 occupies beats 0 to 4 and sample 1 beats 5
+to 9. Each sample is an 80-bit word, antenna a at [20a+19:20a] with I in the upper 10 bits. The strobe
+``smp_frame`` is sampled with every beat and follows the layout in the specification (a 1 on the
+rising beat of cycle 0, F and link[3:0] on the falling beats of cycles 0 to 4, 0 elsewhere).
+
+=====  ==========================  ==========================
+cycle  rising beat                 falling beat
+=====  ==========================  ==========================
+0      sample 0 [15:0], strobe 1   sample 0 [31:16], F
+1      sample 0 [47:32], 0         sample 0 [63:48], link[3]
+2      sample 0 [79:64], 0         sample 1 [15:0], link[2]
+3      sample 1 [31:16], 0         sample 1 [47:32], link[1]
+4      sample 1 [63:48], 0         sample 1 [79:64], link[0]
+=====  ==========================  ==========================
+
+Frames may follow back to back or with gaps of whole cycles in which ``smp_frame`` is 0. Each beat
+must be valid at the pins from 4.0 ns after the forwarded edge that launches it until the next
+forwarded edge. The source keeps to the rate contract of the specification (every interval of T core
+cycles holds at most T x LANES / 64 + 6 frames).
+
+``smp_rx`` checks every frame and writes it into ``smp_fifo`` as two words only when it is whole and
+accepted. A dropped frame never reaches the core, and the next frame written carries the loss tag L.
+
+==========================================================  ========================================================
+case                                                        outcome
+==========================================================  ========================================================
+a 1 on a rising beat in cycles 1 to 4 of a frame            framing error: the frame is dropped, STATUS[1] set, and
+                                                            that cycle is taken as cycle 0 of a new frame
+fewer than two free words in smp_fifo at the frame's end    the whole frame is dropped and STATUS[0] (overflow) set
+CTRL.run = 0, dp_reset, sp_reset or MBIST                   the frame is dropped, no status bit
+after any reset                                             frames are ignored until a 1 on a rising beat
+a frame cut short and followed by a gap                     not detectable; it is taken with the gap's beats, and the
+                                                            missing strobe bits read as 0
+==========================================================  ========================================================
+
+Decision port
+-------------
+
+Each processed frame gives one 16-bit decision word in ``dec_fifo``.
+
+========  =====================================================
+bits      content
+========  =====================================================
+[15:12]   link of the frame
+[11:6]    stream 1 code {idxI[2:0], idxQ[2:0]}
+[5:0]     stream 0 code {idxI[2:0], idxQ[2:0]}
+========  =====================================================
+
+``dec_tx`` sends a word as four nibbles on ``dec_data[3:0]``, one per ``smp_clk`` cycle, nibble 0
+(bits [3:0]) first and nibble 3 (bits [15:12]) last, with ``dec_valid`` high for exactly those four
+cycles. Words may follow back to back. ``dec_data`` and ``dec_valid`` change on the rising edge of
+``smp_clk`` and pass a fixed delay of at least 0.5 ns at the fast corner. ``dec_clk`` is the branch
+of ``smp_clk`` that clocks ``dec_tx``. The receiver captures on the next rising edge of ``dec_clk``.
+At the pins the data changes no earlier than the ``dec_clk`` edge that launches it and is valid 8 ns
+before the next one.
+
+The port carries 12.5 Msym/s against at most 8.75 produced, so ``dec_fifo`` (8 words) cannot fill and
+no decision is dropped in normal operation. A symbol with fewer than four valid nibbles is cut by a
+reset and must be discarded by the receiver.
+
+SPI
+---
+
+The SPI slave runs in mode 0 (CPOL 0, CPHA 0), MSB first, and samples its pins on ``core_clk`` through
+two-flop synchronizers. A frame is 24 bits while ``spi_cs_n`` is low.
+
+=======  ===============================
+bits     content
+=======  ===============================
+23       R (1 read, 0 write)
+22:16    register address
+15:0     data
+=======  ===============================
+
+On a read the register value is taken when the address is complete (at the 8th rising edge of
+``spi_sclk``) and shifted out on ``spi_miso`` in bits 15:0, changing after falling edges. During bits
+23 to 16 and through a write frame ``spi_miso`` is driven with a value that carries no meaning. A write
+takes effect when ``spi_cs_n`` rises after exactly 24 rising edges. A frame with any other count is
+ignored.
+
+=====================================================  ==============================
+timing                                                 value
+=====================================================  ==============================
+spi_sclk high and low time                             at least 50 ns
+spi_cs_n low before the first rising edge of spi_sclk  at least 50 ns
+spi_cs_n low after the last falling edge               at least 50 ns
+spi_cs_n high between frames                           at least 100 ns
+spi_mosi stable around each rising edge                15 ns before to 15 ns after
+spi_miso valid after a falling edge                    at most 35 ns
+=====================================================  ==============================
+
+The MISO figure is 4 core cycles for synchronizer, edge detection and output register, plus the pad
+into 10 pF. A host that samples MISO on the next rising edge at 10 MHz has 15 ns for the board and
+its own setup.
+
+Registers
+---------
+
+Registers are 16 bits. Unlisted bits and unmapped addresses read 0, and writes to them are ignored.
+
+=====  ========  ============  ======  ============================================================
+addr   name      access        reset   fields
+=====  ========  ============  ======  ============================================================
+0x00   ID        RO            0xD5E1  part number
+0x01   CTRL      RW            0x0460  [0] run (accept frames), [1] lms_en, [2] dp_reset,
+                                       [3] sp_reset, [7:4] mu_ff, [11:8] mu_fb
+0x02   OFFSET    RW            0x0000  [5:0] window offset in samples
+0x03   STATUS    R/W1C         0x0000  [0] overflow, [1] framing error, [2] MBIST done,
+                                       [3] weight access done
+0x04   IRQ_EN    RW            0x0000  as STATUS; irq = OR of (STATUS and IRQ_EN)
+0x05   WADDR     RW            0x0000  [10:8] memory, [7:0] word
+0x06   WDATA_LO  RW            0x0000  weight word [15:0] (Q accumulator)
+0x07   WDATA_HI  RW            0x0000  weight word [31:16] (I accumulator)
+0x08   WCMD      W, R          0x0000  write 1 reads the word, write 2 writes it; read [0] busy
+0x09   MBIST     W, R          0x0000  write [0] = 1 starts a run; read {fail[7:0], done[7:0]}
+0x0A   LATMAX    R, any write  0x0000  [5:0] worst latency in core cycles, saturating at 63;
+                 clears                any write clears it
+0x0B   SYMCNT    RO            0x0000  decision words written into dec_fifo, wrapping
+=====  ========  ============  ======  ============================================================
+
+STATUS bits are sticky. ``irq`` is a flop output, so it never glitches. ``OFFSET``, ``lms_en``,
+``mu_ff`` and ``mu_fb`` are latched at the start of each pass. ``run`` reaches ``smp_rx`` through a
+synchronizer and acts at a frame boundary. The memory index used by WADDR and by the MBIST bits is
+the same:
+
+=====  ===========  ===========================================
+index  memory       content
+=====  ===========  ===========================================
+0..3   u_wff[0..3]  feedforward weights of antenna 0 to 3
+4..5   u_wfb[0..1]  feedback weights of destination stream 0, 1
+6      u_dly_lo     delay line, sample word bits 47:0
+7      u_dly_hi     delay line, sample word bits 79:48
+=====  ===========  ===========================================
+
+WADDR memory codes 6 and 7 select no weight memory. A command to them completes at once without an
+access and a read returns 0.
+
+Weight words
+------------
+
+A weight word holds the 16-bit I accumulator in bits [31:16] and the Q accumulator in [15:0], both in
+two's complement. The filters apply the upper 14 bits.
+
+===========  ===========================================  ======================================
+memory       word address                                 content
+===========  ===========================================  ======================================
+u_wff[a]     link x 16 + stream x 8 + tap                 tap 0 to 7 of antenna a for the stream
+u_wfb[s]     link x 16 + src x 6 + (k - 1)                tap k (1 to 6) on source stream src,
+                                                          destination s; words 12 to 15 of each
+                                                          link are unused
+===========  ===========================================  ======================================
+
+A weight access is started by writing WCMD after WADDR (and WDATA for a write). WCMD.busy reads 1 until
+the access is done, then STATUS[3] is set. After a read WDATA_LO and WDATA_HI hold the word. The
+access waits for a slot on port B of its memory:
+
+* any cycle while the equalizer is idle, meaning no pass running, no write-back pending and no frame
+  waiting in ``smp_fifo``, or
+* a cycle in pass 0 or 1 of a burst (b < 2) once that memory's write-back pipeline is empty.
+
+It then uses port B for one cycle. If port A addresses the same word in that cycle, it is held one
+more cycle. When idle, the access starts at once. In traffic it waits at most until the next burst
+start plus two passes, so a host that needs a bounded wait must let a burst start or a gap occur.
+
+Requests that meet
+------------------
+
+=============================================================  =================================================================
+requests                                                       outcome
+=============================================================  =================================================================
+SPI weight write and LMS on the same word                      the write lands in a slot, so no update is lost or mixed. In
+                                                               passes 0 and 1 of a burst of that link the decisions may use
+                                                               the old or the new value (order free). From pass 2 on the word
+                                                               used and updated is the written one
+SPI weight read and LMS on the same word                       the read returns the stored word, which holds every update of
+                                                               the passes completed before the slot
+SPI port B access and port A read of the same word             the access is held one cycle
+WCMD written while busy                                        ignored
+WADDR or WDATA written while busy                              the access uses the old or the new value (order free); after a
+                                                               read, the word read overwrites WDATA
+weight access while MBIST runs                                 waits (busy = 1) until the run ends, then is served no earlier
+                                                               than the second cycle after BIST_EN falls
+MBIST start while the equalizer is not idle                    refused: nothing is tested, done and fail keep their values,
+                                                               STATUS[2] is not set
+MBIST start while a run is in progress, or from TAP and SPI    a single run
+in the same cycle
+functional access around a BIST_EN change                      none in the cycle before and the cycle after the change
+frame while smp_fifo has fewer than two free words             dropped whole, STATUS[0] set, irq if enabled, L on the next
+                                                               frame written
+STATUS event and a clearing write in the same cycle            the event wins and the bit stays set
+LATMAX clear and a new latency in the same cycle               LATMAX holds 0 or that latency (order free)
+register write during a pass                                   OFFSET, lms_en, mu_ff and mu_fb act from the next pass start
+=============================================================  =================================================================
+
+MBIST
+-----
+
+MBIST runs March C- on both ports of every SRAM through the BIST ports, all memories in parallel at
+``core_clk``. A run takes 10 operations per word and port, about 5,200 core cycles when the two ports
+of a 2P macro are tested in turn. It is started by SPI (MBIST register) or by the TAP (MBIST data
+register). While it runs the datapath is held in the ``dp_reset`` state, frames are dropped with loss,
+and the contents of the weight memories and the delay line are destroyed. At the end done[i] is set
+for every memory, fail[i] for every memory that failed, and STATUS[2] is set. The SRAMs allow no access
+in the cycle before and the cycle after BIST_EN changes, and the design keeps both cycles free.
+
+Resets at the ports
+-------------------
+
+The lengths and the effect on the core are in the specification. Seen from the ports:
+
+==========  ======================================================================================
+reset       transfers in progress
+==========  ======================================================================================
+rst_n       An SPI frame in progress is lost. A frame whose spi_cs_n falls after the release is
+            accepted.
+            A pending weight access is lost and WCMD.busy reads 0. A sample frame is lost, and
+            smp_rx waits for a start pattern. A symbol being sent is cut. An MBIST run stops with
+            done and fail cleared. The TAP is not affected.
+trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR holds IDCODE. EXTEST
+            and SCAN end. An MBIST run continues.
+dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
+            are dropped and the first one written afterwards carries L. Symbols already in
+            dec_fifo are still sent.
+sp_reset    SPI keeps working. A frame being written completes and later ones are dropped. The
+            symbol being sent is cut, dec_valid falls, and dec_fifo is drained. The first symbol
+            sent afterwards is whole.
+==========  ======================================================================================
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 5-bit instruction register. TMS and TDI are sampled on TCK's rising
+edge. TDO changes on TCK's falling edge and is driven only in Shift-IR and Shift-DR. Five TCK cycles
+with TMS high, or ``trst_n``, bring it to Test-Logic-Reset. ``rst_n`` does not affect it.
+
+==================  ===========================================================
+state               action
+==================  ===========================================================
+Test-Logic-Reset    IR set to IDCODE, test_mode and EXTEST off
+Run-Test/Idle       none
+Select-DR-Scan      none
+Capture-DR          the selected data register loads its capture value
+Shift-DR            the selected data register shifts one bit toward TDO
+Exit1-DR, Pause-DR  none
+Exit2-DR            none
+Update-DR           boundary cells load their update stage, MBIST may start
+Select-IR-Scan      none
+Capture-IR          IR shift stage loads 5'b00001
+Shift-IR            IR shift stage shifts one bit toward TDO
+Exit1-IR, Pause-IR  none
+Exit2-IR            none
+Update-IR           the shifted code becomes the current instruction
+==================  ===========================================================
+
+EXTEST, SAMPLE/PRELOAD and BYPASS take the codes of the ADSP-BF538 boundary-scan reference, table C-2,
+whose code column lists bits 0 to 4 from left to right. Bit 0 is the first bit shifted in and sits
+nearest TDO. The other codes are our own. Every unlisted code selects BYPASS.
+
+==============  ====================  ==========  ==================  ====================================
+instruction     bits 0 to 4 in order  value       data register       effect
+==============  ====================  ==========  ==================  ====================================
+EXTEST          00000                 5'b00000    boundary scan       output pads driven from the cells
+SAMPLE/PRELOAD  10000                 5'b00001    boundary scan       none on the pads
+IDCODE          01000                 5'b00010    IDCODE              none
+SCAN            00010                 5'b01000    BYPASS              test_mode = 1
+MBIST           10010                 5'b01001    MBIST               start on Update-DR
+BYPASS          11111                 5'b11111    BYPASS              none
+==============  ====================  ==========  ==================  ====================================
+
+The IDCODE register holds 32'h1D5E10FB and is shifted out from bit 0.
+
+=======  ======  ========================================
+bits     value   field
+=======  ======  ========================================
+31:28    0x1     version
+27:12    0xD5E1  part number
+11:1     0x07D   manufacturer
+0        1       fixed by IEEE 1149.1
+=======  ======  ========================================
+
+==============  ======  ======================================================================
+register        length  capture and update
+==============  ======  ======================================================================
+BYPASS          1       captures 0
+IDCODE          32      captures 32'h1D5E10FB
+boundary scan   32      order and cell types below
+MBIST           16      captures {fail[7:0], done[7:0]}; Update-DR with bit 0 = 1 starts a run
+==============  ======  ======================================================================
+
+SCAN sets ``test_mode`` from Update-IR until another instruction is loaded. In test mode ``smp_frame``
+is scan_en, ``smp_data[3:0]`` are the scan inputs, ``dec_data[3:0]`` carry the scan outputs, the core
+clock pad clocks every scanned flop, and the resets follow ``rst_n``. The core state is lost after
+scan, so ``rst_n`` must be pulsed before functional use.
+
+Boundary scan register
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register runs TDI, cell 31, cell 30, and so on to cell 0, then TDO, so cell 0 is shifted out first
+after Capture-DR. Input cells are observe only and capture the pad. Output cells capture what the core
+drives, under both instructions, and under EXTEST drive the pad from their update stage. The control
+cell enables ``spi_miso`` when it holds 1.
+
+====  ==================  =======  ====
+cell  port                type     side
+====  ==================  =======  ====
+0     core_clk            input    N
+1     rst_n               input    N
+2     irq                 output   N
+3     spi_miso enable     control  E
+4     spi_miso            output   E
+5     spi_mosi            input    E
+6     spi_cs_n            input    E
+7     spi_sclk            input    E
+8     dec_data[0]         output   E
+9     dec_data[1]         output   E
+10    dec_data[2]         output   E
+11    dec_data[3]         output   E
+12    dec_valid           output   E
+13    dec_clk             output   E
+14    smp_data[15]        input    S
+15    smp_data[14]        input    S
+16    smp_data[13]        input    S
+17    smp_data[12]        input    S
+18    smp_data[11]        input    S
+19    smp_data[10]        input    S
+20    smp_data[9]         input    S
+21    smp_data[8]         input    S
+22    smp_data[7]         input    S
+23    smp_data[6]         input    W
+24    smp_data[5]         input    W
+25    smp_data[4]         input    W
+26    smp_data[3]         input    W
+27    smp_data[2]         input    W
+28    smp_data[1]         input    W
+29    smp_data[0]         input    W
+30    smp_frame           input    W
+31    smp_clk             input    W
+====  ==================  =======  ====
+
+TDO timing
+~~~~~~~~~~
+
+TDO is launched on TCK's falling edge, and the probe samples it on the following falling edge, one
+full TCK period later. The 50 ns of outside delay therefore counts from that sampling edge, which
+leaves 50 ns for the flop and the pad, about 44 ns of slack at the slow corner. A probe that samples TDO on the rising
+edge does not meet this budget.

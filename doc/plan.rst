@@ -1,0 +1,521 @@
+fairywren-dfe specification
+===========================
+
+fairywren-dfe equalizes the uplink of a fixed-wireless base station sector. The radio FPGA sends
+fractionally spaced samples of four antennas over a DDR port. For each of two spatial streams the chip
+filters all four antennas, subtracts the feedback of both streams' past 64-QAM decisions, slices, and
+adapts every weight once per symbol by sign-error LMS. The decisions go back to the FPGA over a 4-bit
+SDR port. The core runs at 140 MHz and keeps the weights of 16 subscriber links in on-chip SRAM. Idle
+power matters because the sector card runs from Power-over-Ethernet and most sectors are idle at night.
+
+We build one flat level, ``dfe_chip``, which holds the pad ring and one ``dfe_core``. The size is set by
+the parameter ``LANES`` of ``dfe_core`` (4 as built, 2 accepted). The interface specification gives
+what is seen at the ports and registers.
+
+Function
+--------
+
+A frame on the sample port is one symbol: two samples of each antenna at 10-bit I and Q. ``smp_rx``
+captures it on both edges of the forwarded clock, checks its strobe pattern and writes it whole into
+the asynchronous input FIFO ``smp_fifo``. On the core side, ``seq`` runs one pass per frame. A pass
+writes the frame's two samples into the delay line, reads a 12-sample window of every antenna at the
+programmed offset, and runs the feedforward filter on the ``fff_lane`` units, 8 complex taps per antenna
+and stream. ``fff_sum`` adds the lane sums. During the pass ``fbf`` adds the older feedback terms, and
+at the end ``slicer`` subtracts the newest feedback terms of both streams and slices both streams in
+one core cycle. The decision word goes into ``dec_fifo`` and ``dec_tx`` sends it as four nibbles.
+
+LMS runs inside the same pass. Every weight read for symbol n first receives the update of symbol n-2
+and is then used and written back, so no extra memory pass is needed.
+
+The per-stream symbol rate is 140 MHz x LANES / 64, which is 8.75 Msym/s at four lanes.
+
+Number formats
+--------------
+
+Every right shift is arithmetic (it rounds toward minus infinity). Nothing else rounds. The weight
+accumulators saturate and the slicer clamps its index. Nothing else saturates, so every other
+intermediate value must be carried wide enough never to overflow (table below). Wider carries give
+identical results.
+
+=====================  ==============================================================================
+quantity               format
+=====================  ==============================================================================
+sample component       10-bit two's complement
+sample word            80 bits, antenna a (0 to 3) at [20a+19:20a], I at [20a+19:20a+10], Q at [20a+9:20a]
+weight accumulator     16-bit two's complement per component, saturating to [-32768, 32767]
+weight word            32 bits, I accumulator at [31:16], Q accumulator at [15:0]
+applied weight         accumulator >>> 2, 14 bits
+decision level         odd integer from -7 to 7 per component
+decision code          6 bits {idxI[2:0], idxQ[2:0]}, idx in two's complement, level = 2 idx + 1
+error sign             +1 when the error is zero or positive, -1 otherwise, per component
+=====================  ==============================================================================
+
+=======================================  =============
+value                                    minimum width
+=======================================  =============
+complex product, weight times sample     25 bits
+sum of 32 products before the shift      30 bits
+feedforward output y                     22 bits
+feedback sum F                           22 bits
+slicer input z                           23 bits
+=======================================  =============
+
+Equalizer arithmetic
+--------------------
+
+The model and the RTL implement exactly the following. Symbol n is one frame. Its burst index b counts
+the frames of its burst from 0. Stream s is 0 or 1, and so is the source stream src of a feedback term.
+The complex product is (a + jb)(c + jd) = (ac - bd) + j(ad + bc), computed on exact integers.
+
+Feedforward output of stream s, with w14 the applied feedforward weight and x_a(p) the sample of
+antenna a at window position p, which is zero where masked (section on the window below)::
+
+    y_s = ( sum over a = 0..3, t = 0..7 of  w14[link][a][s][t] * x_a(t) ) >>> 8
+
+The shift applies to the whole sum, so lane sums are carried exact and shifted once in ``fff_sum``.
+
+Feedback sum and slice, with b14 the applied feedback weight and d_src(n-k) the level of an earlier
+decision::
+
+    F_s   = sum over src = 0..1, k = 1..6 of  b14[link][s][src][k] * d_src(n-k)
+    z_s   = y_s - F_s
+    idx   = clamp(z >>> 10, -4, 3)            per component (I from the real part, Q from the imaginary)
+    level = 2 idx + 1
+    d_s(n)   = levelI + j levelQ
+    err_s(n) = level * 512 - z                per component
+
+d_src(n-k) is zero, and adds no term, when symbol n-k is not in the burst of symbol n (k > b). The
+decision code of stream s is {idxI[2:0], idxQ[2:0]}.
+
+LMS
+---
+
+Weights used for symbol n are the stored weights updated with the error signs of symbol n-2, when an
+update applies. An update applies when b >= 2, the burst's ``lms_on`` is set (section on bursts) and
+``CTRL.lms_en`` is 1. When it applies, the updated word is used and written back. Otherwise the stored
+word is used and nothing is written.
+
+With sgnI and sgnQ the error signs of err_s(n-2) of the destination stream s, the feedforward weight
+W of stream s, antenna a and tap t is updated with xo = x_a(t+4) of symbol n, which is the sample that
+met the weight at symbol n-2::
+
+    stepI = (sgnI * xoI + sgnQ * xoQ) >>> mu_ff
+    stepQ = (sgnQ * xoI - sgnI * xoQ) >>> mu_ff
+    W     = sat16(W + step)                          per component
+
+The feedback weight B of destination s, source src and tap k is updated with dd = d_src(n-2-k), which
+is zero when that symbol is not in the burst::
+
+    stepI = ((sgnI * ddI + sgnQ * ddQ) << 4) >>> mu_fb
+    stepQ = ((sgnQ * ddI - sgnI * ddQ) << 4) >>> mu_fb
+    B     = sat16(B - step)                          per component
+
+``mu_ff`` and ``mu_fb`` are fields of CTRL with reset values 6 and 4. The first two passes of a burst
+write nothing, and the errors of a burst's last two symbols are never applied, because the next
+burst starts again at b = 0. Since the update of tap k needs d(n-2-k), back to d(n-8), ``fbf`` keeps
+the last eight decisions of each stream.
+
+The error signs of n-2 and the decision history are latched at the start of each pass, because the
+decision and error of n-1 arrive during it (about cycle 8 at four lanes).
+
+Bursts and tags
+---------------
+
+Each frame carries the tags link[3:0] and first (F) from the wire, and loss (L), which ``smp_rx``
+sets. ``seq`` keeps the current link, the burst index b (saturating at 63) and ``lms_on``.
+
+=================================================  ==========================================================
+frame                                              effect in seq
+=================================================  ==========================================================
+F set                                              burst start, b = 0, link taken from the frame, lms_on = 1
+F clear, link differs from the current link        burst start with lms_on = 0
+first frame after any reset of seq                 burst start with lms_on = 0 (lms_on = 1 if F is set)
+L set, F clear                                     lms_on = 0 for the rest of the burst, b keeps counting
+L and F both set                                   as F alone, because the loss lies before the new burst
+=================================================  ==========================================================
+
+``smp_rx`` sets L on the next frame that it writes after it dropped any frame, for whatever reason
+(full FIFO, framing error, core datapath or sample port in reset, MBIST, ``CTRL.run`` = 0). The first
+frame written after any reset of either side also carries L. LMS therefore stops at the point of loss
+and resumes only at a start marker. A link change without a start marker starts a burst with LMS off.
+
+Every processed frame gives one decision word, tagged with the link of its own frame. Each symbol
+carries its own burst index down the pipeline, and the feedback terms and updates of symbol n use
+d(n-k) only for k <= b. When bursts follow back to back, the last symbol of the first burst keeps its
+full feedback, and the second burst sees none of its decisions.
+
+Delay line, window offset and masking
+-------------------------------------
+
+Every frame that the core processes writes its two samples into the delay line at a global sample
+index counted modulo 256: sample 0 (beats 0 to 4) at 2m and sample 1 (beats 5 to 9) at 2m+1, where m
+counts processed frames. ``u_dly_lo`` holds bits 47:0 of the sample word and ``u_dly_hi`` bits 79:48.
+
+The window offset o is ``OFFSET[5:0]`` (0 to 63 samples), latched at each pass start. The pass of
+frame m, with burst index b, takes window position p (p = 0 is newest) from global index
+2m + 1 - o - p. A position whose sample lies before the burst's first sample reads as zero::
+
+    x(p) = 0   when  p > 2b + 1 - o
+
+With this masking one link's samples never meet another link's weights. The offset delays the
+decision within the burst's own stream. The last o samples of a burst never reach position 0, and
+nothing drains at the burst end. Masked positions are never used as data, so the delay line needs no
+clearing after reset, and a masked position need not be read at all.
+
+Sample port strobe
+------------------
+
+A frame is 5 ``smp_clk`` cycles of two beats each, the rising-edge beat first. Frames start on a rising
+edge and may follow back to back or with gaps of whole cycles, in which the strobe is 0.
+
+=============  ===============  ================
+frame cycle    rising beat      falling beat
+=============  ===============  ================
+0              1                F
+1              0                link[3]
+2              0                link[2]
+3              0                link[1]
+4              0                link[0]
+=============  ===============  ================
+
+The start pattern is a 1 on a rising beat. Every tag bit travels on a falling beat, and rising beats
+are 0 in every other cycle of a frame and in gaps, so no other strobe bit can form the pattern, whatever
+the link or marker. Because ``smp_rx`` captures rising and falling beats in separate flops, it cannot
+confuse the two. A 1 on a rising beat in cycles 1 to 4 is a framing error. The bit layout of the data
+beats is in the interface specification.
+
+Rate contract
+-------------
+
+The core takes one frame per 64/LANES core cycles (16 at four lanes, 32 at two). Back-to-back frames
+arrive every 100 ns, which is faster, so the source must keep to this bound: every interval of T core
+cycles holds at most T x LANES / 64 + 6 frames. From an empty FIFO this allows 48 back-to-back frames
+at four lanes and 10 at two. A cycle count of the FIFO handshake (two-flop synchronizers both ways, both words
+of a frame written in consecutive ``smp_clk`` cycles, reads in pass cycles 11 and 13) gives 52 and 13
+frames before the first drop, so the contract keeps a margin of four and three frames.
+
+The sector card keeps to the contract by deriving both clocks from one reference or by pacing its
+bursts. A frame that finds fewer than two free words is dropped whole (interface specification, full
+input FIFO).
+
+Pass schedule
+-------------
+
+A pass starts when the FIFO head holds a whole frame and the previous pass has ended. ``seq`` reads the
+head frame's tags at cycle 0 without popping it. The taps run from the oldest (7) to the newest (0),
+stream 0 and then stream 1 for each tap.
+
+Weight word L + w below is word w of the current link (L = link x 16). P + w is a word of the link of the
+previous pass. Each weight memory reads each word of the link once per pass. The write-back lag is fixed
+at 4 cycles for every weight memory: a word read on port A in cycle c is written on port B in cycle
+c + 4 of the same unit, when an update applies. The last four write-backs of a pass therefore fall in
+cycles 0 to 3 of the next pass, or in the idle cycles after it. Because each word is read once per
+pass, port A and port B never address the same word in one cycle.
+
+The delay line is read at positions 11, 7, 10, 6, 9, 5, 8, 4, 3, 2, 1, 0 and written twice, 14 of every
+16 cycles. A lane needs x(t) to multiply and x(t+4) for the update of tap t. In this order a lane never
+holds more than five samples, also across back-to-back passes, and each sample is read no later than
+the cycle of the first weight read of its tap (for x(t+4)) or the cycle after (for x(t)). The frame's two
+samples leave the FIFO just before the taps that use them, and each is written at least one cycle before
+it is first read, so the delay line needs no bypass path.
+
+Every memory access in the tables is in the cycle in which the memory's inputs are presented. A unit
+that receives the pass start through register stages runs that fixed number of cycles behind ``seq``.
+Lanes 0 and 1 sit across the row gap from the delay line and run 2 cycles behind it. The table gives
+each memory's accesses in its own unit's cycle count.
+
+At four lanes, lane a serves antenna a and reads port A of ``u_wff[a]``. The ``u_wfb`` columns hold for
+both feedback memories, each serving its destination stream. Feedback word w = src x 6 + (k - 1) is
+read in cycle w.
+
+=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
+cycle  tap  stream  port A word  port B write-back              delay line                   smp_fifo      u_wfb port A       u_wfb port B
+=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
+0      7    0       L+7          P+1 (cycle 12, previous pass)  read p11                                   L+0 (src 0, k 1)
+1      7    1       L+15         P+9 (cycle 13, previous pass)  read p7                                    L+1 (src 0, k 2)
+2      6    0       L+6          P+0 (cycle 14, previous pass)  read p10                                   L+2 (src 0, k 3)
+3      6    1       L+14         P+8 (cycle 15, previous pass)  read p6                                    L+3 (src 0, k 4)
+4      5    0       L+5          L+7 (cycle 0)                  read p9                                    L+4 (src 0, k 5)   L+0
+5      5    1       L+13         L+15 (cycle 1)                 read p5                                    L+5 (src 0, k 6)   L+1
+6      4    0       L+4          L+6 (cycle 2)                  read p8                                    L+6 (src 1, k 1)   L+2
+7      4    1       L+12         L+14 (cycle 3)                 read p4                                    L+7 (src 1, k 2)   L+3
+8      3    0       L+3          L+5 (cycle 4)                                                             L+8 (src 1, k 3)   L+4
+9      3    1       L+11         L+13 (cycle 5)                 read p3                                    L+9 (src 1, k 4)   L+5
+10     2    0       L+2          L+4 (cycle 6)                                                             L+10 (src 1, k 5)  L+6
+11     2    1       L+10         L+12 (cycle 7)                 read p2                      pop sample 0  L+11 (src 1, k 6)  L+7
+12     1    0       L+1          L+3 (cycle 8)                  write sample 0 (index 2m)                                     L+8
+13     1    1       L+9          L+11 (cycle 9)                 read p1                      pop sample 1                     L+9
+14     0    0       L+0          L+2 (cycle 10)                 write sample 1 (index 2m+1)                                   L+10
+15     0    1       L+8          L+10 (cycle 11)                read p0                                                       L+11
+=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
+
+At two lanes, lane l (0 or 1) serves antennas l and l + 2, interleaved within each tap, so that taps 1
+and 0 of every antenna still close the pass. The lane alternates between ``u_wff[l]`` (even cycles)
+and ``u_wff[l+2]`` (odd cycles), and each memory keeps its write-back on its own cycle parity.
+
+=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
+cycle  tap  stream  antenna  port A           port B write-back  delay line                   smp_fifo      u_wfb port A  u_wfb port B
+=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
+0      7    0       l        u_wff[l] L+7     u_wff[l] P+0       read p11                                   L+0
+1      7    0       l+2      u_wff[l+2] L+7   u_wff[l+2] P+0     read p7                                    L+1
+2      7    1       l        u_wff[l] L+15    u_wff[l] P+8                                                  L+2
+3      7    1       l+2      u_wff[l+2] L+15  u_wff[l+2] P+8                                                L+3
+4      6    0       l        u_wff[l] L+6     u_wff[l] L+7       read p10                                   L+4           L+0
+5      6    0       l+2      u_wff[l+2] L+6   u_wff[l+2] L+7     read p6                                    L+5           L+1
+6      6    1       l        u_wff[l] L+14    u_wff[l] L+15                                                 L+6           L+2
+7      6    1       l+2      u_wff[l+2] L+14  u_wff[l+2] L+15                                               L+7           L+3
+8      5    0       l        u_wff[l] L+5     u_wff[l] L+6       read p9                                    L+8           L+4
+9      5    0       l+2      u_wff[l+2] L+5   u_wff[l+2] L+6     read p5                                    L+9           L+5
+10     5    1       l        u_wff[l] L+13    u_wff[l] L+14                                                 L+10          L+6
+11     5    1       l+2      u_wff[l+2] L+13  u_wff[l+2] L+14                                               L+11          L+7
+12     4    0       l        u_wff[l] L+4     u_wff[l] L+5       read p8                                                  L+8
+13     4    0       l+2      u_wff[l+2] L+4   u_wff[l+2] L+5     read p4                                                  L+9
+14     4    1       l        u_wff[l] L+12    u_wff[l] L+13                                                               L+10
+15     4    1       l+2      u_wff[l+2] L+12  u_wff[l+2] L+13                                                             L+11
+16     3    0       l        u_wff[l] L+3     u_wff[l] L+4
+17     3    0       l+2      u_wff[l+2] L+3   u_wff[l+2] L+4     read p3
+18     3    1       l        u_wff[l] L+11    u_wff[l] L+12
+19     3    1       l+2      u_wff[l+2] L+11  u_wff[l+2] L+12
+20     2    0       l        u_wff[l] L+2     u_wff[l] L+3
+21     2    0       l+2      u_wff[l+2] L+2   u_wff[l+2] L+3     read p2
+22     2    1       l        u_wff[l] L+10    u_wff[l] L+11
+23     2    1       l+2      u_wff[l+2] L+10  u_wff[l+2] L+11                                 pop sample 0
+24     1    0       l        u_wff[l] L+1     u_wff[l] L+2       write sample 0 (index 2m)
+25     1    0       l+2      u_wff[l+2] L+1   u_wff[l+2] L+2     read p1
+26     1    1       l        u_wff[l] L+9     u_wff[l] L+10
+27     1    1       l+2      u_wff[l+2] L+9   u_wff[l+2] L+10                                 pop sample 1
+28     0    0       l        u_wff[l] L+0     u_wff[l] L+1       write sample 1 (index 2m+1)
+29     0    0       l+2      u_wff[l+2] L+0   u_wff[l+2] L+1     read p0
+30     0    1       l        u_wff[l] L+8     u_wff[l] L+9
+31     0    1       l+2      u_wff[l+2] L+8   u_wff[l+2] L+9
+=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
+
+In cycles 0 to 3 the port B column shows the write-back of the previous pass, which happens only when
+that pass updated. The newest feedback weights (k = 1) are read in cycles 0 and 6, so their multiples
+(1, 3, 5 and 7 times the tap) are formed well before the slice.
+
+SPI weight accesses use port B only in the slots that the interface specification gives: while the
+equalizer is idle, or in passes 0 and 1 of a burst once the write-back pipeline of that memory is
+empty. Three lanes cannot
+share four antennas evenly, so ``LANES`` takes only 2 or 4.
+
+Latency
+-------
+
+Latency runs from the read of a frame's second word out of ``smp_fifo`` to the write of its decision
+word into ``dec_fifo``. It must be at most 26 core cycles. Our budget at four lanes is 12:
+
+===========================================================================  ======
+step                                                                         cycles
+===========================================================================  ======
+second word popped (cycle 13) to the last delay-line read (cycle 15)         2
+samples to lanes 0 and 1 across the row gap, registered on both sides        2
+last weight read of lanes 0 and 1 to its SRAM output register                2
+LMS step of that weight                                                      1
+complex multiply                                                             2
+accumulate                                                                   1
+sum over the lanes and shift by 8                                            1
+feedback subtraction and slice, both streams                                 1
+total, decision written in cycle 25                                          12
+===========================================================================  ======
+
+At two lanes the last weight read is 4 cycles after the second word's pop instead of 2, so the budget
+is 14. The slicer loop (a mux of tap multiples, a five-input carry-save sum, a carry-propagate add and
+the slice) closes in one cycle with no timing exception, about 5.3 ns of 6.6 ns usable at the slow
+corner. The RTL keeps the worst latency in ``LATMAX``.
+
+Resets
+------
+
+A reset of one part never lets a port accept a transfer while the logic behind it is in reset. Only
+``rst_n`` clears FIFO pointers, on both sides at once. A software reset of one side flushes instead: the
+reading side discards words one per cycle and the writing side stops at a frame boundary, so the other
+side never sees a pointer jump, a phantom word or a replay.
+
+=============  ============================  ==================================================  ==========================
+reset          source                        clears                                              minimum length
+=============  ============================  ==================================================  ==========================
+rst_n          pad, asynchronous assertion   every flop but the TAP, both FIFOs' pointers,       200 ns (10 smp_clk cycles)
+                                             released through rst_sync in core_clk and smp_clk
+trst_n         pad                           the TAP alone (so do 5 TCK cycles with TMS high)    100 ns (one TCK cycle)
+dp_reset       CTRL[2], level                seq, delay-line control, lanes, fbf, slicer         64 core cycles
+sp_reset       CTRL[3], synchronized         smp_rx and dec_tx                                   16 smp_clk cycles
+=============  ============================  ==================================================  ==========================
+
+The minimum lengths cover every synchronizer and the in-flight words of a frame (two words, two
+synchronizer stages each way). A software reset is a register bit, set by one SPI frame and cleared by
+another, so it always lasts at least 2.4 us at 10 MHz, far above its minimum.
+
+What each reset does in mid-traffic:
+
+* ``rst_n`` abandons every transfer. The pass in progress gives no decision, and pending weight
+  accesses and write-backs are lost. The SRAM contents are not cleared, but a word being written in
+  the cycle in which ``rst_n`` falls may be corrupt, because the assertion is asynchronous to the SRAM
+  clock. The host therefore rewrites the weights after a reset in traffic.
+* ``trst_n`` abandons a TAP shift. EXTEST and SCAN end, so the pads return to the core.
+* ``dp_reset`` ends the pass in progress without a decision. Write-backs not yet issued are dropped,
+  so each weight word holds its value from before or after the interrupted update. The core side of ``smp_fifo`` discards words, ``dec_fifo``
+  is not written, and ``smp_rx`` drops frames.
+* ``sp_reset`` lets a frame that is being written into ``smp_fifo`` complete and drops later frames.
+  The symbol on the decision port is cut (``dec_valid`` falls), ``dec_fifo`` is drained, and the core
+  keeps processing the frames it holds.
+
+What the first access after each reset sees:
+
+* After ``rst_n``, registers read their reset values (``CTRL.run`` = 0). An SPI frame whose
+  ``spi_cs_n`` falls after the release is accepted, with the frame timing of the interface
+  specification. A frame already in progress at the release has fewer than 24 rising edges left and
+  is ignored. ``smp_rx`` waits for a start pattern, and the
+  first frame written carries L.
+* After ``trst_n``, the TAP is in Test-Logic-Reset with IDCODE in the IR. The core is unaffected.
+* After ``dp_reset``, registers and weights are as before. A pending weight access was served during
+  the reset. The first frame written after the release carries L and starts a burst, with LMS on only
+  if F is set.
+* After ``sp_reset``, ``smp_rx`` waits for a start pattern and the first frame written carries L. The
+  first symbol sent is a whole word written after the release.
+
+Resets together follow from these. ``rst_n`` clears CTRL, so it ends both software resets. ``dp_reset``
+and ``sp_reset`` together drain both FIFOs and may be released in either order. ``trst_n`` and
+``rst_n`` act on separate logic. MBIST holds the datapath in the ``dp_reset`` state for its whole run,
+so the first frame after a run is handled as after ``dp_reset``.
+
+Floorplan
+---------
+
+The core is sized from two bounds, and the floorplan script computes both and reports which binds.
+The first is the side at 53% utilization (cells and macros over the core area). The second is the side
+that the macro rows need. All figures below rest on the instance estimate until the first synthesis
+gives the real cell area.
+
+======================================  ==================  ==================
+item                                    size (um)           area (um2)
+======================================  ==================  ==================
+RM_IHPSG13_2P_256x32_c2_bm_bist (x6)    702.83 x 136.97     96,267 each
+RM_IHPSG13_1P_256x48_c2_bm_bist         596.48 x 118.78     70,850
+RM_IHPSG13_1P_256x32_c2_bm_bist         416.64 x 118.78     49,488
+all eight macros                                            697,938
+standard cells (31,000 at 16 to 18)                         496,000 to 558,000
+hold repair on SRAM inputs                                  18,000
+======================================  ==================  ==================
+
+The 53% side is sqrt((cells + macros) / 0.53), which gives 1,512 to 1,550 um. The widest macro rows are
+two 2P macros abutted in the middle, 1,405.66 um, with a north-south wiring gap of 60 um at each end. A
+gap carries about 140 signals on Metal2 and Metal4 (250 tracks at 0.48 um over two layers), at a little
+over half of its tracks. That bound is 1,525.66 um. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
+which leaves about 1,000 um of height for the two channels, so the height does not bind. At 16 um2 per
+instance the macro rows bind (utilization 52%), and from about 17 um2 the 53% side binds. We expect the
+two within 2% of each other.
+
+The die follows from the core side. Each side adds a 55 um margin for the core ring (two TopMetal rails
+of 10 um with the 5 um spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um
+bond pad and the seal ring offset. At a 1,526 um core the die is 2,276 um square. Thirteen 80 um pads
+and two 180 um corners need 1,400 um per side, so the pad ring does not bind.
+
+Rows from north to south:
+
+1. ``u_wff[0]`` and ``u_wff[1]`` on the north core edge, pins facing south.
+2. North channel: lanes 0 and 1 under their weight macros, ``fff_sum``, ``fbf``, ``slicer`` and
+   ``seq``, with ``dec_fifo``, ``dec_tx``, ``spi_slave`` and ``regs`` at its east end.
+3. ``u_wfb[0]`` and ``u_wfb[1]``, pins facing north.
+4. ``u_dly_lo`` and ``u_dly_hi`` back to back with row 3, pins facing south, spare width on the east.
+5. South channel: lanes 2 and 3, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the south-west corner.
+6. ``u_wff[2]`` and ``u_wff[3]`` on the south core edge, pins facing north.
+
+Every SRAM pin lies on one long edge on Metal2, so every macro is unrotated or mirrored about x. Only
+Metal5 (east to west) routes over the macros, so north-south traffic (samples for lanes 0 and 1, lane
+sums of lanes 2 and 3, error signs) passes the gaps at the row ends and is registered on both sides.
+``mbist`` sits in the centre and the TAP at the north pads. Halos, channel widths and blockages at the
+channel mouths are set from the first placement and its congestion map. The layout is built at four
+lanes only.
+
+Clocking
+--------
+
+=========  ================  ========  =====================  =======================================
+clock      source            period    modes                  use
+=========  ================  ========  =====================  =======================================
+core_clk   port core_clk     7.14 ns   func                   datapath, SPI oversampling, MBIST
+smp_clk    port smp_clk      20 ns     func                   sample capture, FIFO sides, dec_tx
+dec_clk    port dec_clk      20 ns     func                   generated from smp_clk, returned clock
+tck        port tck          100 ns    func, shift, capture   TAP and boundary scan
+scan_clk   port core_clk     40 ns     shift, capture         every scanned flop, through clk_mux
+=========  ================  ========  =====================  =======================================
+
+``core_clk`` enters on the north side and runs as a trunk to the core centre, where root clock gates
+feed each lane's multiply-accumulate registers, each lane's LMS registers, the delay line, and ``fbf``
+with the slicer. Synthesis adds leaf gates below them. At least 90% of all flops sit behind a gate.
+
+A root gate sees the clock early while the flops that would compute its enable see it late. Each root
+gate's enable is therefore a flop output with no logic after it, computed one cycle ahead in ``seq``
+and placed beside the gate. The gating check is timed at every corner.
+
+Each SRAM is clocked from its unit's root gate ahead of the register subtree, at most 0.3 ns before its
+registers, and its DOUT is registered beside its pins with no logic between.
+
+========================================================  ======================================================
+path at the slow corner                                   budget
+========================================================  ======================================================
+insertion delay, pad to sink                              pad 0.8 + trunk 0.7 + root gate 0.3 + subtree 1.2 =
+                                                          3.0 ns, limit 3.5 ns
+skew over all sinks, SRAM clock pins included             0.6 ns
+SRAM DOUT to register                                     7.14 + 0.3 early clock - 0.2 uncertainty - 5.61 access
+                                                          - 0.35 setup = 1.28 ns for wire
+register to SRAM input, hold                              about 1.0 ns of hold against 0.3 ns of clock advance
+                                                          and clock-to-Q, about 0.3 ns repaired per input (one
+                                                          delay cell on each of about 1,100 inputs)
+root gate enable                                          7.14 - 3.0 insertion difference - 0.4 clock-to-Q
+                                                          - 0.2 setup - 0.2 uncertainty - 0.3 wire = about 3 ns
+sample capture                                            10 ns per beat - 4.0 ns outside = 6 ns for pad and wire
+decision output                                           20 - 8 ns outside = 12 ns for setup, and hold needs
+                                                          at least 0.5 ns of fixed delay at fast against -0.4 ns
+TDO                                                       100 ns to the probe's next falling edge - 50 ns outside
+                                                          leaves about 44 ns after pad and flop
+========================================================  ======================================================
+
+``smp_clk`` enters at the south-west corner. The capture flops sit beside their pads and capture each
+beat on the following edge, and hold is repaired with delay on the data. The output FIFO's read side
+and ``dec_tx`` sit at the east pads. ``dec_clk`` leaves through the same pad type from the branch that
+clocks ``dec_tx``. Data and clock leave on the same edge, so ``dec_data`` and ``dec_valid`` pass a fixed
+delay of at least 0.5 ns at the fast corner (placed delay cells behind ``dly_fixed``).
+
+In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, and the
+synchronized resets follow ``rst_n``. The TAP is not scanned, and no chain ends on the first stage of a
+synchronizer. The four chains are balanced and stitched by location. Insertion delay and skew are
+measured at every corner and mode, and so is the clock slew at every pin of the tree.
+
+Power
+-----
+
+No SRAM is enabled while the equalizer is idle, and each is enabled only in cycles that access it.
+Standard-cell power is the total less macro and pad power.
+
+===========  =================================================================  =====================
+workload     definition                                                         standard-cell power
+===========  =================================================================  =====================
+full         passes back to back, both streams, LMS on, bursts of 64 symbols    reference
+             of changing links
+quarter      the full workload in one slot of four (a slot is 64 passes), idle  at most 40% of full
+             in the other three
+idle         clocks running, no frames, SPI quiet                               at most 15% of full
+===========  =================================================================  =====================
+
+A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS core pads, which are spread over
+all four sides. TopMetal1 and TopMetal2 straps form the mesh, Metal5 straps cross the SRAMs' Metal4
+supply pins and the rows, and Metal1 follows the rows. No signal or clock runs above Metal5.
+
+Static drop must stay under 2% per rail at 1.25 times full-load power. Drop is linear in current, so
+the limit at full load is 2% / 1.25 = 1.6% (19.2 mV at 1.20 V). The chip is one level, so the whole
+budget is its own. We also draw the drop map at 1.25 times full load.
+
+TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour where they run side by side for
+over 50 um (the kit's TM2.bR). This holds for rings and straps too, and a project script measures it
+on the final layout.
+
+Verification status
+-------------------
+
+This specification comes before the RTL and the model, and nothing in it has been checked by
+simulation yet. The rate-contract frame counts and the schedule's five-sample window and read
+deadlines come from short cycle counts that we ran while writing this note. They are not project
+scripts, and the bench's framing and workload runs are what check them. The floorplan figures use
+the instance estimate and will be replaced by the floorplan script's report.
