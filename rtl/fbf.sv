@@ -1,0 +1,285 @@
+// Feedback filter: decision history, older feedback terms, newest-tap multiples and feedback LMS.
+module fbf (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  // pass schedule
+  input  logic                            rd,
+  input  logic [7:0]                      rd_addr,
+  input  logic                            rd_src,
+  input  logic [2:0]                      rd_k,
+  input  logic                            d_ld,
+  input  logic                            u_ld,
+  input  logic                            upd,
+  input  logic                            m_ld,
+  input  logic                            mult_ld,
+  input  logic                            mult_zero,
+  input  logic                            c_ld,
+  input  logic                            a_ld,
+  input  logic                            a_first,
+  input  logic [3:0]                      mu_fb,
+  input  logic [3:0]                      err_neg,
+  // decision history
+  input  logic                            hist_push,
+  input  logic [1:0][5:0]                 code,
+  input  logic                            hist_latch,
+  input  logic                            hist_pending,
+  input  logic [8:2]                      hist_valid,
+  // host access on port B
+  input  logic [1:0]                      host_go,
+  input  logic                            host_wr,
+  input  logic [7:0]                      host_addr,
+  input  logic [31:0]                     host_wdata,
+  input  logic [1:0]                      host_ld,
+  output logic [1:0][31:0]                host_rdata,
+  // results
+  output logic [1:0][21:0]                fo_i,
+  output logic [1:0][21:0]                fo_q,
+  output logic [1:0][1:0][1:0][3:0][16:0] mult,
+  // u_wfb[0..1]
+  output logic [1:0]                      a_men,
+  output logic [1:0]                      a_ren,
+  output logic [7:0]                      a_addr,
+  input  logic [1:0][31:0]                a_dout,
+  output logic [1:0]                      b_men,
+  output logic [1:0]                      b_wen,
+  output logic [1:0]                      b_ren,
+  output logic [7:0]                      b_addr,
+  output logic [1:0][31:0]                b_din,
+  input  logic [1:0][31:0]                b_dout
+);
+
+  logic [1:0][7:0][5:0]  history;         // [source][age], age 0 newest
+  logic [1:0][8:2][6:0]  window;          // [source][k] {valid, idxI, idxQ} of d(n-k)
+  logic                  src_r;
+  logic [2:0]            k_r;
+  logic                  src_a;
+  logic [2:0]            k_a;
+  logic [7:0]            addr_a;
+  logic                  src_d;
+  logic [2:0]            k_d;
+  logic [7:0]            addr_d;
+  logic                  src_u;
+  logic [2:0]            k_u;
+  logic [1:0][31:0]      weight_d;
+  logic [1:0][8:0]       step_i;
+  logic [1:0][8:0]       step_q;
+  logic [1:0][27:0]      weight_u;        // applied weights, I and Q
+  logic [1:0][31:0]      weight_new;
+  logic [1:0][17:0]      prod_ii;
+  logic [1:0][17:0]      prod_qq;
+  logic [1:0][17:0]      prod_iq;
+  logic [1:0][17:0]      prod_qi;
+  logic [1:0][18:0]      term_i;
+  logic [1:0][18:0]      term_q;
+
+  function automatic logic signed [3:0] level_of(input logic [2:0] idx, input logic valid);
+    return valid ? $signed({idx, 1'b1}) : 4'sd0;
+  endfunction
+
+  // DECISION HISTORY
+  always_ff @(posedge clk) begin
+    if (hist_push) begin
+      for (int src = 0; src < 2; src++) begin
+        history[src] <= {history[src][6:0], code[src]};
+      end
+    end
+  end
+
+  // The newest decision of the running history is d(n-1) once the previous pass has
+  // sliced, else d(n-2); burst masking clears entries older than the burst.
+  always_ff @(posedge clk) begin
+    if (hist_latch) begin
+      for (int src = 0; src < 2; src++) begin
+        for (int k = 2; k <= 8; k++) begin
+          window[src][k] <= {hist_valid[k], hist_pending ? history[src][k-2] : history[src][k-1]};
+        end
+      end
+    end
+  end
+
+  // PORT A READ
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_men <= '0;
+      a_ren <= '0;
+    end else begin
+      a_men <= {2{rd}};
+      a_ren <= {2{rd}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd) begin
+      a_addr <= rd_addr;
+      src_r <= rd_src;
+      k_r <= rd_k;
+    end
+  end
+
+  // The next read reloads the address register while the macros are busy, so the
+  // tags of the word in flight move on with the macro cycle.
+  always_ff @(posedge clk) begin
+    if (a_men != '0) begin
+      src_a <= src_r;
+      k_a <= k_r;
+      addr_a <= a_addr;
+    end
+  end
+
+  // DOUT AND LMS STEP
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [6:0]         dd;
+      logic signed [3:0]  dd_i;
+      logic signed [3:0]  dd_q;
+      logic signed [4:0]  sum_i;
+      logic signed [4:0]  sum_q;
+      logic               neg_i;
+      logic               neg_q;
+      dd = (k_a <= 3'd6) ? window[src_a][k_a+2] : 7'd0;
+      dd_i = level_of(dd[5:3], dd[6]);
+      dd_q = level_of(dd[2:0], dd[6]);
+      neg_i = err_neg[2*s+1];
+      neg_q = err_neg[2*s];
+      sum_i = (neg_i ? -5'(dd_i) : 5'(dd_i)) + (neg_q ? -5'(dd_q) : 5'(dd_q));
+      sum_q = (neg_q ? -5'(dd_i) : 5'(dd_i)) - (neg_i ? -5'(dd_q) : 5'(dd_q));
+      step_i[s] = 9'($signed({sum_i, 4'b0}) >>> mu_fb);
+      step_q[s] = 9'($signed({sum_q, 4'b0}) >>> mu_fb);
+    end
+  end
+
+  logic [1:0][8:0] step_i_d;
+  logic [1:0][8:0] step_q_d;
+
+  always_ff @(posedge clk) begin
+    if (d_ld) begin
+      weight_d <= a_dout;
+      step_i_d <= step_i;
+      step_q_d <= step_q;
+      src_d <= src_a;
+      k_d <= k_a;
+      addr_d <= addr_a;
+    end
+  end
+
+  // UPDATE
+  function automatic logic [15:0] sat16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -17'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic signed [16:0] sum_i;
+      logic signed [16:0] sum_q;
+      sum_i = 17'($signed(weight_d[s][31:16])) - 17'($signed(step_i_d[s]));
+      sum_q = 17'($signed(weight_d[s][15:0])) - 17'($signed(step_q_d[s]));
+      weight_new[s] = upd ? {sat16(sum_i), sat16(sum_q)} : weight_d[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (u_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        weight_u[s] <= {weight_new[s][31:18], weight_new[s][15:2]};
+      end
+      src_u <= src_d;
+      k_u <= k_d;
+    end
+  end
+
+  // PORT B WRITE-BACK AND HOST ACCESS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_men <= '0;
+      b_wen <= '0;
+      b_ren <= '0;
+    end else begin
+      b_men <= {2{u_ld && upd}} | host_go;
+      b_wen <= {2{u_ld && upd}} | (host_go & {2{host_wr}});
+      b_ren <= host_go & {2{!host_wr}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_go != '0) begin
+      b_addr <= host_addr;
+      b_din <= {2{host_wdata}};
+    end else if (u_ld) begin
+      b_addr <= addr_d;
+      b_din <= weight_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (host_ld[s]) begin
+        host_rdata[s] <= b_dout[s];
+      end
+    end
+  end
+
+  // OLDER TERMS
+  always_ff @(posedge clk) begin
+    if (m_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        logic signed [13:0] bi;
+        logic signed [13:0] bq;
+        logic signed [3:0]  li;
+        logic signed [3:0]  lq;
+        bi = $signed(weight_u[s][27:14]);
+        bq = $signed(weight_u[s][13:0]);
+        li = level_of(window[src_u][k_u][5:3], window[src_u][k_u][6]);
+        lq = level_of(window[src_u][k_u][2:0], window[src_u][k_u][6]);
+        prod_ii[s] <= 18'(18'(bi) * 18'(li));
+        prod_qq[s] <= 18'(18'(bq) * 18'(lq));
+        prod_iq[s] <= 18'(18'(bi) * 18'(lq));
+        prod_qi[s] <= 18'(18'(bq) * 18'(li));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        term_i[s] <= 19'($signed(prod_ii[s])) - 19'($signed(prod_qq[s]));
+        term_q[s] <= 19'($signed(prod_iq[s])) + 19'($signed(prod_qi[s]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        fo_i[s] <= (a_first ? 22'd0 : fo_i[s]) + 22'($signed(term_i[s]));
+        fo_q[s] <= (a_first ? 22'd0 : fo_q[s]) + 22'($signed(term_q[s]));
+      end
+    end
+  end
+
+  // NEWEST-TAP MULTIPLES
+  // Odd multiples 1, 3, 5 and 7 of tap 1 are ready long before the slice, so the
+  // decision loop only selects them.
+  always_ff @(posedge clk) begin
+    if (mult_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          logic signed [16:0] b;
+          b = (c == 0) ? 17'($signed(weight_u[s][27:14])) : 17'($signed(weight_u[s][13:0]));
+          if (mult_zero) begin
+            b = '0;
+          end
+          mult[s][src_u][c][0] <= b;
+          mult[s][src_u][c][1] <= b + (b <<< 1);
+          mult[s][src_u][c][2] <= b + (b <<< 2);
+          mult[s][src_u][c][3] <= (b <<< 3) - b;
+        end
+      end
+    end
+  end
+
+endmodule

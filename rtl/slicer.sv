@@ -1,0 +1,127 @@
+// Newest feedback terms, subtraction and 64-QAM slice of both streams, and their error signs.
+module slicer (
+  input  logic                           clk,
+  input  logic                           q_ld,
+  input  logic                           slice_ld,
+  input  logic                           err_ld,
+  input  logic                           err_latch,
+  input  logic                           err_pending,
+  input  logic [1:0][29:0]               y_i,
+  input  logic [1:0][29:0]               y_q,
+  input  logic [1:0][21:0]               fo_i,
+  input  logic [1:0][21:0]               fo_q,
+  input  logic [1:0][1:0][1:0][3:0][16:0] mult,     // [stream][source][0 I, 1 Q][1, 3, 5, 7]
+  output logic [1:0][5:0]                code,      // {idxI, idxQ} per stream
+  output logic [3:0]                     err_neg    // {s1 I, s1 Q, s0 I, s0 Q} of symbol n-2
+);
+
+  logic [1:0][23:0] q_i;
+  logic [1:0][23:0] q_q;
+  logic [1:0][23:0] z_i;
+  logic [1:0][23:0] z_q;
+  logic [1:0][2:0]  idx_i;
+  logic [1:0][2:0]  idx_q;
+  logic [1:0][11:0] low_i;                          // clamp flags and z[9:0]
+  logic [1:0][11:0] low_q;
+  logic [1:0][11:0] flags_i;
+  logic [1:0][11:0] flags_q;
+  logic [3:0]       err_new;
+  logic [3:0]       err_last;
+  logic [3:0]       err_prev;
+
+  // OLDER TERMS
+  always_ff @(posedge clk) begin
+    if (q_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        q_i[s] <= 24'($signed(y_i[s]) >>> 8) - 24'($signed(fo_i[s]));
+        q_q[s] <= 24'($signed(y_q[s]) >>> 8) - 24'($signed(fo_q[s]));
+      end
+    end
+  end
+
+  // NEWEST TERMS AND SUM
+  // Each term is a multiple of the tap picked by |level|, inverted when its sign is
+  // negative; the missing +1 of every inversion enters the sum as a carry bit.
+  function automatic logic [1:0] magnitude(input logic [2:0] idx);
+    return idx[1:0] ^ {2{idx[2]}};
+  endfunction
+
+  function automatic logic [23:0] term(input logic [16:0] multiple, input logic negate);
+    return {{7{multiple[16]}}, multiple} ^ {24{negate}};
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [23:0] sum_i;
+      logic [23:0] sum_q;
+      sum_i = q_i[s];
+      sum_q = q_q[s];
+      for (int r = 0; r < 2; r++) begin
+        int          src;
+        logic [2:0]  di;
+        logic [2:0]  dq;
+        src = (r == 0) ? s : 1 - s;
+        di = code[src][5:3];
+        dq = code[src][2:0];
+        sum_i = sum_i + term(mult[s][src][0][magnitude(di)], !di[2]) + 24'(!di[2]);
+        sum_i = sum_i + term(mult[s][src][1][magnitude(dq)], dq[2]) + 24'(dq[2]);
+        sum_q = sum_q + term(mult[s][src][0][magnitude(dq)], !dq[2]) + 24'(!dq[2]);
+        sum_q = sum_q + term(mult[s][src][1][magnitude(di)], !di[2]) + 24'(!di[2]);
+      end
+      z_i[s] = sum_i;
+      z_q[s] = sum_q;
+    end
+  end
+
+  // SLICE
+  // decide() returns the index, the clamp flags and z[9:0], which the error sign needs.
+  function automatic logic [14:0] decide(input logic [23:0] z);
+    logic       high;
+    logic       low;
+    logic [2:0] idx;
+    high = !z[23] && (z[22:12] != '0);
+    low = z[23] && (z[22:12] != '1);
+    idx = high ? 3'd3 : low ? 3'b100 : z[12:10];
+    return {idx, high, low, z[9:0]};
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      {idx_i[s], low_i[s]} = decide(z_i[s]);
+      {idx_q[s], low_q[s]} = decide(z_q[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_ld) begin
+      for (int s = 0; s < 2; s++) begin
+        code[s] <= {idx_i[s], idx_q[s]};
+        flags_i[s] <= low_i[s];
+        flags_q[s] <= low_q[s];
+      end
+    end
+  end
+
+  // ERROR SIGNS
+  // err = level * 512 - z is negative exactly when z lies above the middle of its
+  // decision cell, or above the top cell when clamped high.
+  function automatic logic negative(input logic [11:0] low);
+    return low[11] || (!low[10] && low[9] && (low[8:0] != '0));
+  endfunction
+
+  assign err_new = {negative(flags_i[1]), negative(flags_q[1]), negative(flags_i[0]), negative(flags_q[0])};
+
+  always_ff @(posedge clk) begin
+    if (err_ld) begin
+      err_last <= err_new;
+      err_prev <= err_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (err_latch) begin
+      err_neg <= err_pending ? err_last : err_prev;
+    end
+  end
+
+endmodule
