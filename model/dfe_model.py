@@ -25,6 +25,18 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def step(value, shift):
+    """value / 2**shift rounded to nearest, ties away from zero.
+
+    A plain arithmetic shift would floor every step and drift each weight towards
+    negative values by half an LSB per update.
+    """
+    if shift == 0:
+        return value
+    half = 1 << (shift - 1)
+    return (value + half - (1 if value < 0 else 0)) >> shift
+
+
 def sat16(value):
     """Clamp to the 16-bit weight accumulator range."""
     return -32768 if value < -32768 else 32767 if value > 32767 else value
@@ -126,6 +138,7 @@ class Equalizer:
             self.offset = 0
         self.frame_count = 0
         self.link = None
+        self.burst_offset = self.offset
         self.burst_index = 0
         self.lms_on = 0
         self.decisions = ([], [])       # per stream, newest first, this burst only
@@ -149,10 +162,10 @@ class Equalizer:
         """
         self._tags(link, first, loss)
         window = self._window(sample0, sample1)
-        b = self.burst_index
+        settled = self._settled()
 
-        if b >= 2 and self.lms_on and self.lms_en:
-            self._update(window)
+        if settled >= 2 and self.lms_on and self.lms_en:
+            self._update(window, settled)
 
         weights = self.weights
         soft = []
@@ -180,7 +193,7 @@ class Equalizer:
             memory = weights[4 + s]
             for src in range(STREAMS):
                 history = self.decisions[src]
-                for k in range(1, min(FB_TAPS, len(history)) + 1):
+                for k in range(1, min(FB_TAPS, len(history), max(settled, 0)) + 1):
                     di, dq = history[k - 1]
                     word = memory[fb_address(link, src, k)]
                     bi = signed(word >> 16, 16) >> 2
@@ -212,6 +225,7 @@ class Equalizer:
     def _tags(self, link, first, loss):
         if first or self.link is None or link != self.link:
             self.link = link
+            self.burst_offset = self.offset
             self.burst_index = 0
             self.lms_on = 1 if first else 0
             self.decisions = ([], [])
@@ -232,14 +246,20 @@ class Equalizer:
         self.frame_count = (m + 1) % (DELAY_WORDS // 2)
 
         zero = ((0, 0),) * ANTENNAS
-        newest = 2 * m + 1 - self.offset
-        valid = 2 * self.burst_index + 1 - self.offset
+        newest = 2 * m + 1 - self.burst_offset
+        valid = 2 * self.burst_index + 1 - self.burst_offset
         return [self.delay_line[(newest - p) % DELAY_WORDS] if p <= valid else zero
                 for p in range(WINDOW)]
 
+    def _settled(self):
+        # Passes whose newest window position lies before the burst (the first
+        # offset // 2 of a burst) are lead-in passes. Their decisions enter neither the
+        # feedback nor LMS, so feedback and updates count passes from the first full one.
+        return self.burst_index - self.burst_offset // 2
+
     # SIGN-ERROR LMS
 
-    def _update(self, window):
+    def _update(self, window, settled):
         # Weights for symbol n take the step of symbol n-2: its error signs, the sample
         # at window position t+4 (which met tap t then) and the decisions d(n-2-k).
         link = self.link
@@ -255,8 +275,8 @@ class Equalizer:
                 for t in range(FF_TAPS):
                     xi, xq = window[t + 4][a]
                     wi, wq = unpack_weight(memory[base + t])
-                    wi = sat16(wi + ((si * xi + sq * xq) >> mu_ff))
-                    wq = sat16(wq + ((sq * xi - si * xq) >> mu_ff))
+                    wi = sat16(wi + step(si * xi + sq * xq, mu_ff))
+                    wq = sat16(wq + step(sq * xi - si * xq, mu_ff))
                     memory[base + t] = pack_weight(wi, wq)
 
             memory = self.weights[4 + s]
@@ -264,11 +284,11 @@ class Equalizer:
                 history = self.decisions[src]
                 for k in range(1, FB_TAPS + 1):
                     # history[0] is d(n-1), so d(n-2-k) is history[k + 1]
-                    di, dq = history[k + 1] if k + 1 < len(history) else (0, 0)
+                    di, dq = history[k + 1] if k + 1 < min(len(history), settled) else (0, 0)
                     address = fb_address(link, src, k)
                     bi, bq = unpack_weight(memory[address])
-                    bi = sat16(bi - (((si * di + sq * dq) << 4) >> mu_fb))
-                    bq = sat16(bq - (((sq * di - si * dq) << 4) >> mu_fb))
+                    bi = sat16(bi - step((si * di + sq * dq) << 4, mu_fb))
+                    bq = sat16(bq - step((sq * di - si * dq) << 4, mu_fb))
                     memory[address] = pack_weight(bi, bq)
 
 

@@ -89,12 +89,12 @@ class Function(unittest.TestCase):
         self.assertEqual(word & 63, 0b111000)
 
         # Third frame takes the step of the first, with signs (-1, +1) on both streams:
-        # step = ((-100 - 50) >> 6, (100 - 50) >> 6) = (-3, 0)
+        # step = round((-100 - 50) / 64, (100 - 50) / 64) = (-2, 1), ties away from zero
         before = all_weights(equalizer, 3)
         equalizer.frame(3, False, False, 0, 0)
         after = all_weights(equalizer, 3)
-        self.assertEqual(m.unpack_weight(equalizer.read_weight(0, m.ff_address(3, 0, 1))), (8189, -4096))
-        self.assertEqual(m.unpack_weight(equalizer.read_weight(0, m.ff_address(3, 1, 1))), (-7, 0))
+        self.assertEqual(m.unpack_weight(equalizer.read_weight(0, m.ff_address(3, 0, 1))), (8190, -4095))
+        self.assertEqual(m.unpack_weight(equalizer.read_weight(0, m.ff_address(3, 1, 1))), (-6, 1))
         changed = [index for index in range(len(before)) if before[index] != after[index]]
         self.assertEqual(changed, [1, 9])
 
@@ -156,6 +156,48 @@ class Function(unittest.TestCase):
                 self.assertEqual(joined.frame(6, n == 0, False, sample0, sample1),
                                  alone.frame(6, n == 0, False, sample0, sample1),
                                  f"offset {offset} frame {n}")
+
+    def test_step_rounds_half_away_from_zero(self):
+        cases = [(3, 1, 2), (-3, 1, -2), (-2, 1, -1), (-1, 1, -1), (1, 1, 1), (5, 2, 1), (6, 2, 2),
+                 (-6, 2, -2), (-5, 2, -1), (-150, 6, -2), (50, 6, 1), (7, 0, 7), (-7, 0, -7)]
+        for value, shift, expected in cases:
+            self.assertEqual(m.step(value, shift), expected, f"{value} >> {shift}")
+
+    def test_lead_in_passes_feed_no_decision_back(self):
+        # With offset 4 the first two passes of a burst read only masked samples. Their
+        # decisions must not reach the feedback of the passes after them, so the burst
+        # decides exactly as the same samples would at offset 0 two frames earlier.
+        generator = random.Random(11)
+        frames = [(random_sample(generator), random_sample(generator)) for _ in range(20)]
+        delayed = m.Equalizer()
+        direct = m.Equalizer()
+        delayed.offset = 4
+        for equalizer in (delayed, direct):
+            equalizer.lms_en = 1
+            random_weights(equalizer, 2, random.Random(4), ff_range=3000, fb_range=1500)
+        padding = (0, 0)
+        words_delayed = [delayed.frame(2, n == 0, False, *frame)
+                         for n, frame in enumerate(frames + [padding, padding])]
+        words_direct = [direct.frame(2, n == 0, False, *frame) for n, frame in enumerate(frames)]
+        self.assertEqual(words_delayed[:2], [(2 << 12)] * 2)
+        self.assertEqual(words_delayed[2:], words_direct)
+        self.assertEqual(all_weights(delayed, 2), all_weights(direct, 2))
+
+    def test_offset_is_taken_at_burst_start(self):
+        generator = random.Random(12)
+        frames = [(random_sample(generator), random_sample(generator)) for _ in range(12)]
+        changed = m.Equalizer()
+        steady = m.Equalizer()
+        for equalizer in (changed, steady):
+            random_weights(equalizer, 5, random.Random(6))
+        for n, frame in enumerate(frames):
+            if n == 6:
+                changed.offset = 2
+            self.assertEqual(changed.frame(5, n == 0, False, *frame), steady.frame(5, n == 0, False, *frame))
+        changed.frame(5, True, False, *frames[0])
+        steady.frame(5, True, False, *frames[0])
+        self.assertEqual(changed.burst_offset, 2)
+        self.assertEqual(steady.burst_offset, 0)
 
     def test_history_cleared_between_bursts(self):
         generator = random.Random(17)
