@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the requirements and the plan,
 each working concrete cases through it and recomputing its budgets. Every finding changed the plan, and
-the specification holds the fixed version. No covering test or run has been made yet, so
-every entry below is planned. A finding stays open until its covering run passes.
+the specification holds the fixed version. A finding stays open until its covering run passes. No
+covering bench run of the first table has passed yet, so every entry there is planned.
 
 Bench runs are named by their case: workload, idle, quarter, resets, spi_weights, links, framing,
 jtag, mbist, and lanes2 (a latency run of the RTL built at LANES = 2 by a project script).
@@ -72,3 +72,69 @@ case  failing case                                 status and fix               
       queued, so LMS trains across the lost        frame. It stops LMS at the point of loss until a start marker. A
       frame.                                       link change without a start marker starts a burst with LMS off.
 ====  ===========================================  ==================================================================  ==================
+
+Review of the plan changes
+--------------------------
+
+A later review read the changes to the plan (strobe layout, burst isolation, loss tag, SPI weight
+access, resets, latency definition, LMS step rounding) against the customer's requirements. It worked
+each case by hand and ran some of them on the reference model. The model's unit tests named below have
+run and pass. The bench runs are planned until they pass.
+
+=======  ========  ===========================================  ===========================================  =============================================
+finding  severity  failing case                                 fix, or reason for none                      covered by
+=======  ========  ===========================================  ===========================================  =============================================
+CR-1     high      At offset 2 the window of pass m holds       None in the design. We keep our definition   workload (FIGURE latency_cycles and LATMAX,
+                   neither sample of frame m. Its newest        and the specification states what it         planned). No run can settle which reading
+                   sample left the FIFO one frame earlier, so   covers. The reading stays open with the      the customer means.
+                   from that pop to the decision takes 28       customer (open items).
+                   cycles at four lanes, while LATMAX reads
+                   12.
+CR-2     high      At offset 4 the first two passes of a burst  Warm-up passes. Feedback and LMS count       model unit test
+                   decide on all-zero windows, and their        from settled = b - o // 2, the warm-up       test_warm_up_passes_feed_no_decision_back
+                   decisions fed back into the next passes and  words carry code 0, and the source sends     (run, passes); links (planned)
+                   trained the feedback weights. With a         o // 2 padding frames at each burst end.
+                   two-symbol echo the first 18 symbols were
+                   wrong, and the last two symbols of the
+                   burst were never decided.
+CR-3     high      The floored LMS step is about half an LSB    Both steps round to nearest, ties away       model unit test
+                   low at every update. On one long burst of    from zero, in the model and the RTL.         test_step_rounds_half_away_from_zero
+                   one link the weights drifted until about                                                  (run, passes); links (planned)
+                   nine decisions in ten were wrong after
+                   5,000 symbols (model run).
+CR-4     medium    The source cuts a frame after cycle 1 and    None in the design, because no strobe value  framing (planned), for the stated outcome of
+                   sends a gap. smp_rx takes the gap's beats    is left that a gap cannot carry. Source      a cut frame
+                   as the rest of a link-0 frame without L or   rule: a started frame is always sent
+                   status bit, so LMS trains on it and the      whole. Listed as a known weakness.
+                   host gets one word too many.
+CR-5     low       OFFSET changed from 0 to 2 before pass 10    OFFSET is taken at each burst start. A       model unit test
+                   decides symbol 9 again with its own          write in mid-burst applies from the next     test_offset_is_taken_at_burst_start (run,
+                   decision as feedback, and passes 10 to 18    burst.                                       passes); links (planned)
+                   are wrong (model run).
+CR-6     low       The rst_n row "every flop but the TAP, both  Row reworded: every flop except the TAP's,   resets (planned), which checks that no word
+                   FIFOs' pointers" reads as a list of          including both FIFOs' pointers.              survives rst_n in either FIFO
+                   exceptions, against "only rst_n clears FIFO
+                   pointers".
+=======  ========  ===========================================  ===========================================  =============================================
+
+The same review found no fault in the strobe layout, the masking bound, feedback isolation between
+bursts, the loss tag, the SPI slot timing or the software reset flushes.
+
+Open items
+----------
+
+* Latency reading (CR-1). The requirement counts from a symbol's last sample leaving the input FIFO.
+  We count from the pop of the second word of the frame whose pass writes the decision: 12 cycles at
+  four lanes and 14 at two, at every offset. At offsets of 2 and more the window's newest sample left
+  the FIFO o // 2 frames earlier (28 cycles at offset 2 with back-to-back frames at four lanes, no bound
+  with gaps). The requirement is met for the window's newest sample only at offsets 0 and 1. The
+  customer has to say which reading holds. If it is the sample reading, the offset must be limited to
+  0 and 1, or the pass must start as soon as the window's newest sample is in.
+
+Known weaknesses
+----------------
+
+* A frame cut short and followed by a gap cannot be detected by the strobe (CR-4). The interface
+  specification makes whole frames a source rule, and the integration notes repeat it.
+* The last o // 2 symbols of a burst depend on the source's padding frames. Without them they are
+  never decided, and the chip cannot tell.

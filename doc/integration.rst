@@ -26,6 +26,23 @@ It can derive both clocks from one reference and pace bursts by count, or pace w
 worst ppm difference. A frame sent beyond the contract is dropped whole and reported in STATUS[0] and
 on ``irq``.
 
+Sample source and decision receiver
+-----------------------------------
+
+Besides the rate contract, the FPGA's frame logic must keep two rules that the chip cannot check:
+
+* A started frame is always sent whole, also across a reset of the FPGA's own frame logic. A frame cut
+  short and followed by a gap is taken with the gap's beats, its missing link bits read as 0,
+  with no loss tag and no status bit, so LMS trains on
+  it and the receiver gets one decision word too many.
+* At window offset o, each burst ends with o // 2 padding frames that carry the burst's link and no
+  start marker. Their content is free. Without them the burst's last o // 2 symbols are never decided.
+
+The receiver discards the first o // 2 decision words of every burst. They are warm-up words with code
+0 in both streams, and the burst's decisions follow them in order. The host writes ``OFFSET`` between
+bursts, since a new value applies only from the next burst start, and it changes ``mu_ff`` or
+``mu_fb`` only while LMS is off or the equalizer is idle.
+
 Board-level timing
 ------------------
 

@@ -68,6 +68,12 @@ cycles holds at most T x LANES / 64 + 6 frames).
 ``smp_rx`` checks every frame and writes it into ``smp_fifo`` as two words only when it is whole and
 accepted. A dropped frame never reaches the core, and the next frame written carries the loss tag L.
 
+Counting the frame's first ``smp_clk`` cycle as cycle 0, ``smp_rx`` admits or drops the frame in cycle
+5, the cycle after its last beat. The decision uses the FIFO room, ``CTRL.run``, the datapath reset
+(or MBIST) and ``sp_reset`` as they stand in that cycle, each seen through its two-flop synchronizer.
+An admitted frame writes word 0 at the end of cycle 6 and word 1 at the end of cycle 7, even if
+``sp_reset`` or a datapath reset follows the admission. A back-to-back frame is captured meanwhile.
+
 ==========================================================  ========================================================
 case                                                        outcome
 ==========================================================  ========================================================
@@ -76,14 +82,31 @@ a 1 on a rising beat in cycles 1 to 4 of a frame            framing error: the f
 fewer than two free words in smp_fifo at the frame's end    the whole frame is dropped and STATUS[0] (overflow) set
 CTRL.run = 0, dp_reset, sp_reset or MBIST                   the frame is dropped, no status bit
 after any reset                                             frames are ignored until a 1 on a rising beat
-a frame cut short and followed by a gap                     not detectable; it is taken with the gap's beats, and the
-                                                            missing strobe bits read as 0
+a frame cut short and a new frame within its five cycles    framing error at the new frame's first cycle, the cut
+                                                            frame is dropped and the new one taken whole, with L
+a frame cut short and followed by a gap                     not detectable by the strobe: the frame is taken with the
+                                                            gap's beats, the missing strobe bits read as 0, and no
+                                                            status bit or L is set (source rules below)
 ==========================================================  ========================================================
+
+The source must keep to these rules:
+
+* Rate. Every interval of T core cycles holds at most T x LANES / 64 + 6 frames (specification, rate
+  contract).
+* Whole frames. A started frame is always sent whole, also across a reset of the source's own frame
+  logic. The chip cannot detect a frame cut short and followed by a gap, because no strobe value is
+  left that a gap cannot carry.
+* Padding. At window offset o, the source sends o // 2 padding frames at the end of every burst, with
+  the burst's link and without F, so that the burst's last o // 2 symbols are decided. Their content is
+  free.
 
 Decision port
 -------------
 
-Each processed frame gives one 16-bit decision word in ``dec_fifo``.
+Each processed frame gives one 16-bit decision word in ``dec_fifo``. At window offset o, the first
+o // 2 words of every burst are warm-up words with code 0 in both streams (the word is link x 4096).
+They carry no symbol, and the receiver discards them. The decisions of the burst's symbols follow in
+order, the last o // 2 of them on the source's padding frames.
 
 ========  =====================================================
 bits      content
@@ -165,9 +188,12 @@ addr   name      access        reset   fields
 0x0B   SYMCNT    RO            0x0000  decision words written into dec_fifo, wrapping
 =====  ========  ============  ======  ============================================================
 
-STATUS bits are sticky. ``irq`` is a flop output, so it never glitches. ``OFFSET``, ``lms_en``,
-``mu_ff`` and ``mu_fb`` are latched at the start of each pass. ``run`` reaches ``smp_rx`` through a
-synchronizer and acts at a frame boundary. The memory index used by WADDR and by the MBIST bits is
+STATUS bits are sticky. ``irq`` is a flop output, so it never glitches and follows STATUS one cycle
+later. ``OFFSET`` is taken at the first pass of each burst and holds for the whole burst. ``lms_en`` is
+taken by each pass when it reads its frame's tags. ``mu_ff`` and ``mu_fb`` are not held per pass: each
+step uses the value in the register in the cycle it is computed, so the host changes them only while
+LMS is off or the equalizer is idle. ``run`` reaches ``smp_rx`` through a synchronizer and acts at a
+frame boundary. The memory index used by WADDR and by the MBIST bits is
 the same:
 
 =====  ===========  ===========================================
@@ -180,7 +206,8 @@ index  memory       content
 =====  ===========  ===========================================
 
 WADDR memory codes 6 and 7 select no weight memory. A command to them completes at once without an
-access and a read returns 0.
+access: WCMD.busy never reads 1, STATUS[3] is set, and after a read command WDATA_LO and WDATA_HI keep
+their values.
 
 Weight words
 ------------
@@ -197,13 +224,15 @@ u_wfb[s]     link x 16 + src x 6 + (k - 1)                tap k (1 to 6) on sour
                                                           link are unused
 ===========  ===========================================  ======================================
 
-A weight access is started by writing WCMD after WADDR (and WDATA for a write). WCMD.busy reads 1 until
-the access is done, then STATUS[3] is set. After a read WDATA_LO and WDATA_HI hold the word. The
+A weight access is started by writing WCMD after WADDR (and WDATA for a write). A WCMD value other than
+1 or 2 does nothing. WCMD.busy reads 1 until the access is done, then STATUS[3] is set. After a read WDATA_LO and WDATA_HI hold the word. The
 access waits for a slot on port B of its memory:
 
 * any cycle while the equalizer is idle, meaning no pass running, no write-back pending and no frame
   waiting in ``smp_fifo``, or
-* a cycle in pass 0 or 1 of a burst (b < 2) once that memory's write-back pipeline is empty.
+* a cycle in which no pass of burst index 2 or more can still write back to that memory, counting a
+  pass whose tags are not yet read as one that can. In traffic these cycles come in passes 0 and 1 of
+  a burst, once the write-backs of the burst before have ended.
 
 It then uses port B for one cycle. If port A addresses the same word in that cycle, it is held one
 more cycle. When idle, the access starts at once. In traffic it waits at most until the next burst
@@ -223,8 +252,8 @@ SPI weight read and LMS on the same word                       the read returns 
                                                                the passes completed before the slot
 SPI port B access and port A read of the same word             the access is held one cycle
 WCMD written while busy                                        ignored
-WADDR or WDATA written while busy                              the access uses the old or the new value (order free); after a
-                                                               read, the word read overwrites WDATA
+WADDR or WDATA written while busy                              the write is ignored; the access uses the values it was started
+                                                               with, and after a read the word read overwrites WDATA
 weight access while MBIST runs                                 waits (busy = 1) until the run ends, then is served no earlier
                                                                than the second cycle after BIST_EN falls
 MBIST start while the equalizer is not idle                    refused: nothing is tested, done and fail keep their values,
@@ -235,8 +264,11 @@ functional access around a BIST_EN change                      none in the cycle
 frame while smp_fifo has fewer than two free words             dropped whole, STATUS[0] set, irq if enabled, L on the next
                                                                frame written
 STATUS event and a clearing write in the same cycle            the event wins and the bit stays set
-LATMAX clear and a new latency in the same cycle               LATMAX holds 0 or that latency (order free)
-register write during a pass                                   OFFSET, lms_en, mu_ff and mu_fb act from the next pass start
+LATMAX clear and a new latency in the same cycle               LATMAX holds that latency
+OFFSET written during a burst                                  applies from the next burst start
+lms_en written during a pass                                   applies from the next pass that reads its tags
+mu_ff or mu_fb written during a pass                           the steps computed after the write use the new value, so one
+                                                               pass may mix both
 =============================================================  =================================================================
 
 MBIST
@@ -268,9 +300,11 @@ trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR hol
 dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
             are dropped and the first one written afterwards carries L. Symbols already in
             dec_fifo are still sent.
-sp_reset    SPI keeps working. A frame being written completes and later ones are dropped. The
-            symbol being sent is cut, dec_valid falls, and dec_fifo is drained. The first symbol
-            sent afterwards is whole.
+sp_reset    SPI keeps working. A frame already admitted is written whole, and later frames are
+            dropped. The word being sent is cut: dec_valid is low from the first smp_clk cycle in
+            which dec_tx sees the synchronized reset, and the remaining nibbles are not sent.
+            dec_fifo is read and discarded one word per cycle while the reset lasts. The first
+            word sent afterwards is whole.
 ==========  ======================================================================================
 
 Test access port

@@ -32,8 +32,8 @@ The per-stream symbol rate is 140 MHz x LANES / 64, which is 8.75 Msym/s at four
 Number formats
 --------------
 
-Every right shift is arithmetic (it rounds toward minus infinity). Nothing else rounds. The weight
-accumulators saturate and the slicer clamps its index. Nothing else saturates, so every other
+Every right shift is arithmetic (it rounds toward minus infinity). The two LMS steps are the only
+values that round to nearest, with ties away from zero (section on LMS). The weight accumulators saturate and the slicer clamps its index. Nothing else saturates, so every other
 intermediate value must be carried wide enough never to overflow (table below). Wider carries give
 identical results.
 
@@ -45,6 +45,7 @@ sample word            80 bits, antenna a (0 to 3) at [20a+19:20a], I at [20a+19
 weight accumulator     16-bit two's complement per component, saturating to [-32768, 32767]
 weight word            32 bits, I accumulator at [31:16], Q accumulator at [15:0]
 applied weight         accumulator >>> 2, 14 bits
+LMS step               rnd(v, mu), v / 2^mu rounded to nearest, ties away from zero
 decision level         odd integer from -7 to 7 per component
 decision code          6 bits {idxI[2:0], idxQ[2:0]}, idx in two's complement, level = 2 idx + 1
 error sign             +1 when the error is zero or positive, -1 otherwise, per component
@@ -84,14 +85,15 @@ decision::
     d_s(n)   = levelI + j levelQ
     err_s(n) = level * 512 - z                per component
 
-d_src(n-k) is zero, and adds no term, when symbol n-k is not in the burst of symbol n (k > b). The
+d_src(n-k) is zero, and adds no term, when k > settled, that is when symbol n-k is not in the burst of
+symbol n or is a warm-up pass (section on warm-up passes). At offsets 0 and 1, settled = b. The
 decision code of stream s is {idxI[2:0], idxQ[2:0]}.
 
 LMS
 ---
 
 Weights used for symbol n are the stored weights updated with the error signs of symbol n-2, when an
-update applies. An update applies when b >= 2, the burst's ``lms_on`` is set (section on bursts) and
+update applies. An update applies when settled >= 2, the burst's ``lms_on`` is set (section on bursts) and
 ``CTRL.lms_en`` is 1. When it applies, the updated word is used and written back. Otherwise the stored
 word is used and nothing is written.
 
@@ -99,24 +101,37 @@ With sgnI and sgnQ the error signs of err_s(n-2) of the destination stream s, th
 W of stream s, antenna a and tap t is updated with xo = x_a(t+4) of symbol n, which is the sample that
 met the weight at symbol n-2::
 
-    stepI = (sgnI * xoI + sgnQ * xoQ) >>> mu_ff
-    stepQ = (sgnQ * xoI - sgnI * xoQ) >>> mu_ff
+    stepI = rnd(sgnI * xoI + sgnQ * xoQ, mu_ff)
+    stepQ = rnd(sgnQ * xoI - sgnI * xoQ, mu_ff)
     W     = sat16(W + step)                          per component
 
 The feedback weight B of destination s, source src and tap k is updated with dd = d_src(n-2-k), which
-is zero when that symbol is not in the burst::
+is zero unless k + 2 <= settled::
 
-    stepI = ((sgnI * ddI + sgnQ * ddQ) << 4) >>> mu_fb
-    stepQ = ((sgnQ * ddI - sgnI * ddQ) << 4) >>> mu_fb
+    stepI = rnd((sgnI * ddI + sgnQ * ddQ) << 4, mu_fb)
+    stepQ = rnd((sgnQ * ddI - sgnI * ddQ) << 4, mu_fb)
     B     = sat16(B - step)                          per component
 
-``mu_ff`` and ``mu_fb`` are fields of CTRL with reset values 6 and 4. The first two passes of a burst
-write nothing, and the errors of a burst's last two symbols are never applied, because the next
+rnd(v, mu) divides by 2^mu and rounds to nearest, ties away from zero::
+
+    rnd(v, 0)  = v
+    rnd(v, mu) = (v + 2^(mu-1) - 1) >> mu            when v < 0
+    rnd(v, mu) = (v + 2^(mu-1)) >> mu                otherwise
+
+For example rnd(-150, 6) = -2, rnd(50, 6) = 1, rnd(-3, 1) = -2 and rnd(-5, 2) = -1. We round because
+a floored step (v >>> mu) drifts every weight by half an LSB per update, whatever the error, so a tap
+that sees only noise walks steadily downward. In a model run of one long burst on one link
+with floored steps, the weights walked until about nine decisions in ten were wrong after 5,000
+symbols. The feedback step is exact at the reset value mu_fb = 4, but not above it.
+
+``mu_ff`` and ``mu_fb`` are fields of CTRL with reset values 6 and 4. They are used as they stand in
+each cycle, not held per pass (interface specification). The first o // 2 + 2 passes of a burst write
+nothing, and the errors of a burst's last two symbols are never applied, because the next
 burst starts again at b = 0. Since the update of tap k needs d(n-2-k), back to d(n-8), ``fbf`` keeps
 the last eight decisions of each stream.
 
-The error signs of n-2 and the decision history are latched at the start of each pass, because the
-decision and error of n-1 arrive during it (about cycle 8 at four lanes).
+The error signs of n-2 and the decision history are latched in cycle 0 of each pass, because the
+decision and error of n-1 arrive during it (cycle 9 at both lane counts, pass schedule below).
 
 Bursts and tags
 ---------------
@@ -139,9 +154,11 @@ L and F both set                                   as F alone, because the loss 
 frame written after any reset of either side also carries L. LMS therefore stops at the point of loss
 and resumes only at a start marker. A link change without a start marker starts a burst with LMS off.
 
+At every burst start ``seq`` also takes the window offset from ``OFFSET`` for the whole burst.
+
 Every processed frame gives one decision word, tagged with the link of its own frame. Each symbol
 carries its own burst index down the pipeline, and the feedback terms and updates of symbol n use
-d(n-k) only for k <= b. When bursts follow back to back, the last symbol of the first burst keeps its
+d(n-k) only for k <= settled (section on warm-up passes). When bursts follow back to back, the last symbol of the first burst keeps its
 full feedback, and the second burst sees none of its decisions.
 
 Delay line, window offset and masking
@@ -151,7 +168,9 @@ Every frame that the core processes writes its two samples into the delay line a
 index counted modulo 256: sample 0 (beats 0 to 4) at 2m and sample 1 (beats 5 to 9) at 2m+1, where m
 counts processed frames. ``u_dly_lo`` holds bits 47:0 of the sample word and ``u_dly_hi`` bits 79:48.
 
-The window offset o is ``OFFSET[5:0]`` (0 to 63 samples), latched at each pass start. The pass of
+The window offset o is ``OFFSET[5:0]`` (0 to 63 samples), taken when the frame's tags show a burst
+start and kept for the whole burst. A write to ``OFFSET`` in mid-burst therefore applies from the next
+burst. The pass of
 frame m, with burst index b, takes window position p (p = 0 is newest) from global index
 2m + 1 - o - p. A position whose sample lies before the burst's first sample reads as zero::
 
@@ -159,8 +178,33 @@ frame m, with burst index b, takes window position p (p = 0 is newest) from glob
 
 With this masking one link's samples never meet another link's weights. The offset delays the
 decision within the burst's own stream. The last o samples of a burst never reach position 0, and
-nothing drains at the burst end. Masked positions are never used as data, so the delay line needs no
-clearing after reset, and a masked position need not be read at all.
+nothing drains at the burst end. Masked positions are read like the others and replaced by zero in
+the lanes. They are never used as data, so the delay line needs no clearing after reset.
+
+Warm-up passes
+--------------
+
+With an offset of 2 or more, the first o // 2 passes of a burst read only masked positions. Their
+window is all zero, so y = 0, and because they get no feedback, z = 0 and both streams slice to code
+0. Their decision words still go out as warm-up words, with code 0 in both streams (the word is
+link x 4096). They carry no symbol.
+
+Feedback and LMS count passes from the first full pass::
+
+    settled = b - o // 2
+
+The feedback of symbol n uses d_src(n-k) only for k <= settled, an update applies only when
+settled >= 2, and the feedback update of tap k uses d_src(n-2-k) only when k + 2 <= settled. A warm-up
+decision therefore never enters a feedback term or an update. Without this rule, at o = 4 the two
+all-zero passes of a burst fed their decisions into the next ones, and with a two-symbol echo the first
+18 symbols of a burst were all wrong in a model run. At offsets 0 and 1 there is no warm-up pass.
+
+Because of the offset, the last o // 2 symbols of a burst are decided only by later passes of the same
+burst. The source therefore sends o // 2 padding frames at the end of every burst, with the burst's
+link and without F. Their samples never reach a window position that is used, so their content is
+free. A burst of N symbols then gives N + o // 2 decision words: the o // 2 warm-up words first, then
+the decisions of the N symbols in order. The receiver discards the warm-up words.
+
 
 Sample port strobe
 ------------------
@@ -201,128 +245,198 @@ input FIFO).
 Pass schedule
 -------------
 
-A pass starts when the FIFO head holds a whole frame and the previous pass has ended. ``seq`` reads the
-head frame's tags at cycle 0 without popping it. The taps run from the oldest (7) to the newest (0),
-stream 0 and then stream 1 for each tap.
+``seq`` starts a pass when the FIFO holds a whole frame beyond the words still owed to passes already
+started, ``dec_fifo`` has room and the datapath is not held. It decides in the last cycle of a pass
+period, and while nothing runs it checks in every cycle. Back-to-back passes start every 64/LANES
+cycles, and each pass overlaps the next one with its tail (the last write-backs, the lane sum and the
+slice).
 
-Weight word L + w below is word w of the current link (L = link x 16). P + w is a word of the link of the
-previous pass. Each weight memory reads each word of the link once per pass. The write-back lag is fixed
-at 4 cycles for every weight memory: a word read on port A in cycle c is written on port B in cycle
-c + 4 of the same unit, when an update applies. The last four write-backs of a pass therefore fall in
-cycles 0 to 3 of the next pass, or in the idle cycles after it. Because each word is read once per
-pass, port A and port B never address the same word in one cycle.
+Cycles are counted from the cycle in which the pass's first weight read is presented at port A (cycle
+0). A memory access is given in the cycle in which the macro's inputs are presented, one cycle after
+``seq`` drives it, and a FIFO pop in the cycle in which the read pointer moves and the delay line takes
+the head word. All lanes and both feedback memories run on this one count, because no register stage
+sits between ``seq`` and any lane. Samples cross the macro rows from the delay line's output register
+straight into the lane window registers, and lane sums go from the lane accumulators into the capture
+register of ``fff_sum``, so each crossing has a full cycle.
 
-The delay line is read at positions 11, 7, 10, 6, 9, 5, 8, 4, 3, 2, 1, 0 and written twice, 14 of every
-16 cycles. A lane needs x(t) to multiply and x(t+4) for the update of tap t. In this order a lane never
-holds more than five samples, also across back-to-back passes, and each sample is read no later than
-the cycle of the first weight read of its tap (for x(t+4)) or the cycle after (for x(t)). The frame's two
-samples leave the FIFO just before the taps that use them, and each is written at least one cycle before
-it is first read, so the delay line needs no bypass path.
+===========================================  =========  =========
+event of pass n                              LANES = 4  LANES = 2
+===========================================  =========  =========
+start decided in seq                         -7         -7
+frame tags read at the FIFO head, no pop     -2         -2
+history and error signs of n-2 latched       0          0
+feedforward weight reads, port A of u_wff    0 to 15    0 to 31
+feedback weight reads, port A of u_wfb       4 to 15    20 to 31
+word 0 (sample 0) leaves smp_fifo            11         22
+word 1 (sample 1) leaves smp_fifo            13         27
+sample 0 written into the delay line (2m)    20         24
+sample 1 written into the delay line (2m+1)  21         28
+last write-back on port B                    18         34
+lane sums captured in fff_sum                21         37
+slice of both streams                        24         40
+decision word written into dec_fifo          25         41
+===========================================  =========  =========
 
-Every memory access in the tables is in the cycle in which the memory's inputs are presented. A unit
-that receives the pass start through register stages runs that fixed number of cycles behind ``seq``.
-Lanes 0 and 1 sit across the row gap from the delay line and run 2 cycles behind it. The table gives
-each memory's accesses in its own unit's cycle count.
+Delay line
+~~~~~~~~~~
 
-At four lanes, lane a serves antenna a and reads port A of ``u_wff[a]``. The ``u_wfb`` columns hold for
-both feedback memories, each serving its destination stream. Feedback word w = src x 6 + (k - 1) is
-read in cycle w.
+The window is read in the order 11, 7, 10, 6, 9, 5, 8, 4, 3, 2, 1, 0, in these cycles:
 
-=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
-cycle  tap  stream  port A word  port B write-back              delay line                   smp_fifo      u_wfb port A       u_wfb port B
-=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
-0      7    0       L+7          P+1 (cycle 12, previous pass)  read p11                                   L+0 (src 0, k 1)
-1      7    1       L+15         P+9 (cycle 13, previous pass)  read p7                                    L+1 (src 0, k 2)
-2      6    0       L+6          P+0 (cycle 14, previous pass)  read p10                                   L+2 (src 0, k 3)
-3      6    1       L+14         P+8 (cycle 15, previous pass)  read p6                                    L+3 (src 0, k 4)
-4      5    0       L+5          L+7 (cycle 0)                  read p9                                    L+4 (src 0, k 5)   L+0
-5      5    1       L+13         L+15 (cycle 1)                 read p5                                    L+5 (src 0, k 6)   L+1
-6      4    0       L+4          L+6 (cycle 2)                  read p8                                    L+6 (src 1, k 1)   L+2
-7      4    1       L+12         L+14 (cycle 3)                 read p4                                    L+7 (src 1, k 2)   L+3
-8      3    0       L+3          L+5 (cycle 4)                                                             L+8 (src 1, k 3)   L+4
-9      3    1       L+11         L+13 (cycle 5)                 read p3                                    L+9 (src 1, k 4)   L+5
-10     2    0       L+2          L+4 (cycle 6)                                                             L+10 (src 1, k 5)  L+6
-11     2    1       L+10         L+12 (cycle 7)                 read p2                      pop sample 0  L+11 (src 1, k 6)  L+7
-12     1    0       L+1          L+3 (cycle 8)                  write sample 0 (index 2m)                                     L+8
-13     1    1       L+9          L+11 (cycle 9)                 read p1                      pop sample 1                     L+9
-14     0    0       L+0          L+2 (cycle 10)                 write sample 1 (index 2m+1)                                   L+10
-15     0    1       L+8          L+10 (cycle 11)                read p0                                                       L+11
-=====  ===  ======  ===========  =============================  ===========================  ============  =================  ============
+===============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+window position  11   7    10   6    9    5    8    4    3    2    1    0
+===============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+LANES = 4        -5   -3   -2   -1   0    1    2    3    6    8    10   12
+LANES = 2        -5   -3   -2   -1   1    2    5    6    13   17   21   26
+===============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-At two lanes, lane l (0 or 1) serves antennas l and l + 2, interleaved within each tap, so that taps 1
-and 0 of every antenna still close the pass. The lane alternates between ``u_wff[l]`` (even cycles)
-and ``u_wff[l+2]`` (odd cycles), and each memory keeps its write-back on its own cycle parity.
+* A word read in cycle c is registered beside the macro in c + 1, goes onto the sample bus in c + 2
+  and sits in the lane's window registers from c + 4. Position t + 4 (for the update of tap t) is
+  there by the cycle of tap t's first weight read, and position t (for the product) two cycles later.
+* A lane holds at most five samples, one register for positions 11 to 8 and four for positions 7 to 0,
+  used in turn. This also holds across back-to-back passes.
+* At offset 0, positions 1 and 0 are the two words just popped from ``smp_fifo``, and at offset 1
+  position 0 is word 0. These positions are not read from the macro. The popped word goes onto the
+  sample bus in the cycle that the macro word would have used (read cycle + 2), because it is written
+  into the macro only after it is needed.
+* A write never meets a read in one cycle, and each write comes at least two cycles before the first
+  macro read of its sample. At four lanes they fall in cycles 4 and 5 of the next pass.
+* At four lanes the macro is busy in 14 of every 16 cycles at offsets of 2 and more, 13 at offset 1 and
+  12 at offset 0.
 
-=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
-cycle  tap  stream  antenna  port A           port B write-back  delay line                   smp_fifo      u_wfb port A  u_wfb port B
-=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
-0      7    0       l        u_wff[l] L+7     u_wff[l] P+0       read p11                                   L+0
-1      7    0       l+2      u_wff[l+2] L+7   u_wff[l+2] P+0     read p7                                    L+1
-2      7    1       l        u_wff[l] L+15    u_wff[l] P+8                                                  L+2
-3      7    1       l+2      u_wff[l+2] L+15  u_wff[l+2] P+8                                                L+3
-4      6    0       l        u_wff[l] L+6     u_wff[l] L+7       read p10                                   L+4           L+0
-5      6    0       l+2      u_wff[l+2] L+6   u_wff[l+2] L+7     read p6                                    L+5           L+1
-6      6    1       l        u_wff[l] L+14    u_wff[l] L+15                                                 L+6           L+2
-7      6    1       l+2      u_wff[l+2] L+14  u_wff[l+2] L+15                                               L+7           L+3
-8      5    0       l        u_wff[l] L+5     u_wff[l] L+6       read p9                                    L+8           L+4
-9      5    0       l+2      u_wff[l+2] L+5   u_wff[l+2] L+6     read p5                                    L+9           L+5
-10     5    1       l        u_wff[l] L+13    u_wff[l] L+14                                                 L+10          L+6
-11     5    1       l+2      u_wff[l+2] L+13  u_wff[l+2] L+14                                               L+11          L+7
-12     4    0       l        u_wff[l] L+4     u_wff[l] L+5       read p8                                                  L+8
-13     4    0       l+2      u_wff[l+2] L+4   u_wff[l+2] L+5     read p4                                                  L+9
-14     4    1       l        u_wff[l] L+12    u_wff[l] L+13                                                               L+10
-15     4    1       l+2      u_wff[l+2] L+12  u_wff[l+2] L+13                                                             L+11
-16     3    0       l        u_wff[l] L+3     u_wff[l] L+4
-17     3    0       l+2      u_wff[l+2] L+3   u_wff[l+2] L+4     read p3
-18     3    1       l        u_wff[l] L+11    u_wff[l] L+12
-19     3    1       l+2      u_wff[l+2] L+11  u_wff[l+2] L+12
-20     2    0       l        u_wff[l] L+2     u_wff[l] L+3
-21     2    0       l+2      u_wff[l+2] L+2   u_wff[l+2] L+3     read p2
-22     2    1       l        u_wff[l] L+10    u_wff[l] L+11
-23     2    1       l+2      u_wff[l+2] L+10  u_wff[l+2] L+11                                 pop sample 0
-24     1    0       l        u_wff[l] L+1     u_wff[l] L+2       write sample 0 (index 2m)
-25     1    0       l+2      u_wff[l+2] L+1   u_wff[l+2] L+2     read p1
-26     1    1       l        u_wff[l] L+9     u_wff[l] L+10
-27     1    1       l+2      u_wff[l+2] L+9   u_wff[l+2] L+10                                 pop sample 1
-28     0    0       l        u_wff[l] L+0     u_wff[l] L+1       write sample 1 (index 2m+1)
-29     0    0       l+2      u_wff[l+2] L+0   u_wff[l+2] L+1     read p0
-30     0    1       l        u_wff[l] L+8     u_wff[l] L+9
-31     0    1       l+2      u_wff[l+2] L+8   u_wff[l+2] L+9
-=====  ===  ======  =======  ===============  =================  ===========================  ============  ============  ============
+Weight memories
+~~~~~~~~~~~~~~~
 
-In cycles 0 to 3 the port B column shows the write-back of the previous pass, which happens only when
-that pass updated. The newest feedback weights (k = 1) are read in cycles 0 and 6, so their multiples
-(1, 3, 5 and 7 times the tap) are formed well before the slice.
+Each lane presents one weight read per cycle. Word L + w is word w of the current link (L = link x 16),
+and P + w is a word of the link of the previous pass. At four lanes, lane a reads ``u_wff[a]`` in cycle
+c at word L + stream x 8 + tap, with tap = 7 - c // 2 and stream = c mod 2. At two lanes, lane l
+reads ``u_wff[l]`` in even cycles and ``u_wff[l+2]`` in odd cycles, with tap = 7 - c // 4 and
+stream = (c mod 4) // 2, so taps 1 and 0 of every antenna still close the pass.
+
+A word read on port A in cycle c is written back on port B of the same memory in cycle c + 3, when the
+pass updates: DOUT is registered in c + 1, the step is added and saturated in c + 2, and port B is
+presented in c + 3. The same lag holds in ``fbf``. The last three write-backs of a pass fall in cycles 0
+to 2 of the next pass. Each word is read once per pass, so port A and port B never address one word in
+one cycle. At two lanes each ``u_wff`` memory is read in cycles of one parity and written in cycles of
+the other.
+
+Both feedback memories read the same word in each cycle, each for its own destination stream. The
+order is taps 6 to 2 of source 0, taps 6 to 2 of source 1, then tap 1 of source 0 and tap 1 of source 1.
+``fbf`` accumulates the ten older terms, and turns the two tap-1 words into the multiples 1, 3, 5 and 7
+of the tap. Both are ready in cycle 64/LANES + 3 (19 at four lanes), and the slice uses them in cycle
+64/LANES + 8.
+
+The tables give one period with passes back to back: pass n of link L follows pass n-1 of link P. Port B
+shows a write-back only when its pass updates. The last column gives the latch of pass n and the tail of
+pass n-1.
+
+Four lanes (lane a, antenna a):
+
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
+cycle  u_wff port A  u_wff port B  delay line                     smp_fifo    u_wfb port A       u_wfb port B  pass n-1 and pass n
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
+0      L+7           P+9           read p9                                                       P+7           history and error signs latched
+1      L+15          P+0           read p5                                                       P+0
+2      L+6           P+8           read p8                                                       P+6
+3      L+14          L+7           read p4
+4      L+5           L+15          write 2m-2 (pass n-1)                      L+5 (src 0, k 6)
+5      L+13          L+6           write 2m-1 (pass n-1)                      L+4 (src 0, k 5)                 n-1: lane sums captured
+6      L+4           L+14          read p3                                    L+3 (src 0, k 4)                 n-1: lanes summed
+7      L+12          L+5                                                      L+2 (src 0, k 3)   L+5           n-1: shift, older terms subtracted
+8      L+3           L+13          read p2                                    L+1 (src 0, k 2)   L+4           n-1: newest terms, slice
+9      L+11          L+4                                                      L+11 (src 1, k 6)  L+3           n-1: decision written
+10     L+2           L+12          read p1 (not at offset 0)                  L+10 (src 1, k 5)  L+2
+11     L+10          L+3           read p11 of n+1                pop word 0  L+9 (src 1, k 4)   L+1
+12     L+1           L+11          read p0 (not at offsets 0, 1)              L+8 (src 1, k 3)   L+11
+13     L+9           L+2           read p7 of n+1                 pop word 1  L+7 (src 1, k 2)   L+10
+14     L+0           L+10          read p10 of n+1                            L+0 (src 0, k 1)   L+9
+15     L+8           L+1           read p6 of n+1                             L+6 (src 1, k 1)   L+8
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
+
+Two lanes (lane l serves antennas l and l + 2; [l] and [l+2] name ``u_wff[l]`` and ``u_wff[l+2]``):
+
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
+cycle  u_wff port A  u_wff port B  delay line                     smp_fifo    u_wfb port A       u_wfb port B  pass n-1 and pass n
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
+0      [l] L+7       [l+2] P+0                                                                   P+7           history and error signs latched
+1      [l+2] L+7     [l] P+8       read p9                                                       P+0
+2      [l] L+15      [l+2] P+8     read p5                                                       P+6
+3      [l+2] L+15    [l] L+7
+4      [l] L+6       [l+2] L+7
+5      [l+2] L+6     [l] L+15      read p8                                                                     n-1: lane sums captured
+6      [l] L+14      [l+2] L+15    read p4                                                                     n-1: lanes summed
+7      [l+2] L+14    [l] L+6                                                                                   n-1: shift, older terms subtracted
+8      [l] L+5       [l+2] L+6                                                                                 n-1: newest terms, slice
+9      [l+2] L+5     [l] L+14                                                                                  n-1: decision written
+10     [l] L+13      [l+2] L+14
+11     [l+2] L+13    [l] L+5
+12     [l] L+4       [l+2] L+5
+13     [l+2] L+4     [l] L+13      read p3
+14     [l] L+12      [l+2] L+13
+15     [l+2] L+12    [l] L+4
+16     [l] L+3       [l+2] L+4
+17     [l+2] L+3     [l] L+12      read p2
+18     [l] L+11      [l+2] L+12
+19     [l+2] L+11    [l] L+3
+20     [l] L+2       [l+2] L+3                                                L+5 (src 0, k 6)
+21     [l+2] L+2     [l] L+11      read p1 (not at offset 0)                  L+4 (src 0, k 5)
+22     [l] L+10      [l+2] L+11                                   pop word 0  L+3 (src 0, k 4)
+23     [l+2] L+10    [l] L+2                                                  L+2 (src 0, k 3)   L+5
+24     [l] L+1       [l+2] L+2     write 2m                                   L+1 (src 0, k 2)   L+4
+25     [l+2] L+1     [l] L+10                                                 L+11 (src 1, k 6)  L+3
+26     [l] L+9       [l+2] L+10    read p0 (not at offsets 0, 1)              L+10 (src 1, k 5)  L+2
+27     [l+2] L+9     [l] L+1       read p11 of n+1                pop word 1  L+9 (src 1, k 4)   L+1
+28     [l] L+0       [l+2] L+1     write 2m+1                                 L+8 (src 1, k 3)   L+11
+29     [l+2] L+0     [l] L+9       read p7 of n+1                             L+7 (src 1, k 2)   L+10
+30     [l] L+8       [l+2] L+9     read p10 of n+1                            L+0 (src 0, k 1)   L+9
+31     [l+2] L+8     [l] L+0       read p6 of n+1                             L+6 (src 1, k 1)   L+8
+=====  ============  ============  =============================  ==========  =================  ============  ==================================
 
 SPI weight accesses use port B only in the slots that the interface specification gives: while the
-equalizer is idle, or in passes 0 and 1 of a burst once the write-back pipeline of that memory is
-empty. Three lanes cannot
-share four antennas evenly, so ``LANES`` takes only 2 or 4.
+equalizer is idle, or in a cycle where no pass of burst index 2 or more can still write back. A pass
+whose tags have not been read yet counts as one that writes back. The access is held one more cycle
+when port A presents the same word in the cycle the access would use. Three lanes cannot share four
+antennas evenly, so ``LANES`` takes only 2 or 4.
 
 Latency
 -------
 
-Latency runs from the read of a frame's second word out of ``smp_fifo`` to the write of its decision
-word into ``dec_fifo``. It must be at most 26 core cycles. Our budget at four lanes is 12:
+We count latency from the pop of a frame's second word out of ``smp_fifo`` to the write of that
+frame's decision word into ``dec_fifo``. The customer's requirements (fixed latencies) allow at most 26
+core cycles. The RTL keeps the worst value in ``LATMAX``. At four lanes the chain is:
 
-===========================================================================  ======
-step                                                                         cycles
-===========================================================================  ======
-second word popped (cycle 13) to the last delay-line read (cycle 15)         2
-samples to lanes 0 and 1 across the row gap, registered on both sides        2
-last weight read of lanes 0 and 1 to its SRAM output register                2
-LMS step of that weight                                                      1
-complex multiply                                                             2
-accumulate                                                                   1
-sum over the lanes and shift by 8                                            1
-feedback subtraction and slice, both streams                                 1
-total, decision written in cycle 25                                          12
-===========================================================================  ======
+===============================================  =====  ======
+step                                             cycle  cycles
+===============================================  =====  ======
+second word popped                               13
+last weight read presented at port A             15     2
+weight DOUT registered beside the macro          16     1
+LMS step added and saturated                     17     1
+complex products                                 18     1
+products combined into one complex term          19     1
+lane accumulator                                 20     1
+lane sums captured in ``fff_sum``                21     1
+sum over the lanes                               22     1
+shift by 8, older feedback terms subtracted      23     1
+newest feedback terms and slice, both streams    24     1
+decision word written into ``dec_fifo``          25     1
+total                                                   12
+===============================================  =====  ======
 
-At two lanes the last weight read is 4 cycles after the second word's pop instead of 2, so the budget
-is 14. The slicer loop (a mux of tap multiples, a five-input carry-save sum, a carry-propagate add and
-the slice) closes in one cycle with no timing exception, about 5.3 ns of 6.6 ns usable at the slow
-corner. The RTL keeps the worst latency in ``LATMAX``.
+At two lanes the second word is popped in cycle 27 and the last weight read comes in cycle 31, so the
+same chain gives 14 (decision written in cycle 41). The schedule is fixed, so every pass has this
+latency. RTL simulation against the model measured 12 cycles at four lanes and 14 at two. The slicer loop
+(a mux of tap multiples, a five-input carry-save sum, a carry-propagate add and the slice) closes in one
+cycle with no timing exception, about 5.3 ns of 6.6 ns usable at the slow corner.
+
+The figure counts from the frame whose pass writes the decision, which is not always the frame that
+holds the window's newest sample. The decision of pass m uses window position 0, global sample
+2m + 1 - o. At offsets 0 and 1 that is a sample of frame m itself. At offset 1 it is word 0, popped two
+cycles before word 1 at four lanes and five at two, which gives 14 and 19 cycles. At offsets of 2 and
+more, the window's newest sample left the FIFO o // 2 frames earlier. With back-to-back frames at
+offset 2 that is 16 + 12 = 28 cycles at four lanes and 32 + 14 = 46 at two, and with gaps between
+frames it has no bound, while ``LATMAX`` still reads 12 or 14. The requirement's 26 cycles is therefore
+met for the frame that carries the symbol's decision, and for the window's newest sample only at offsets
+0 and 1. Which reading the customer means is still open (design review, open items).
 
 Resets
 ------
@@ -335,8 +449,9 @@ side never sees a pointer jump, a phantom word or a replay.
 =============  ============================  ==================================================  ==========================
 reset          source                        clears                                              minimum length
 =============  ============================  ==================================================  ==========================
-rst_n          pad, asynchronous assertion   every flop but the TAP, both FIFOs' pointers,       200 ns (10 smp_clk cycles)
-                                             released through rst_sync in core_clk and smp_clk
+rst_n          pad, asynchronous assertion   every flop except the TAP's, including both FIFOs'  200 ns (10 smp_clk cycles)
+                                             pointers, released through rst_sync in core_clk
+                                             and smp_clk
 trst_n         pad                           the TAP alone (so do 5 TCK cycles with TMS high)    100 ns (one TCK cycle)
 dp_reset       CTRL[2], level                seq, delay-line control, lanes, fbf, slicer         64 core cycles
 sp_reset       CTRL[3], synchronized         smp_rx and dec_tx                                   16 smp_clk cycles
@@ -353,12 +468,13 @@ What each reset does in mid-traffic:
   the cycle in which ``rst_n`` falls may be corrupt, because the assertion is asynchronous to the SRAM
   clock. The host therefore rewrites the weights after a reset in traffic.
 * ``trst_n`` abandons a TAP shift. EXTEST and SCAN end, so the pads return to the core.
-* ``dp_reset`` ends the pass in progress without a decision. Write-backs not yet issued are dropped,
+* ``dp_reset`` ends the pass in progress without a decision. Write-backs not yet presented are dropped,
   so each weight word holds its value from before or after the interrupted update. The core side of ``smp_fifo`` discards words, ``dec_fifo``
   is not written, and ``smp_rx`` drops frames.
 * ``sp_reset`` lets a frame that is being written into ``smp_fifo`` complete and drops later frames.
-  The symbol on the decision port is cut (``dec_valid`` falls), ``dec_fifo`` is drained, and the core
-  keeps processing the frames it holds.
+  The word on the decision port is cut: ``dec_valid`` is low from the first ``smp_clk`` cycle in
+  which ``dec_tx`` sees the reset, and its remaining nibbles are never sent. ``dec_fifo`` is drained
+  one word per cycle, and the core keeps processing the frames it holds.
 
 What the first access after each reset sees:
 
@@ -514,8 +630,10 @@ on the final layout.
 Verification status
 -------------------
 
-This specification comes before the RTL and the model, and nothing in it has been checked by
-simulation yet. The rate-contract frame counts and the schedule's five-sample window and read
-deadlines come from short cycle counts that we ran while writing this note. They are not project
-scripts, and the bench's framing and workload runs are what check them. The floorplan figures use
-the instance estimate and will be replaced by the floorplan script's report.
+The reference model implements the arithmetic, the LMS rounding, the warm-up passes and the offset
+taken at burst start, and its 16 unit tests run and pass. The pass schedule above is read from the RTL
+(``seq``, the lanes and ``fbf``), and the latency of 12 and 14 cycles was measured in RTL simulation
+against the model at both lane counts. The bench runs that cover the review findings are planned until
+they pass (design review). The rate-contract frame counts come from a hand count of the FIFO handshake
+and are checked by the bench's framing and workload runs. The floorplan figures use the instance
+estimate and will be replaced by the floorplan script's report.

@@ -253,7 +253,7 @@ class Equalizer:
 
     def _settled(self):
         # Passes whose newest window position lies before the burst (the first
-        # offset // 2 of a burst) are lead-in passes. Their decisions enter neither the
+        # offset // 2 of a burst) are warm-up passes. Their decisions enter neither the
         # feedback nor LMS, so feedback and updates count passes from the first full one.
         return self.burst_index - self.burst_offset // 2
 

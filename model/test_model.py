@@ -163,7 +163,7 @@ class Function(unittest.TestCase):
         for value, shift, expected in cases:
             self.assertEqual(m.step(value, shift), expected, f"{value} >> {shift}")
 
-    def test_lead_in_passes_feed_no_decision_back(self):
+    def test_warm_up_passes_feed_no_decision_back(self):
         # With offset 4 the first two passes of a burst read only masked samples. Their
         # decisions must not reach the feedback of the passes after them, so the burst
         # decides exactly as the same samples would at offset 0 two frames earlier.
