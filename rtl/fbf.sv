@@ -63,6 +63,8 @@ module fbf (
   logic [1:0][31:0]      weight_d;
   logic [1:0][8:0]       step_i;
   logic [1:0][8:0]       step_q;
+  logic [1:0]            up_i;            // step rounds up by one
+  logic [1:0]            up_q;
   logic [1:0][27:0]      weight_u;        // applied weights, I and Q
   logic [1:0][31:0]      weight_new;
   logic [1:0][17:0]      prod_ii;
@@ -127,6 +129,19 @@ module fbf (
   end
 
   // DOUT AND LMS STEP
+  // Steps are rounded as in the lanes, as a floor and a round-up bit that the update
+  // subtracts as its borrow.
+  function automatic logic round_up(input logic [8:0] value, input logic [3:0] shift);
+    logic [15:0] wide;
+    logic [15:0] below;
+    if (shift == 4'd0) begin
+      return 1'b0;
+    end
+    wide = 16'($signed(value));
+    below = (16'd1 << (shift - 4'd1)) - 16'd1;
+    return wide[shift-4'd1] && (!wide[15] || ((wide & below) != 16'd0));
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       logic [6:0]         dd;
@@ -145,17 +160,23 @@ module fbf (
       sum_q = (neg_q ? -5'(dd_i) : 5'(dd_i)) - (neg_i ? -5'(dd_q) : 5'(dd_q));
       step_i[s] = 9'($signed({sum_i, 4'b0}) >>> mu_fb);
       step_q[s] = 9'($signed({sum_q, 4'b0}) >>> mu_fb);
+      up_i[s] = round_up({sum_i, 4'b0}, mu_fb);
+      up_q[s] = round_up({sum_q, 4'b0}, mu_fb);
     end
   end
 
   logic [1:0][8:0] step_i_d;
   logic [1:0][8:0] step_q_d;
+  logic [1:0]      up_i_d;
+  logic [1:0]      up_q_d;
 
   always_ff @(posedge clk) begin
     if (d_ld) begin
       weight_d <= a_dout;
       step_i_d <= step_i;
       step_q_d <= step_q;
+      up_i_d <= up_i;
+      up_q_d <= up_q;
       src_d <= src_a;
       k_d <= k_a;
       addr_d <= addr_a;
@@ -176,8 +197,8 @@ module fbf (
     for (int s = 0; s < 2; s++) begin
       logic signed [16:0] sum_i;
       logic signed [16:0] sum_q;
-      sum_i = 17'($signed(weight_d[s][31:16])) - 17'($signed(step_i_d[s]));
-      sum_q = 17'($signed(weight_d[s][15:0])) - 17'($signed(step_q_d[s]));
+      sum_i = 17'($signed(weight_d[s][31:16])) - 17'($signed(step_i_d[s])) - 17'(up_i_d[s]);
+      sum_q = 17'($signed(weight_d[s][15:0])) - 17'($signed(step_q_d[s])) - 17'(up_q_d[s]);
       weight_new[s] = upd ? {sat16(sum_i), sat16(sum_q)} : weight_d[s];
     end
   end

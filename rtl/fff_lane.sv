@@ -72,6 +72,8 @@ module fff_lane #(
   logic [ANTS-1:0][31:0] weight_d;
   logic [11:0]           step_i;
   logic [11:0]           step_q;
+  logic                  up_i;            // step rounds up by one
+  logic                  up_q;
   logic [31:0]           weight_new;
   logic [27:0]           weight_u;        // applied weights, I and Q
   logic [23:0]           prod_ii;
@@ -142,7 +144,20 @@ module fff_lane #(
   end
 
   // DOUT AND LMS STEP
-  // The step of symbol n-2 is s * conj(x(t+4)) scaled by mu_ff.
+  // The step of symbol n-2 is s * conj(x(t+4)) scaled by mu_ff, rounded to nearest with
+  // ties away from zero. It is kept as the floor and a round-up bit, which enters the
+  // update add as its carry, so no adder is placed in series with the shift.
+  function automatic logic round_up(input logic [11:0] value, input logic [3:0] shift);
+    logic [15:0] wide;
+    logic [15:0] below;
+    if (shift == 4'd0) begin
+      return 1'b0;
+    end
+    wide = 16'($signed(value));
+    below = (16'd1 << (shift - 4'd1)) - 16'd1;
+    return wide[shift-4'd1] && (!wide[15] || ((wide & below) != 16'd0));
+  endfunction
+
   always_comb begin
     logic [19:0]        x;
     logic signed [11:0] xi;
@@ -160,10 +175,14 @@ module fff_lane #(
     sum_q = (neg_q ? -xi : xi) - (neg_i ? -xq : xq);
     step_i = 12'(sum_i >>> mu_ff);
     step_q = 12'(sum_q >>> mu_ff);
+    up_i = round_up(sum_i, mu_ff);
+    up_q = round_up(sum_q, mu_ff);
   end
 
   logic [11:0] step_i_d;
   logic [11:0] step_q_d;
+  logic        up_i_d;
+  logic        up_q_d;
 
   always_ff @(posedge clk_lms) begin
     for (int j = 0; j < ANTS; j++) begin
@@ -177,6 +196,8 @@ module fff_lane #(
     if (d_ld) begin
       step_i_d <= step_i;
       step_q_d <= step_q;
+      up_i_d <= up_i;
+      up_q_d <= up_q;
       stream_d <= stream_a;
       ant_d <= ant_a;
       addr_d <= addr_a;
@@ -198,8 +219,8 @@ module fff_lane #(
     logic signed [16:0] sum_i;
     logic signed [16:0] sum_q;
     w = weight_d[(ANTS == 1) ? 0 : ant_d];
-    sum_i = 17'($signed(w[31:16])) + 17'($signed(step_i_d));
-    sum_q = 17'($signed(w[15:0])) + 17'($signed(step_q_d));
+    sum_i = 17'($signed(w[31:16])) + 17'($signed(step_i_d)) + 17'(up_i_d);
+    sum_q = 17'($signed(w[15:0])) + 17'($signed(step_q_d)) + 17'(up_q_d);
     weight_new = upd ? {sat16(sum_i), sat16(sum_q)} : w;
   end
 

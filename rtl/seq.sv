@@ -337,7 +337,7 @@ module seq #(
   pass_t            pass0;
   pass_t            pass1;
   logic [1:0]       late;                 // burst index 2 or more, per period
-  logic [5:0]       offset;               // window offset of the newest pass
+  logic [5:0]       offset;               // window offset of the current burst
   logic [7:0]       wptr;
   logic [3:0]       link;
   logic [5:0]       bidx;
@@ -359,8 +359,10 @@ module seq #(
   logic [3:0]       gate_n;
   logic             burst_start;
   logic [5:0]       index;
+  logic [5:0]       burst_offset;
   logic             on;
   int               limit;
+  int               settled;
   logic [3:0]       link_n;
   logic [5:0]       bidx_n;
   logic             lms_on_n;
@@ -406,34 +408,42 @@ module seq #(
       phase_n = (start || live[0]) ? 7'd0 : 7'(PL - 1);
       if (start) begin
         pass0_n = '0;
-        offset_n = win_offset;
-        pass0_n.base = wptr + 8'd1 - 8'(win_offset);
+        pass0_n.base = wptr + 8'd1 - 8'(offset);
         pass0_n.wbase = wptr;
-        pass0_n.bypass = {win_offset == 6'd1, win_offset == 6'd0};
+        pass0_n.bypass = {offset == 6'd1, offset == 6'd0};
         wptr_n = wptr + 8'd2;
         owed_n = owed_n + 3'd2;
       end
     end
 
     // burst state from the frame's tags
+    // The offset is taken only at a burst start. The pass has then already read with
+    // the old one, which is harmless because every macro read of a burst's first pass
+    // is masked, and only the bypass of the newest samples is chosen again here.
     burst_start = fifo_tag[5] || fresh || (fifo_tag[3:0] != link);
     index = burst_start ? 6'd0 : (bidx == 6'd63) ? 6'd63 : bidx + 6'd1;
+    burst_offset = burst_start ? win_offset : offset;
     on = burst_start ? fifo_tag[5] : (lms_on && !fifo_tag[6]);
-    limit = 2 * int'(index) + 1 - int'(offset);
+    limit = 2 * int'(index) + 1 - int'(burst_offset);
+    settled = int'(index) - int'(burst_offset[5:1]);
     if (live[0] && (phase == 7'(TAG))) begin
       link_n = fifo_tag[3:0];
       bidx_n = index;
+      offset_n = burst_offset;
       lms_on_n = on;
       fresh_n = 1'b0;
       late_n[0] = (index >= 6'd2);
       pass0_n.link = fifo_tag[3:0];
-      pass0_n.upd = (index >= 6'd2) && on && lms_en;
-      pass0_n.mzero = (index == 6'd0);
+      pass0_n.bypass = {burst_offset == 6'd1, burst_offset == 6'd0};
+
+      // feedback and LMS count from the first pass whose newest position is in the burst
+      pass0_n.upd = (settled >= 2) && on && lms_en;
+      pass0_n.mzero = (settled < 1);
       for (int p = 0; p < 12; p++) begin
         pass0_n.mask[p] = (p > limit);
       end
       for (int k = 2; k <= 8; k++) begin
-        pass0_n.hvalid[k-2] = (k <= int'(index));
+        pass0_n.hvalid[k-2] = (k <= settled);
       end
     end
 
