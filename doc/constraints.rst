@@ -89,8 +89,8 @@ irq                    7.14 ns           level output of a flop, one core period
 trst_n                 50 ns             resets the TAP alone and is released with TMS high
 rst_n, func            7.14 ns           reaches only the ``rst_sync`` flops, whose release is
                                          synchronised again
-rst_n, capture         20 ns             bypasses ``rst_sync`` into every flop; the tester moves it
-                                         half a scan period away from the capture edge
+rst_n, capture         20 ns             bypasses ``rst_sync`` into every flop, and the tester moves
+                                         it half a scan period away from the capture edge
 dec_clk, shift and     40 ns             carries scan_clk, which the tester does not sample
 capture
 =====================  ================  ============================================================
@@ -117,7 +117,7 @@ core_clk and smp_clk        7.14 ns   Gray pointer bits settle within one period
 core_clk and tck            7.14 ns   MBIST start (``pulse_sync``) and the MBIST status read in
                                       Capture-DR, which is static by then
 smp_clk and tck             20 ns     boundary cells on the sample pins and on the decision port in
-                                      EXTEST; the pad outputs then also see the 8 ns output delay
+                                      EXTEST, where the pad outputs also carry their 8 ns delay
 scan_clk and tck            40 ns     boundary cells and MBIST in the scan modes
 ==========================  ========  ===========================================================
 
@@ -170,25 +170,27 @@ disabled mux arc (func)         the same case analysis, which holds the select a
 Checks run
 ----------
 
-We read the SDC in each mode on two netlists: a scratch synthesis of the full RTL with ideal clocks at
-the slow corner, and the flow's ``build/dfe_chip/1_synth.v`` through ``signoff run --early``. Clock
-trees, parasitics and hold repair did not exist yet, so the slack figures say little. High-fanout nets
-are unbuffered, which costs tens of ns on a few paths.
+We read the SDC in each mode on a scratch synthesis of the full RTL (slow corner, ideal clocks, and
+once with ``clock_tree_built`` set), and ran ``signoff run --early`` on the flow's synthesized netlist
+and on its floorplan database after scan insertion. No clock tree, parasitics or hold repair existed
+yet, and high-fanout nets were unbuffered, so the slack figures say little (worst setup -31.6 ns in
+func on the 701-load read pointer of ``smp_fifo``).
 
-=============================  =========================================================================
-check                          result
-=============================  =========================================================================
-test_mode pin, all modes       one pin found, ``u_core.u_tap.test_mode$_DFFE_NN0P_/Q`` in the scratch
-                               netlist
-check_setup, func              clean, apart from the ``dec_clk`` port, which is the forwarded clock's
-                               own source and has no output delay
-check_setup, shift, capture    clean, apart from the ports that only set_max_delay bounds
-signoff early, lock            pass
-signoff early, constrained     pass, 26 of 26 items, all three modes
-signoff early, exceptions      pass, 32 exceptions with reasons, each matching paths, no blanket
-signoff early, sdc             fail in shift and capture only: no ``[[timing.port]]`` gives the scan
-                               ports' budgets
-=============================  =========================================================================
+==================================  ====================================================================
+check                               result
+==================================  ====================================================================
+test_mode pin, all modes            exactly one pin found in both netlists
+check_setup, func                   no unconstrained endpoint but ``dec_clk``, the forwarded clock's own
+                                    source, and no delay on rst_n, trst_n, irq and spi_miso, which
+                                    set_max_delay bounds
+check_setup, shift and capture      no unconstrained endpoint, and no delay on trst_n, rst_n (capture),
+                                    dec_clk, irq and spi_miso, which set_max_delay bounds
+signoff early, netlist              lock, constrained (26 items) and exceptions (34, each with a reason
+                                    and matching paths, no blanket) pass, and sdc fails in shift and
+                                    capture only, because no ``[[timing.port]]`` gives the scan budgets
+signoff early, scan database,       lock, constrained, sdc (31 items) and exceptions pass, verdict
+with the scan budgets added         PARTIAL, the best an early run gives
+==================================  ====================================================================
 
 Not run: the whole sign-off timing with a built tree and extracted parasitics, which alone judges the
-``against = "pin"`` budgets, clock latencies and slack.
+pin budgets against the real clock arrivals, the latencies and the slack.

@@ -1,0 +1,72 @@
+include = "signoff/dfe_chip.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/dfe_chip/1_synth.v"
+odb = "build/dfe_chip/6_final.odb"
+gds = "build/dfe_chip/6_final.gds"
+
+# CORNERS
+# The pad cells' Liberty comes from the IO library at the matching core voltage.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dfe_chip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfe_chip.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dfe_chip.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ASYNCHRONOUS INPUTS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "board reset pin, released through rst_sync in each domain"
+
+# SCAN PORTS
+# The specification gives the shift rate only; these budgets are ours, a quarter of the 40 ns scan period.
+[[timing.port]]
+name = ["smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "dec_data*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "dec_valid"
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
