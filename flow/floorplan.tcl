@@ -1,0 +1,81 @@
+source flow/load.tcl
+source flow/report.tcl
+load_stage $build_dir/2_1_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# CELL AND MACRO AREA
+set summary [cell_summary]
+set cell_area 0.0
+foreach kind {buffer tie gate flop latch logic} {
+    set cell_area [expr {$cell_area + [lindex [dict get $summary $kind] 1]}]
+}
+set macro_area [lindex [dict get $summary macro] 1]
+
+# Macro rows: the widest row plus a wiring gap at each end, and the stacked rows plus both channels.
+proc macro_size {kind index} {
+    global sram_for
+    set key [expr {[info exists sram_for($kind,$index)] ? "$kind,$index" : $kind}]
+    set master [[ord::get_db] findMaster $sram_for($key)]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+set row_width {}
+set stack_height 0.0
+foreach {row members} $macro_rows {
+    set width 0.0
+    set height 0.0
+    foreach {kind index} $members {
+        lassign [macro_size $kind $index] w h
+        set width [expr {$width + $w}]
+        set height [expr {max($height, $h)}]
+    }
+    dict set row_width $row $width
+    set stack_height [expr {$stack_height + $height}]
+}
+set widest [tcl::mathfunc::max {*}[dict values $row_width]]
+
+# CORE SIDE
+set side_utilization [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+set side_rows [expr {$widest + 2 * $macro_gap}]
+set side_stack [expr {$stack_height + 2 * $channel_min + 2 * $macro_halo}]
+set side $side_utilization
+set binding "53% utilization"
+if {$side_rows > $side} {
+    set side $side_rows
+    set binding "macro row width with its wiring gaps"
+}
+if {$side_stack > $side} {
+    set side $side_stack
+    set binding "macro stack height with its channels"
+}
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "FLOORPLAN side for %.0f%% utilization %.1f um" [expr {100 * $core_utilization}] $side_utilization]
+puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um, gaps 2 x %.0f um)" $side_rows $widest $macro_gap]
+puts [format "FLOORPLAN side for the macro stack %.1f um" $side_stack]
+puts "FLOORPLAN binding bound: $binding"
+
+# Width in sites and height in rows, both at least the side; the die is square around them.
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / $row_height) * $row_height}]
+set inset [expr {$core_margin + $pad_depth + $bondpad_size + $sealring_offset}]
+set die_side [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
+set core_x [expr {round(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
+set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+puts [format "FLOORPLAN die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+    $die_side $die_side $core_width $core_height $core_x $core_y]
+report_utilization floorplan
+
+# TRACKS
+# The platform's tracks miss the cells' grid; one pitch pair on every signal layer fits it.
+foreach layer $signal_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+save_stage $build_dir/2_2_floorplan.odb

@@ -1,0 +1,3 @@
+source flow/load.tcl
+load_stage $build_dir/4_place.odb
+save_image -width 2000 $build_dir/4_place.png

@@ -1,0 +1,127 @@
+source flow/load.tcl
+source flow/report.tcl
+set step $::env(PLACE_STEP)
+if {$step eq "global"} {
+    load_stage $build_dir/3_pdn.odb
+} else {
+    load_stage $build_dir/4_1_global.odb
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+read_sdc $::env(SDC)
+set_timing_derate -early [expr {1 - $ocv_derate}] -cell_delay
+set_timing_derate -late [expr {1 + $ocv_derate}] -cell_delay
+set_timing_derate -early [expr {1 - $ocv_derate}] -net_delay
+set_timing_derate -late [expr {1 + $ocv_derate}] -net_delay
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use_cells {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# Pads drive the ports, so the nets between pad and port are never buffered.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+
+# The SDC holds test_mode by case analysis in every mode, which makes the scan enable a constant
+# that repair leaves unbuffered; placement and repair run with it free, and the reports with it held.
+proc free_test_mode {} {
+    if {[info exists ::test_mode_pin]} {
+        unset_case_analysis $::test_mode_pin
+    }
+}
+proc hold_test_mode {} {
+    if {[info exists ::test_mode_pin]} {
+        set_case_analysis [expr {$::timing_mode eq "func" ? 0 : 1}] $::test_mode_pin
+    }
+}
+
+if {$step eq "global"} {
+    # CONSTRAINT COVERAGE
+    # Scan data pins stay open until the chains are stitched after global placement, so they are
+    # set aside here; CI fails on every other unconstrained endpoint.
+    file mkdir $build_dir/reports
+    set check_file $build_dir/reports/4_1_check_setup.rpt
+    sta::redirect_file_begin $check_file
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    sta::redirect_file_end
+    set unconstrained {}
+    set forwarded {}
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set open_scan_pins 0
+    set reading 0
+    set channel [open $check_file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {unconstrained endpoints} $line]} {
+            set reading 1
+        } elseif {[regexp {^\S} $line]} {
+            set reading 0
+        } elseif {$reading && [string trim $line] ne ""} {
+            if {[string match */SCD [string trim $line]]} {
+                incr open_scan_pins
+            } elseif {[string trim $line] in $clock_sources} {
+                # A forwarded clock's own output port carries the clock, not data.
+                lappend forwarded [string trim $line]
+            } else {
+                lappend unconstrained [string trim $line]
+            }
+        }
+    }
+    close $channel
+    puts "CONSTRAINTS unconstrained endpoints: [llength $unconstrained] (scan data pins left open for stitching: $open_scan_pins, forwarded clock ports: $forwarded)"
+    set channel [open $build_dir/reports/4_1_unconstrained.txt w]
+    foreach endpoint $unconstrained {
+        puts $channel $endpoint
+    }
+    close $channel
+
+    # GLOBAL PLACEMENT
+    free_test_mode
+    global_placement -timing_driven -density $place_density
+    hold_test_mode
+    estimate_parasitics -placement
+    puts "TIMING after global placement (setup, slow corner binds)"
+    report_worst_slack -max
+    report_tns -max
+    save_stage $build_dir/4_1_global.odb
+} else {
+    # REPAIR
+    estimate_parasitics -placement
+    free_test_mode
+    repair_design
+    hold_test_mode
+
+    # DETAILED PLACEMENT
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    # REPORTS
+    estimate_parasitics -placement
+    file mkdir $build_dir/reports
+    report_cells placed
+    report_utilization placed
+    puts "TIMING after detailed placement (setup, slow corner binds, ideal clocks)"
+    report_worst_slack -max
+    report_tns -max
+    report_checks -path_delay max -scenes slow -group_path_count 100 -sort_by_slack -format end \
+        > $build_dir/reports/4_place_setup_slow.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+        -fields {fanout cap slew} >> $build_dir/reports/4_place_setup_slow.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
+        > $build_dir/reports/4_place_drv_slow.rpt
+    save_stage $build_dir/4_place.odb
+}
