@@ -432,9 +432,10 @@ def run_idle():
     s.set_registers(offset=3, irq_en=0x000F & ~ST_WACC & ~ST_MBIST, ctrl=ctrl_word())
     s.spi_rd(R_CTRL, ctrl_word())
     s.spi_rd(R_OFFSET, 3)
-    # frames of 23 and 25 SCLK edges are ignored
+    # frames of 23, 25 and 33 SCLK edges are ignored
     s.spi_raw(R_OFFSET, 0x15, 23)
     s.spi_raw(R_OFFSET, 0x16, 25)
+    s.spi_raw(R_OFFSET, 0x17, 33)
     s.spi_rd(R_OFFSET, 3)
     # unmapped addresses read 0 and ignore writes
     s.spi_wr(0x0C, 0xFFFF)
@@ -714,9 +715,9 @@ def run_links():
     prologue(s, sources, offset=0)
     # each offset also runs with its own step sizes, and one with LMS off
     schedule = [(0, [0, 1, 2], 24, ctrl_word()),
-                (1, [2, 0, 1], 24, ctrl_word(mu_ff=5, mu_fb=3)),
+                (1, [2, 0, 1], 24, ctrl_word(mu_ff=5, mu_fb=6)),
                 (5, [1, 2, 0], 24, ctrl_word(lms=0, mu_ff=9, mu_fb=7)),
-                (40, [0, 2, 1], 40, ctrl_word(mu_ff=4, mu_fb=2))]
+                (40, [0, 2, 1], 40, ctrl_word(mu_ff=4, mu_fb=5))]
     for offset, order, length, ctrl in schedule:
         s.set_registers(offset=offset, ctrl=ctrl)
         s.spi_rd(R_OFFSET, offset)
@@ -935,6 +936,17 @@ def run_mbist():
     s.seg_end()
     for mem, addr in some_words(s.rng, l6.link, 6):
         s.weight_check(mem, addr, poll=False)
+    # rst_n stops a run and clears done and fail; a run after it completes
+    s.spi_wr(R_MBIST, 1)
+    s.wait_ns(10000)
+    s.spi_rd(R_MBIST, 0)
+    s.reset(K_RST, 200)
+    s.wait_ns(100)
+    s.spi_rd(R_MBIST, 0)
+    s.spi_rd(R_STATUS, 0)
+    s.spi_wr(R_MBIST, 1)
+    s.wait_ns(45000)
+    s.spi_rd(R_MBIST, 0x00FF)
     return s
 
 

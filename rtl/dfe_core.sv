@@ -173,7 +173,9 @@ module dfe_core #(
     .reg_rdata   (reg_rdata)
   );
 
-  regs u_regs (
+  regs #(
+    .LANES (LANES)
+  ) u_regs (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .reg_wr           (reg_wr),

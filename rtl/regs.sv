@@ -1,5 +1,7 @@
 // SPI register file with status, interrupt and weight access handshake.
-module regs (
+module regs #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_wr,
@@ -46,6 +48,7 @@ module regs (
   localparam logic [6:0] ADDR_MBIST    = 7'h09;
   localparam logic [6:0] ADDR_LATMAX   = 7'h0A;
   localparam logic [6:0] ADDR_SYMCNT   = 7'h0B;
+  localparam logic [6:0] ADDR_CONFIG   = 7'h0C;
 
   localparam logic [15:0] CHIP_ID   = 16'hD5E1;
   localparam logic [11:0] CTRL_INIT = 12'h460;
@@ -226,6 +229,7 @@ module regs (
       ADDR_MBIST:    read_value = {mbist_fail, mbist_done};
       ADDR_LATMAX:   read_value = {10'd0, latmax};
       ADDR_SYMCNT:   read_value = symcnt;
+      ADDR_CONFIG:   read_value = 16'(LANES);
       default:       read_value = 16'd0;
     endcase
   end

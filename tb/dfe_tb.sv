@@ -1,0 +1,1204 @@
+`timescale 1ns / 1ps
+
+module dfe_tb;
+
+  // SCRIPT COMMANDS (model/gen_cases.py uses the same codes)
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SPI_WR = 8'h01;
+  localparam logic [7:0] OP_SPI_RD = 8'h02;
+  localparam logic [7:0] OP_FRAME = 8'h03;
+  localparam logic [7:0] OP_EXPECT = 8'h04;
+  localparam logic [7:0] OP_SEG_END = 8'h05;
+  localparam logic [7:0] OP_WBUSY = 8'h06;
+  localparam logic [7:0] OP_WCHK = 8'h07;
+  localparam logic [7:0] OP_WAIT_FRAME = 8'h08;
+  localparam logic [7:0] OP_RESET = 8'h09;
+  localparam logic [7:0] OP_WAIT_NS = 8'h0A;
+  localparam logic [7:0] OP_FIGURE = 8'h0B;
+  localparam logic [7:0] OP_LATMAX = 8'h0C;
+  localparam logic [7:0] OP_IRQ = 8'h0D;
+  localparam logic [7:0] OP_HOOK = 8'h0E;
+  localparam logic [7:0] OP_SYMCNT = 8'h10;
+  localparam logic [7:0] OP_VARIANTS = 8'h11;
+  localparam logic [7:0] OP_SPI_RAW = 8'h12;
+  localparam logic [7:0] OP_MARK = 8'h13;
+  localparam logic [7:0] OP_SEGCOUNT = 8'h14;
+  localparam logic [7:0] OP_WINDOW = 8'h15;
+  localparam logic [7:0] OP_LABEL = 8'h16;
+
+  localparam int SCRIPT_WORDS  = 16384;
+  localparam int MAX_VARIANTS  = 64;
+  localparam int MAX_DECISIONS = 8192;
+
+  // REGISTERS
+  localparam logic [6:0] R_CTRL   = 7'h01;
+  localparam logic [6:0] R_STATUS = 7'h03;
+  localparam logic [6:0] R_WDATA_LO = 7'h06;
+  localparam logic [6:0] R_WDATA_HI = 7'h07;
+  localparam logic [6:0] R_WCMD   = 7'h08;
+  localparam logic [6:0] R_MBIST  = 7'h09;
+  localparam logic [6:0] R_LATMAX = 7'h0A;
+  localparam logic [6:0] R_SYMCNT = 7'h0B;
+
+  // TAP
+  localparam logic [4:0] IR_EXTEST  = 5'b00000;
+  localparam logic [4:0] IR_SAMPLE  = 5'b00001;
+  localparam logic [4:0] IR_IDCODE  = 5'b00010;
+  localparam logic [4:0] IR_MBIST   = 5'b01001;
+  localparam logic [4:0] IR_SCAN    = 5'b01000;
+  localparam logic [4:0] IR_BYPASS  = 5'b11111;
+  localparam logic [31:0] IDCODE    = 32'h1D5E10FB;
+
+  localparam real SMP_PERIOD_NS = 20.0;
+  localparam real TCK_PERIOD_NS = 100.0;
+  localparam real SPI_HALF_NS   = 50.0;
+
+  // PINS
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        tck = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        smp_clk = 1'b0;
+  logic        smp_frame = 1'b0;
+  logic [15:0] smp_data = 16'h0000;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         irq;
+  wire         tdo;
+  wire         dec_clk;
+  wire         dec_valid;
+  wire  [3:0]  dec_data;
+  wire         spi_miso;
+
+  // Weak pulls make a released tristate pad visible: tdo reads 1 and spi_miso reads 0 while undriven.
+  pullup (tdo);
+  pulldown (spi_miso);
+
+  dfe_chip dut (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .irq       (irq),
+    .tck       (tck),
+    .tms       (tms),
+    .tdi       (tdi),
+    .tdo       (tdo),
+    .trst_n    (trst_n),
+    .smp_clk   (smp_clk),
+    .smp_frame (smp_frame),
+    .smp_data  (smp_data),
+    .dec_clk   (dec_clk),
+    .dec_valid (dec_valid),
+    .dec_data  (dec_data),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso)
+  );
+
+  // RUN STATE
+  bit          debug = 0;
+  string       test_name;
+  real         core_period_ns = 7.14;
+  logic [255:0] script [0:SCRIPT_WORDS-1];
+  int          variant_count = 0;
+  logic [63:0] alive = '0;
+  bit          finished = 0;
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    finished = 1;
+    $finish;
+  endtask
+
+  // CLOCKS
+  bit  core_hold = 0;
+  bit  core_hold_level = 0;
+  bit  smp_hold = 0;
+  bit  smp_hold_level = 0;
+  real pace_ns = 114.24;
+
+  initial begin
+    #(3.3);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = core_hold ? core_hold_level : ~core_clk;
+    end
+  end
+
+  // TCK runs free; TDO is sampled just before each falling edge, which is where the probe samples it
+  logic tdo_at_fall = 1'b0;
+  event tck_fell;
+
+  initial begin
+    #(37.0);
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0);
+      tdo_at_fall = tdo;
+      tck = 1'b0;
+      -> tck_fell;
+      #(TCK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // SAMPLE PORT DRIVER
+  typedef struct {
+    logic [79:0] s0;
+    logic [79:0] s1;
+    logic [3:0]  link;
+    bit          first;
+    bit          paced;
+    bit          restart;
+    int          gap;
+    int          fault;
+    int          fault_cycle;
+    int          index;
+  } frame_t;
+
+  frame_t frame_q[$];
+  frame_t current;
+  int     frames_queued = 0;
+  int     frames_started = 0;
+  int     frames_done = 0;
+  real    frame_start_time [int];
+  real    frame_done_time [int];
+  bit     in_frame = 0;
+  bit     start_pending = 0;
+  int     frame_cycle = 0;
+  int     frame_length = 5;
+  int     idle_cycles = 1000;
+  real    pace_origin = 0.0;
+  int     pace_index0 = -1;
+  bit     dec_clk_check = 0;
+
+  function automatic logic [15:0] beat(input frame_t f, input int k);
+    logic [79:0] sample;
+    sample = (k < 5) ? f.s0 : f.s1;
+    return sample[16 * (k % 5) +: 16];
+  endfunction
+
+  function automatic bit may_start(input frame_t f, input real edge_time);
+    if (idle_cycles < f.gap)
+      return 0;
+    if (f.paced && !f.restart && edge_time < pace_origin + (f.index - pace_index0) * pace_ns - 0.001)
+      return 0;
+    return 1;
+  endfunction
+
+  task automatic drive_rising_beat();
+    if (in_frame) begin
+      smp_data = beat(current, 2 * frame_cycle);
+      smp_frame = (frame_cycle == 0) || (current.fault == 1 && frame_cycle == current.fault_cycle);
+    end else begin
+      smp_data = 16'h0000;
+      smp_frame = 1'b0;
+    end
+  endtask
+
+  task automatic drive_falling_beat();
+    if (in_frame) begin
+      smp_data = beat(current, 2 * frame_cycle + 1);
+      smp_frame = (frame_cycle == 0) ? current.first : current.link[4 - frame_cycle];
+    end else begin
+      smp_data = 16'h0000;
+      smp_frame = 1'b0;
+    end
+  endtask
+
+  task automatic next_cycle(input real edge_time);
+    if (in_frame) begin
+      frame_cycle++;
+      if (frame_cycle >= frame_length) begin
+        in_frame = 0;
+        frames_done++;
+        frame_done_time[current.index] = edge_time;
+        idle_cycles = 0;
+      end
+    end else begin
+      idle_cycles++;
+    end
+    if (!in_frame && frame_q.size() > 0 && may_start(frame_q[0], edge_time)) begin
+      current = frame_q.pop_front();
+      in_frame = 1;
+      frame_cycle = 0;
+      frame_length = (current.fault == 2) ? current.fault_cycle : 5;
+      start_pending = 1;
+      if (current.restart || pace_index0 < 0) begin
+        pace_origin = edge_time;
+        pace_index0 = current.index;
+      end
+    end
+  endtask
+
+  initial begin
+    #(11.0);
+    forever begin
+      if (smp_hold) begin
+        while (smp_hold) begin
+          smp_clk = smp_hold_level;
+          #(1.0);
+        end
+        smp_clk = 1'b0;
+        #(SMP_PERIOD_NS / 4.0);
+      end
+      receive_beat();
+      if (start_pending) begin
+        start_pending = 0;
+        frame_start_time[current.index] = $realtime;
+        frames_started++;
+        if (debug)
+          $display("%0.1f ns: frame %0d starts, link %0d, F %b", $realtime, current.index, current.link, current.first);
+      end
+      // a beat is launched with its edge and held until the next one, as the FPGA sends it
+      smp_clk = 1'b1;
+      #(SMP_PERIOD_NS / 4.0);
+      drive_rising_beat();
+      if (dec_clk_check && dec_clk !== 1'b1)
+        fail("dec_clk does not follow smp_clk (low in the high phase)");
+      #(SMP_PERIOD_NS / 4.0);
+      smp_clk = 1'b0;
+      #(SMP_PERIOD_NS / 4.0);
+      drive_falling_beat();
+      if (dec_clk_check && dec_clk !== 1'b0)
+        fail("dec_clk does not follow smp_clk (high in the low phase)");
+      next_cycle($realtime + SMP_PERIOD_NS / 4.0);
+      #(SMP_PERIOD_NS / 4.0);
+    end
+  end
+
+  task automatic push_frame(input logic [79:0] s0, input logic [79:0] s1, input logic [3:0] link,
+                            input bit first, input bit paced, input bit restart, input int gap,
+                            input int fault, input int fault_cycle);
+    frame_t f;
+    f.s0 = s0;
+    f.s1 = s1;
+    f.link = link;
+    f.first = first;
+    f.paced = paced;
+    f.restart = restart;
+    f.gap = gap;
+    f.fault = fault;
+    f.fault_cycle = fault_cycle;
+    f.index = frames_queued;
+    frames_queued++;
+    frame_q.push_back(f);
+  endtask
+
+  // DECISION PORT RECEIVER
+  bit          dec_monitor = 0;
+  int          nibble_count = 0;
+  logic [15:0] nibbles = '0;
+  int          decisions = 0;            // since the start of the run
+  int          decisions_since_rst = 0;  // what SYMCNT should hold
+  int          segment_decisions = 0;
+  int          last_segment_decisions = 0;
+  real         last_decision_time = 0.0;
+  real         cut_allowed_until = 0.0;
+  real         decision_time [0:MAX_DECISIONS-1];
+
+  task automatic receive_beat();
+    if (!dec_monitor)
+      return;
+    if (dec_valid === 1'b1) begin
+      nibbles[4 * nibble_count +: 4] = dec_data;
+      nibble_count++;
+      last_decision_time = $realtime;
+      if (nibble_count == 4) begin
+        nibble_count = 0;
+        got_word(nibbles);
+      end
+    end else begin
+      if (dec_valid !== 1'b0)
+        fail("dec_valid is unknown after reset");
+      if (nibble_count != 0) begin
+        if ($realtime > cut_allowed_until)
+          fail($sformatf("symbol cut after %0d nibbles with no reset near", nibble_count));
+        nibble_count = 0;
+      end
+    end
+  endtask
+
+  task automatic got_word(input logic [15:0] word);
+    if (debug)
+      $display("%0.1f ns: decision %0d word %04h", $realtime, decisions, word);
+    if (decisions < MAX_DECISIONS)
+      decision_time[decisions] = $realtime;
+    decisions++;
+    decisions_since_rst++;
+    segment_decisions++;
+    match_word(word);
+  endtask
+
+  // EXPECTED DECISIONS
+  // Every variant is a possible history of the run with its own expected words. Each keeps a set of
+  // positions in the list below (an NFA, because optional words may be missing), and a variant dies
+  // when a received word matches none of its next words.
+  int          entry_count = 0;
+  logic [15:0] entry_word [0:SCRIPT_WORDS-1];
+  bit          entry_optional [0:SCRIPT_WORDS-1];
+  bit          entry_barrier [0:SCRIPT_WORDS-1];
+  logic [63:0] entry_mask [0:SCRIPT_WORDS-1];
+  int          entry_frame [0:SCRIPT_WORDS-1];
+  int          line_entry [0:SCRIPT_WORDS-1];
+  int          positions [MAX_VARIANTS][$];
+
+  function automatic int next_entry(input int from, input int v);
+    int j;
+    for (j = from + 1; j < entry_count; j++) begin
+      if (entry_barrier[j] || entry_mask[j][v])
+        return j;
+    end
+    return entry_count;
+  endfunction
+
+  function automatic void closure(input int v, ref int out[$]);
+    int p;
+    out.delete();
+    foreach (positions[v][i]) begin
+      p = positions[v][i];
+      forever begin
+        if (!(p inside {out}))
+          out.push_back(p);
+        if (p >= entry_count || entry_barrier[p] || !entry_optional[p])
+          break;
+        p = next_entry(p, v);
+      end
+    end
+  endfunction
+
+  function automatic string describe_next(input int v);
+    int c[$];
+    string text;
+    closure(v, c);
+    text = "";
+    foreach (c[i]) begin
+      if (c[i] >= entry_count || entry_barrier[c[i]])
+        text = {text, " (no more words in this segment)"};
+      else
+        text = {text, $sformatf(" %04h (frame %0d)", entry_word[c[i]], entry_frame[c[i]])};
+    end
+    return text;
+  endfunction
+
+  task automatic match_word(input logic [15:0] word);
+    int c[$];
+    int nxt[$];
+    int p;
+    string lost;
+    lost = "";
+    for (int v = 0; v < variant_count; v++) begin
+      if (!alive[v])
+        continue;
+      closure(v, c);
+      nxt.delete();
+      foreach (c[i]) begin
+        p = c[i];
+        if (p < entry_count && !entry_barrier[p] && entry_word[p] == word) begin
+          p = next_entry(p, v);
+          if (!(p inside {nxt}))
+            nxt.push_back(p);
+        end
+      end
+      if (nxt.size() == 0) begin
+        if (lost.len() < 600)
+          lost = {lost, $sformatf("\n  variant %0d expected%s", v, describe_next(v))};
+        alive[v] = 0;
+      end else begin
+        positions[v] = nxt;
+      end
+    end
+    if (alive == 0)
+      fail($sformatf("decision %0d (word %04h, link %0d, codes %02h %02h) matches no expected word:%s",
+                     decisions - 1, word, word[15:12], word[11:6], word[5:0], lost));
+  endtask
+
+  task automatic end_segment(input int barrier);
+    int c[$];
+    string lost;
+    lost = "";
+    for (int v = 0; v < variant_count; v++) begin
+      if (!alive[v])
+        continue;
+      closure(v, c);
+      if (barrier inside {c}) begin
+        positions[v].delete();
+        positions[v].push_back(next_entry(barrier, v));
+      end else begin
+        if (lost.len() < 600)
+          lost = {lost, $sformatf("\n  variant %0d still expected%s", v, describe_next(v))};
+        alive[v] = 0;
+      end
+    end
+    if (alive == 0)
+      fail($sformatf("decisions missing at the end of a segment (%0d received in it):%s",
+                     segment_decisions, lost));
+    last_segment_decisions = segment_decisions;
+    segment_decisions = 0;
+  endtask
+
+  task automatic prepare_entries();
+    logic [255:0] line;
+    entry_count = 0;
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      line = script[i];
+      line_entry[i] = -1;
+      if (line[255:248] == OP_EXPECT || line[255:248] == OP_SEG_END) begin
+        entry_word[entry_count] = line[15:0];
+        entry_optional[entry_count] = line[16];
+        entry_frame[entry_count] = int'(line[47:32]);
+        entry_mask[entry_count] = line[127:64];
+        entry_barrier[entry_count] = (line[255:248] == OP_SEG_END);
+        line_entry[i] = entry_count;
+        entry_count++;
+      end
+      if (line[255:248] == OP_END)
+        break;
+    end
+    for (int v = 0; v < MAX_VARIANTS; v++) begin
+      positions[v].delete();
+      positions[v].push_back(next_entry(-1, v));
+    end
+  endtask
+
+  // IRQ MONITOR
+  bit irq_monitor = 0;
+
+  always @(posedge core_clk) begin
+    if (irq_monitor && irq !== 1'b0)
+      fail($sformatf("irq rose while no STATUS event was expected (%0d frames sent, %0d decisions)",
+                     frames_started, decisions));
+  end
+
+  // SPI MASTER (mode 0, 10 MHz)
+  task automatic spi_frame(input logic [23:0] tx, input int edges, output logic [15:0] rx);
+    rx = 16'h0000;
+    spi_cs_n = 1'b0;
+    spi_mosi = tx[23];
+    #(SPI_HALF_NS);
+    for (int i = 0; i < edges; i++) begin
+      if (i >= 8 && i < 24)
+        rx = {rx[14:0], spi_miso === 1'b1};
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+      spi_mosi = (i < 23) ? tx[22 - i] : 1'b0;
+      #(SPI_HALF_NS);
+    end
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    #(2.0 * SPI_HALF_NS);
+  endtask
+
+  task automatic spi_write(input logic [6:0] addr, input logic [15:0] data);
+    logic [15:0] rx;
+    if (addr == R_CTRL && (data[2] || data[3]))
+      cut_allowed_until = $realtime + 12000.0;
+    spi_frame({1'b0, addr, data}, 24, rx);
+    if (addr == R_CTRL && (data[2] || data[3]))
+      cut_allowed_until = $realtime + 8000.0;
+  endtask
+
+  task automatic spi_read(input logic [6:0] addr, output logic [15:0] data);
+    spi_frame({1'b1, addr, 16'h0000}, 24, data);
+  endtask
+
+  task automatic spi_check(input logic [6:0] addr, input logic [15:0] value, input logic [15:0] mask);
+    logic [15:0] data;
+    spi_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("SPI register %02h reads %04h, expected %04h under mask %04h", addr, data, value, mask));
+  endtask
+
+  // JTAG
+  // Each TMS and TDI value is set just after a falling edge, and the TDO sampled at the next falling
+  // edge is the bit shifted out on the rising edge between them. A step that does not follow the
+  // previous one directly waits for a falling edge first.
+  real tap_fall_time = -1.0;
+
+  task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    if ($realtime != tap_fall_time)
+      @(tck_fell);
+    #(1.0);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(tck_fell);
+    tdo_value = tdo_at_fall;
+    tap_fall_time = $realtime;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    for (int i = 0; i < 5; i++)
+      tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // from Run-Test/Idle (or Test-Logic-Reset with one extra idle step) back to Run-Test/Idle
+  task automatic ir_scan(input logic [4:0] code, output logic [4:0] captured);
+    bit out;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < 5; i++) begin
+      tap_clock(i == 4, code[i], out);
+      captured[i] = out;
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+  endtask
+
+  task automatic dr_scan(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    if (out !== 1'b1)
+      fail("tdo is driven in Run-Test/Idle; it must be released outside Shift-IR and Shift-DR");
+  endtask
+
+  task automatic load_ir(input logic [4:0] code);
+    logic [4:0] captured;
+    ir_scan(code, captured);
+    if (captured !== 5'b00001)
+      fail($sformatf("IR capture shifted out %05b, expected 00001", captured));
+  endtask
+
+  task automatic check_idcode(input string where);
+    logic [63:0] out;
+    dr_scan(64'h0, 32, out);
+    if (out[31:0] !== IDCODE)
+      fail($sformatf("%s: IDCODE reads %08h, expected %08h", where, out[31:0], IDCODE));
+    $display("%0.1f us: %0s: IDCODE %08h", $realtime / 1000.0, where, out[31:0]);
+  endtask
+
+  task automatic tap_park_bypass();
+    bit unused;
+    tap_clock(1'b0, 1'b0, unused);
+    load_ir(IR_BYPASS);
+  endtask
+
+  // SCRIPT PLAYER HELPERS
+  task automatic wait_frames_sent();
+    wait (frames_done == frames_queued);
+  endtask
+
+  task automatic quiet(input real quiet_ns);
+    wait_frames_sent();
+    forever begin
+      if ($realtime - last_decision_time >= quiet_ns && $realtime - frame_done_last() >= quiet_ns
+          && nibble_count == 0)
+        break;
+      #(100.0);
+    end
+  endtask
+
+  function automatic real frame_done_last();
+    if (frames_done == 0)
+      return 0.0;
+    return frame_done_time[frames_done - 1];
+  endfunction
+
+  task automatic wait_busy(input int bound);
+    logic [15:0] data;
+    int received_before;
+    for (int poll = 0; poll < 400; poll++) begin
+      received_before = decisions;
+      spi_read(R_WCMD, data);
+      if (data[0] === 1'b0) begin
+        if (bound >= 0)
+          $display("%0.1f us: weight access done at poll %0d, %0d decisions out, bound at decision %0d",
+                   $realtime / 1000.0, poll + 1, received_before, bound);
+        return;
+      end
+      if (bound >= 0 && received_before > bound)
+        fail($sformatf("WCMD.busy still 1 after decision %0d had left, which ends pass 1 of the burst after the request",
+                       bound));
+    end
+    fail("WCMD.busy never cleared");
+  endtask
+
+  logic [31:0] check_word = '0;
+  bit          check_open = 0;
+  logic [63:0] check_allowed = '0;
+  logic [63:0] check_matched = '0;
+  string       check_values = "";
+
+  task automatic weight_check_line(input logic [255:0] line);
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [63:0] mask;
+    if (!check_open) begin
+      spi_read(R_WDATA_LO, low);
+      spi_read(R_WDATA_HI, high);
+      check_word = {high, low};
+      check_open = 1;
+      check_allowed = '0;
+      check_matched = '0;
+      check_values = "";
+    end
+    mask = line[127:64];
+    check_allowed |= mask;
+    if (line[31:0] == check_word)
+      check_matched |= mask;
+    if (check_values.len() < 200)
+      check_values = {check_values, $sformatf(" %08h", line[31:0])};
+    if (line[48]) begin
+      check_open = 0;
+      for (int v = 0; v < variant_count; v++) begin
+        if (alive[v] && check_allowed[v] && !check_matched[v])
+          alive[v] = 0;
+      end
+      if (alive == 0)
+        fail($sformatf("weight memory %0d word %02h reads %08h, expected one of%s",
+                       line[42:40], line[39:32], check_word, check_values));
+    end
+  endtask
+
+  task automatic apply_reset(input logic [3:0] kinds, input real hold_ns);
+    cut_allowed_until = $realtime + hold_ns + 2000.0;
+    if (kinds[0])
+      rst_n = 1'b0;
+    if (kinds[1])
+      trst_n = 1'b0;
+    #(hold_ns);
+    if (kinds[0])
+      rst_n = 1'b1;
+    if (kinds[1])
+      trst_n = 1'b1;
+    if (kinds[0]) begin
+      decisions_since_rst = 0;
+      @(posedge core_clk);
+      #(0.5);
+    end
+  endtask
+
+  // HOOKS
+  task automatic hook_jtag();
+    logic [63:0] out;
+    logic [4:0] captured;
+    logic [31:0] cells;
+    logic [31:0] pattern;
+    bit unused;
+
+    // reset by trst_n from a loaded BYPASS, then IDCODE without loading the IR
+    tap_park_bypass();
+    apply_reset(4'b0010, 100.0);
+    tap_clock(1'b0, 1'b0, unused);
+    check_idcode("after trst_n");
+
+    // BYPASS: one bit that captures 0
+    load_ir(IR_BYPASS);
+    dr_scan(64'h1_A5C3, 18, out);
+    if (out[17:0] !== {17'h1_A5C3, 1'b0})
+      fail($sformatf("BYPASS shifted out %05h, expected %05h", out[17:0], {17'h1_A5C3, 1'b0}));
+
+    // an unlisted code selects BYPASS
+    load_ir(5'b10101);
+    dr_scan(64'h5, 3, out);
+    if (out[2:0] !== 3'b010)
+      fail($sformatf("unlisted instruction shifted out %03b, expected 010 (BYPASS)", out[2:0]));
+
+    // reset by five TMS-high cycles from the middle of a BYPASS shift
+    load_ir(IR_BYPASS);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b1, unused);
+    tap_clock(1'b0, 1'b1, unused);
+    tap_reset_by_tms();
+    check_idcode("after five TMS-high cycles");
+
+    // IDCODE as an instruction, loaded and read through the pause states
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 5; i++) begin
+      tap_clock(i == 2 || i == 4, IR_IDCODE[i], captured[i]);
+      if (i == 2) begin
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+      end
+    end
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if (captured !== 5'b00001)
+      fail($sformatf("IR capture across Pause-IR shifted out %05b, expected 00001", captured));
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 32; i++) begin
+      tap_clock(i == 11 || i == 31, 1'b0, unused);
+      cells[i] = unused;
+      if (i == 11) begin
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+      end
+    end
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if (cells !== IDCODE)
+      fail($sformatf("IDCODE read across Pause-DR gives %08h", cells));
+    check_idcode("IDCODE instruction");
+
+    // Capture-IR straight to Update-IR loads the capture value 00001, which is SAMPLE/PRELOAD
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    dr_scan(64'h0, 32, out);
+    if (out[31:0] === IDCODE)
+      fail("an IR update without shifting kept IDCODE instead of loading 00001");
+    // Capture-DR straight to Update-DR
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+
+    // rst_n leaves the TAP alone
+    load_ir(IR_BYPASS);
+    apply_reset(4'b0001, 200.0);
+    dr_scan(64'h3, 2, out);
+    if (out[1:0] !== 2'b10)
+      fail($sformatf("BYPASS lost across rst_n: shifted out %02b", out[1:0]));
+
+    // SAMPLE/PRELOAD with both clocks stopped, so that every pad holds a known level
+    dec_clk_check = 0;
+    dec_monitor = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      core_hold_level = 1'(pass);
+      core_hold = 1;
+      smp_hold_level = ~1'(pass);
+      smp_hold = 1;
+      #(60.0);
+      pattern = (pass == 1) ? 32'h5A3C_96E1 : 32'hA5C3_691E;
+      smp_data = pattern[15:0];
+      smp_frame = pattern[16];
+      spi_sclk = pattern[17];
+      spi_mosi = pattern[18];
+      spi_cs_n = 1'b1;
+      #(60.0);
+      load_ir(IR_SAMPLE);
+      dr_scan(64'h0, 32, out);
+      cells = out[31:0];
+      check_input_cells(cells, "SAMPLE");
+      $display("SAMPLE captured %08h", cells);
+      if (cells[2] !== 1'b0 || cells[3] !== 1'b0 || cells[12] !== 1'b0 || cells[13] !== smp_hold_level)
+        fail($sformatf("SAMPLE output cells irq %b, miso enable %b, dec_valid %b, dec_clk %b; expected 0 0 0 %b",
+                       cells[2], cells[3], cells[12], cells[13], smp_hold_level));
+    end
+
+    // PRELOAD then EXTEST: the output pads follow the update stage
+    pattern = 32'h0;
+    pattern[2] = 1'b1;            // irq
+    pattern[3] = 1'b1;            // spi_miso enable
+    pattern[4] = 1'b0;            // spi_miso
+    pattern[11:8] = 4'b1010;      // dec_data
+    pattern[12] = 1'b1;           // dec_valid
+    pattern[13] = 1'b0;           // dec_clk
+    load_ir(IR_SAMPLE);
+    dr_scan({32'h0, pattern}, 32, out);
+    load_ir(IR_EXTEST);
+    #(200.0);
+    check_output_pads(pattern, "EXTEST after PRELOAD");
+    pattern[2] = 1'b0;
+    pattern[4] = 1'b1;
+    pattern[11:8] = 4'b0101;
+    pattern[12] = 1'b0;
+    pattern[13] = 1'b1;
+    dr_scan({32'h0, pattern}, 32, out);
+    check_input_cells(out[31:0], "EXTEST capture");
+    #(200.0);
+    check_output_pads(pattern, "EXTEST update");
+
+    // the control cell releases spi_miso
+    pattern[3] = 1'b0;
+    pattern[4] = 1'b1;
+    dr_scan({32'h0, pattern}, 32, out);
+    #(200.0);
+    if (spi_miso !== 1'b0)
+      fail("spi_miso is driven while its control cell holds 0");
+
+    // SCAN clocks the sample-port logic from core_clk, so dec_clk follows core_clk
+    load_ir(IR_SCAN);
+    core_hold = 0;
+    #(200.0);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge core_clk);
+      #(core_period_ns / 4.0);
+      if (dec_clk !== 1'b1)
+        fail("dec_clk low in the high phase of core_clk under SCAN");
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      if (dec_clk !== 1'b0)
+        fail("dec_clk high in the low phase of core_clk under SCAN");
+    end
+    core_hold = 1;
+    load_ir(IR_EXTEST);
+
+    // trst_n ends EXTEST and the pads return to the core
+    pattern[2] = 1'b1;
+    dr_scan({32'h0, pattern}, 32, out);
+    #(200.0);
+    if (irq !== 1'b1)
+      fail("EXTEST did not drive irq high");
+    apply_reset(4'b0010, 100.0);
+    #(200.0);
+    if (irq !== 1'b0)
+      fail("irq still driven by the boundary register after trst_n");
+    if (dec_valid !== 1'b0)
+      fail("dec_valid still driven by the boundary register after trst_n");
+    core_hold = 0;
+    smp_hold = 0;
+    smp_data = 16'h0000;
+    smp_frame = 1'b0;
+    spi_sclk = 1'b0;
+    spi_mosi = 1'b0;
+    #(200.0);
+    dec_clk_check = 1;
+    #(400.0);
+    apply_reset(4'b0001, 200.0);
+    dec_monitor = 1;
+    tap_clock(1'b0, 1'b0, unused);
+    check_idcode("end of the JTAG run");
+    tap_reset_by_tms();
+  endtask
+
+  task automatic check_input_cells(input logic [31:0] cells, input string where);
+    logic [31:0] expected;
+    logic [31:0] care;
+    expected = '0;
+    care = '0;
+    expected[0] = core_clk;
+    expected[1] = rst_n;
+    expected[5] = spi_mosi;
+    expected[6] = spi_cs_n;
+    expected[7] = spi_sclk;
+    for (int i = 0; i < 16; i++)
+      expected[29 - i] = smp_data[i];
+    expected[30] = smp_frame;
+    expected[31] = smp_clk;
+    care = 32'hFFFF_C0E3;
+    if ((cells & care) !== (expected & care))
+      fail($sformatf("%s: input cells read %08h, pads are %08h (cells 0, 1, 5 to 7, 14 to 31)",
+                     where, cells & care, expected & care));
+  endtask
+
+  task automatic check_output_pads(input logic [31:0] pattern, input string where);
+    if (irq !== pattern[2] || spi_miso !== pattern[4] || dec_data !== pattern[11:8]
+        || dec_valid !== pattern[12] || dec_clk !== pattern[13])
+      fail($sformatf("%s: pads irq %b miso %b dec_data %b dec_valid %b dec_clk %b, expected %b %b %b %b %b",
+                     where, irq, spi_miso, dec_data, dec_valid, dec_clk,
+                     pattern[2], pattern[4], pattern[11:8], pattern[12], pattern[13]));
+  endtask
+
+  task automatic mbist_dr(input bit start, output logic [15:0] captured);
+    logic [63:0] out;
+    dr_scan({63'h0, start}, 16, out);
+    captured = out[15:0];
+  endtask
+
+  task automatic hook_mbist_tap();
+    logic [15:0] captured;
+    real started;
+    load_ir(IR_MBIST);
+    mbist_dr(1'b1, captured);
+    started = $realtime;
+    forever begin
+      mbist_dr(1'b0, captured);
+      if (captured[7:0] === 8'hFF)
+        break;
+      if ($realtime - started > 200000.0)
+        fail($sformatf("MBIST from the TAP never finished: done %02h", captured[7:0]));
+    end
+    if (captured[15:8] !== 8'h00)
+      fail($sformatf("MBIST from the TAP: fail %02h", captured[15:8]));
+    $display("MBIST from the TAP done after %0.1f us, fail %02h", ($realtime - started) / 1000.0, captured[15:8]);
+  endtask
+
+  task automatic mbist_spi_run(input bit second_start, output real length_ns);
+    logic [15:0] data;
+    real started;
+    bit restarted;
+    spi_write(R_STATUS, 16'h0004);
+    spi_write(R_MBIST, 16'h0001);
+    started = $realtime;
+    restarted = 0;
+    if (second_start) begin
+      // frames while the run holds the datapath in reset are dropped: none may give a decision
+      for (int i = 0; i < 6; i++)
+        push_frame({4{20'h1F2A3}} ^ 80'(i), {4{20'h0B4C5}} + 80'(i), 4'd6, 1'b1, 1'b0, 1'b0, 1, 0, 0);
+    end
+    forever begin
+      spi_read(R_STATUS, data);
+      if (data[2] === 1'b1)
+        break;
+      if (second_start && !restarted && $realtime - started > 15000.0) begin
+        spi_write(R_MBIST, 16'h0001);
+        restarted = 1;
+      end
+      if ($realtime - started > 200000.0)
+        fail("MBIST from SPI never finished");
+    end
+    length_ns = $realtime - started;
+    spi_read(R_MBIST, data);
+    if (data !== 16'h00FF)
+      fail($sformatf("MBIST from SPI reads %04h, expected 00FF", data));
+  endtask
+
+  task automatic hook_mbist_spi_twice();
+    real first_ns;
+    real second_ns;
+    mbist_spi_run(1'b0, first_ns);
+    mbist_spi_run(1'b1, second_ns);
+    $display("MBIST from SPI done after %0.1f us, and %0.1f us with a second start in the run",
+             first_ns / 1000.0, second_ns / 1000.0);
+    if (second_ns > first_ns + 6000.0)
+      fail("a second MBIST start during a run restarted it");
+  endtask
+
+  // SCRIPT PLAYER
+  task automatic play();
+    logic [255:0] line;
+    logic [15:0] data;
+    logic [7:0] op;
+    int count;
+    real started;
+    real first_time;
+    real last_time;
+    real cycles;
+    bit step_out;
+    for (int pc = 1; pc < SCRIPT_WORDS; pc++) begin
+      line = script[pc];
+      op = line[255:248];
+      case (op)
+        OP_END: begin
+          return;
+        end
+        OP_SPI_WR: begin
+          spi_write(line[22:16], line[15:0]);
+        end
+        OP_SPI_RD: begin
+          if (line[96]) begin
+            spi_read(line[22:16], data);
+            if (data !== line[15:0] && data !== line[95:80])
+              fail($sformatf("SPI register %02h reads %04h, expected %04h or %04h", line[22:16], data,
+                             line[15:0], line[95:80]));
+            $display("%0.1f us: register %02h reads %04h (%0s)", $realtime / 1000.0, line[22:16], data,
+                     data === line[15:0] ? "first choice" : "second choice");
+          end else begin
+            spi_check(line[22:16], line[15:0], line[47:32]);
+          end
+        end
+        OP_SPI_RAW: begin
+          spi_frame({line[23], line[22:16], line[15:0]}, int'(line[39:32]), data);
+        end
+        OP_FRAME: begin
+          push_frame(line[79:0], line[159:80], line[163:160], line[164], line[165], line[166],
+                     int'(line[183:168]), int'(line[187:184]), int'(line[191:188]));
+        end
+        OP_EXPECT: begin
+        end
+        OP_SEG_END: begin
+          quiet(real'(line[31:0]));
+          end_segment(line_entry[pc]);
+        end
+        OP_SEGCOUNT: begin
+          if (last_segment_decisions < int'(line[31:0]) || last_segment_decisions > int'(line[63:32]))
+            fail($sformatf("%0d decisions in the segment, expected %0d to %0d",
+                           last_segment_decisions, line[31:0], line[63:32]));
+        end
+        OP_WBUSY: begin
+          wait_busy(line[31:0] == 32'hFFFF_FFFF ? -1 : int'(line[31:0]));
+        end
+        OP_WCHK: begin
+          weight_check_line(line);
+        end
+        OP_WAIT_FRAME: begin
+          count = int'(line[31:0]);
+          if (line[33] && (line[32] ? frames_done > count : frames_started > count))
+            fail($sformatf("script line %0d is late: frame %0d has already started", pc, count));
+          if (line[32]) begin
+            wait (frames_done > count);
+            started = frame_done_time[count];
+          end else begin
+            wait (frames_started > count);
+            started = frame_start_time[count];
+          end
+          if (started + real'(line[95:64]) / 1000.0 > $realtime)
+            #(started + real'(line[95:64]) / 1000.0 - $realtime);
+        end
+        OP_RESET: begin
+          apply_reset(line[3:0], real'(line[63:32]) / 1000.0);
+        end
+        OP_WAIT_NS: begin
+          #(real'(line[31:0]));
+        end
+        OP_FIGURE: begin
+          count = int'(line[63:32]) - int'(line[31:0]);
+          if (int'(line[63:32]) >= decisions || count < 8)
+            fail("the saturated stretch has too few decisions to measure");
+          first_time = decision_time[int'(line[31:0])];
+          last_time = decision_time[int'(line[63:32])];
+          cycles = (last_time - first_time) / core_period_ns / real'(count);
+          $display("saturated stretch: %0d decisions in %0.1f ns, %0.3f core cycles each", count + 1,
+                   last_time - first_time, cycles);
+          $display("FIGURE symbol_cycles %0d", int'(cycles + 0.5));
+          if (int'(cycles + 0.5) > 16)
+            fail($sformatf("symbol_cycles %0.3f is over 16", cycles));
+        end
+        OP_LATMAX: begin
+          spi_read(R_LATMAX, data);
+          $display("FIGURE latency_cycles %0d", data[5:0]);
+          if (data[5:0] > 26)
+            fail($sformatf("LATMAX %0d is over 26", data[5:0]));
+          if (data[5:0] == 0)
+            fail("LATMAX is 0 after traffic, so the latency was not measured");
+        end
+        OP_IRQ: begin
+          if (line[1]) begin
+            #(50.0);
+            if (irq !== line[0])
+              fail($sformatf("irq is %b, expected %b", irq, line[0]));
+          end
+          if (line[2])
+            irq_monitor = 1;
+          if (line[3])
+            irq_monitor = 0;
+        end
+        OP_HOOK: begin
+          case (int'(line[7:0]))
+            1: hook_jtag();
+            2: hook_mbist_tap();
+            3: begin
+              tap_clock(1'b0, 1'b0, step_out);
+              check_idcode("first scan after trst_n");
+              tap_park_bypass();
+            end
+            4: hook_mbist_spi_twice();
+            5: begin
+              mbist_dr(1'b1, data);
+              if (data !== 16'h0000)
+                fail($sformatf("MBIST register captured %04h before any run", data));
+            end
+            6: begin
+              tap_clock(1'b0, 1'b0, step_out);
+              load_ir(IR_MBIST);
+            end
+            7: tap_park_bypass();
+            default: fail("unknown hook");
+          endcase
+        end
+        OP_SYMCNT: begin
+          spi_read(R_SYMCNT, data);
+          if (data !== decisions_since_rst[15:0])
+            fail($sformatf("SYMCNT reads %0d, the port delivered %0d decisions", data, decisions_since_rst));
+        end
+        OP_WINDOW: begin
+          $display("FIGURE %0s %0d", line[0] ? "window_start_ns" : "window_end_ns", longint'($realtime));
+        end
+        OP_LABEL: begin
+        end
+        OP_MARK: begin
+          $display("%0.1f us: step %03h, %0d decisions so far", $realtime / 1000.0, line[15:0], decisions);
+        end
+        OP_VARIANTS: begin
+        end
+        default: begin
+          fail($sformatf("unknown script command %02h at line %0d", op, pc));
+        end
+      endcase
+    end
+  endtask
+
+  // Labels name what a variant assumed; an overflow label holds the indices of the dropped frames.
+  task automatic print_labels();
+    logic [255:0] line;
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      line = script[i];
+      if (line[255:248] == OP_END)
+        break;
+      if (line[255:248] == OP_LABEL && (line[127:64] & alive) != 0) begin
+        if (line[15])
+          $display("overflow burst: first frame dropped at index %0d of the burst%0s", line[14:8],
+                   line[7:0] != 0 ? $sformatf(", second at %0d", line[7:0]) : "");
+        else
+          $display("surviving variant label %04h", line[15:0]);
+      end
+    end
+  endtask
+
+  // MAIN
+  real watchdog_ns = 25000000.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 7.14;
+    pace_ns = 16.0 * core_period_ns;
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (int i = 0; i < SCRIPT_WORDS; i++)
+      script[i] = '0;
+    $readmemh({"tests/cases/", test_name, ".hex"}, script);
+    if (script[0][255:248] != OP_VARIANTS || script[0][7:0] == 0)
+      fail({"cannot read tests/cases/", test_name, ".hex"});
+    variant_count = int'(script[0][7:0]);
+    alive = (variant_count == 64) ? '1 : ((64'h1 << variant_count) - 1);
+    prepare_entries();
+    $display("run %s: core period %0.3f ns, %0d expected entries, %0d variants", test_name, core_period_ns,
+             entry_count, variant_count);
+
+    // power-on reset; nothing is judged before it has acted
+    #(400.0);
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    #(300.0);
+    dec_monitor = 1;
+    dec_clk_check = 1;
+
+    play();
+
+    quiet(2000.0);
+    if (alive == 0)
+      fail("no variant of the run survived");
+    if (variant_count > 1) begin
+      $display("variants consistent with the run: %h", alive);
+      print_labels();
+    end
+    $display("%s: %0d decisions checked, %0d frames sent, %0.1f us simulated", test_name, decisions,
+             frames_done, $realtime / 1000.0);
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_ns))
+      watchdog_ns = 25000.0;
+    watchdog_ns = watchdog_ns * 1000.0;
+    #(watchdog_ns);
+    if (!finished)
+      fail("watchdog: the run did not finish in time");
+  end
+
+endmodule
