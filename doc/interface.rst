@@ -186,6 +186,7 @@ addr   name      access        reset   fields
 0x0A   LATMAX    R, any write  0x0000  [5:0] worst latency in core cycles, saturating at 63;
                  clears                any write clears it
 0x0B   SYMCNT    RO            0x0000  decision words written into dec_fifo, wrapping
+0x0C   CONFIG    RO            LANES   the number of feedforward lanes, ``LANES`` (2 as built)
 =====  ========  ============  ======  ============================================================
 
 STATUS bits are sticky. ``irq`` is a flop output, so it never glitches and follows STATUS one cycle

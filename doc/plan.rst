@@ -9,7 +9,7 @@ SDR port. The core runs at 140 MHz and keeps the weights of 16 subscriber links 
 power matters because the sector card runs from Power-over-Ethernet and most sectors are idle at night.
 
 We build one flat level, ``dfe_chip``, which holds the pad ring and one ``dfe_core``. The size is set by
-the parameter ``LANES`` of ``dfe_core`` (4 as built, 2 accepted). The interface specification gives
+the parameter ``LANES`` of ``dfe_core`` (2 as built, 4 accepted). The interface specification gives
 what is seen at the ports and registers.
 
 Function
@@ -27,7 +27,11 @@ one core cycle. The decision word goes into ``dec_fifo`` and ``dec_tx`` sends it
 LMS runs inside the same pass. Every weight read for symbol n first receives the update of symbol n-2
 and is then used and written back, so no extra memory pass is needed.
 
-The per-stream symbol rate is 140 MHz x LANES / 64, which is 8.75 Msym/s at four lanes.
+The per-stream symbol rate is 140 MHz x LANES / 64, which is 4.375 Msym/s at the two lanes that we build
+and 8.75 Msym/s at four. We chose the lane count by the size rule of the plan: the first synthesis at four
+lanes gave 47,309 logic cells (buffers and ties aside) and the same flow at two lanes 34,975, the nearer
+to the estimate of 31,000. The run record of the cell count gives both. The host reads the lane count in
+the register ``CONFIG``.
 
 Number formats
 --------------

@@ -1,6 +1,6 @@
 // Core of the equalizer: every unit, the eight macros, clocking, resets and test access.
 module dfe_core #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
