@@ -29,7 +29,8 @@ OPENROAD_SCRIPTS := flow/config.tcl flow/load.tcl flow/report.tcl
 
 all: place
 
-ci: ci-place
+ci:
+	scripts/ci_steps.sh
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/3_pdn.odb
@@ -133,3 +134,5 @@ $(BUILD)/4_place.png: $(BUILD)/stamps/picture.sha
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v $(BUILD)/logs
+
+include scripts/checks.mk
