@@ -24,7 +24,7 @@ export SDC
 
 OPENROAD_SCRIPTS := flow/config.tcl flow/load.tcl flow/report.tcl
 
-.PHONY: all ci synth floorplan place ci-place check-floorplan test-check-floorplan picture clean-flow FORCE
+.PHONY: readme-picture all ci synth floorplan place ci-place check-floorplan test-check-floorplan picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,6 +131,11 @@ $(BUILD)/stamps/picture.sha: $(BUILD)/4_place.odb flow/picture.tcl flow/config.t
 	$(stamp)
 $(BUILD)/4_place.png: $(BUILD)/stamps/picture.sha
 	$(call run_stage,4_3_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+
+# The README's picture is the small image of the placed chip.
+readme-picture: $(BUILD)/4_place.png
+	mkdir -p doc/images
+	cp $(BUILD)/4_place_small.png doc/images/dfe_chip_placed.png
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v $(BUILD)/logs
