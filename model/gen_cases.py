@@ -35,11 +35,12 @@ OP_MARK = 0x13
 OP_SEGCOUNT = 0x14
 OP_WINDOW = 0x15
 OP_LABEL = 0x16
+OP_SMP_HOLD = 0x17
 
 # REGISTERS
 R_ID, R_CTRL, R_OFFSET, R_STATUS, R_IRQ_EN = 0x00, 0x01, 0x02, 0x03, 0x04
 R_WADDR, R_WDATA_LO, R_WDATA_HI, R_WCMD = 0x05, 0x06, 0x07, 0x08
-R_MBIST, R_LATMAX, R_SYMCNT = 0x09, 0x0A, 0x0B
+R_MBIST, R_LATMAX, R_SYMCNT, R_CONFIG = 0x09, 0x0A, 0x0B, 0x0C
 
 RUN, LMS_EN, DP_RESET, SP_RESET = 1, 2, 4, 8
 ST_OVERFLOW, ST_FRAMING, ST_MBIST, ST_WACC = 1, 2, 4, 8
@@ -64,7 +65,27 @@ HOOK_PARK_BYPASS = 7
 
 MAX_VARIANTS = 64
 CORE_PERIOD_NS = 7.14
-PASS_NS = 16 * CORE_PERIOD_NS
+SPI_FRAME_NS = 2450
+
+# LANE COUNT
+# The bench reads CONFIG and plays the set of cases written for that lane count. SATURATED is the
+# longest back-to-back stretch from an empty FIFO: the rate contract allows 48 frames at four lanes
+# and 10 at two.
+LANES = 2
+PASS_NS = 32 * CORE_PERIOD_NS
+SATURATED = 10
+
+
+def configure(lanes):
+    global LANES, PASS_NS, SATURATED
+    LANES = lanes
+    PASS_NS = 64 // lanes * CORE_PERIOD_NS
+    SATURATED = {4: 44, 2: 10}[lanes]
+
+
+def spi_frames():
+    """Paced frames sent during one SPI frame."""
+    return int(SPI_FRAME_NS / PASS_NS)
 
 
 def ctrl_word(run=1, lms=1, dp=0, sp=0, mu_ff=6, mu_fb=4):
@@ -114,10 +135,14 @@ class Script:
     def spi_wr(self, addr, data):
         self.add(OP_SPI_WR, [(0, 16, data), (16, 7, addr)])
 
-    def spi_rd(self, addr, value, mask=0xFFFF, other=None):
+    def spi_rd(self, addr, value, mask=0xFFFF, other=None, sweep=None):
+        """A read of value, or of other when given. sweep is (first, last) for the reads of one sweep,
+        which must switch from value to other exactly once."""
         fields = [(0, 16, value), (16, 7, addr), (32, 16, mask)]
         if other is not None:
             fields += [(80, 16, other), (96, 1, 1)]
+        if sweep is not None:
+            fields += [(97, 1, 1), (98, 1, int(sweep[0])), (99, 1, int(sweep[1]))]
         self.add(OP_SPI_RD, fields)
 
     def spi_raw(self, addr, data, edges, read=0):
@@ -280,7 +305,7 @@ class Script:
                         mask |= 1 << leaf.bit
                 word |= mask << 64
             lines.append(f"{word:064x}")
-        path = os.path.join(folder, self.name + ".hex")
+        path = os.path.join(folder, f"{self.name}_lanes{LANES}.hex")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
         return path, len(lines) - 1, len(leaves)
@@ -377,13 +402,18 @@ def prologue(script, links, offset=0, irq_en=ST_OVERFLOW | ST_FRAMING, ctrl=None
     script.irq(level=0, monitor=True)
 
 
-def burst(script, source, count, first=True, paced=True, restart=False, gap=0, optional=None, loss_first=0):
-    """Queues one burst and writes its expected words for every live variant."""
+def burst(script, source, count, first=True, paced=True, restart=False, gap=0, optional=None, loss_first=0,
+          saturated=0):
+    """Queues one burst and writes its expected words for every live variant.
+
+    The first `saturated` frames go back to back, and the rest are paced from the first paced frame.
+    """
     items = []
     for k in range(count):
         s0, s1 = source.samples()
         index = script.frame(source.link, first and k == 0, s0, s1,
-                             gap=gap if k == 0 else 0, paced=paced, restart=restart and k == 0)
+                             gap=gap if k == 0 else 0, paced=paced and k >= saturated,
+                             restart=(restart and k == 0) or (saturated > 0 and k == saturated))
         items.append((index, source.link, first and k == 0, loss_first if k == 0 else 0, s0, s1))
     script.process(items, optional=optional)
     return items
@@ -401,7 +431,7 @@ def run_workload():
     links = [Source(s, link, 1000 + link) for link in (1, 6, 11)]
     prologue(s, links, offset=0)
     # saturated stretch from an empty FIFO, then bursts of 64 paced at the contract
-    stretch = burst(s, links[1], 44, paced=False)
+    stretch = burst(s, links[1], SATURATED, paced=False)
     first_index = stretch[0][0]
     order = [links[0], links[2], links[1], links[0], links[2]]
     for number, source in enumerate(order):
@@ -411,8 +441,10 @@ def run_workload():
     s.seg_end(quiet_ns=600)
     s.window(False)
     s.seg_end()
-    # the first two decisions of the stretch can come before the FIFO backs up
-    s.add(OP_FIGURE, [(0, 32, first_index + 2), (32, 32, first_index + 43)])
+    # At four lanes the first two decisions of the stretch can come before the FIFO backs up. At two
+    # lanes a frame arrives in less than half a pass, so the passes follow back to back from the first.
+    lead = 2 if LANES == 4 else 1
+    s.add(OP_FIGURE, [(0, 32, first_index + lead), (32, 32, first_index + SATURATED - 1)])
     s.add(OP_LATMAX, [])
     s.spi_wr(R_LATMAX, 0)
     s.spi_rd(R_LATMAX, 0)
@@ -437,9 +469,12 @@ def run_idle():
     s.spi_raw(R_OFFSET, 0x16, 25)
     s.spi_raw(R_OFFSET, 0x17, 33)
     s.spi_rd(R_OFFSET, 3)
-    # unmapped addresses read 0 and ignore writes
-    s.spi_wr(0x0C, 0xFFFF)
-    s.spi_rd(0x0C, 0)
+    # CONFIG is read only; unmapped addresses read 0 and ignore writes
+    s.spi_wr(R_CONFIG, 0xFFFF)
+    s.spi_rd(R_CONFIG, LANES)
+    s.spi_wr(0x0D, 0xFFFF)
+    s.spi_rd(0x0D, 0)
+    s.spi_wr(0x7F, 0xFFFF)
     s.spi_rd(0x7F, 0)
     s.spi_wr(R_STATUS, 0x000F)
     s.irq(level=0, monitor=True)
@@ -499,7 +534,7 @@ def run_resets():
         if kind in ("trst", "rsttrst", "all"):
             s.hook(HOOK_PARK_BYPASS)
         # link A without F: its burst runs with LMS off, so the frames cut by the reset move no weight
-        length = {"rst": 25, "rsttrst": 25, "all": 29}.get(kind, 48)
+        length = {"rst": 25, "rsttrst": 25, "all": 29}.get(kind, 27 + spi_frames())
         x = []
         for k in range(length):
             s0, s1 = a.samples()
@@ -515,8 +550,8 @@ def run_resets():
 
         if kind in ("dp", "sp", "dpsp"):
             bits = {"dp": DP_RESET, "sp": SP_RESET, "dpsp": DP_RESET | SP_RESET}[kind]
-            # an SPI frame lasts 2.45 us, about 21 paced frames
-            s.wait_frame(hit - 21, extra_ns=delay_ns, strict=True)
+            # an SPI frame lasts 2.45 us, about 21 paced frames at four lanes and 10 at two
+            s.wait_frame(hit - spi_frames(), extra_ns=delay_ns, strict=True)
             s.spi_wr(R_CTRL, ctrl | bits)
             s.wait_frame(x[-1][0], done=True)
             s.spi_wr(R_CTRL, ctrl)
@@ -536,7 +571,7 @@ def run_resets():
             s.seg_end()
         else:
             if kind == "all":
-                s.wait_frame(hit - 21, extra_ns=delay_ns, strict=True)
+                s.wait_frame(hit - spi_frames(), extra_ns=delay_ns, strict=True)
                 s.spi_wr(R_CTRL, ctrl | DP_RESET | SP_RESET)
                 s.wait_ns(150)
                 s.reset(K_RST | K_TRST, 200)
@@ -544,15 +579,12 @@ def run_resets():
                 kinds = K_RST if kind == "rst" else K_RST | K_TRST
                 s.wait_frame(hit, extra_ns=delay_ns, strict=True)
                 s.reset(kinds, 200)
-            # first cycle after the release: a frame (dropped, run = 0) and an SPI write that began
-            # before CS was seen high (ignored)
+            # first cycle after the release: a frame (dropped, run = 0) and an SPI write whose
+            # spi_cs_n falls after the release, so it is accepted
             s0, s1 = b.samples()
             s.frame(b.link, True, s0, s1, paced=False)
-            # The plan says a frame counts only once spi_cs_n was seen high after the release; the
-            # interface says only that spi_cs_n must have been high. The two disagree for this frame,
-            # so both outcomes pass and the bench prints which one it saw.
             s.spi_wr(R_OFFSET, 0x2A)
-            s.spi_rd(R_OFFSET, 0, other=0x2A)
+            s.spi_rd(R_OFFSET, 0x2A)
             s.spi_rd(R_CTRL, dm.CTRL_RESET)
             s.spi_rd(R_STATUS, 0)
             s.spi_rd(R_MBIST, 0)
@@ -584,7 +616,7 @@ def run_resets():
             s.expect(m.frame(*item[1:]), item[0], [leaf], optional=(k >= 16))
         history.append({w: m.read_weight(*w) for w in all_words(b.link)})
         table[id(leaf)] = history
-    s.wait_frame(hit - 21, strict=True)
+    s.wait_frame(hit - spi_frames(), strict=True)
     s.spi_wr(R_CTRL, ctrl | DP_RESET)
     s.wait_frame(items[-1][0], done=True)
     s.spi_wr(R_CTRL, ctrl)
@@ -608,7 +640,8 @@ def run_spi_weights():
     # contract keeps them there, so the core never idles and a weight access can only land in pass 0
     # or 1 of the next burst.
     plan = [l4, l7] * 8 + [l4]
-    length = 40
+    length = 40 if LANES == 4 else 20
+    lead = 24 if LANES == 4 else 8
     starts = []
     bursts = []
 
@@ -623,9 +656,9 @@ def run_spi_weights():
         frames = []
         for k in range(length):
             s0, s1 = source.samples()
-            saturated = number == 0 and k < 24
+            saturated = number == 0 and k < lead
             index = s.frame(source.link, k == 0, s0, s1, paced=not saturated,
-                            restart=(number == 0 and k == 24))
+                            restart=(number == 0 and k == lead))
             frames.append((index, source.link, k == 0, 0, s0, s1))
         starts.append(frames[0][0])
         bursts.append(frames)
@@ -694,19 +727,56 @@ def run_spi_weights():
     s.weight_check(4, dm.fb_address(7, 0, 6), poll=True)
     s.weight_check(0, address1, poll=True)
     s.weight_check(2, address2, poll=True)
-    # memory codes 6 and 7 complete at once and read 0
-    s.spi_wr(R_WADDR, (6 << 8) | 5)
-    s.spi_wr(R_WCMD, 1)
-    s.spi_rd(R_WCMD, 0, 1)
-    s.spi_rd(R_WDATA_LO, 0)
-    s.spi_rd(R_WDATA_HI, 0)
+    # memory codes 6 and 7 complete at once, and WDATA keeps its values after a read command
+    for code, low, high in ((6, 0x5A3C, 0x96E1), (7, 0xC3A5, 0x1E69)):
+        s.spi_wr(R_WDATA_LO, low)
+        s.spi_wr(R_WDATA_HI, high)
+        s.spi_wr(R_STATUS, ST_WACC)
+        s.spi_wr(R_WADDR, (code << 8) | 5)
+        s.spi_wr(R_WCMD, 1)
+        s.spi_rd(R_WCMD, 0, 1)
+        s.spi_rd(R_STATUS, ST_WACC, ST_WACC)
+        s.spi_rd(R_WDATA_LO, low)
+        s.spi_rd(R_WDATA_HI, high)
+    s.spi_wr(R_STATUS, ST_WACC)
+    # a write command to code 7 must leave every weight memory alone; the burst below uses word 67
+    s.spi_wr(R_WADDR, (7 << 8) | dm.ff_address(4, 0, 3))
+    s.spi_wr(R_WCMD, 2)
+    s.spi_rd(R_STATUS, ST_WACC, ST_WACC)
     # a burst of link 4 from the words as they now stand
     burst(s, l4, 20, paced=True, restart=True)
     s.seg_end()
     s.add(OP_SYMCNT, [])
     for mem, addr in some_words(rng, 4, 8) + some_words(rng, 7, 8):
         s.weight_check(mem, addr, poll=False)
+    latmax_sweep(s, l7)
     return s
+
+
+def latmax_sweep(s, source):
+    """LATMAX cleared in steps of one core cycle across the decision write of a one-symbol burst.
+
+    A clear in the cycle of a new latency keeps that latency, so the reads give the latency while the
+    clear comes before or with the decision write, and 0 once it comes after.
+    """
+    latency = {4: 12, 2: 14}[LANES]
+    gap = 110
+    # decision write after the frame's last beat: FIFO write and synchronizer, then a pass
+    decision_ns = 70 + (64 // LANES + 16) * CORE_PERIOD_NS
+    centre = 100 + 20 * gap + 100 + decision_ns - 2500
+    steps = 36
+    for step in range(steps):
+        # two one-symbol bursts; the second waits gap cycles, so that its decision meets the clear
+        items = []
+        for k in range(2):
+            s0, s1 = source.samples()
+            index = s.frame(source.link, True, s0, s1, gap=gap if k else 0)
+            items.append((index, source.link, True, 0, s0, s1))
+        s.process(items)
+        s.wait_frame(items[0][0], extra_ns=centre + (step - steps // 2) * CORE_PERIOD_NS, strict=True)
+        s.spi_wr(R_LATMAX, 0)
+        s.seg_end(quiet_ns=1000)
+        s.spi_rd(R_LATMAX, latency, other=0, sweep=(step == 0, step == steps - 1))
 
 
 def run_links():
@@ -776,28 +846,29 @@ def run_framing():
     # a frame cut short and followed by a gap is taken whole with the gap's beats: not checked here
 
     # sample-port and datapath resets released in each beat of a frame, in back-to-back traffic of
-    # single-frame bursts, so that any frame dropped around an edge changes no other decision
+    # single-frame bursts, so that any frame dropped around an edge changes no other decision. Six
+    # frames go before the reset; the rest follow back to back from about 1 us before the release and
+    # meet an empty FIFO, so they stay within the rate contract at two lanes.
     s.irq(monitor=False)
     for number in range(20):
         s.mark(0x400 + number)
         kind = SP_RESET if number < 10 else DP_RESET
         beat = number % 10
         items = []
-        for k in range(60):
+        for k in range(24):
             source = (l3, l8)[k % 2]
             s0, s1 = source.samples()
-            index = s.frame(source.link, True, s0, s1, paced=False, restart=False)
+            index = s.frame(source.link, True, s0, s1, paced=False, restart=False, gap=185 if k == 6 else 0)
             items.append((index, source.link, True, 1 if k == 0 else 0, s0, s1))
         first = items[0][0]
-        # The set and release frames take 5.0 us together. The release reaches smp_rx about 60 ns
-        # after spi_cs_n rises, in frame first + 52 or 53, one beat later on each pass of this loop.
+        # The set and release frames take 5.1 us together. The release reaches smp_rx about 60 ns
+        # after spi_cs_n rises, in frame first + 16 or 17, one beat later on each pass of this loop.
         s.wait_frame(first + 1, extra_ns=70 + beat * 10)
         s.spi_wr(R_CTRL, ctrl | kind)
         s.spi_wr(R_CTRL, ctrl)
-        s.process(items[:19])
-        s.process(items[19:28], optional=lambda k: True)
-        s.process(items[51:54], optional=lambda k: True)
-        s.process(items[54:])
+        s.process(items[:6])
+        s.process(items[6:19], optional=lambda k: True)
+        s.process(items[19:])
         s.seg_end()
     s.spi_rd(R_STATUS, 0, 0x0003)
 
@@ -806,7 +877,7 @@ def run_framing():
     for number in range(10):
         s.mark(0x700 + number)
         items = []
-        for k in range(110):
+        for k in range(90):
             source = (l3, l8)[k % 2]
             s0, s1 = source.samples()
             index = s.frame(source.link, True, s0, s1, paced=False, restart=False)
@@ -827,35 +898,48 @@ def run_framing():
     # overflow of single-frame bursts: whole frames are dropped, never half a frame
     s.mark(0x500)
     s.irq(monitor=False)
-    singles(s, [l3, l8], 64, 0, paced=False, restart=False)
-    # mark the tail optional after the fact: the first 44 words must all arrive
-    tail = [i for i, c in enumerate(s.commands) if c[0] == OP_EXPECT][-20:]
+    total = 64 if LANES == 4 else 24
+    items = singles(s, [l3, l8], total, 0, paced=False, restart=False)
+    # With smp_fifo full and a pass running, smp_clk stops for 6 us in the last frame, which resumes
+    # afterwards. dec_tx stops with it, so dec_fifo fills, and the next pass must wait for room rather
+    # than overwrite a word. Ten words follow back to back after the stop.
+    s.wait_frame(items[-1][0], extra_ns=40)
+    s.add(OP_SMP_HOLD, [(0, 32, 6000)])
+    # mark the tail optional after the fact: the words of the stretch that the contract allows must arrive
+    tail = [i for i, c in enumerate(s.commands) if c[0] == OP_EXPECT][-(total - SATURATED):]
     for i in tail:
         op, fields, variants = s.commands[i]
         fields = [f if f[0] != 16 else (16, 1, 1) for f in fields]
         s.commands[i] = (op, fields, variants)
     s.seg_end()
-    s.seg_count(44, 63)                  # at least one frame dropped
+    s.seg_count(SATURATED, total - 1)    # at least one frame dropped
     s.spi_rd(R_STATUS, ST_OVERFLOW, 0x0003)
     s.irq(level=1)
     s.spi_wr(R_STATUS, ST_OVERFLOW)
     s.irq(level=0)
 
     # overflow inside one burst with LMS on: after the first drop the next frame carries L and LMS
-    # stops. The first drop falls near frame 52 (specification, rate contract).
+    # stops. The first drop falls near frame 52 at four lanes and 13 at two (specification, rate
+    # contract). At two lanes the FIFO stays full after it, so the burst ends two frames later.
     s.mark(0x600)
-    count = 60
+    count = 60 if LANES == 4 else 15
     items = []
     for k in range(count):
         s0, s1 = l3.samples()
         index = s.frame(l3.link, k == 0, s0, s1, paced=False, restart=False)
         items.append((index, l3.link, k == 0, 0, s0, s1))
-    # the contract lets 48 frames in from an empty FIFO, so no pattern drops an earlier one
+    # the contract lets 48 and 10 frames in from an empty FIFO, so no pattern drops an earlier one
     patterns = [()]
-    for d1 in range(48, count):
-        patterns.append((d1,))
-        for d2 in range(d1 + 5, min(d1 + 11, count)):
-            patterns.append((d1, d2))
+    if LANES == 4:
+        for d1 in range(48, count):
+            patterns.append((d1,))
+            for d2 in range(d1 + 5, min(d1 + 11, count)):
+                patterns.append((d1, d2))
+    else:
+        for d1 in range(10, count):
+            patterns.append((d1,))
+            for d2 in range(d1 + 1, count):
+                patterns.append((d1, d2))
     patterns = patterns[:MAX_VARIANTS // max(1, len(s.live))]
     choices = s.branch(len(patterns))
     for pattern, leaves in zip(patterns, choices):
@@ -899,12 +983,12 @@ def run_mbist():
     prologue(s, [l6], offset=0)
     s.hook(HOOK_IR_MBIST)
     # starts while frames queue in the FIFO are refused and leave the bursts alone
-    items = burst(s, l6, 45, paced=False)
+    items = burst(s, l6, 45, saturated=SATURATED)
     s.wait_frame(items[1][0], strict=True)
     s.spi_wr(R_MBIST, 1)
     s.spi_rd(R_MBIST, 0)
     s.seg_end()
-    items = burst(s, l6, 45, paced=False)
+    items = burst(s, l6, 45, saturated=SATURATED)
     s.wait_frame(items[5][0], strict=True)
     s.hook(HOOK_MBIST_TAP_REFUSED)
     s.seg_end()
@@ -959,12 +1043,14 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
     total = 0
-    for build in RUNS:
-        script = build()
-        path, count, variants = script.write(folder)
-        size = os.path.getsize(path)
-        total += size
-        print(f"{os.path.relpath(path, root)}: {count} commands, {variants} variants, {size} bytes")
+    for lanes in (2, 4):
+        configure(lanes)
+        for build in RUNS:
+            script = build()
+            path, count, variants = script.write(folder)
+            size = os.path.getsize(path)
+            total += size
+            print(f"{os.path.relpath(path, root)}: {count} commands, {variants} variants, {size} bytes")
     print(f"total {total} bytes")
 
 

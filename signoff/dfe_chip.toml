@@ -70,3 +70,10 @@ output_ns = [0.0, 10.0]
 name = "dec_valid"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
+
+# POWER
+# The workload run prints the bounds of its full-load stretch, so SPI set-up stays out of the figure.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -25,6 +25,7 @@ module dfe_tb;
   localparam logic [7:0] OP_SEGCOUNT = 8'h14;
   localparam logic [7:0] OP_WINDOW = 8'h15;
   localparam logic [7:0] OP_LABEL = 8'h16;
+  localparam logic [7:0] OP_SMP_HOLD = 8'h17;
 
   localparam int SCRIPT_WORDS  = 16384;
   localparam int MAX_VARIANTS  = 64;
@@ -39,6 +40,7 @@ module dfe_tb;
   localparam logic [6:0] R_MBIST  = 7'h09;
   localparam logic [6:0] R_LATMAX = 7'h0A;
   localparam logic [6:0] R_SYMCNT = 7'h0B;
+  localparam logic [6:0] R_CONFIG = 7'h0C;
 
   // TAP
   localparam logic [4:0] IR_EXTEST  = 5'b00000;
@@ -102,6 +104,7 @@ module dfe_tb;
   bit          debug = 0;
   string       test_name;
   real         core_period_ns = 7.14;
+  int          lanes = 0;
   logic [255:0] script [0:SCRIPT_WORDS-1];
   int          variant_count = 0;
   logic [63:0] alive = '0;
@@ -118,7 +121,7 @@ module dfe_tb;
   bit  core_hold_level = 0;
   bit  smp_hold = 0;
   bit  smp_hold_level = 0;
-  real pace_ns = 114.24;
+  real pace_ns = 0.0;
 
   initial begin
     #(3.3);
@@ -976,6 +979,8 @@ module dfe_tb;
   endtask
 
   // SCRIPT PLAYER
+  logic [1:0] sweep_seen = 2'b00;
+
   task automatic play();
     logic [255:0] line;
     logic [15:0] data;
@@ -1004,6 +1009,17 @@ module dfe_tb;
                              line[15:0], line[95:80]));
             $display("%0.1f us: register %02h reads %04h (%0s)", $realtime / 1000.0, line[22:16], data,
                      data === line[15:0] ? "first choice" : "second choice");
+            // in a sweep the reads give the first choice, then the second, and never the first again
+            if (line[97]) begin
+              if (line[98])
+                sweep_seen = 2'b00;
+              if (data === line[15:0] && sweep_seen[1])
+                fail("a sweep read gave its first choice again after the second");
+              sweep_seen |= (data === line[15:0]) ? 2'b01 : 2'b10;
+              if (line[99] && sweep_seen != 2'b11)
+                fail($sformatf("the sweep of register %02h never gave its %0s choice", line[22:16],
+                               sweep_seen[0] ? "second" : "first"));
+            end
           end else begin
             spi_check(line[22:16], line[15:0], line[47:32]);
           end
@@ -1062,8 +1078,8 @@ module dfe_tb;
           $display("saturated stretch: %0d decisions in %0.1f ns, %0.3f core cycles each", count + 1,
                    last_time - first_time, cycles);
           $display("FIGURE symbol_cycles %0d", int'(cycles + 0.5));
-          if (int'(cycles + 0.5) > 16)
-            fail($sformatf("symbol_cycles %0.3f is over 16", cycles));
+          if (int'(cycles + 0.5) > 64 / lanes)
+            fail($sformatf("symbol_cycles %0.3f is over 64/LANES = %0d", cycles, 64 / lanes));
         end
         OP_LATMAX: begin
           spi_read(R_LATMAX, data);
@@ -1117,6 +1133,15 @@ module dfe_tb;
         end
         OP_LABEL: begin
         end
+        OP_SMP_HOLD: begin
+          // smp_clk stops low at the end of its current cycle, which also stops dec_tx
+          smp_hold_level = 1'b0;
+          smp_hold = 1;
+          #(real'(line[31:0]));
+          smp_hold = 0;
+          // quiet time counts from the restart, because the decision port was stopped
+          last_decision_time = $realtime;
+        end
         OP_MARK: begin
           $display("%0.1f us: step %03h, %0d decisions so far", $realtime / 1000.0, line[15:0], decisions);
         end
@@ -1148,24 +1173,15 @@ module dfe_tb;
 
   // MAIN
   real watchdog_ns = 25000000.0;
+  logic [15:0] config_value;
+  string script_path;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.14;
-    pace_ns = 16.0 * core_period_ns;
     debug = $test$plusargs("debug");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    for (int i = 0; i < SCRIPT_WORDS; i++)
-      script[i] = '0;
-    $readmemh({"tests/cases/", test_name, ".hex"}, script);
-    if (script[0][255:248] != OP_VARIANTS || script[0][7:0] == 0)
-      fail({"cannot read tests/cases/", test_name, ".hex"});
-    variant_count = int'(script[0][7:0]);
-    alive = (variant_count == 64) ? '1 : ((64'h1 << variant_count) - 1);
-    prepare_entries();
-    $display("run %s: core period %0.3f ns, %0d expected entries, %0d variants", test_name, core_period_ns,
-             entry_count, variant_count);
 
     // power-on reset; nothing is judged before it has acted
     #(400.0);
@@ -1174,6 +1190,24 @@ module dfe_tb;
     #(300.0);
     dec_monitor = 1;
     dec_clk_check = 1;
+
+    // lane count, which sets the pass length, the frame pacing and the cases played
+    spi_read(R_CONFIG, config_value);
+    if (config_value !== 16'd2 && config_value !== 16'd4)
+      fail($sformatf("CONFIG reads %04h, expected 2 or 4 lanes", config_value));
+    lanes = int'(config_value);
+    pace_ns = real'(64 / lanes) * core_period_ns;
+    script_path = $sformatf("tests/cases/%0s_lanes%0d.hex", test_name, lanes);
+    for (int i = 0; i < SCRIPT_WORDS; i++)
+      script[i] = '0;
+    $readmemh(script_path, script);
+    if (script[0][255:248] != OP_VARIANTS || script[0][7:0] == 0)
+      fail({"cannot read ", script_path});
+    variant_count = int'(script[0][7:0]);
+    alive = (variant_count == 64) ? '1 : ((64'h1 << variant_count) - 1);
+    prepare_entries();
+    $display("run %s: %0d lanes, core period %0.3f ns, pace %0.2f ns, %0d expected entries, %0d variants",
+             test_name, lanes, core_period_ns, pace_ns, entry_count, variant_count);
 
     play();
 
