@@ -59,7 +59,7 @@ module fbf (
   logic [2:0]            k_d;
   logic [7:0]            addr_d;
   logic                  src_u;
-  logic [2:0]            k_u;
+  logic [6:0]            dd_u;            // d(n-k) of the weight in the update stage
   logic [1:0][31:0]      weight_d;
   logic [1:0][8:0]       step_i;
   logic [1:0][8:0]       step_q;
@@ -184,11 +184,10 @@ module fbf (
   end
 
   // UPDATE
+  // The sum overflows 16 bits exactly when its two top bits differ.
   function automatic logic [15:0] sat16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -17'sd32768) begin
-      return 16'h8000;
+    if (value[16] != value[15]) begin
+      return value[16] ? 16'h8000 : 16'h7fff;
     end
     return value[15:0];
   endfunction
@@ -209,7 +208,7 @@ module fbf (
         weight_u[s] <= {weight_new[s][31:18], weight_new[s][15:2]};
       end
       src_u <= src_d;
-      k_u <= k_d;
+      dd_u <= (k_d >= 3'd2) ? window[src_d][k_d] : 7'd0;
     end
   end
 
@@ -254,8 +253,8 @@ module fbf (
         logic signed [3:0]  lq;
         bi = $signed(weight_u[s][27:14]);
         bq = $signed(weight_u[s][13:0]);
-        li = level_of(window[src_u][k_u][5:3], window[src_u][k_u][6]);
-        lq = level_of(window[src_u][k_u][2:0], window[src_u][k_u][6]);
+        li = level_of(dd_u[5:3], dd_u[6]);
+        lq = level_of(dd_u[2:0], dd_u[6]);
         prod_ii[s] <= 18'(18'(bi) * 18'(li));
         prod_qq[s] <= 18'(18'(bq) * 18'(lq));
         prod_iq[s] <= 18'(18'(bi) * 18'(lq));

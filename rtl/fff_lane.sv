@@ -57,6 +57,8 @@ module fff_lane #(
   logic [ANTS-1:0][19:0] slot_late;       // x11..x8
   logic [ANTS-1:0][19:0] x_lms;           // x(t+4) for the step
   logic [ANTS-1:0][19:0] x_mul;           // x(t) for the product
+  logic [ANTS-1:0][19:0] x_next;
+  logic [19:0]           x_pick;          // x(t) of the antenna in the update stage
   logic                  stream_r;
   logic                  ant_r;
   logic                  stream_a;
@@ -66,7 +68,6 @@ module fff_lane #(
   logic                  ant_d;
   logic [7:0]            addr_d;
   logic                  stream_u;
-  logic                  ant_u;
   logic                  stream_m;
   logic                  stream_c;
   logic [ANTS-1:0][31:0] weight_d;
@@ -106,9 +107,24 @@ module fff_lane #(
     end
   end
 
+  always_comb begin
+    x_next = x_mul;
+    if (xm_ld) begin
+      x_next = xm_zero ? '0 : slot[xm_sel];
+    end
+  end
+
   always_ff @(posedge clk_mac) begin
     if (xm_ld) begin
-      x_mul <= xm_zero ? '0 : slot[xm_sel];
+      x_mul <= x_next;
+    end
+  end
+
+  // The antenna is picked alongside the update stage, so the multiplier starts from a
+  // register and not from the antenna mux.
+  always_ff @(posedge clk_mac) begin
+    if (u_ld) begin
+      x_pick <= x_next[(ANTS == 1) ? 0 : ant_d];
     end
   end
 
@@ -205,11 +221,10 @@ module fff_lane #(
   end
 
   // UPDATE
+  // The sum overflows 16 bits exactly when its two top bits differ.
   function automatic logic [15:0] sat16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -17'sd32768) begin
-      return 16'h8000;
+    if (value[16] != value[15]) begin
+      return value[16] ? 16'h8000 : 16'h7fff;
     end
     return value[15:0];
   endfunction
@@ -228,7 +243,6 @@ module fff_lane #(
     if (u_ld) begin
       weight_u <= {weight_new[31:18], weight_new[15:2]};
       stream_u <= stream_d;
-      ant_u <= ant_d;
     end
   end
 
@@ -268,16 +282,14 @@ module fff_lane #(
   // MULTIPLY
   always_ff @(posedge clk_mac) begin
     if (m_ld) begin
-      logic [19:0]        x;
       logic signed [23:0] wi;
       logic signed [23:0] wq;
       logic signed [23:0] xi;
       logic signed [23:0] xq;
-      x = x_mul[(ANTS == 1) ? 0 : ant_u];
       wi = 24'($signed(weight_u[27:14]));
       wq = 24'($signed(weight_u[13:0]));
-      xi = 24'($signed(x[19:10]));
-      xq = 24'($signed(x[9:0]));
+      xi = 24'($signed(x_pick[19:10]));
+      xq = 24'($signed(x_pick[9:0]));
       prod_ii <= wi * xi;
       prod_qq <= wq * xq;
       prod_iq <= wi * xq;

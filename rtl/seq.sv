@@ -333,6 +333,8 @@ module seq #(
 
   // STATE
   logic [6:0]       phase;
+  logic [6:0]       phase_plus;           // phase + 1
+  logic             wrap_q;               // phase at the period end
   logic [1:0]       live;                 // a pass in this period, in the previous one
   pass_t            pass0;
   pass_t            pass1;
@@ -375,7 +377,7 @@ module seq #(
   logic             flush;
   logic             hold_entry;
 
-  assign wrap = (phase == 7'(PL - 1));
+  assign wrap = wrap_q;
   assign hold_entry = dp_hold && !hold_q2;
 
   // A lone second word at the head after a reset is dropped before any pass starts.
@@ -387,7 +389,7 @@ module seq #(
   assign flush = dp_hold && ((fifo_count - 5'(fifo_pop)) != 5'd0);
 
   always_comb begin
-    phase_n = phase + 7'd1;
+    phase_n = phase_plus;
     live_n = live;
     pass0_n = pass0;
     pass1_n = pass1;
@@ -472,6 +474,8 @@ module seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 7'(PL - 1);
+      phase_plus <= 7'(PL);
+      wrap_q <= 1'b1;
       live <= 2'b00;
       pass0 <= '0;
       pass1 <= '0;
@@ -489,6 +493,8 @@ module seq #(
       hold_q2 <= 1'b0;
     end else begin
       phase <= phase_n;
+      phase_plus <= phase_n + 7'd1;
+      wrap_q <= (phase_n == 7'(PL - 1));
       live <= live_n;
       pass0 <= pass0_n;
       pass1 <= pass1_n;
@@ -560,16 +566,65 @@ module seq #(
   always_comb begin
     slot_free = 1'b1;
     for (int j = 0; j < 2; j++) begin
-      int tau;
-      tau = int'(phase) + j * PL + 2;
-      if (live[j] && (tau >= T0 - 1) && (tau <= PL + T0 + 3) && ((tau - 2 <= TAG) || late[j])) begin
+      if (live[j] && (int'(phase) >= T0 - 3 - j * PL) && (int'(phase) <= T0 + 1 - (j - 1) * PL)
+          && ((int'(phase) <= TAG - j * PL) || late[j])) begin
         slot_free = 1'b0;
       end
     end
   end
 
-  assign same_word = (wacc_mem < 3'd4) ? (sched_n.ln_rd && (sched_n.ln_rd_addr == wacc_addr))
-                                       : (sched_n.fb_rd && (sched_n.fb_rd_addr == wacc_addr));
+  // The port A read of the next cycle is registered one cycle ahead, from the state
+  // alone, so the grant does not wait on the FIFO count, the head tags or the schedule
+  // arithmetic. A pass takes its link from the head at TAG, which the look ahead sees
+  // through the head tags. Its read at TAG + 1 is looked up with the old link, but
+  // slot_free is low in that cycle.
+  sched_t     ahead;
+  pass_t      pass0_ahead;
+  logic       look_ln_rd;
+  logic [7:0] look_ln_addr;
+  logic       look_fb_rd;
+  logic [7:0] look_fb_addr;
+
+  always_comb begin
+    pass0_ahead = pass0;
+    if (live[0] && (phase == 7'(TAG))) begin
+      pass0_ahead.link = fifo_tag[3:0];
+    end
+    ahead = '0;
+    if (wrap) begin
+      if (live[0]) begin
+        ahead = act(PL + 1, pass0);
+      end
+    end else if (phase == 7'(PL - 2)) begin
+      if (live[0]) begin
+        ahead = act(PL, pass0);
+      end
+    end else begin
+      if (live[0]) begin
+        ahead = ahead | act(int'(phase_plus) + 1, pass0_ahead);
+      end
+      if (live[1]) begin
+        ahead = ahead | act(int'(phase_plus) + 1 + PL, pass1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_ln_rd <= 1'b0;
+      look_ln_addr <= 8'd0;
+      look_fb_rd <= 1'b0;
+      look_fb_addr <= 8'd0;
+    end else begin
+      look_ln_rd <= ahead.ln_rd && !dp_hold;
+      look_ln_addr <= ahead.ln_rd_addr;
+      look_fb_rd <= ahead.fb_rd && !dp_hold;
+      look_fb_addr <= ahead.fb_rd_addr;
+    end
+  end
+
+  assign same_word = !dp_hold && ((wacc_mem < 3'd4) ? (look_ln_rd && (look_ln_addr == wacc_addr))
+                                                    : (look_fb_rd && (look_fb_addr == wacc_addr)));
   assign grant = wacc_req && !host_busy && !mbist_busy && slot_free && !same_word && (wacc_mem <= 3'd5);
   assign host_sel = 6'b1 << wacc_mem;
 
@@ -609,6 +664,13 @@ module seq #(
     end
   end
 
+  // A pass starts only with words in the FIFO, so the idle flag can leave the start out
+  // of the next pass state and owed count.
+  logic idle_next;
+
+  assign idle_next = dp_hold || ((wrap ? !live[0] : (live == 2'b00))
+                     && ((owed - 3'(sched.dl_pop0 || sched.dl_pop1)) == 3'd0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       en_dly <= 1'b0;
@@ -621,7 +683,7 @@ module seq #(
       en_mac <= {LANES{gate_n[2] || hold_entry}};
       en_lms <= {LANES{gate_n[1] || mbist_busy || hold_entry}} | host_lane;
       en_fbf <= gate_n[0] || mbist_busy || hold_entry || host_fbf;
-      eq_idle <= (live_n == 2'b00) && (owed_n == 3'd0) && (fifo_count == 5'd0) && !host_busy && !grant && !hold_entry;
+      eq_idle <= idle_next && (fifo_count == 5'd0) && !host_busy && !grant && !hold_entry;
     end
   end
 

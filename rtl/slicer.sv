@@ -41,7 +41,9 @@ module slicer (
 
   // NEWEST TERMS AND SUM
   // Each term is a multiple of the tap picked by |level|, inverted when its sign is
-  // negative; the missing +1 of every inversion enters the sum as a carry bit.
+  // negative. The four terms and q meet in a carry-save tree, and the missing +1 of
+  // every inversion fills the free low bit of a carry vector or the final carry-in,
+  // so the loop holds one carry-propagate add.
   function automatic logic [1:0] magnitude(input logic [2:0] idx);
     return idx[1:0] ^ {2{idx[2]}};
   endfunction
@@ -50,12 +52,36 @@ module slicer (
     return {{7{multiple[16]}}, multiple} ^ {24{negate}};
   endfunction
 
+  function automatic logic [47:0] compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c,
+                                           input logic carry_in);
+    logic [23:0] sum;
+    logic [23:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry[22:0], carry_in};
+  endfunction
+
+  function automatic logic [23:0] add5(input logic [23:0] q, input logic [3:0][23:0] t, input logic [3:0] inc);
+    logic [23:0] sum1;
+    logic [23:0] carry1;
+    logic [23:0] sum2;
+    logic [23:0] carry2;
+    logic [23:0] sum3;
+    logic [23:0] carry3;
+    logic [24:0] total;
+    {sum1, carry1} = compress(t[0], t[1], t[2], inc[0]);
+    {sum2, carry2} = compress(sum1, carry1, t[3], inc[1]);
+    {sum3, carry3} = compress(sum2, carry2, q, inc[2]);
+    total = {sum3, 1'b1} + {carry3, inc[3]};
+    return total[24:1];
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      logic [23:0] sum_i;
-      logic [23:0] sum_q;
-      sum_i = q_i[s];
-      sum_q = q_q[s];
+      logic [3:0][23:0] terms_i;
+      logic [3:0][23:0] terms_q;
+      logic [3:0]       inc_i;
+      logic [3:0]       inc_q;
       for (int r = 0; r < 2; r++) begin
         int          src;
         logic [2:0]  di;
@@ -63,13 +89,17 @@ module slicer (
         src = (r == 0) ? s : 1 - s;
         di = code[src][5:3];
         dq = code[src][2:0];
-        sum_i = sum_i + term(mult[s][src][0][magnitude(di)], !di[2]) + 24'(!di[2]);
-        sum_i = sum_i + term(mult[s][src][1][magnitude(dq)], dq[2]) + 24'(dq[2]);
-        sum_q = sum_q + term(mult[s][src][0][magnitude(dq)], !dq[2]) + 24'(!dq[2]);
-        sum_q = sum_q + term(mult[s][src][1][magnitude(di)], !di[2]) + 24'(!di[2]);
+        terms_i[2*r] = term(mult[s][src][0][magnitude(di)], !di[2]);
+        terms_i[2*r+1] = term(mult[s][src][1][magnitude(dq)], dq[2]);
+        terms_q[2*r] = term(mult[s][src][0][magnitude(dq)], !dq[2]);
+        terms_q[2*r+1] = term(mult[s][src][1][magnitude(di)], !di[2]);
+        inc_i[2*r] = !di[2];
+        inc_i[2*r+1] = dq[2];
+        inc_q[2*r] = !dq[2];
+        inc_q[2*r+1] = !di[2];
       end
-      z_i[s] = sum_i;
-      z_q[s] = sum_q;
+      z_i[s] = add5(q_i[s], terms_i, inc_i);
+      z_q[s] = add5(q_q[s], terms_q, inc_q);
     end
   end
 

@@ -70,18 +70,29 @@ module smp_fifo (
 
   // READ SIDE
   logic        rd_pop;
+  logic [AW:0] rd_bin_next;
+  logic [6:0]  rd_tag;                    // tags of the head word
 
   assign rd_count = to_bin(wr_gray_sync) - rd_bin;
-  assign rd_word  = mem[rd_bin[AW-1:0]];
+  assign rd_word  = {rd_tag, mem[rd_bin[AW-1:0]][79:0]};
   assign rd_pop   = rd_en && (rd_count != '0);
+  assign rd_bin_next = rd_bin + (AW + 1)'(rd_pop);
+
+  // The head tags are registered, because the sequencer decodes them in the cycle they
+  // reach the head. The register reloads every cycle from the next head, so a word
+  // that becomes visible through the pointer synchroniser was captured at least one
+  // core cycle after its write.
+  always_ff @(posedge rd_clk) begin
+    rd_tag <= mem[rd_bin_next[AW-1:0]][86:80];
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (rd_pop) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+      rd_bin  <= rd_bin_next;
+      rd_gray <= to_gray(rd_bin_next);
     end
   end
 
