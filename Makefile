@@ -141,3 +141,4 @@ clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v $(BUILD)/logs
 
 include scripts/checks.mk
+include flow/backend.mk

@@ -28,7 +28,6 @@ proc clock_sinks {} {
 # Latest rising arrival of the clock at a pin, in ns, at one corner.
 proc clock_arrival {pin clock corner} {
     set latest ""
-    foreach path [get_timing_edges -quiet -to $pin] {}
     set vertex [lindex [$pin vertices] 0]
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -119,7 +118,11 @@ proc report_clock_tree {title {clock core_clk}} {
             }
             set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
             foreach suffix {A_CLK B_CLK} {
-                set name $macro/$suffix
+                set pin [get_pins -quiet $macro/$suffix]
+                if {$pin eq ""} {
+                    continue
+                }
+                set name [get_full_name $pin]
                 if {[dict exists $sram_times $name]} {
                     set advance [expr {$mean - [dict get $sram_times $name]}]
                     set worst_advance [expr {max($worst_advance, $advance)}]
@@ -133,15 +136,51 @@ proc report_clock_tree {title {clock core_clk}} {
     return $results
 }
 
-# Liberty's fanout limit and the slew limit at every clock net's pins, slow corner.
-proc report_clock_nets {} {
+# Nets of the clock network, found from the clock pads through buffers, inverters, gates and muxes.
+proc clock_network_nets {} {
     set block [ord::get_db_block]
-    set over_fanout 0
-    set worst_fanout 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+    set queue {}
+    foreach port {core_clk smp_clk tck} {
+        set net [[$block findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
+        dict set seen [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $seen]
+}
+
+# Liberty's fanout limit of 8 on every clock net.
+proc report_clock_nets {} {
+    set over_fanout 0
+    set worst_fanout 0
+    set nets [clock_network_nets]
+    foreach net $nets {
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -156,5 +195,33 @@ proc report_clock_nets {} {
             }
         }
     }
-    puts "CLOCK NETS fanout over 8: $over_fanout (largest $worst_fanout)"
+    puts "CLOCK NETS [llength $nets], fanout over 8: $over_fanout (largest $worst_fanout)"
+}
+
+# Setup and hold WNS and TNS at each corner, in ns.
+proc report_corner_slack {title} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set line "TIMING $title $corner"
+        foreach side {max min} check {setup hold} {
+            set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            append line [format ", %s WNS %.3f TNS %.2f" $check $worst $total]
+        }
+        puts $line
+    }
+}
+
+# The SDC holds test_mode by case analysis, which makes the scan enable a constant that repair would
+# leave unbuffered; repair runs with it free.
+proc free_test_mode {} {
+    if {[info exists ::test_mode_pin]} {
+        unset_case_analysis $::test_mode_pin
+    }
+}
+
+proc hold_test_mode {} {
+    if {[info exists ::test_mode_pin]} {
+        set_case_analysis [expr {$::timing_mode eq "func" ? 0 : 1}] $::test_mode_pin
+    }
 }

@@ -1,0 +1,63 @@
+# Included by the Makefile after its stage runner, stamps and kit views.
+
+.PHONY: cts route global-route finish views gds
+
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/6_1_global.odb
+route: $(BUILD)/6_route.odb $(BUILD)/6_route.png
+finish: $(BUILD)/6_final.gds views
+views: $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_fast.lib
+gds: $(BUILD)/6_final.gds
+
+BACKEND_SCRIPTS := $(OPENROAD_SCRIPTS) flow/clock_report.tcl
+
+# CLOCK TREE
+$(BUILD)/stamps/cts.sha: $(BUILD)/4_place.odb $(SDC) flow/cts.tcl $(BACKEND_SCRIPTS) $(KIT_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
+	$(call run_stage,5_cts,SDC=$(SDC) $(OPENROAD) flow/cts.tcl)
+
+# ROUTING
+# Global routing is judged before detailed routing starts, so the two are separate stages.
+$(BUILD)/stamps/global_route.sha: $(BUILD)/5_cts.odb $(SDC) flow/route.tcl $(BACKEND_SCRIPTS) $(KIT_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/6_1_global.odb: $(BUILD)/stamps/global_route.sha
+	$(call run_stage,6_1_global_route,ROUTE_STEP=global SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
+
+$(BUILD)/stamps/detail_route.sha: $(BUILD)/6_1_global.odb flow/route.tcl $(BACKEND_SCRIPTS) FORCE
+	$(stamp)
+$(BUILD)/6_route.odb: $(BUILD)/stamps/detail_route.sha
+	$(call run_stage,6_2_detail_route,ROUTE_STEP=detail SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
+$(BUILD)/6_route.png: $(BUILD)/6_route.odb
+
+# FINISH
+$(BUILD)/stamps/final.sha: $(BUILD)/6_route.odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
+	$(stamp)
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
+	$(call run_stage,6_3_final,SDC=$(SDC) $(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb
+	$(call run_stage,6_4_liberty_$*,FINISH_STEP=liberty FINISH_CORNER=$* SDC=$(SDC) $(OPENROAD) flow/finish.tcl)
+
+# GDS
+# Cells, pads, bond pads and SRAMs come from the kit's GDS; the seal ring and metal fill come from the
+# kit's own scripts, fill without Activ and GatPoly, which would take hours on this die.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+    $(PLATFORM)/lef/bondpad_70x70.lef $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+    $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+
+$(BUILD)/stamps/gds.sha: $(BUILD)/6_final.odb flow/finish.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(stamp)
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
+	$(call run_stage,6_5_merge,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish.py \
+	    -rd def_file=$(BUILD)/6_final.def -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd top=$(DESIGN) \
+	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd output=$(BUILD)/6_merged.gds)
+	$(call run_stage,6_6_sealring,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/sealring.py \
+	    -rd width=$$(cut -d' ' -f1 $(BUILD)/6_final.die) -rd height=$$(cut -d' ' -f2 $(BUILD)/6_final.die) \
+	    -rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds)
+	$(call run_stage,6_7_fill,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
+	    -rd no_activ -rd output_file=$@.tmp $(BUILD)/6_sealed.gds)
+	mv $@.tmp $@

@@ -1,0 +1,365 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
+
+# The tree is saved on its own, so that repair can restart from it (CTS_STEP=repair).
+set cts_step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "all"}]
+if {$cts_step eq "repair"} {
+    load_stage $stage_dir/5_1_tree.odb
+} else {
+    load_stage $stage_dir/4_place.odb
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
+set ::clock_tree_built 0
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use_cells {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+if {$cts_step ne "repair"} {
+    # ROOT CLOCK GATES
+    # The gates of the lanes, the delay line and fbf sit on the core clock trunk, with the leaf gates
+    # from synthesis below them.
+    set root_gates [get_cells -quiet -hierarchical *u_cg_*.u_cell]
+    set root_gate_count 0
+    foreach gate $root_gates {
+        if {[get_property [get_lib_cells -of_objects $gate] name] eq $clock_gate_cell} {
+            incr root_gate_count
+        }
+    }
+    puts "ROOT GATES $root_gate_count of $clock_gate_cell"
+    if {$root_gate_count == 0} {
+        error "no root clock gates found"
+    }
+
+    # CLOCK TREE
+    # Cloning the inverters of the falling-edge sample clock reconnects their supply pins, which the pad
+    # script left dont_touch.
+    set supply_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+            lappend supply_nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    repair_clock_inverters
+    foreach net $supply_nets {
+        $net setDoNotTouch 1
+    }
+
+    # The stock tree builder gives every gated level its own binary H-tree, seven or eight buffers deep
+    # under a leaf gate, and balances none of the levels against the others: 4.7 ns of insertion and
+    # 2.9 ns of skew on this design. Each clock net here gets a tree of fanout 8 instead, three levels
+    # for the largest leaf gate, and the branches are then balanced by delay cells at their roots.
+    set tree_count 0
+
+    proc pin_of {iterm} {
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+
+    proc pin_xy {iterm} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        list $x $y
+    }
+
+    # Splits {iterm x y} items along the longer side of their box until each group has at most size items
+    # and spans at most span database units.
+    proc split_groups {items size span} {
+        set count [llength $items]
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$count <= 1 || ($count <= $size && max($width, $height) <= $span)} {
+            return [list $items]
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $items]
+        set left [expr {$count > $size ? $size * int(ceil($count / double($size) / 2)) : $count / 2}]
+        concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $size $span] \
+            [split_groups [lrange $sorted $left end] $size $span]
+    }
+
+    # One level of buffers over the loads, each at its group's centre; returns the buffers' input iterms.
+    proc buffer_level {net loads cell span} {
+        global tree_count
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set items [lmap iterm $loads {concat $iterm [pin_xy $iterm]}]
+        set inputs {}
+        foreach group [split_groups $items 8 [expr {round($span * $dbu)}]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+            set pins [lmap item $group {pin_of [lindex $item 0]}]
+            incr tree_count
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_tree_$tree_count -net_name clock_tree_net_$tree_count]]
+            lappend inputs [$buffer findITerm A]
+        }
+        return $inputs
+    }
+
+    # Registers, SRAM pins and other tree cells get separate branches, so each branch can be delayed alone.
+    # A clock gate drives one strong buffer beside it, because its own output is too weak for a branch.
+    proc build_net_tree {net} {
+        global tree_count
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match sg13g2_*gcp* [[$inst getMaster] getName]]} {
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads [pin_of $load]
+                    }
+                }
+                lassign [pin_xy $iterm] x y
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                incr tree_count
+                set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clock_tree_$tree_count -net_name clock_tree_net_$tree_count]]
+                set net [[$buffer findITerm X] getNet]
+            }
+        }
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                dict lappend groups macro $iterm
+            } elseif {[string match sg13g2_*df* [$master getName]]} {
+                dict lappend groups register $iterm
+            } else {
+                dict lappend groups cell $iterm
+            }
+        }
+        # Tree cells are left to share the driver with the other kinds' roots, to avoid a detour through
+        # the centre of all gates on the trunk.
+        dict for {kind loads} $groups {
+            set limit [expr {$kind eq "cell" ? 8 - ([dict size $groups] - 1) : 1}]
+            set cell sg13g2_buf_8
+            set span 120
+            while {[llength $loads] > $limit} {
+                set loads [buffer_level $net $loads $cell $span]
+                set cell sg13g2_buf_16
+                set span 100000
+            }
+        }
+    }
+
+    # Every core, sample and TAP clock net below the pads, widest first so that new nets are not revisited.
+    set tree_nets [clock_network_nets]
+    foreach net $tree_nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        build_net_tree $net
+    }
+    puts "CLOCK TREE $tree_count buffers"
+
+    # BRANCH BALANCING
+    # Early branches get delay cells at their roots, top down, until every sink of the core clock lies
+    # within a threshold of the latest at the slow corner. SRAM clock pins aim sram_advance ahead.
+    set sram_advance 0.15
+    # Delays as measured in place at the slow corner, driving one tree buffer; a chain never overshoots.
+    set delay_cells {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_2 0.12}}
+    set delay_count 0
+
+    # Output net of a clock tree cell; NULL for any other cell.
+    proc output_net {inst} {
+        if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2|dlygate)} [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                return [$iterm getNet]
+            }
+        }
+        return NULL
+    }
+
+    # Latest arrival below a net at the slow corner, SRAM pins counted sram_advance late; empty if none.
+    proc subtree_latest {net} {
+        global latest_memo sram_advance
+        set name [$net getName]
+        if {[info exists latest_memo($name)]} {
+            return $latest_memo($name)
+        }
+        set latest ""
+        set latest_memo($name) ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set time ""
+            if {[$master isBlock]} {
+                set time [clock_arrival [pin_of $iterm] core_clk slow]
+                if {$time ne ""} {
+                    set time [expr {$time + $sram_advance}]
+                }
+            } elseif {[string match sg13g2_*df* [$master getName]]} {
+                set time [clock_arrival [pin_of $iterm] core_clk slow]
+            } else {
+                set below [output_net $inst]
+                if {$below ne "NULL"} {
+                    set time [subtree_latest $below]
+                }
+            }
+            if {$time ne "" && ($latest eq "" || $time > $latest)} {
+                set latest $time
+            }
+        }
+        set latest_memo($name) $latest
+        return $latest
+    }
+
+    proc insert_delay {iterm need} {
+        global delay_cells delay_count
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [pin_xy $iterm] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set added 0.0
+        foreach entry $delay_cells {
+            lassign $entry cell delay
+            while {$added + $delay <= $need + 0.04} {
+                incr delay_count
+                insert_buffer -buffer_cell $cell -load_pins [pin_of $iterm] -location $location \
+                    -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+                set added [expr {$added + $delay}]
+            }
+        }
+        return $added
+    }
+
+    proc balance_net {net added target threshold} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+                continue
+            }
+            set below [output_net $inst]
+            if {$below eq "NULL"} {
+                continue
+            }
+            set latest [subtree_latest $below]
+            if {$latest eq ""} {
+                continue
+            }
+            set need [expr {$target - $latest - $added}]
+            set delay 0.0
+            if {$need > $threshold} {
+                set delay [insert_delay $iterm $need]
+            }
+            balance_net $below [expr {$added + $delay}] $target $threshold
+        }
+    }
+
+    proc balance_clock_tree {threshold} {
+        global latest_memo
+        array unset latest_memo
+        sta::worst_slack_cmd max
+        set block [ord::get_db_block]
+        set trunk NULL
+        set port_net [[$block findBTerm core_clk] getNet]
+        foreach iterm [$port_net getITerms] {
+            if {[string match *IOPad* [[[$iterm getInst] getMaster] getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $port_net} {
+                        set trunk [$output getNet]
+                    }
+                }
+            }
+        }
+        set target [subtree_latest $trunk]
+        puts [format "BALANCE target %.3f ns at the slow corner" $target]
+        balance_net $trunk 0.0 $target $threshold
+    }
+
+    # Long wires of the trunk and the gated branches get repeaters.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 400
+    estimate_parasitics -placement
+    report_clock_tree "after tree"
+    detailed_placement
+    estimate_parasitics -placement
+
+    foreach threshold {0.12 0.08} {
+        balance_clock_tree $threshold
+        detailed_placement
+        estimate_parasitics -placement
+        puts "BALANCE $delay_count delay cells"
+        report_clock_tree "after balancing"
+    }
+    report_clock_nets
+    save_stage $stage_dir/5_1_tree.odb
+}
+
+# REPAIR
+# Port budgets count from the built tree, so the constraints are read again before repair.
+# The SDC finds the test_mode register by tracing back from the clock mux, which a constant stops.
+set ::clock_tree_built 1
+free_test_mode
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_corner_slack "before repair"
+
+# With both corners in one session, dec_clk takes the slow latency against fast data, so its outputs
+# show a hold miss of over 3 ns that a one-corner analysis does not have. Their hold comes from the
+# fixed delay cells, and is judged with one corner loaded after routing.
+set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
+free_test_mode
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+# Setup repair is bounded in passes: the slowest paths miss by about 1 ns before the tree, which
+# only the logic can recover, and an open-ended repair ran for over ten minutes without gain.
+repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
+hold_test_mode
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cells "after clock tree"
+report_utilization "after clock tree"
+report_clock_tree "after repair"
+report_clock_nets
+report_corner_slack "after clock tree"
+file mkdir $stage_dir/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > $stage_dir/reports/5_cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > $stage_dir/reports/5_cts_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
+    > $stage_dir/reports/5_cts_drv_slow.rpt
+save_stage $stage_dir/5_cts.odb

@@ -1,0 +1,99 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
+if {$route_step eq "detail"} {
+    load_stage $stage_dir/6_1_global.odb
+} else {
+    load_stage $stage_dir/5_cts.odb
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use_cells {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+        set_dont_use $cells
+    }
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+file mkdir $stage_dir/reports
+
+
+if {$route_step ne "detail"} {
+    # GLOBAL ROUTING
+    # Metal2 carries the SRAM pins and most local wiring, so it keeps the most room; crowding it
+    # slows detailed routing far more than it helps global routing.
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
+        -congestion_report_file $stage_dir/reports/6_1_congestion.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack "after global route"
+
+    # REPAIR
+    # Long nets seen only now can miss setup or hold; the repairs are routed incrementally.
+    # dec_clk mixes the corners' latencies in one session; see the clock tree stage.
+    set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
+    global_route -start_incremental
+    # repair_design is left to placement: in incremental mode it ran for over 15 minutes without a pass.
+    free_test_mode
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
+    hold_test_mode
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack "after global route repair"
+
+    # ANTENNAS
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+
+    # FILL
+    # Plain fill only, placed ahead of detailed routing: decap cells break M1.b beside some cells.
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend kept $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    save_stage $stage_dir/6_1_global.odb
+    save_image -width 2000 $stage_dir/6_1_global.png
+    report_clock_tree "after global route"
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+        -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_slow.rpt
+    if {$route_step eq "global"} {
+        exit
+    }
+}
+
+# DETAILED ROUTING
+detailed_route -output_drc $stage_dir/reports/6_route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $max_route_layer -verbose 1
+check_antennas -report_file $stage_dir/reports/6_route_antenna.rpt
+
+# Fill was placed before routing; the router may have added diodes since, so supplies are joined again.
+global_connect
+save_stage $stage_dir/6_route.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corner_slack "after detailed route (global route parasitics)"
+report_clock_tree "after detailed route"
+
+# PICTURE
+save_image -width 2000 $stage_dir/6_route.png
