@@ -11,12 +11,12 @@ Both counts come from ``make synth`` with the same scripts (Yosys with the ABC a
 gating and ``dfflibmap`` against the slow Liberty). The four-lane count is from commit ab96748 and
 the two-lane count from a copy of that tree with ``LANES = 2`` in ``dfe_core``.
 
-=====  ===========  =======  =======  ================  =====================
+=====  ===========  =======  =======  =================  =====================
 LANES  logic cells  flops    gates    nearest to 31,000  placed (R02, R03)
-=====  ===========  =======  =======  ================  =====================
-4      47,309       7,461    180      no (+16,309)      55.1%, WNS -0.99 ns
-2      34,975       \-       \-       yes (+3,975)      55.6%, WNS -1.33 ns
-=====  ===========  =======  =======  ================  =====================
+=====  ===========  =======  =======  =================  =====================
+4      47,309       7,461    180      no (+16,309)       55.1%, WNS -0.99 ns
+2      34,975       \-       \-       yes (+3,975)       55.6%, WNS -1.33 ns
+=====  ===========  =======  =======  =================  =====================
 
 The placement log of R03 gives 35,157 logic cells after repair::
 
