@@ -104,6 +104,9 @@ if {$step eq "global"} {
     repair_design
     hold_test_mode
 
+    # Setup repair by sizing and buffering only; hold waits for the clock tree.
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+
     # DETAILED PLACEMENT
     detailed_placement
     optimize_mirroring

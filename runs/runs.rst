@@ -12,9 +12,11 @@ R01    c1ed63b+    synthesis, LANES = 4  \-      \-        \-     \-        \-  
 R02    ab96748     detailed placement    -0.99   -9.74     \-     \-        \-     943,911 um2  cell_count.rst
 R03    066a720     detailed placement    -1.33   -31.83    \-     \-        \-     763,336 um2  cell_count.rst
 R04    ca2f771     detailed placement    -0.40   -3.51     \-     \-        \-     757,846 um2  timing_placement.rst
+R05    R05COMMIT   detailed placement    +0.01   0.00      \-     \-        \-     758,020 um2  timing_placement.rst
+R06    ca2f771     clock tree            -0.139  -0.89     0.005  \-        \-     \-           timing_placement.rst
 T01    ab96748     clock tree            -0.354  -11.68    0.017  \-        \-     \-           backend_trial.rst
 T02    ab96748     global route          -3.413  -432.2    -4.28  80        \-     \-           backend_trial.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
-R01, R02, T01 and T02 are at four lanes, R03 and R04 at two. T01 and T02 are trials of the back-end scripts on the
+R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement. T01 and T02 are trials of the back-end scripts on the
 four-lane placement; their hold column is the worst of the slow and fast corners. Hold, overflow and DRC wait for the clock tree and routing.

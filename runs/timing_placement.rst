@@ -40,3 +40,33 @@ Decisions and weights stay equal to the model at two and four lanes, the bench p
 reads 14. The remaining worst path runs from the input FIFO's write-pointer synchronizer through the
 Gray decode and fill count into the pass start (-0.40 ns). R04 misses the placement goal of -0.36 ns by
 0.04 ns. Hold, the fast corner and the scan modes were not timed at this stage.
+
+Setup repair at placement (R05)
+-------------------------------
+
+The placement script repaired design rules only. It now runs ``repair_timing -setup`` (sizing and
+buffering, margin 0.05 ns) after ``repair_design``, before legalization::
+
+    [INFO RSZ-0094] Found 31 endpoints with setup violations.
+    worst slack max 0.01
+    tns max 0.00
+
+====  ========  ========  ===========  =============
+run   WNS (ns)  TNS (ns)  cell area    utilization
+====  ========  ========  ===========  =============
+R04   -0.40     -3.51     757,846 um2  55.6%
+R05   +0.01     0.00      758,020 um2  54.9%
+====  ========  ========  ===========  =============
+
+Clock tree on the R04 placement (R06)
+-------------------------------------
+
+``make cts`` on R04 gave, with placement parasitics::
+
+    CLOCK after repair slow core_clk: 4710 registers 3.631 to 3.891 ns, 28 SRAM pins, insertion 3.891 ns, skew 0.285 ns
+    CLOCK after repair fast core_clk: 4710 registers 1.595 to 1.855 ns, 28 SRAM pins, insertion 1.855 ns, skew 0.260 ns
+    TIMING after clock tree slow, setup WNS -0.139 TNS -0.89, hold WNS 0.033 TNS 0.00
+    TIMING after clock tree fast, setup WNS 3.653 TNS 0.00, hold WNS 0.005 TNS 0.00
+
+Skew meets 0.6 ns and every clock net keeps a fanout of 8. Insertion misses 3.5 ns at the slow corner by
+0.39 ns. The tree has not been run on R05 yet.
