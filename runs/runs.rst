@@ -12,7 +12,7 @@ R01    c1ed63b+    synthesis, LANES = 4  \-      \-        \-     \-        \-  
 R02    ab96748     detailed placement    -0.99   -9.74     \-     \-        \-     943,911 um2  cell_count.rst
 R03    066a720     detailed placement    -1.33   -31.83    \-     \-        \-     763,336 um2  cell_count.rst
 R04    ca2f771     detailed placement    -0.40   -3.51     \-     \-        \-     757,846 um2  timing_placement.rst
-R05    0f2f648      detailed placement    +0.01   0.00      \-     \-        \-     758,020 um2  timing_placement.rst
+R05    0f2f648     detailed placement    +0.01   0.00      \-     \-        \-     758,020 um2  timing_placement.rst
 R06    ca2f771     clock tree            -0.139  -0.89     0.005  \-        \-     \-           timing_placement.rst
 T01    ab96748     clock tree            -0.354  -11.68    0.017  \-        \-     \-           backend_trial.rst
 T02    ab96748     global route          -3.413  -432.2    -4.28  80        \-     \-           backend_trial.rst
