@@ -801,6 +801,23 @@ def run_links():
         fb = [w for w in words if w[0] >= 4]
         ff = [w for w in words if w[0] < 4]
         check_link_words(s, source.link, fb + s.rng.sample(ff, 16))
+
+    # spaced passes
+    # Frames 12 idle smp_clk cycles apart (about 48 core cycles) start each pass after the one before
+    # has pushed its decision, so LMS takes the error of n-2 from the older of the slicer's two stored signs. A few gaps of 0 and 3
+    # mix in overlapping passes. Every stream 0 word of link 0 is read back afterwards.
+    s.set_registers(offset=0, ctrl=ctrl_word(mu_ff=3, mu_fb=2))
+    gaps = [0, 12, 12, 12, 12, 0, 12, 12, 3, 12, 12, 12, 0, 0, 12, 12, 12, 12, 12, 12]
+    items = []
+    for k, gap in enumerate(gaps):
+        s0, s1 = sources[0].samples()
+        index = s.frame(sources[0].link, k == 0, s0, s1, gap=gap)
+        items.append((index, sources[0].link, k == 0, 0, s0, s1))
+    s.process(items)
+    s.seg_end()
+    stream0 = [(mem, addr) for mem, addr in all_words(sources[0].link)
+               if mem == 4 or (mem < 4 and (addr & 8) == 0)]
+    check_link_words(s, sources[0].link, stream0)
     return s
 
 
@@ -899,24 +916,28 @@ def run_framing():
     s.mark(0x500)
     s.irq(monitor=False)
     total = 64 if LANES == 4 else 24
-    items = singles(s, [l3, l8], total, 0, paced=False, restart=False)
-    # With smp_fifo full and a pass running, smp_clk stops for 6 us in the last frame, which resumes
-    # afterwards. dec_tx stops with it, so dec_fifo fills, and the next pass must wait for room rather
-    # than overwrite a word. Ten words follow back to back after the stop.
-    s.wait_frame(items[-1][0], extra_ns=40)
-    s.add(OP_SMP_HOLD, [(0, 32, 6000)])
-    # mark the tail optional after the fact: the words of the stretch that the contract allows must arrive
-    tail = [i for i, c in enumerate(s.commands) if c[0] == OP_EXPECT][-(total - SATURATED):]
-    for i in tail:
-        op, fields, variants = s.commands[i]
-        fields = [f if f[0] != 16 else (16, 1, 1) for f in fields]
-        s.commands[i] = (op, fields, variants)
-    s.seg_end()
-    s.seg_count(SATURATED, total - 1)    # at least one frame dropped
-    s.spi_rd(R_STATUS, ST_OVERFLOW, 0x0003)
-    s.irq(level=1)
-    s.spi_wr(R_STATUS, ST_OVERFLOW)
-    s.irq(level=0)
+
+    def stopped_port():
+        items = singles(s, [l3, l8], total, 0, paced=False, restart=False)
+        # With smp_fifo full and a pass running, smp_clk stops for 6 us in the last frame, which resumes
+        # afterwards. dec_tx stops with it, so dec_fifo fills, and the next pass must wait for room rather
+        # than overwrite a word. Ten words follow back to back after the stop.
+        s.wait_frame(items[-1][0], extra_ns=40)
+        s.add(OP_SMP_HOLD, [(0, 32, 6000)])
+        # mark the tail optional after the fact: the words of the stretch that the contract allows must arrive
+        tail = [i for i, c in enumerate(s.commands) if c[0] == OP_EXPECT][-(total - SATURATED):]
+        for i in tail:
+            op, fields, variants = s.commands[i]
+            fields = [f if f[0] != 16 else (16, 1, 1) for f in fields]
+            s.commands[i] = (op, fields, variants)
+        s.seg_end()
+        s.seg_count(SATURATED, total - 1)    # at least one frame dropped
+        s.spi_rd(R_STATUS, ST_OVERFLOW, 0x0003)
+        s.irq(level=1)
+        s.spi_wr(R_STATUS, ST_OVERFLOW)
+        s.irq(level=0)
+
+    stopped_port()
 
     # overflow inside one burst with LMS on: after the first drop the next frame carries L and LMS
     # stops. The first drop falls near frame 52 at four lanes and 13 at two (specification, rate
@@ -965,6 +986,19 @@ def run_framing():
     # after overflow and framing errors a new burst is checked in full
     burst(s, l8, 20, paced=True, restart=True)
     s.seg_end()
+
+    # dec_fifo full at other read pointer phases
+    # The stop above leaves the read pointer at one phase only, and a full FIFO must hold off the next
+    # pass whatever the pointer's Gray bits. A stop gives 18 words at two lanes, so three more single
+    # frames ahead of each repeat move the pointer on by one modulo 4.
+    for number in range(4):
+        s.mark(0x800 + number)
+        s.irq(monitor=False)
+        singles(s, [l3, l8], 3, 0, paced=True, restart=True)
+        s.seg_end()
+        stopped_port()
+        # A word lost in dec_fifo looks like a dropped frame at the port, but SYMCNT still counts it.
+        s.add(OP_SYMCNT, [])
     return s
 
 
