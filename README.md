@@ -10,36 +10,43 @@ eight SRAMs.
 
 ![Placed dfe_chip](doc/images/dfe_chip_placed.png)
 
-The picture is the placed chip of run R03 (`make readme-picture`): three macro rows, the power mesh
+The picture is the placed chip of run R05 (`make readme-picture`): three macro rows, the power mesh
 and the pad ring. It is not routed yet.
 
 ## Targets and results
 
-Figures are from commit 066a720 unless a row says otherwise. "not measured" means the stage that gives
-the figure has not run on this design yet.
+Placement figures are from run R05 (commit 0f2f648), clock-tree figures from run R06 (the tree on the
+R04 placement, commit ca2f771), and bench figures from `signoff run --only design,bench,mutants` on
+the commit that added the mutant tests. "not measured" means that the stage giving the figure has not
+run on this design yet. Slack is at the slow corner, 1.08 V and 125 C.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 140 MHz (7.14 ns) at slow, 1.08 V 125 C | placed WNS -1.33 ns, ideal clocks | run R03 |
-| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes, 34,975 logic cells | runs/cell_count.rst |
-| symbol rate per stream | 140 MHz x lanes / 64 | 32 core cycles per symbol (4.375 Msym/s) | bench workload |
-| latency, last sample to decision | at most 26 core cycles | 14 (two lanes), 12 (four lanes) | LATMAX, bench and scripts/lanes2 |
-| clock insertion, skew | 3.5 ns, 0.6 ns | not measured | |
-| gating share | at least 90% of flops | 93.8% (6,041 of 6,441 flops) | scripts/gating on the synthesized netlist |
+| core clock | 140 MHz (7.14 ns) | placed WNS +0.01 ns, ideal clocks (R05); -0.139 ns after the tree on R04 (R06) | runs/timing_placement.rst |
+| hold | met at slow and fast | +0.033 ns slow, +0.005 ns fast after the tree (R06), placement parasitics | runs/timing_placement.rst |
+| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes, 36,859 logic cells after placement | runs/cell_count.rst |
+| symbol rate per stream | 140 MHz x lanes / 64 | 32 core cycles per symbol (4.375 Msym/s); the locked goal of 16 assumes four lanes | bench workload |
+| latency, last sample to decision | at most 26 core cycles | 14 at two lanes, 12 at four (at window offsets 0 and 1; see the design review) | LATMAX in the bench, scripts/lanes2 |
+| clock insertion | at most 3.5 ns | 3.891 ns slow, 1.855 ns fast (R06): missed | runs/timing_placement.rst |
+| clock skew | at most 0.6 ns | 0.285 ns slow, 0.260 ns fast (R06) | runs/timing_placement.rst |
+| gating share | at least 90% of flops | 93.8% (6,041 of 6,441 flops, synthesized netlist) | scripts/gating |
 | idle and one-in-four power | 15% and 40% of full load | not measured | |
 | static IR drop | under 2% at 1.25 x full load | not measured | |
-| die | square, 52 pads, 53% start utilization | 2362 x 2362 um, core 1621 um, 53.0% at floorplan | run R03 |
-| signal layers | Metal1 to Metal5 | Metal5 top in the flow; floorplan check passes | flow/check_floorplan.tcl |
+| die | square, 52 pads, 53% start utilization | 2362 x 2362 um, core 1621 um, 53.0% at floorplan, 54.9% placed | run R05 |
+| signal layers | Metal1 to Metal5 | Metal5 top; the floorplan check passes | flow/check_floorplan.tcl |
+| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; 100% lines, 99.8% branches; 27 of 30 and 18 of 20 mutants | signoff --only |
 
 ## Closed and open
 
-Closed: the specification and reference model, the RTL at full size, the testbench's runs that pass,
-the constraints in three modes (early sign-off passes lock, constrained, sdc and exceptions on the placed
-database), and the flow through detailed placement.
+Closed: the specification and reference model, the full-size RTL at two lanes, every bench run with
+coverage and mutants, the constraints in the func, shift and capture modes (early sign-off passes lock,
+constrained, sdc and exceptions on the placed database), and the flow through detailed placement with
+setup met at the slow corner with ideal clocks.
 
-Open: setup timing at placement, the clock tree, routing, GDS and every layout sign-off item; the bench
-runs listed in signoff/pending; the latency reading at window offsets of 2 and more (doc/design_review.rst).
-The design is not signed off.
+Open, each with its figure in signoff/pending: clock insertion at the slow corner, routing (the trial
+global route left 80 overflows), the GDS and every layout sign-off item, scan chain stitching, the
+four-state check (scripts/xcheck), the locked throughput goal at two lanes, and the latency reading at
+window offsets of 2 and more (doc/design_review.rst). The design is not signed off.
 
 ## Use
 
