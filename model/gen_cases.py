@@ -443,8 +443,8 @@ def run_workload():
     s.seg_end()
     # At four lanes the first two decisions of the stretch can come before the FIFO backs up. At two
     # lanes a frame arrives in less than half a pass, so the passes follow back to back from the first.
-    lead = 2 if LANES == 4 else 1
-    s.add(OP_FIGURE, [(0, 32, first_index + lead), (32, 32, first_index + SATURATED - 1)])
+    head_start = 2 if LANES == 4 else 1
+    s.add(OP_FIGURE, [(0, 32, first_index + head_start), (32, 32, first_index + SATURATED - 1)])
     s.add(OP_LATMAX, [])
     s.spi_wr(R_LATMAX, 0)
     s.spi_rd(R_LATMAX, 0)
@@ -641,7 +641,7 @@ def run_spi_weights():
     # or 1 of the next burst.
     plan = [l4, l7] * 8 + [l4]
     length = 40 if LANES == 4 else 20
-    lead = 24 if LANES == 4 else 8
+    head_start = 24 if LANES == 4 else 8
     starts = []
     bursts = []
 
@@ -656,9 +656,9 @@ def run_spi_weights():
         frames = []
         for k in range(length):
             s0, s1 = source.samples()
-            saturated = number == 0 and k < lead
+            saturated = number == 0 and k < head_start
             index = s.frame(source.link, k == 0, s0, s1, paced=not saturated,
-                            restart=(number == 0 and k == lead))
+                            restart=(number == 0 and k == head_start))
             frames.append((index, source.link, k == 0, 0, s0, s1))
         starts.append(frames[0][0])
         bursts.append(frames)

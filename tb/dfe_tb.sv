@@ -592,7 +592,7 @@ module dfe_tb;
     load_ir(IR_BYPASS);
   endtask
 
-  // SCRIPT PLAYER HELPERS
+  // SCRIPT PLAYER TASKS
   task automatic wait_frames_sent();
     wait (frames_done == frames_queued);
   endtask
