@@ -4,13 +4,14 @@ Design review
 The plan was reviewed before any design work by readers who had only the requirements and the plan,
 each working concrete cases through it and recomputing its budgets. Every finding changed the plan, and
 the specification holds the fixed version. A finding stays open until its covering run passes. No
-covering bench run of the first table has passed yet, so every entry there is planned.
+covering bench run of the first table had passed when the table was written. The status below gives
+what has run since.
 
 Bench runs are named by their case: workload, idle, quarter, resets, spi_weights, links, framing,
 jtag, mbist, and lanes2 (a latency run of the RTL built at LANES = 2 by a project script).
 
 ========  ========  ===========================================  ===========================================  =============================================
-finding   severity  failing case                                 fix                                          covered by (all planned)
+finding   severity  failing case                                 fix                                          covered by               
 ========  ========  ===========================================  ===========================================  =============================================
 DR-01     high      In back-to-back passes both weight ports     A weight memory is busy until its            spi_weights, with the weight-memory wrapper's
                     are busy every cycle, so an SPI access       write-back pipeline is empty. SPI uses       assertion that ports A and B never address one
@@ -56,7 +57,7 @@ A second review of the plan worked four further cases. All four are fixed in the
 ====  ===========================================  ==================================================================  ==================
 case  failing case                                 status and fix                                                      covered by
 ====  ===========================================  ==================================================================  ==================
-1     The link id and burst markers are not        Fixed by burst isolation. Window positions before the burst's       links (planned)
+1     The link id and burst markers are not        Fixed by burst isolation. Window positions before the burst's       links (passes)
       delayed with the window offset, so at a      first sample read as zero, and each decision carries its own
       link change a window holds one link's        frame's tags, so one link's samples never meet another link's
       samples under another link's weights.        weights. The offset delays the decision within the burst's own
@@ -64,14 +65,24 @@ case  failing case                                 status and fix               
                                                    would add up to 32 passes (about 500 core cycles) of latency
                                                    against the 26-cycle limit.
 2     An SPI weight access on port B can hit the   Fixed. The access compares its address with port A's and is held    spi_weights
-      word that port A reads in pass 0 or 1.       one cycle on a match.                                               (planned)
-3     One clear of the decision history at burst   Fixed by masking per symbol with the burst index. The last symbol   links (planned)
+      word that port A reads in pass 0 or 1.       one cycle on a match.                                               (passes) 
+3     One clear of the decision history at burst   Fixed by masking per symbol with the burst index. The last symbol   links (passes)
       start corrupts back-to-back bursts, since    of burst A keeps its full feedback, and burst B sees none of A's
       symbols of A are still in flight.            decisions.
-4     The overflow flag overtakes frames still     Fixed by a loss tag written on the next frame after any dropped     framing (planned)
+4     The overflow flag overtakes frames still     Fixed by a loss tag written on the next frame after any dropped     framing (passes)
       queued, so LMS trains across the lost        frame. It stops LMS at the point of loss until a start marker. A
       frame.                                       link change without a start marker starts a burst with LMS off.
 ====  ===========================================  ==================================================================  ==================
+
+Status
+------
+
+At the commit of this text every bench run passes at two lanes in ``signoff run --only
+lock,design,bench,mutants`` (workload, idle, quarter, resets, spi_weights, links, framing, jtag,
+mbist), and ``scripts/lanes2`` passes with 14 cycles of latency. The floorplan check passes on the
+placed database (DR-11: the 53% bound binds at a core of 1621 um). Still open: DR-09 waits for the
+clock script on a routed tree (run R06 on placement parasitics gave 0.285 ns of skew and at most
+0.224 ns of SRAM clock advance against 0.3 ns), and DR-10 and DR-12 wait for sign-off timing on the routed database.
 
 Review of the plan changes
 --------------------------
@@ -79,39 +90,39 @@ Review of the plan changes
 A later review read the changes to the plan (strobe layout, burst isolation, loss tag, SPI weight
 access, resets, latency definition, LMS step rounding) against the customer's requirements. It worked
 each case by hand and ran some of them on the reference model. The model's unit tests named below have
-run and pass. The bench runs are planned until they pass.
+run and pass, and so do the bench runs named below (see the status).
 
 =======  ========  ===========================================  ===========================================  =============================================
 finding  severity  failing case                                 fix, or reason for none                      covered by
 =======  ========  ===========================================  ===========================================  =============================================
 CR-1     high      At offset 2 the window of pass m holds       None in the design. We keep our definition   workload (FIGURE latency_cycles and LATMAX,
-                   neither sample of frame m. Its newest        and the specification states what it         planned). No run can settle which reading
+                   neither sample of frame m. Its newest        and the specification states what it         passes). No run can settle which reading
                    sample left the FIFO one frame earlier, so   covers. The reading stays open with the      the customer means.
                    from that pop to the decision takes 28       customer (open items).
                    cycles at four lanes, while LATMAX reads
                    12.
 CR-2     high      At offset 4 the first two passes of a burst  Warm-up passes. Feedback and LMS count       model unit test
                    decide on all-zero windows, and their        from settled = b - o // 2, the warm-up       test_warm_up_passes_feed_no_decision_back
-                   decisions fed back into the next passes and  words carry code 0, and the source sends     (run, passes); links (planned)
+                   decisions fed back into the next passes and  words carry code 0, and the source sends     (run, passes); links (passes)
                    trained the feedback weights. With a         o // 2 padding frames at each burst end.
                    two-symbol echo the first 18 symbols were
                    wrong, and the last two symbols of the
                    burst were never decided.
 CR-3     high      The floored LMS step is about half an LSB    Both steps round to nearest, ties away       model unit test
                    low at every update. On one long burst of    from zero, in the model and the RTL.         test_step_rounds_half_away_from_zero
-                   one link the weights drifted until about                                                  (run, passes); links (planned)
+                   one link the weights drifted until about                                                  (run, passes); links (passes)
                    nine decisions in ten were wrong after
                    5,000 symbols (model run).
-CR-4     medium    The source cuts a frame after cycle 1 and    None in the design, because no strobe value  framing (planned), for the stated outcome of
+CR-4     medium    The source cuts a frame after cycle 1 and    None in the design, because no strobe value  framing (passes), for the stated outcome of
                    sends a gap. smp_rx takes the gap's beats    is left that a gap cannot carry. Source      a cut frame
                    as the rest of a link-0 frame without L or   rule: a started frame is always sent
                    status bit, so LMS trains on it and the      whole. Listed as a known weakness.
                    host gets one word too many.
 CR-5     low       OFFSET changed from 0 to 2 before pass 10    OFFSET is taken at each burst start. A       model unit test
                    decides symbol 9 again with its own          write in mid-burst applies from the next     test_offset_is_taken_at_burst_start (run,
-                   decision as feedback, and passes 10 to 18    burst.                                       passes); links (planned)
+                   decision as feedback, and passes 10 to 18    burst.                                       passes); links (passes)
                    are wrong (model run).
-CR-6     low       The rst_n row "every flop but the TAP, both  Row reworded: every flop except the TAP's,   resets (planned), which checks that no word
+CR-6     low       The rst_n row "every flop but the TAP, both  Row reworded: every flop except the TAP's,   resets (passes), which checks that no word
                    FIFOs' pointers" reads as a list of          including both FIFOs' pointers.              survives rst_n in either FIFO
                    exceptions, against "only rst_n clears FIFO
                    pointers".
