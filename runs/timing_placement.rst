@@ -68,5 +68,6 @@ Clock tree on the R04 placement (R06)
     TIMING after clock tree slow, setup WNS -0.139 TNS -0.89, hold WNS 0.033 TNS 0.00
     TIMING after clock tree fast, setup WNS 3.653 TNS 0.00, hold WNS 0.005 TNS 0.00
 
-Skew meets 0.6 ns and every clock net keeps a fanout of 8. Insertion misses 3.5 ns at the slow corner by
+Skew meets 0.6 ns, the SRAM clock pins lead their registers by at most 0.224 ns at the slow corner
+(limit 0.3 ns), and every clock net keeps a fanout of 8. Insertion misses 3.5 ns at the slow corner by
 0.39 ns. The tree has not been run on R05 yet.
