@@ -14,9 +14,10 @@ R03    066a720     detailed placement    -1.33   -31.83    \-     \-        \-  
 R04    ca2f771     detailed placement    -0.40   -3.51     \-     \-        \-     757,846 um2  timing_placement.rst
 R05    0f2f648     detailed placement    +0.01   0.00      \-     \-        \-     758,020 um2  timing_placement.rst
 R06    ca2f771     clock tree            -0.139  -0.89     0.005  \-        \-     \-           timing_placement.rst
+R07    0f2f648     clock tree            -0.101  -0.73     0.005  \-        \-     \-           timing_placement.rst
 T01    ab96748     clock tree            -0.354  -11.68    0.017  \-        \-     \-           backend_trial.rst
 T02    ab96748     global route          -3.413  -432.2    -4.28  80        \-     \-           backend_trial.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
-R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement. T01 and T02 are trials of the back-end scripts on the
+R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
 four-lane placement; their hold column is the worst of the slow and fast corners. Hold, overflow and DRC wait for the clock tree and routing.

@@ -71,3 +71,6 @@ Clock tree on the R04 placement (R06)
 Skew meets 0.6 ns, the SRAM clock pins lead their registers by at most 0.224 ns at the slow corner
 (limit 0.3 ns), and every clock net keeps a fanout of 8. Insertion misses 3.5 ns at the slow corner by
 0.39 ns. The tree has not been run on R05 yet.
+
+The same script on the R05 placement (R07) gave the same clock figures and setup WNS -0.101 ns, TNS
+-0.73 ns at the slow corner, with hold +0.033 ns slow and +0.005 ns fast.
