@@ -15,20 +15,20 @@ and the pad ring. It is not routed yet.
 
 ## Targets and results
 
-Placement figures are from run R05 (commit 0f2f648), clock-tree figures from run R06 (the tree on the
-R04 placement, commit ca2f771), and bench figures from `signoff run --only design,bench,mutants` on
+Placement figures are from run R05 (commit 0f2f648), clock-tree figures from runs R06 and R07 (the tree
+on the R04 and R05 placements, which gave the same clock figures), and bench figures from `signoff run --only design,bench,mutants` on
 the commit that added the mutant tests. "not measured" means that the stage giving the figure has not
 run on this design yet. Slack is at the slow corner, 1.08 V and 125 C.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 140 MHz (7.14 ns) | placed WNS +0.01 ns, ideal clocks (R05); -0.139 ns after the tree on R04 (R06) | runs/timing_placement.rst |
-| hold | met at slow and fast | +0.033 ns slow, +0.005 ns fast after the tree (R06), placement parasitics | runs/timing_placement.rst |
+| core clock | 140 MHz (7.14 ns) | placed WNS +0.01 ns, ideal clocks (R05); -0.101 ns after the tree on R05 (R07), placement parasitics | runs/timing_placement.rst |
+| hold | met at slow and fast | +0.033 ns slow, +0.005 ns fast after the tree (R07), placement parasitics | runs/timing_placement.rst |
 | lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes, 36,859 logic cells after placement | runs/cell_count.rst |
 | symbol rate per stream | 140 MHz x lanes / 64 | 32 core cycles per symbol (4.375 Msym/s); the locked goal of 16 assumes four lanes | bench workload |
 | latency, last sample to decision | at most 26 core cycles | 14 at two lanes, 12 at four (at window offsets 0 and 1; see the design review) | LATMAX in the bench, scripts/lanes2 |
-| clock insertion | at most 3.5 ns | 3.891 ns slow, 1.855 ns fast (R06): missed | runs/timing_placement.rst |
-| clock skew | at most 0.6 ns | 0.285 ns slow, 0.260 ns fast (R06) | runs/timing_placement.rst |
+| clock insertion | at most 3.5 ns | 3.891 ns slow, 1.855 ns fast (R06, R07): missed | runs/timing_placement.rst |
+| clock skew | at most 0.6 ns | 0.285 ns slow, 0.260 ns fast (R06, R07) | runs/timing_placement.rst |
 | gating share | at least 90% of flops | 93.8% (6,041 of 6,441 flops, synthesized netlist) | scripts/gating |
 | idle and one-in-four power | 15% and 40% of full load | not measured | |
 | static IR drop | under 2% at 1.25 x full load | not measured | |
