@@ -40,3 +40,19 @@ spent 20 minutes on hold and then stopped::
 Detailed routing, the finish stage and the GDS have not run. Next: soft blockages or wider gaps at the
 two row ends, root gates placed with their flops, and hold judged with one corner loaded for the
 forwarded decision outputs.
+
+Global route of the two-lane design (T03)
+-----------------------------------------
+
+The same scripts ran on the clock tree of R05 (R07). Global routing left 398 overflows although the
+layers are little used::
+
+    Metal2          286598         83403           29.10%             0 /  1 / 30
+    Metal4          699039         99976           14.30%             0 /  2 / 355
+    Total          2387708        443145           18.56%             4 /  3 / 398
+    TIMING after global route slow, setup WNS -4.560 TNS -659.02, hold WNS -0.386 TNS -2.00
+
+The overflow is local, at the row ends against the core ring as in T02, and setup falls from -0.10 ns
+with placement parasitics to -4.56 ns with routed ones, so long nets dominate. The hold repair that
+followed (582 endpoints, worst at a scan enable pin of ``smp_fifo``) was stopped when the session's
+time ran out. Detailed routing was not started, as the flow's rule requires no overflow first.

@@ -17,6 +17,7 @@ R06    ca2f771     clock tree            -0.139  -0.89     0.005  \-        \-  
 R07    0f2f648     clock tree            -0.101  -0.73     0.005  \-        \-     \-           timing_placement.rst
 T01    ab96748     clock tree            -0.354  -11.68    0.017  \-        \-     \-           backend_trial.rst
 T02    ab96748     global route          -3.413  -432.2    -4.28  80        \-     \-           backend_trial.rst
+T03    0f2f648     global route          -4.560  -659.0    -3.92  398       \-     \-           backend_trial.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
