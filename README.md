@@ -43,8 +43,8 @@ coverage and mutants, the constraints in the func, shift and capture modes (earl
 constrained, sdc and exceptions on the placed database), and the flow through detailed placement with
 setup met at the slow corner with ideal clocks.
 
-Open, each with its figure in signoff/pending: clock insertion at the slow corner, routing (the trial
-global route left 80 overflows), the GDS and every layout sign-off item, scan chain stitching, the
+Open, each with its figure in signoff/pending: clock insertion at the slow corner, routing (global route of the
+two-lane design left 398 overflows and -4.56 ns of setup slack, run T03), the GDS and every layout sign-off item, scan chain stitching, the
 four-state check (scripts/xcheck), the locked throughput goal at two lanes, and the latency reading at
 window offsets of 2 and more (doc/design_review.rst). The design is not signed off.
 
