@@ -5,7 +5,7 @@
 XCHECK_NETLIST ?= $(BUILD)/1_synth.v
 GATING_NETLIST ?= $(BUILD)/1_synth.v
 MBIST_NETLIST ?= $(BUILD)/1_synth.v
-SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_NETLIST ?= $(BUILD)/views/$(DESIGN).v
 
 .PHONY: checks check-xcheck check-lanes2 check-gating check-scan check-mbist
 
@@ -27,3 +27,99 @@ check-scan:
 
 check-mbist: $(MBIST_NETLIST)
 	scripts/mbist_netlist $(MBIST_NETLIST)
+
+# COVERAGE
+.PHONY: coverage test-coverage
+
+coverage:
+	scripts/coverage
+
+# The idle run alone must pass and still fall under 90%.
+test-coverage:
+	@mkdir -p build/coverage
+	@if scripts/coverage --selftest > build/coverage/selftest.log 2>&1; then \
+	    echo "coverage passed on the idle run alone"; exit 1; fi
+	@grep -E "^(MISS|COVERAGE|coverage:)" build/coverage/selftest.log
+	@if grep -qE "^(MISS|coverage:)" build/coverage/selftest.log; then \
+	    echo "the idle run failed for another reason than its figures"; exit 1; fi
+	@grep -qE "^COVERAGE .* FAIL$$" build/coverage/selftest.log
+
+# CLOCK TREE AND TOPMETAL2
+# Bad inputs: an SRAM clock pin behind four delay cells, which must fail on skew with that pin as the
+# latest sink, and two wide TopMetal2 lines 3 um apart. Databases are not prerequisites, so that make
+# never rebuilds a stage for a check.
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DB)),$(BUILD)/views/$(DESIGN).spef)
+CLOCK_TEST_DB ?= $(BUILD)/5_cts.odb
+CLOCK_TEST_DIR = build/checks/clock_test
+TM2_GDS ?= $(BUILD)/6_final.gds
+TM2_TEST_DIR = build/checks/tm2_test
+
+.PHONY: check-clock check-tm2 test-check-clock test-check-tm2
+
+checks: check-clock check-tm2
+
+check-clock:
+	scripts/clock_check $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
+
+check-tm2:
+	scripts/tm2_spacing $(TM2_GDS)
+
+test-check-clock:
+	mkdir -p $(CLOCK_TEST_DIR)
+	CLOCK_TEST_DB=$(CLOCK_TEST_DB) CLOCK_TEST_OUT=$(CLOCK_TEST_DIR)/late_sram.odb \
+	    $(OPENROAD) tests/cases/late_sram.tcl > $(CLOCK_TEST_DIR)/late_sram.log
+	if scripts/clock_check $(CLOCK_TEST_DIR)/late_sram.odb > $(CLOCK_TEST_DIR)/check.log; then \
+	    echo "test-check-clock: FAIL: the check passed a late SRAM clock"; exit 1; fi
+	tail -1 $(CLOCK_TEST_DIR)/check.log
+	grep -F "core_clk at slow func skew" $(CLOCK_TEST_DIR)/check.log | \
+	    grep -F "to $$(cat $(CLOCK_TEST_DIR)/late_sram.odb.pin))" || \
+	    { echo "test-check-clock: FAIL: no skew miss ending at the delayed SRAM pin"; exit 1; }
+	@echo "test-check-clock: PASS"
+
+test-check-tm2:
+	python3 tests/cases/tm2_cases.py $(TM2_TEST_DIR)
+	scripts/tm2_spacing $(TM2_TEST_DIR)/tm2_clean.gds
+	if scripts/tm2_spacing $(TM2_TEST_DIR)/tm2_close.gds; then \
+	    echo "test-check-tm2: FAIL: the check passed wide lines 3 um apart"; exit 1; fi
+	@echo "test-check-tm2: PASS"
+
+# POWER RATIOS AND IR DROP
+# power_ratio runs signoff's power check once for each workload, and ir_check reads the ir check of the
+# last whole signoff run (IR_RUN). Bad inputs are crafted signoff reports: idle at 30% of full load, a
+# quarter run without its power check, a VSS drop of 2.125% at 1.25 times, and a run without its VSS map.
+IR_RUN ?= build/signoff/dfe_chip
+POWER_TEST_DIR = build/checks/power_test
+IR_TEST_DIR = build/checks/ir_test
+
+.PHONY: check-power check-ir test-check-power test-check-ir
+
+checks: check-power check-ir
+
+check-power:
+	scripts/power_ratio
+
+check-ir:
+	scripts/ir_check $(IR_RUN)
+
+test-check-power:
+	mkdir -p $(POWER_TEST_DIR)
+	scripts/power_ratio --reports tests/cases/power/good
+	if scripts/power_ratio --reports tests/cases/power/idle_high > $(POWER_TEST_DIR)/idle_high.log; then \
+	    echo "test-check-power: FAIL: the check passed idle at 30% of full load"; exit 1; fi
+	grep -F "POWER RATIO FAIL: idle at 30.0% of full load" $(POWER_TEST_DIR)/idle_high.log
+	if scripts/power_ratio --reports tests/cases/power/no_power > $(POWER_TEST_DIR)/no_power.log; then \
+	    echo "test-check-power: FAIL: the check passed a report without its power check"; exit 1; fi
+	grep -F "quarter/report.json holds no power check" $(POWER_TEST_DIR)/no_power.log
+	@echo "test-check-power: PASS"
+
+test-check-ir:
+	mkdir -p $(IR_TEST_DIR)
+	scripts/ir_check tests/cases/ir/good --out $(IR_TEST_DIR)/good
+	if scripts/ir_check tests/cases/ir/over --out $(IR_TEST_DIR)/over > $(IR_TEST_DIR)/over.log; then \
+	    echo "test-check-ir: FAIL: the check passed a VSS drop of 2.125%"; exit 1; fi
+	grep -F "IR FAIL: VSS drop 2.125% at 1.25 times full load" $(IR_TEST_DIR)/over.log
+	if scripts/ir_check tests/cases/ir/no_vss_map --out $(IR_TEST_DIR)/no_vss_map > $(IR_TEST_DIR)/no_vss_map.log; then \
+	    echo "test-check-ir: FAIL: the check passed a run without its VSS map"; exit 1; fi
+	grep -F "IR FAIL: no voltage map for VSS" $(IR_TEST_DIR)/no_vss_map.log
+	@echo "test-check-ir: PASS"

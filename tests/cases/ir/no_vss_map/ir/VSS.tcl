@@ -1,0 +1,4 @@
+namespace eval ::so {}
+set ::so::net "VSS"
+set ::so::stem "VSS"
+set ::so::volts "1.2"

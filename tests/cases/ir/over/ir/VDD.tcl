@@ -1,0 +1,4 @@
+namespace eval ::so {}
+set ::so::net "VDD"
+set ::so::stem "VDD"
+set ::so::volts "1.2"
