@@ -852,6 +852,7 @@ module dfe_core #(
 
   slicer u_slicer (
     .clk         (gclk_fbf),
+    .rst_n       (core_rst_n),
     .q_ld        (slc_q_ld),
     .slice_ld    (slc_ld),
     .err_ld      (hist_push),

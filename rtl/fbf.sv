@@ -48,8 +48,8 @@ module fbf (
   input  logic [1:0][31:0]                b_dout
 );
 
-  logic [1:0][7:0][5:0]  history;         // [source][age], age 0 newest
-  logic [1:0][8:2][6:0]  window;          // [source][k] {valid, idxI, idxQ} of d(n-k)
+  logic [95:0]           history;         // [source][age] of 6 bits, age 0 newest
+  logic [97:0]           window;          // [source][k - 2] {valid, idxI, idxQ} of d(n-k)
   logic                  src_r;
   logic [2:0]            k_r;
   logic                  src_a;
@@ -60,19 +60,21 @@ module fbf (
   logic [7:0]            addr_d;
   logic                  src_u;
   logic [6:0]            dd_u;            // d(n-k) of the weight in the update stage
-  logic [1:0][31:0]      weight_d;
+  logic [48:0]           row_d;           // window of the source in the update stage
+  logic [63:0]           weight_d;        // [stream] of 32 bits
   logic [1:0][8:0]       step_i;
   logic [1:0][8:0]       step_q;
   logic [1:0]            up_i;            // step rounds up by one
   logic [1:0]            up_q;
-  logic [1:0][27:0]      weight_u;        // applied weights, I and Q
-  logic [1:0][31:0]      weight_new;
+  logic [55:0]           weight_u;        // [stream] applied weights, I and Q
+  logic [63:0]           weight_new;      // [stream] of 32 bits
   logic [1:0][17:0]      prod_ii;
   logic [1:0][17:0]      prod_qq;
   logic [1:0][17:0]      prod_iq;
   logic [1:0][17:0]      prod_qi;
   logic [1:0][18:0]      term_i;
   logic [1:0][18:0]      term_q;
+  logic [543:0]          multiples;       // mult as one vector, rows of four 17-bit multiples
 
   function automatic logic signed [3:0] level_of(input logic [2:0] idx, input logic valid);
     return valid ? $signed({idx, 1'b1}) : 4'sd0;
@@ -82,7 +84,7 @@ module fbf (
   always_ff @(posedge clk) begin
     if (hist_push) begin
       for (int src = 0; src < 2; src++) begin
-        history[src] <= {history[src][6:0], code[src]};
+        history[src * 48 +: 48] <= {history[src * 48 +: 42], code[src]};
       end
     end
   end
@@ -93,7 +95,8 @@ module fbf (
     if (hist_latch) begin
       for (int src = 0; src < 2; src++) begin
         for (int k = 2; k <= 8; k++) begin
-          window[src][k] <= {hist_valid[k], hist_pending ? history[src][k-2] : history[src][k-1]};
+          window[(src * 7 + k - 2) * 7 +: 7] <= {hist_valid[k], hist_pending ? history[(src * 8 + k - 2) * 6 +: 6]
+                                                                          : history[(src * 8 + k - 1) * 6 +: 6]};
         end
       end
     end
@@ -151,7 +154,9 @@ module fbf (
       logic signed [4:0]  sum_q;
       logic               neg_i;
       logic               neg_q;
-      dd = (k_a <= 3'd6) ? window[src_a][k_a+2] : 7'd0;
+      logic [48:0]        row;
+      row = src_a ? window[97:49] : window[48:0];
+      dd = (k_a <= 3'd6) ? row[k_a * 7 +: 7] : 7'd0;
       dd_i = level_of(dd[5:3], dd[6]);
       dd_q = level_of(dd[2:0], dd[6]);
       neg_i = err_neg[2*s+1];
@@ -196,19 +201,21 @@ module fbf (
     for (int s = 0; s < 2; s++) begin
       logic signed [16:0] sum_i;
       logic signed [16:0] sum_q;
-      sum_i = 17'($signed(weight_d[s][31:16])) - 17'($signed(step_i_d[s])) - 17'(up_i_d[s]);
-      sum_q = 17'($signed(weight_d[s][15:0])) - 17'($signed(step_q_d[s])) - 17'(up_q_d[s]);
-      weight_new[s] = upd ? {sat16(sum_i), sat16(sum_q)} : weight_d[s];
+      sum_i = 17'($signed(weight_d[s * 32 + 16 +: 16])) - 17'($signed(step_i_d[s])) - 17'(up_i_d[s]);
+      sum_q = 17'($signed(weight_d[s * 32 +: 16])) - 17'($signed(step_q_d[s])) - 17'(up_q_d[s]);
+      weight_new[s * 32 +: 32] = upd ? {sat16(sum_i), sat16(sum_q)} : weight_d[s * 32 +: 32];
     end
   end
+
+  assign row_d = src_d ? window[97:49] : window[48:0];
 
   always_ff @(posedge clk) begin
     if (u_ld) begin
       for (int s = 0; s < 2; s++) begin
-        weight_u[s] <= {weight_new[s][31:18], weight_new[s][15:2]};
+        weight_u[s * 28 +: 28] <= {weight_new[s * 32 + 18 +: 14], weight_new[s * 32 + 2 +: 14]};
       end
       src_u <= src_d;
-      dd_u <= (k_d >= 3'd2) ? window[src_d][k_d] : 7'd0;
+      dd_u <= (k_d >= 3'd2) ? row_d[(k_d - 3'd2) * 7 +: 7] : 7'd0;
     end
   end
 
@@ -251,8 +258,8 @@ module fbf (
         logic signed [13:0] bq;
         logic signed [3:0]  li;
         logic signed [3:0]  lq;
-        bi = $signed(weight_u[s][27:14]);
-        bq = $signed(weight_u[s][13:0]);
+        bi = $signed(weight_u[s * 28 + 14 +: 14]);
+        bq = $signed(weight_u[s * 28 +: 14]);
         li = level_of(dd_u[5:3], dd_u[6]);
         lq = level_of(dd_u[2:0], dd_u[6]);
         prod_ii[s] <= 18'(18'(bi) * 18'(li));
@@ -289,17 +296,22 @@ module fbf (
       for (int s = 0; s < 2; s++) begin
         for (int c = 0; c < 2; c++) begin
           logic signed [16:0] b;
-          b = (c == 0) ? 17'($signed(weight_u[s][27:14])) : 17'($signed(weight_u[s][13:0]));
+          logic [67:0]        row;
+          b = (c == 0) ? 17'($signed(weight_u[s * 28 + 14 +: 14])) : 17'($signed(weight_u[s * 28 +: 14]));
           if (mult_zero) begin
             b = '0;
           end
-          mult[s][src_u][c][0] <= b;
-          mult[s][src_u][c][1] <= b + (b <<< 1);
-          mult[s][src_u][c][2] <= b + (b <<< 2);
-          mult[s][src_u][c][3] <= (b <<< 3) - b;
+          row = {17'((b <<< 3) - b), 17'(b + (b <<< 2)), 17'(b + (b <<< 1)), b};
+          if (src_u) begin
+            multiples[((s * 2 + 1) * 2 + c) * 68 +: 68] <= row;
+          end else begin
+            multiples[(s * 2 * 2 + c) * 68 +: 68] <= row;
+          end
         end
       end
     end
   end
+
+  assign mult = multiples;
 
 endmodule

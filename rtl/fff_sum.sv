@@ -11,8 +11,8 @@ module fff_sum #(
   output logic [1:0][29:0]            y_q
 );
 
-  logic [LANES-1:0][1:0][29:0] lane_i;
-  logic [LANES-1:0][1:0][29:0] lane_q;
+  logic [LANES*60-1:0]         lane_i;        // [lane][stream], 30 bits each
+  logic [LANES*60-1:0]         lane_q;
 
   // Lanes of the far channel arrive over the macro-row gaps, so every lane sum is
   // registered on this side first.
@@ -31,8 +31,8 @@ module fff_sum #(
         sum_i = '0;
         sum_q = '0;
         for (int l = 0; l < LANES; l++) begin
-          sum_i = sum_i + lane_i[l][s];
-          sum_q = sum_q + lane_q[l][s];
+          sum_i = sum_i + lane_i[(2 * l + s) * 30 +: 30];
+          sum_q = sum_q + lane_q[(2 * l + s) * 30 +: 30];
         end
         y_i[s] <= sum_i;
         y_q[s] <= sum_q;

@@ -204,10 +204,12 @@ module seq #(
   // Everything one pass does at pass time tau. Passes that overlap never act on the
   // same field in one cycle, so the actions of two passes combine by OR.
   function automatic sched_t act(input int tau, input pass_t st);
-    sched_t o;
-    int     c;
-    int     i;
+    sched_t      o;
+    int          c;
+    int          i;
+    logic [11:0] mask;
     o = '0;
+    mask = st.mask;
 
     // delay line and sample bus
     for (int p = 0; p < 12; p++) begin
@@ -250,12 +252,12 @@ module seq #(
       if (tau == TS * (7 - t) + T0) begin
         o.ln_xl_ld = 1'b1;
         o.ln_xl_sel = (t >= 4) ? 3'd4 : 3'(3 - t);
-        o.ln_xl_zero = st.mask[t+4];
+        o.ln_xl_zero = mask[t+4];
       end
       if (tau == TS * (7 - t) + T0 + 2) begin
         o.ln_xm_ld = 1'b1;
         o.ln_xm_sel = 2'((7 - t) % 4);
-        o.ln_xm_zero = st.mask[t];
+        o.ln_xm_zero = mask[t];
       end
     end
 
@@ -365,6 +367,8 @@ module seq #(
   logic             on;
   int               limit;
   int               settled;
+  logic [11:0]      mask_n;
+  logic [6:0]       hvalid_n;
   logic [3:0]       link_n;
   logic [5:0]       bidx_n;
   logic             lms_on_n;
@@ -428,6 +432,12 @@ module seq #(
     on = burst_start ? fifo_tag[5] : (lms_on && !fifo_tag[6]);
     limit = 2 * int'(index) + 1 - int'(burst_offset);
     settled = int'(index) - int'(burst_offset[5:1]);
+    for (int p = 0; p < 12; p++) begin
+      mask_n[p] = (p > limit);
+    end
+    for (int k = 2; k <= 8; k++) begin
+      hvalid_n[k-2] = (k <= settled);
+    end
     if (live[0] && (phase == 7'(TAG))) begin
       link_n = fifo_tag[3:0];
       bidx_n = index;
@@ -441,12 +451,8 @@ module seq #(
       // feedback and LMS count from the first pass whose newest position is in the burst
       pass0_n.upd = (settled >= 2) && on && lms_en;
       pass0_n.mzero = (settled < 1);
-      for (int p = 0; p < 12; p++) begin
-        pass0_n.mask[p] = (p > limit);
-      end
-      for (int k = 2; k <= 8; k++) begin
-        pass0_n.hvalid[k-2] = (k <= settled);
-      end
+      pass0_n.mask = mask_n;
+      pass0_n.hvalid = hvalid_n;
     end
 
     sched_n = '0;

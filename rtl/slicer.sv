@@ -1,6 +1,7 @@
 // Newest feedback terms, subtraction and 64-QAM slice of both streams, and their error signs.
 module slicer (
   input  logic                           clk,
+  input  logic                           rst_n,
   input  logic                           q_ld,
   input  logic                           slice_ld,
   input  logic                           err_ld,
@@ -28,6 +29,7 @@ module slicer (
   logic [3:0]       err_new;
   logic [3:0]       err_last;
   logic [3:0]       err_prev;
+  logic [543:0]     multiples;                      // mult as one vector, rows of four 17-bit multiples
 
   // OLDER TERMS
   always_ff @(posedge clk) begin
@@ -76,6 +78,12 @@ module slicer (
     return total[24:1];
   endfunction
 
+  assign multiples = mult;
+
+  function automatic logic [16:0] pick(input logic [67:0] row, input logic [1:0] m);
+    return row[m * 17 +: 17];
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       logic [3:0][23:0] terms_i;
@@ -84,15 +92,21 @@ module slicer (
       logic [3:0]       inc_q;
       for (int r = 0; r < 2; r++) begin
         int          src;
+        logic [5:0]  d;
         logic [2:0]  di;
         logic [2:0]  dq;
+        logic [67:0] row_i;
+        logic [67:0] row_q;
         src = (r == 0) ? s : 1 - s;
-        di = code[src][5:3];
-        dq = code[src][2:0];
-        terms_i[2*r] = term(mult[s][src][0][magnitude(di)], !di[2]);
-        terms_i[2*r+1] = term(mult[s][src][1][magnitude(dq)], dq[2]);
-        terms_q[2*r] = term(mult[s][src][0][magnitude(dq)], !dq[2]);
-        terms_q[2*r+1] = term(mult[s][src][1][magnitude(di)], !di[2]);
+        d = code[src];
+        di = d[5:3];
+        dq = d[2:0];
+        row_i = multiples[(s * 2 + src) * 136 +: 68];
+        row_q = multiples[(s * 2 + src) * 136 + 68 +: 68];
+        terms_i[2*r] = term(pick(row_i, magnitude(di)), !di[2]);
+        terms_i[2*r+1] = term(pick(row_q, magnitude(dq)), dq[2]);
+        terms_q[2*r] = term(pick(row_i, magnitude(dq)), !dq[2]);
+        terms_q[2*r+1] = term(pick(row_q, magnitude(di)), !di[2]);
         inc_i[2*r] = !di[2];
         inc_i[2*r+1] = dq[2];
         inc_q[2*r] = !dq[2];
@@ -122,8 +136,15 @@ module slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slice_ld) begin
+  // Codes and error signs are reset although their first use in a burst cannot change a
+  // decision (zero multiples, no update). An unknown start value would otherwise circulate
+  // through the slice loop and the weight updates in four-state simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code <= '0;
+      flags_i <= '0;
+      flags_q <= '0;
+    end else if (slice_ld) begin
       for (int s = 0; s < 2; s++) begin
         code[s] <= {idx_i[s], idx_q[s]};
         flags_i[s] <= low_i[s];
@@ -141,15 +162,20 @@ module slicer (
 
   assign err_new = {negative(flags_i[1]), negative(flags_q[1]), negative(flags_i[0]), negative(flags_q[0])};
 
-  always_ff @(posedge clk) begin
-    if (err_ld) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_last <= 4'd0;
+      err_prev <= 4'd0;
+    end else if (err_ld) begin
       err_last <= err_new;
       err_prev <= err_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (err_latch) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_neg <= 4'd0;
+    end else if (err_latch) begin
       err_neg <= err_pending ? err_last : err_prev;
     end
   end

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Usage: python3 tests/lanes2/gen_case.py FOLDER
+"""Usage: python3 tests/lanes2/gen_case.py FOLDER [LANES]
 
-Writes FOLDER/lanes2.hex for tb/dfe_tb.sv: paced bursts at one frame per 12 smp_clk cycles (33.6 core cycles),
+Writes FOLDER/lanes2_lanesN.hex (N = LANES, 2 by default) for tb/dfe_tb.sv: paced bursts at one frame per 12 smp_clk cycles (33.6 core cycles),
 then a short back-to-back stretch from an empty FIFO. Prints the decision indices of that stretch."""
 
 import os
@@ -29,6 +29,7 @@ def paced_burst(script, source):
 
 def main():
     folder = sys.argv[1]
+    gc.configure(int(sys.argv[2]) if len(sys.argv) > 2 else 2)
     script = gc.Script("lanes2", 202)
     links = [gc.Source(script, link, 2000 + link) for link in (2, 9)]
     gc.prologue(script, links, offset=0)
