@@ -122,7 +122,7 @@ $(BUILD)/stamps/global.sha: $(BUILD)/3_pdn.odb $(SDC) flow/place.tcl $(OPENROAD_
 $(BUILD)/4_1_global.odb: $(BUILD)/stamps/global.sha
 	$(call run_stage,4_1_global,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 
-$(BUILD)/stamps/detail.sha: $(BUILD)/4_1_global.odb $(SDC) flow/place.tcl $(OPENROAD_SCRIPTS) $(KIT_VIEWS) FORCE
+$(BUILD)/stamps/detail.sha: $(BUILD)/4_1_global.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(OPENROAD_SCRIPTS) $(KIT_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/4_place.odb: $(BUILD)/stamps/detail.sha
 	$(call run_stage,4_2_detail,PLACE_STEP=detail $(OPENROAD) flow/place.tcl)
@@ -142,3 +142,10 @@ clean-flow:
 
 include scripts/checks.mk
 include flow/backend.mk
+
+# SIGN-OFF
+# Builds every stage to the GDS and the hand-off views, then runs the signoff command and the project's
+# own checks (scripts/signoff_steps.sh).
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds views
+	scripts/signoff_steps.sh

@@ -131,6 +131,48 @@ CR-6     low       The rst_n row "every flop but the TAP, both  Row reworded: ev
 The same review found no fault in the strobe layout, the masking bound, feedback isolation between
 bursts, the loss tag, the SPI slot timing or the software reset flushes.
 
+Review of the floorplan change
+------------------------------
+
+The split of rows 3 and 4 (see the plan's floorplan) was reviewed before it was made, by a reader who
+had only the requirements, the change and the kit's views. Each case was worked from the LEF and
+Liberty figures and no flow was run for it. The disposition column gives what the flow runs since have
+shown (runs/ names the runs).
+
+=====  =========  ===========================================  ===========================================
+case   verdict    failing case                                 disposition
+=====  =========  ===========================================  ===========================================
+FP-1   fault      The centre gap (215 to 223 um) holds about   Taken as a risk to measure, since the new
+                  540 derated Metal2 and Metal4 tracks,        placement moved cells and the count of
+                  fewer than the two end gaps that             crossing nets fell to 292. Global route of
+                  overflowed, and a 120 um gap rule allows     the placed design: no overflow in the gap.
+                  only 300 tracks for about 500 nets.          The 120 um floor is a check bound, not the
+                                                               gap built, which is the whole spare width.
+FP-2   risk       Cell rows under the gap carry TopMetal1      The gap's rows are kept, since the grid's
+                  via stacks that cost tracks.                 Metal1 rails need them; the global route
+                                                               shows no overflow there.
+FP-3   risk       Nets of the outer thirds lose their nearby   Confirmed: cells of one lane placed north
+                  end gap and detour up to 1.4 mm.             and south of the east macros detour to the
+                                                               centre. Repair at the routing stage works
+                                                               on global-route parasitics; see runs/.
+FP-4   fault      mbist in the centre sits on the blockage     Not a fault in this build: the placer keeps
+                  and its buses cross the gap.                 mbist beside the gap; the crossing nets
+                                                               counted by driver hold no mbist bus.
+FP-5   risk       Flush macros move the farthest DOUT bits     Open: measured by signoff timing on the
+                  up to 800 um from the centre.                routed database (read path after the tree).
+FP-6   risk       dly_line fills the band under the gap,       Open: global-route usage at the gap's
+                  where the crossing nets fan out.             south mouth is judged from the congestion
+                                                               report of each run.
+FP-7   fault      Flush rows close the west and east edges     Fixed: supply pads take the slots in front
+                  over rows 3 and 4, and pads in front of      of rows 3 and 4 and of the north and south
+                  them must detour.                            rows, and signal pads the ends.
+FP-8   none       Pin access at the flush edge.                Outermost pin 2.2 um from the edge, reached
+                                                               from the channel side.
+FP-9   none       Grid reach of flush macros.                  Metal5 straps meet the core ring directly.
+FP-10  none       Stranded cells in pockets.                   No sliver under 0.48 um is left.
+FP-11  none       Blockage against utilization.                29,500 um2, 1.1% of the core.
+=====  =========  ===========================================  ===========================================
+
 Open items
 ----------
 

@@ -519,12 +519,10 @@ hold repair on SRAM inputs                                  18,000
 ======================================  ==================  ==================
 
 The 53% side is sqrt((cells + macros) / 0.53), which gives 1,512 to 1,550 um. The widest macro rows are
-two 2P macros abutted in the middle, 1,405.66 um, with a north-south wiring gap of 60 um at each end. A
-gap carries about 140 signals on Metal2 and Metal4 (250 tracks at 0.48 um over two layers), at a little
-over half of its tracks. That bound is 1,525.66 um. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
-which leaves about 1,000 um of height for the two channels, so the height does not bind. At 16 um2 per
-instance the macro rows bind (utilization 52%), and from about 17 um2 the 53% side binds. We expect the
-two within 2% of each other.
+two 2P macros, 1,405.66 um, and the rows between the two channels must leave one north-south wiring gap
+of at least 120 um, so that bound is 1,525.66 um. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
+which leaves about 1,000 um of height for the two channels, so the height does not bind. In the two-lane
+build the 53% side binds at a core of 1,621 um.
 
 The die follows from the core side. Each side adds a 55 um margin for the core ring (two TopMetal rails
 of 10 um with the 5 um spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um
@@ -533,20 +531,27 @@ and two 180 um corners need 1,400 um per side, so the pad ring does not bind.
 
 Rows from north to south:
 
-1. ``u_wff[0]`` and ``u_wff[1]`` on the north core edge, pins facing south.
+1. ``u_wff[0]`` and ``u_wff[1]`` abutted at the middle of the north core edge, pins facing south.
 2. North channel: lanes 0 and 1 under their weight macros, ``fff_sum``, ``fbf``, ``slicer`` and
    ``seq``, with ``dec_fifo``, ``dec_tx``, ``spi_slave`` and ``regs`` at its east end.
-3. ``u_wfb[0]`` and ``u_wfb[1]``, pins facing north.
-4. ``u_dly_lo`` and ``u_dly_hi`` back to back with row 3, pins facing south, spare width on the east.
-5. South channel: lanes 2 and 3, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the south-west corner.
-6. ``u_wff[2]`` and ``u_wff[3]`` on the south core edge, pins facing north.
+3. ``u_wfb[0]`` on the west core edge and ``u_wfb[1]`` on the east core edge, pins facing north.
+4. ``u_dly_lo`` under ``u_wfb[0]`` and ``u_dly_hi`` under ``u_wfb[1]``, back to back with row 3, pins
+   facing south.
+5. South channel: the rest of the lanes, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the
+   south-west corner.
+6. ``u_wff[2]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north.
 
 Every SRAM pin lies on one long edge on Metal2, so every macro is unrotated or mirrored about x. Only
-Metal5 (east to west) routes over the macros, so north-south traffic (samples for lanes 0 and 1, lane
-sums of lanes 2 and 3, error signs) passes the gaps at the row ends and is registered on both sides.
-``mbist`` sits in the centre and the TAP at the north pads. Halos, channel widths and blockages at the
-channel mouths are set from the first placement and its congestion map. The layout is built at four
-lanes only.
+Metal5 (east to west) routes over the macros, so north-south traffic (samples, lane sums, error signs,
+weight write-back and the memory test buses) passes the gap at the centre of rows 3 and 4, about 223 um
+wide, and is registered on both sides. A hard placement blockage keeps cells out of that gap, so all of
+its Metal2 and Metal4 tracks serve the crossing nets. The first plan abutted rows 3 and 4 at the middle
+with gaps at both ends; its global route overflowed at the east gap (run T03), and the change was
+reviewed before it was made (see the design review).
+
+Signal pads sit where their nets reach a channel without crossing a macro row: the north and south
+signals at the ends of those rows, the east and west signals off rows 3 and 4. Supply pads take the
+slots in front of the macros. ``mbist`` sits in the centre and the TAP at the north-west pads.
 
 Clocking
 --------

@@ -45,7 +45,7 @@ foreach inst $macros {
 dict for {y widths} $row_widths {
     set widest [expr {max($widest, [tcl::mathop::+ {*}$widths])}]
 }
-set row_bound [expr {$widest + 2 * $macro_gap}]
+set row_bound [expr {$widest + $macro_gap}]
 set core_side [um [$core dx]]
 set rows_bind [expr {$core_side <= $row_bound + $site_width + 0.01 && $utilization < $core_utilization}]
 item [expr {$utilization <= $core_utilization + $utilization_margin}] \
@@ -54,6 +54,29 @@ item [expr {$utilization <= $core_utilization + $utilization_margin}] \
 item [expr {$utilization >= $core_utilization - 0.01 || $rows_bind}] \
     [format "core side %.1f um: %s" $core_side \
         [expr {$rows_bind ? "set by the macro rows ($row_bound um with their gaps)" : "set by utilization"}]]
+# North-south wiring: every row between the two channels leaves at least one gap of macro_gap
+dict for {y widths} $row_widths {
+    set spans {}
+    set on_edge 0
+    foreach inst $macros {
+        if {[[$inst getBBox] yMin] == $y} {
+            set on_edge [expr {$on_edge || $y < [$core yMin] + $row_height * $dbu || [[$inst getBBox] yMax] > [$core yMax] - $row_height * $dbu}]
+            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    if {$on_edge} {
+        continue
+    }
+    set edge [$core xMin]
+    set widest_gap 0.0
+    foreach span [lsort -integer -index 0 $spans] {
+        set widest_gap [expr {max($widest_gap, [um [expr {[lindex $span 0] - $edge}]])}]
+        set edge [lindex $span 1]
+    }
+    set widest_gap [expr {max($widest_gap, [um [expr {[$core xMax] - $edge}]])}]
+    item [expr {$widest_gap >= $macro_gap - 0.01}] \
+        [format "macro row at y %.1f um leaves a wiring gap of %.1f um (at least %.0f um)" [um $y] $widest_gap $macro_gap]
+}
 item [expr {abs([$die dx] - [$die dy]) == 0}] [format "die %.1f x %.1f um is square" [um [$die dx]] [um [$die dy]]]
 
 # MACROS

@@ -225,3 +225,21 @@ proc hold_test_mode {} {
         set_case_analysis [expr {$::timing_mode eq "func" ? 0 : 1}] $::test_mode_pin
     }
 }
+
+# Hold is repaired in each mode apart. With test_mode free the clock muxes pass both clocks at once,
+# and repair chased hold misses of over 2 ns at the sample inputs that no mode has, at the cost of
+# setup. Shift is set up as its SDC does: the core_clk pad clocks every scanned flop and the scan
+# enable (smp_frame) is high.
+proc repair_hold_by_mode {margin percent} {
+    hold_test_mode
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    if {[info exists ::test_mode_pin]} {
+        unset_case_analysis $::test_mode_pin
+        set_case_analysis 1 $::test_mode_pin
+        set_case_analysis 1 [get_ports smp_frame]
+        repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+        unset_case_analysis [get_ports smp_frame]
+        unset_case_analysis $::test_mode_pin
+        hold_test_mode
+    }
+}

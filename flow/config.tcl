@@ -61,6 +61,14 @@ set synth_dont_use_cells {sg13g2_dlygate*}   ;# delay cells come only from dly_f
 set tie_fanout 8                  ;# Liberty's fanout limit
 set scan_exclude_clocks {tck}       ;# TAP and boundary register
 set scan_chains 4
+set scan_in_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}
+set scan_out_pins {
+    u_core.g_scan_mux[0].u_scan_mux.u_cell/A1
+    u_core.g_scan_mux[1].u_scan_mux.u_cell/A1
+    u_core.g_scan_mux[2].u_scan_mux.u_cell/A1
+    u_core.g_scan_mux[3].u_scan_mux.u_cell/A1
+}
+set scan_sync_first_stages {*.meta *.meta\[*\] *.stage1}   ;# a chain never ends on one
 set keep_masters {sg13g2_dlygate4sd3_1}
 
 # FLOORPLAN
@@ -69,7 +77,7 @@ set utilization_margin 0.05       ;# repair and the tree may add this much befor
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set macro_gap 60.0                ;# north-south wiring gap between a macro row's end and the core edge
+set macro_gap 120.0               ;# least north-south wiring gap at the centre of the middle rows
 set channel_min 150.0             ;# least height of the north and south logic channels
 set core_margin 50.0              ;# core edge to the pad ring: power ring and pad escapes
 set track_pitch_x 0.48
@@ -77,6 +85,9 @@ set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_route_layer Metal2
 set max_route_layer Metal5
+# Metal2 carries the SRAM pins and most local wiring, so it keeps the most room; crowding it
+# slows detailed routing far more than it helps global routing.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PADS
 set pad_depth 180.0
@@ -89,17 +100,20 @@ set io_filler_cells {
 
 # Ring order: north and south run west to east, east and west run south to north.
 # Supply entries name the pad master; the pad script hands them out in instance-name order.
+# Signal pads sit where their nets reach the logic channels without crossing a macro row: at the
+# ends of the north and south rows, and off the middle rows on the east and west sides. Supply
+# pads fill the slots in front of the macros.
 set pads_north {
-    tck tms tdi trst_n IOVDD tdo VDD core_clk VSS rst_n irq IOVSS VDD
+    tck tms tdi trst_n IOVDD VDD VSS IOVSS VDD tdo rst_n core_clk irq
 }
 set pads_east {
-    VSS spi_sclk spi_cs_n spi_mosi spi_miso dec_data[0] IOVSS dec_data[1] dec_data[2] dec_data[3] dec_valid dec_clk VDD
+    VSS spi_sclk spi_cs_n spi_mosi spi_miso IOVSS VDD dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_valid dec_clk
 }
 set pads_south {
-    smp_data[7] smp_data[8] smp_data[9] smp_data[10] VDD smp_data[11] smp_data[12] smp_data[13] VSS smp_data[14] smp_data[15] IOVDD VSS
+    smp_data[7] smp_data[8] smp_data[9] smp_data[10] smp_data[11] VDD VSS IOVDD VSS smp_data[12] smp_data[13] smp_data[14] smp_data[15]
 }
 set pads_west {
-    smp_clk smp_data[6] smp_data[5] smp_data[4] VSS smp_data[3] smp_data[2] smp_data[1] VDD smp_data[0] smp_frame IOVDD IOVSS
+    smp_clk smp_data[6] smp_data[5] smp_data[4] smp_data[3] VSS VDD smp_data[2] smp_data[1] smp_data[0] smp_frame IOVDD IOVSS
 }
 array set supply_pad_master {
     VDD sg13g2_IOPadVdd

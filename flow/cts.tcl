@@ -331,19 +331,19 @@ set ::clock_tree_built 1
 free_test_mode
 read_sdc $sdc_file
 estimate_parasitics -placement
+hold_test_mode
 report_corner_slack "before repair"
 
 # With both corners in one session, dec_clk takes the slow latency against fast data, so its outputs
 # show a hold miss of over 3 ns that a one-corner analysis does not have. Their hold comes from the
 # fixed delay cells, and is judged with one corner loaded after routing.
 set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
-free_test_mode
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+hold_test_mode
 
 # Setup repair is bounded in passes: the slowest paths miss by about 1 ns before the tree, which
 # only the logic can recover, and an open-ended repair ran for over ten minutes without gain.
 repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
-hold_test_mode
+repair_hold_by_mode 0.05 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,7 +13,7 @@ foreach kind {buffer tie gate flop latch logic} {
 }
 set macro_area [lindex [dict get $summary macro] 1]
 
-# Macro rows: the widest row plus a wiring gap at each end, and the stacked rows plus both channels.
+# Macro rows: the widest row plus the centre wiring gap, and the stacked rows plus both channels.
 proc macro_size {kind index} {
     global sram_for
     set key [expr {[info exists sram_for($kind,$index)] ? "$kind,$index" : $kind}]
@@ -38,7 +38,7 @@ set widest [tcl::mathfunc::max {*}[dict values $row_width]]
 
 # CORE SIDE
 set side_utilization [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set side_rows [expr {$widest + 2 * $macro_gap}]
+set side_rows [expr {$widest + $macro_gap}]
 set side_stack [expr {$stack_height + 2 * $channel_min + 2 * $macro_halo}]
 set side $side_utilization
 set binding "53% utilization"
@@ -52,7 +52,7 @@ if {$side_stack > $side} {
 }
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN side for %.0f%% utilization %.1f um" [expr {100 * $core_utilization}] $side_utilization]
-puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um, gaps 2 x %.0f um)" $side_rows $widest $macro_gap]
+puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um, centre gap %.0f um)" $side_rows $widest $macro_gap]
 puts [format "FLOORPLAN side for the macro stack %.1f um" $side_stack]
 puts "FLOORPLAN binding bound: $binding"
 

@@ -66,27 +66,57 @@ puts [format "MACROS channels: north %.1f um, south %.1f um" \
     [expr {$row_y(north) - $row_y(middle) - $height(middle)}] [expr {$row_y(lower) - $core_y0 - $height(south)}]]
 
 # PLACE
-# The two macros of a row abut at the core's middle; the delay line's pair starts under u_wfb[0]
-# so its spare width lies east.
+# North and south rows abut at the core's middle. The middle and lower rows are split to the core's west and
+# east edges, so that the nets between the two channels cross at the centre instead of detouring to the ends.
+set split_rows {middle lower}
 foreach {row members} $macro_rows {
     set first [lindex $insts($row) 0]
     set x [expr {$middle - double([[$first getMaster] getWidth]) / $dbu}]
-    if {$row eq "lower"} {
-        set x [expr {$middle - double([[[lindex $insts(middle) 0] getMaster] getWidth]) / $dbu}]
-    }
     foreach inst $insts($row) {
+        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        if {$row in $split_rows} {
+            if {$inst eq $first} {
+                set x $core_x0
+            } else {
+                set x [expr {$core_x0 + [snap [expr {$core_x1 - $width - $core_x0}] $site_width]}]
+            }
+        }
         place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] -orientation $macro_orient($row) -exact
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         puts [format "MACRO %-40s %-34s %s (%.2f %.2f) (%.2f %.2f)" [$inst getName] [[$inst getMaster] getName] \
             [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-        set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+        set x [expr {$x + $width}]
     }
 }
+
+# CENTRE GAP
+# No cells in the gap between the middle row's macros: its Metal2 and Metal4 tracks are kept for the crossing nets.
+set west_box [[lindex $insts(middle) 0] getBBox]
+set east_box [[lindex $insts(middle) 1] getBBox]
+set gap [expr {double([$east_box xMin] - [$west_box xMax]) / $dbu}]
+if {$gap < $macro_gap} {
+    error [format "centre gap %.1f um is narrower than %.1f um" $gap $macro_gap]
+}
+odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+puts [format "MACROS centre gap %.1f um, placement blockage over it" $gap]
 
 # HALOS
 # Rows under the macros and within the halo are cut, so no cell lands there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows left in the centre gap go too: their Metal1 rails would bring via stacks from every
+# TopMetal1 strap across the gap's Metal2 and Metal4 tracks.
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] &&
+        [$box yMin] < [$west_box yMax] && [$box yMax] > [$west_box yMin]} {
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+puts "MACROS $gap_rows row segments removed from the centre gap"
 
 save_stage $build_dir/2_4_macros.odb

@@ -98,6 +98,11 @@ if {$step eq "global"} {
     report_tns -max
     save_stage $build_dir/4_1_global.odb
 } else {
+    # SCAN CHAINS
+    # Stitched by location once the flops have places, before repair buffers the chain wiring.
+    source flow/scan_stitch.tcl
+    stitch_scan_chains
+
     # REPAIR
     estimate_parasitics -placement
     free_test_mode
@@ -126,5 +131,6 @@ if {$step eq "global"} {
         -fields {fanout cap slew} >> $build_dir/reports/4_place_setup_slow.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow \
         > $build_dir/reports/4_place_drv_slow.rpt
+
     save_stage $build_dir/4_place.odb
 }

@@ -27,29 +27,33 @@ file mkdir $stage_dir/reports
 
 if {$route_step ne "detail"} {
     # GLOBAL ROUTING
-    # Metal2 carries the SRAM pins and most local wiring, so it keeps the most room; crowding it
-    # slows detailed routing far more than it helps global routing.
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    # The centre gap holds no cells, so its Metal2 is not needed for pin access.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+        set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
+    }
     global_route -congestion_iterations 10 -allow_congestion -verbose \
         -congestion_report_file $stage_dir/reports/6_1_congestion.rpt
     estimate_parasitics -global_routing
     report_corner_slack "after global route"
 
     # REPAIR
-    # Long nets seen only now can miss setup or hold; the repairs are routed incrementally.
+    # Long nets seen only now can miss setup or hold. The incremental router stopped on congestion
+    # (GRT-0232) during repair, so the repaired design is routed again from scratch.
     # dec_clk mixes the corners' latencies in one session; see the clock tree stage.
     set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
-    global_route -start_incremental
-    # repair_design is left to placement: in incremental mode it ran for over 15 minutes without a pass.
-    free_test_mode
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
     hold_test_mode
+    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
+    repair_hold_by_mode 0.05 10
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt
+    global_route -congestion_iterations 10 -allow_congestion \
+        -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_corner_slack "after global route repair"
 

@@ -40,23 +40,29 @@ module scan_tb;
       $finish;
     end
 
-    // Scan shift at 25 MHz on the core_clk pad with scan_en (smp_frame) high; rst_n stays low, as in shift.
+    // Scan shift at 25 MHz on the core_clk pad with scan_en (smp_frame) high. In test mode rst_n reaches
+    // every flop's reset, so it is released for the shift as the tester does.
     core_free = 1'b0;
     smp_free = 1'b0;
     core_clk = 1'b0;
     smp_frame = 1'b1;
+    rst_n = 1'b1;
     #(20.0);
+
+    // Chains open with falling-edge flops, so each scan input bit is held across the rising edge and the
+    // falling edge after it, and changes 10 ns into the low phase.
     for (int t = 0; t < shifts; t++) begin
       for (int c = 0; c < 4; c++) begin
         bits[c] = lfsr[c][0];
         lfsr[c] = {1'b0, lfsr[c][31:1]} ^ (lfsr[c][0] ? 32'h8020_0003 : 32'h0);
       end
       smp_data[3:0] = bits;
-      #(20.0);
+      #(10.0);
       $fdisplay(trace, "%0d %b %b", t, bits, dec_data);
       core_clk = 1'b1;
       #(20.0);
       core_clk = 1'b0;
+      #(10.0);
     end
     $fclose(trace);
     $display("SCAN DONE %0d shifts", shifts);

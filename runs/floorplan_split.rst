@@ -1,0 +1,54 @@
+Split middle rows and the routing stage (T04, T05)
+==================================================
+
+Global route of the first plan (T03) overflowed at the east ends of the middle rows, and setup fell to
+-4.56 ns on global-route parasitics. A count on its placement found 498 nets with pins north and south
+of the middle stack, 361 of them in the middle third of the core, each detouring to an end gap. The
+middle and lower rows were split to the core's west and east edges, leaving one gap of 222.6 um at the
+centre with a placement blockage over it. The change was reviewed first (design review, FP cases).
+
+T04: split rows
+---------------
+
+On the new placement 292 nets crossed the stack. Global routing of the placed design (no tree) left no
+overflow, and of the clock tree 19 overflowing gcells, all on one net::
+
+    Total          2391811        388735           16.25%             0 /  1 / 19
+    Vertical 0 1 1152.0000 403.2000 - net:smp_data_core\[12\]
+
+That net runs from the south pad in front of ``u_wff[2]`` and ``u_wff[3]`` straight over them. The
+repair after global routing then stopped in the incremental router (GRT-0232), as in T02. With
+global-route parasitics the slow corner read -2.63 ns: cells of one lane placed north and south of
+``u_wfb[1]`` share nets, which detour to the centre gap, and weak drivers (a NAND2B driving 0.18 pF)
+take 2 ns on them.
+
+T05: pad order, scan chains, repair by mode
+-------------------------------------------
+
+Three changes went in together:
+
+- Supply pads moved to the slots in front of the macro rows and signal pads to the ends, so that no
+  pad net must cross a macro.
+- The four scan chains are stitched after global placement (``flow/scan_stitch.tcl``).
+- Hold is repaired in func and then in shift, one mode at a time. With test_mode free, the clock muxes
+  passed both clocks at once: hold repair put 1,337 buffers on sample inputs for misses of 2.4 ns that no
+  mode has, and setup repair then met -7.26 ns at ``dec_data[1]`` over 4,932 endpoints.
+
+=========================  ==========  ==========
+slow corner                T04         T05
+=========================  ==========  ==========
+placed WNS (ideal clocks)  -0.01 ns    -0.02 ns
+after the tree, setup      -0.262 ns   -0.083 ns
+after the tree, hold       +0.059 ns   +0.023 ns
+insertion                  3.928 ns    4.017 ns
+global route overflow      19          160
+global route WNS           -2.63 ns    -2.96 ns
+after repair WNS           stopped     -2.14 ns
+=========================  ==========  ==========
+
+The 160 overflowing gcells of T05 lie over ``u_wfb[1]``, on seven nets between cells in the pocket
+under that macro (west of ``u_dly_hi``) and cells north of it, which the router took straight over the
+macro instead of through the gap. The rows left in the gap carried Metal1 rails, and with them a via
+stack at each TopMetal1 strap across the gap's tracks; they are now removed, and the router's Metal2
+derating in the gap is cut to 0.15. Detailed routing was not started on either run, since both
+overflowed. Both ran on the RTL before the slicer reset and the Icarus rewrites.
