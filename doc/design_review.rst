@@ -142,22 +142,26 @@ shown (runs/ names the runs).
 =====  =========  ===========================================  ===========================================
 case   verdict    failing case                                 disposition
 =====  =========  ===========================================  ===========================================
-FP-1   fault      The centre gap (215 to 223 um) holds about   Taken as a risk to measure, since the new
-                  540 derated Metal2 and Metal4 tracks,        placement moved cells and the count of
-                  fewer than the two end gaps that             crossing nets fell to 292. Global route of
-                  overflowed, and a 120 um gap rule allows     the placed design: no overflow in the gap.
-                  only 300 tracks for about 500 nets.          The 120 um floor is a check bound, not the
-                                                               gap built, which is the whole spare width.
-FP-2   risk       Cell rows under the gap carry TopMetal1      The gap's rows are kept, since the grid's
-                  via stacks that cost tracks.                 Metal1 rails need them; the global route
-                                                               shows no overflow there.
-FP-3   risk       Nets of the outer thirds lose their nearby   Confirmed: cells of one lane placed north
-                  end gap and detour up to 1.4 mm.             and south of the east macros detour to the
-                                                               centre. Repair at the routing stage works
-                                                               on global-route parasitics; see runs/.
-FP-4   fault      mbist in the centre sits on the blockage     Not a fault in this build: the placer keeps
-                  and its buses cross the gap.                 mbist beside the gap; the crossing nets
-                                                               counted by driver hold no mbist bus.
+FP-1   fault      The centre gap (215 to 223 um) holds about   Taken as a risk to measure. The gap built
+                  540 derated Metal2 and Metal4 tracks,        is the whole spare width, 222.6 um; the
+                  fewer than the two end gaps that             120 um figure is the floor that the
+                  overflowed, and a 120 um gap rule allows     floorplan check holds. On the placement of
+                  only 300 tracks for about 500 nets.          run T04, 292 nets crossed the stack, and a
+                                                               global route of the placed design left no
+                                                               overflow. After the tree (T05) 160 gcells
+                                                               overflowed, none in the gap (see FP-2).
+FP-2   risk       Cell rows under the gap carry TopMetal1      Taken: the rows in the gap are removed, and
+                  via stacks that cost tracks.                 the router's Metal2 derating there is cut
+                                                               to 0.15, since no pin needs access.
+FP-3   risk       Nets of the outer thirds lose their nearby   Confirmed in T05. Cells in the pocket under
+                  end gap and detour up to 1.4 mm.             u_wfb[1] and cells north of it share nets;
+                                                               seven of them were routed over the macro
+                                                               (the 160 overflowing gcells) and the slow
+                                                               corner read -2.96 ns on global-route
+                                                               parasitics, -2.14 ns after repair.
+FP-4   fault      mbist in the centre sits on the blockage     Not seen in this build. The crossing nets of
+                  and its buses cross the gap.                 the T04 placement, counted by driver, held
+                                                               no group of five or more from mbist.
 FP-5   risk       Flush macros move the farthest DOUT bits     Open: measured by signoff timing on the
                   up to 800 um from the centre.                routed database (read path after the tree).
 FP-6   risk       dly_line fills the band under the gap,       Open: global-route usage at the gap's

@@ -18,8 +18,8 @@ R07    0f2f648     clock tree            -0.101  -0.73     0.005  \-        \-  
 T01    ab96748     clock tree            -0.354  -11.68    0.017  \-        \-     \-           backend_trial.rst
 T02    ab96748     global route          -3.413  -432.2    -4.28  80        \-     \-           backend_trial.rst
 T03    0f2f648     global route          -4.560  -659.0    -3.92  398       \-     \-           backend_trial.rst
-T04    5d9b0ed+    global route          -2.629  -194.5    -4.03  19        \-     \-           floorplan_split.rst
-T05    5d9b0ed+    global route repair   -2.138  -42.27    -0.24  160       \-     \-           floorplan_split.rst
+T04    829a884+    global route          -2.629  -194.5    -4.03  19        \-     \-           floorplan_split.rst
+T05    829a884+    global route repair   -2.138  -42.27    -0.24  160       \-     \-           floorplan_split.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
