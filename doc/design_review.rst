@@ -177,6 +177,48 @@ FP-10  none       Stranded cells in pockets.                   No sliver under 0
 FP-11  none       Blockage against utilization.                29,500 um2, 1.1% of the core.
 =====  =========  ===========================================  ===========================================
 
+Second floorplan change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so with the four-lane order of the macro
+rows every lane had one north and one south macro, and a global route of the split floorplan (R08) left
+123 overflowing gcells, now in the centre gap itself, with -2.83 ns on global-route parasitics. The
+change puts ``u_wff[0]`` and ``u_wff[2]`` in the north row and ``u_wff[1]`` and ``u_wff[3]`` in the south
+row, with no RTL change. A second review, given the requirements, the change and the RTL, worked these
+cases from its own per-module synthesis (no wire, no buffering).
+
+=======  =========  ===========================================  ===========================================
+case     verdict    failing case                                 disposition
+=======  =========  ===========================================  ===========================================
+FP2-1    risk       About 575 nets still cross: lane 1's         Measured by the global route of R09.
+                    control (87 bits), its sums and host read
+                    data (184), lane 0's samples (40), memory
+                    test buses and sequencer links.
+FP2-2    none       Registered crossings (sums, samples, host    None needed.
+                    read data) leave 1 to 4 ns.
+FP2-3    fault      The slicer's error signs reach lane 1's      Open until measured: placed timing of
+                    LMS step through 4.7 ns of logic, so a       u_slicer err_neg to lane 1's step
+                    2 mm crossing misses by 0.4 ns.              registers on global-route parasitics (R09).
+                                                                 The RTL fix is a copy of the sign register
+                                                                 in the lane.
+FP2-4    fault      ln_a_first into lane 1's accumulator:        Open until measured as FP2-3. The same
+                    7.6 ns of unbuffered logic before wire.      path in lane 0 met timing at placement, so
+                                                                 the estimate is taken as pessimistic.
+FP2-5    fault      MBIST captures every macro's DOUT one        Not new with this change: the memory test
+                    cycle after the read, across the chip.       runs at 140 MHz and its read capture is
+                                                                 judged by signoff timing like every path.
+FP2-6    fault      The row stack leaves no room for the         Not a fault: the south row faces the south
+                    south macros' pins.                          channel (489 um), not the delay-line row;
+                                                                 the review assumed the rows stacked without
+                                                                 channels between them.
+FP2-7    risk       Lane 1's read path from DOUT leaves about    Measured by signoff timing.
+                    1 ns for wire.
+FP2-8    none       Lane 1 fits the south channel (33% of its    None needed.
+                    area against 43% in the north).
+FP2-9    process    An RTL fix for FP2-3 or FP2-4 would need     Taken: any such fix goes through a review
+                    this review again.                           first.
+=======  =========  ===========================================  ===========================================
+
 Open items
 ----------
 

@@ -531,15 +531,18 @@ and two 180 um corners need 1,400 um per side, so the pad ring does not bind.
 
 Rows from north to south:
 
-1. ``u_wff[0]`` and ``u_wff[1]`` abutted at the middle of the north core edge, pins facing south.
-2. North channel: lanes 0 and 1 under their weight macros, ``fff_sum``, ``fbf``, ``slicer`` and
-   ``seq``, with ``dec_fifo``, ``dec_tx``, ``spi_slave`` and ``regs`` at its east end.
+1. ``u_wff[0]`` and ``u_wff[2]`` abutted at the middle of the north core edge, pins facing south.
+2. North channel: lane 0 under its weight macros, ``fff_sum``, ``fbf``, ``slicer`` and ``seq``, with
+   ``dec_fifo``, ``dec_tx``, ``spi_slave`` and ``regs`` at its east end.
 3. ``u_wfb[0]`` on the west core edge and ``u_wfb[1]`` on the east core edge, pins facing north.
 4. ``u_dly_lo`` under ``u_wfb[0]`` and ``u_dly_hi`` under ``u_wfb[1]``, back to back with row 3, pins
    facing south.
-5. South channel: the rest of the lanes, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the
-   south-west corner.
-6. ``u_wff[2]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north.
+5. South channel: lane 1, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the south-west corner.
+6. ``u_wff[1]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north.
+
+At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so each lane's pair shares a row and the lane
+sits in one channel. With the four-lane order of the rows every lane owned one north and one south
+macro, and its address, write data and read data crossed the middle rows (run R08).
 
 Every SRAM pin lies on one long edge on Metal2, so every macro is unrotated or mirrored about x. Only
 Metal5 (east to west) routes over the macros, so north-south traffic (samples, lane sums, error signs,

@@ -125,11 +125,13 @@ array set supply_pad_master {
 # MACROS
 # Each macro is found by master and by a pattern on its instance path; pins lie on the
 # south edge in R0, so MX turns them north.
+# At two lanes, lane l owns u_wff[l] and u_wff[l + 2]: each lane's pair shares a row, so that the
+# lane sits in one channel and only its samples, sums and error signs cross the middle rows.
 set macro_rows {
-    north  {wff 0 wff 1}
+    north  {wff 0 wff 2}
     middle {wfb 0 wfb 1}
     lower  {dly lo dly hi}
-    south  {wff 2 wff 3}
+    south  {wff 1 wff 3}
 }
 set macro_orient(north) R0
 set macro_orient(middle) MX

@@ -163,6 +163,112 @@ if {$cts_step ne "repair"} {
         }
     }
 
+    # TEST CLOCK INPUT
+    # The test input of the sample clock mux is taken off the core tree until the tree is balanced, so
+    # that no delay cell of the core domain lands on it.
+    set test_clock_pin NULL
+    foreach inst [$block getInsts] {
+        if {[string match *u_smp_clk_mux* [$inst getName]] && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+            set test_clock_pin [$inst findITerm A1]
+        }
+    }
+    if {$test_clock_pin eq "NULL"} {
+        error "no sample clock mux found"
+    }
+    $test_clock_pin disconnect
+
+    # LEAF GATE CLONES
+    # A leaf gate from synthesis serves one enable, however far apart its registers lie (the MBIST gate
+    # spans the die). Such a gate is cloned for each cluster of its registers and each copy is placed among
+    # them, so the long wires stay on the ungated tree, where they are balanced. The copies' enable and
+    # test enable pins share one new buffer, to keep the enable nets within the fanout limit.
+    set clone_count 0
+    set cloned_gates {}
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net $supply_nets {
+        $net setDoNotTouch 0
+    }
+    foreach gate [$block getInsts] {
+        set master [$gate getMaster]
+        if {![string match sg13g2_*gcp* [$master getName]] || [string match *u_cg_* [$gate getName]]} {
+            continue
+        }
+        set output [$gate findITerm GCLK]
+        set gated_net [$output getNet]
+        if {$gated_net eq "NULL"} {
+            continue
+        }
+        set items {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend items [concat $iterm [pin_xy $iterm]]
+            }
+        }
+        if {[llength $items] < 2} {
+            continue
+        }
+        set span 300
+        set groups [split_groups $items 64 [expr {round($span * $dbu)}]]
+        while {[llength $groups] > 8} {
+            set span [expr {$span * 1.5}]
+            set groups [split_groups $items 64 [expr {round($span * $dbu)}]]
+        }
+        if {[llength $groups] < 2} {
+            continue
+        }
+        set copies [list $gate]
+        set index 0
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+            if {$index == 0} {
+                $gate setLocation $x $y
+            } else {
+                incr clone_count
+                set copy [odb::dbInst_create $block $master clock_gate_copy_$clone_count]
+                foreach iterm [$gate getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "GCLK"} {
+                        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                    }
+                }
+                set copy_net [odb::dbNet_create $block clock_gate_copy_net_$clone_count]
+                [$copy findITerm GCLK] connect $copy_net
+                foreach item $group {
+                    set iterm [lindex $item 0]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                lappend copies $copy
+            }
+            incr index
+        }
+        lappend cloned_gates $copies
+    }
+    foreach net $supply_nets {
+        $net setDoNotTouch 1
+    }
+
+    set enable_count 0
+    foreach copies $cloned_gates {
+        set gate [lindex $copies 0]
+        set xs [lmap copy $copies {lindex [$copy getLocation] 0}]
+        set ys [lmap copy $copies {lindex [$copy getLocation] 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        foreach pin_name {GATE SCE} {
+            if {[$gate findITerm $pin_name] eq "NULL" || [[$gate findITerm $pin_name] getNet] eq "NULL"} {
+                continue
+            }
+            set pins [lmap copy $copies {pin_of [$copy findITerm $pin_name]}]
+            incr enable_count
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_enable_$enable_count -net_name clock_enable_net_$enable_count
+        }
+    }
+    puts "LEAF GATE COPIES $clone_count"
+
     # Every core, sample and TAP clock net below the pads, widest first so that new nets are not revisited.
     set tree_nets [clock_network_nets]
     foreach net $tree_nets {
@@ -180,11 +286,11 @@ if {$cts_step ne "repair"} {
     puts "CLOCK TREE $tree_count buffers"
 
     # BRANCH BALANCING
-    # Early branches get delay cells at their roots, top down, until every sink of the core clock lies
-    # within a threshold of the latest at the slow corner. SRAM clock pins aim sram_advance ahead.
+    # Early branches get delay cells at their roots, top down, until every sink of a clock lies within a
+    # threshold of its latest at the slow corner. SRAM clock pins aim sram_advance ahead.
     set sram_advance 0.15
-    # Delays as measured in place at the slow corner, driving one tree buffer; a chain never overshoots.
-    set delay_cells {{sg13g2_dlygate4sd3_1 0.75} {sg13g2_dlygate4sd1_1 0.30} {sg13g2_buf_2 0.12}}
+    # Upper delays as measured in place at the slow corner, so that a chain falls short rather than overshoot.
+    set delay_cells {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd1_1 0.33} {sg13g2_buf_2 0.17}}
     set delay_count 0
 
     # Output net of a clock tree cell; NULL for any other cell.
@@ -200,9 +306,33 @@ if {$cts_step ne "repair"} {
         return NULL
     }
 
+    # Latest arrival of a clock at a pin at the slow corner, less the time of the edge that launched it, in
+    # ns. A sink behind an inverter of the sample clock is reached from its falling edge.
+    proc clock_latency {pin clock {transition rise}} {
+        set latest ""
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) (\^|v) \(clock prop} [$path tag] -> corner name edge]} {
+                continue
+            }
+            if {$corner ne "slow" || $name ne $clock} {
+                continue
+            }
+            set edge_time [lindex [[get_clocks $clock] waveform] [expr {$edge eq "v" ? 1 : 0}]]
+            set time [expr {([$path arrival] - $edge_time) * 1e9}]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+        $paths finish
+        return $latest
+    }
+
     # Latest arrival below a net at the slow corner, SRAM pins counted sram_advance late; empty if none.
     proc subtree_latest {net} {
-        global latest_memo sram_advance
+        global latest_memo sram_advance balance_clock
         set name [$net getName]
         if {[info exists latest_memo($name)]} {
             return $latest_memo($name)
@@ -217,12 +347,12 @@ if {$cts_step ne "repair"} {
             set master [$inst getMaster]
             set time ""
             if {[$master isBlock]} {
-                set time [clock_arrival [pin_of $iterm] core_clk slow]
+                set time [clock_latency [pin_of $iterm] $balance_clock]
                 if {$time ne ""} {
                     set time [expr {$time + $sram_advance}]
                 }
             } elseif {[string match sg13g2_*df* [$master getName]]} {
-                set time [clock_arrival [pin_of $iterm] core_clk slow]
+                set time [clock_latency [pin_of $iterm] $balance_clock]
             } else {
                 set below [output_net $inst]
                 if {$below ne "NULL"} {
@@ -246,7 +376,7 @@ if {$cts_step ne "repair"} {
         set added 0.0
         foreach entry $delay_cells {
             lassign $entry cell delay
-            while {$added + $delay <= $need + 0.04} {
+            while {$added + $delay <= $need} {
                 incr delay_count
                 insert_buffer -buffer_cell $cell -load_pins [pin_of $iterm] -location $location \
                     -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
@@ -283,24 +413,30 @@ if {$cts_step ne "repair"} {
         }
     }
 
-    proc balance_clock_tree {threshold} {
-        global latest_memo
-        array unset latest_memo
-        sta::worst_slack_cmd max
+    # Net behind the pad of a clock port.
+    proc pad_output_net {port} {
         set block [ord::get_db_block]
-        set trunk NULL
-        set port_net [[$block findBTerm core_clk] getNet]
+        set port_net [[$block findBTerm $port] getNet]
         foreach iterm [$port_net getITerms] {
             if {[string match *IOPad* [[[$iterm getInst] getMaster] getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $port_net} {
-                        set trunk [$output getNet]
+                        return [$output getNet]
                     }
                 }
             }
         }
+        return NULL
+    }
+
+    proc balance_clock_tree {clock port threshold} {
+        global latest_memo balance_clock
+        array unset latest_memo
+        set balance_clock $clock
+        sta::worst_slack_cmd max
+        set trunk [pad_output_net $port]
         set target [subtree_latest $trunk]
-        puts [format "BALANCE target %.3f ns at the slow corner" $target]
+        puts [format "BALANCE %s target %.3f ns at the slow corner" $clock $target]
         balance_net $trunk 0.0 $target $threshold
     }
 
@@ -308,18 +444,93 @@ if {$cts_step ne "repair"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length 400
+
+    # Wire repeaters come as buf_8, and the latest sinks lie behind five or six of them. As buf_16 they
+    # take about 0.18 ns off those sinks.
+    set repeater_count 0
+    foreach net [clock_network_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "sg13g2_buf_8" \
+                    && [regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} {
+                replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+                incr repeater_count
+            }
+        }
+    }
+    puts "CLOCK REPEATERS $repeater_count resized"
     estimate_parasitics -placement
     report_clock_tree "after tree"
     detailed_placement
     estimate_parasitics -placement
 
     foreach threshold {0.12 0.08} {
-        balance_clock_tree $threshold
+        foreach {clock port} {core_clk core_clk smp_clk smp_clk tck tck} {
+            balance_clock_tree $clock $port $threshold
+        }
         detailed_placement
         estimate_parasitics -placement
         puts "BALANCE $delay_count delay cells"
         report_clock_tree "after balancing"
     }
+
+    # TEST CLOCK BRANCH
+    # In shift and capture the core_clk pad clocks the sample domain through the mux's test input. That
+    # input gets its own repeaters from the pad and a delay that centres the sample domain's sinks on the
+    # core domain's. Only test mode sees this delay, so its chain is rounded to the nearest step.
+    set pad_net [pad_output_net core_clk]
+    $test_clock_pin connect $pad_net
+    estimate_parasitics -placement
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [pin_xy $iterm] start_x start_y
+        }
+    }
+    lassign [pin_xy $test_clock_pin] end_x end_y
+    set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+    set repeaters [expr {max(1, int(ceil($length / 350.0)))}]
+    for {set i 0} {$i < $repeaters} {incr i} {
+        set fraction [expr {double($i) / $repeaters}]
+        set x [expr {($start_x + ($end_x - $start_x) * $fraction) / double($dbu)}]
+        set y [expr {($start_y + ($end_y - $start_y) * $fraction) / double($dbu)}]
+        incr tree_count
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [pin_of $test_clock_pin] -location [list $x $y] \
+            -buffer_name clock_tree_$tree_count -net_name clock_tree_net_$tree_count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    set sample_input [pin_of [[$test_clock_pin getInst] findITerm A0]]
+    lassign [clock_sinks] registers srams
+    set half_step [expr {[lindex $delay_cells end 1] / 2}]
+    foreach pass {1 2} {
+        sta::worst_slack_cmd max
+        set core_times {}
+        set sample_times {}
+        set sample_start [clock_latency $sample_input smp_clk]
+        foreach pin [concat $registers $srams] {
+            set time [clock_latency $pin core_clk]
+            if {$time ne ""} {
+                lappend core_times $time
+            }
+            set time [clock_latency $pin smp_clk]
+            if {$time ne ""} {
+                lappend sample_times [expr {$time - $sample_start}]
+            }
+        }
+        set core_middle [expr {([tcl::mathfunc::min {*}$core_times] + [tcl::mathfunc::max {*}$core_times]) / 2}]
+        set sample_middle [expr {([tcl::mathfunc::min {*}$sample_times] + [tcl::mathfunc::max {*}$sample_times]) / 2}]
+        set arrival [clock_latency [pin_of $test_clock_pin] core_clk]
+        set need [expr {$core_middle - $sample_middle - $arrival}]
+        puts [format "TEST CLOCK pass %d: core middle %.3f ns, sample middle %.3f ns below the mux, test input at %.3f ns, need %.3f ns" \
+            $pass $core_middle $sample_middle $arrival $need]
+        if {$need > $half_step} {
+            insert_delay $test_clock_pin [expr {$need + $half_step}]
+            detailed_placement
+            estimate_parasitics -placement
+        }
+    }
+
     report_clock_nets
     save_stage $stage_dir/5_1_tree.odb
 }

@@ -54,6 +54,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "board reset pin, released through rst_sync in each domain"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test modes rst_n bypasses the synchronisers and the tester holds it high through shift and capture"
+
 # SCAN PORTS
 # The specification gives the shift rate only; these budgets are ours, a quarter of the 40 ns scan period.
 [[timing.port]]
@@ -70,6 +76,20 @@ output_ns = [0.0, 10.0]
 name = "dec_valid"
 modes = ["shift", "capture"]
 output_ns = [0.0, 10.0]
+
+# SCAN INSERTION
+# The flow swaps flops for scan flops and stitches the chains after placement; the RTL has neither.
+# Functional mode holds every scan enable low.
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and chain wiring are added by the flow after synthesis and global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock or edge"
 
 # BOARD LOADS
 # The output pads' Liberty limits (about 2.6 pF and 1.2 ns) lie below the 10 pF board load that the
