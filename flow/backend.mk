@@ -41,7 +41,8 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb
 
 # GDS
 # Cells, pads, bond pads and SRAMs come from the kit's GDS; the seal ring and metal fill come from the
-# kit's own scripts, fill without Activ and GatPoly, which would take hours on this die.
+# kit's own scripts. The kit's Activ and GatPoly fill would take hours on this die, so
+# flow/fill_activ.py draws that fill in tiles.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
@@ -49,7 +50,7 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
     $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
-$(BUILD)/stamps/gds.sha: $(BUILD)/6_final.odb flow/finish.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+$(BUILD)/stamps/gds.sha: $(BUILD)/6_final.odb flow/finish.py flow/fill_activ.py $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(stamp)
 $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
 	$(call run_stage,6_5_merge,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish.py \
@@ -60,4 +61,7 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
 	    -rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds)
 	$(call run_stage,6_7_fill,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
 	    -rd no_activ -rd output_file=$@.tmp $(BUILD)/6_sealed.gds)
+	$(call run_stage,6_8_fill_front,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/fill_activ.py \
+	    -rd input=$@.tmp -rd output=$@.front)
+	mv $@.front $@.tmp
 	mv $@.tmp $@
