@@ -150,6 +150,11 @@ FP-1   fault      The centre gap (215 to 223 um) holds about   Taken as a risk t
                                                                global route of the placed design left no
                                                                overflow. After the tree (T05) 160 gcells
                                                                overflowed, none in the gap (see FP-2).
+                                                               With the lanes' pairs in one row (R09) the
+                                                               gap itself overflowed (52 gcells), so the
+                                                               gap was widened to 280 um, which makes the
+                                                               macro rows bind the core (R10: no
+                                                               overflow before repair).
 FP-2   risk       Cell rows under the gap carry TopMetal1      Taken: the rows in the gap are removed, and
                   via stacks that cost tracks.                 the router's Metal2 derating there is cut
                                                                to 0.15, since no pin needs access.

@@ -520,9 +520,10 @@ hold repair on SRAM inputs                                  18,000
 
 The 53% side is sqrt((cells + macros) / 0.53), which gives 1,512 to 1,550 um. The widest macro rows are
 two 2P macros, 1,405.66 um, and the rows between the two channels must leave one north-south wiring gap
-of at least 120 um, so that bound is 1,525.66 um. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
+of 280 um, so that bound is 1,686 um with one site for snapping. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
 which leaves about 1,000 um of height for the two channels, so the height does not bind. In the two-lane
-build the 53% side binds at a core of 1,621 um.
+build the 53% side is 1,629 um, so the gap binds: the core is 1,686 x 1,690 um and the die 2,430 um
+square (run R10). A gap of 223 um, the spare width of a 53% core, overflowed in global routing (R08, R09).
 
 The die follows from the core side. Each side adds a 55 um margin for the core ring (two TopMetal rails
 of 10 um with the 5 um spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um
@@ -546,8 +547,9 @@ macro, and its address, write data and read data crossed the middle rows (run R0
 
 Every SRAM pin lies on one long edge on Metal2, so every macro is unrotated or mirrored about x. Only
 Metal5 (east to west) routes over the macros, so north-south traffic (samples, lane sums, error signs,
-weight write-back and the memory test buses) passes the gap at the centre of rows 3 and 4, about 223 um
-wide, and is registered on both sides. A hard placement blockage keeps cells out of that gap, so all of
+weight write-back and the memory test buses) passes the gap at the centre of rows 3 and 4, 280 um
+wide, and is registered on both sides. Rows 3 and 4 stand 2 um apart: abutted, the SRAMs' edge shapes
+break Metal2 and Metal4 spacing along the seam. A hard placement blockage keeps cells out of that gap, so all of
 its Metal2 and Metal4 tracks serve the crossing nets. The first plan abutted rows 3 and 4 at the middle
 with gaps at both ends; its global route overflowed at the east gap (run T03), and the change was
 reviewed before it was made (see the design review).

@@ -47,7 +47,7 @@ dict for {y widths} $row_widths {
 }
 set row_bound [expr {$widest + $macro_gap}]
 set core_side [um [$core dx]]
-set rows_bind [expr {$core_side <= $row_bound + $site_width + 0.01 && $utilization < $core_utilization}]
+set rows_bind [expr {$core_side <= $row_bound + 2 * $site_width + 0.01 && $utilization < $core_utilization}]
 item [expr {$utilization <= $core_utilization + $utilization_margin}] \
     [format "utilization %.1f%% against the %.0f%% target (at most %.0f%% after repair)" \
         [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * ($core_utilization + $utilization_margin)}]]

@@ -77,7 +77,7 @@ set utilization_margin 0.05       ;# repair and the tree may add this much befor
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set macro_gap 120.0               ;# least north-south wiring gap at the centre of the middle rows
+set macro_gap 280.0               ;# north-south wiring gap at the centre of the middle rows
 set channel_min 150.0             ;# least height of the north and south logic channels
 set core_margin 50.0              ;# core edge to the pad ring: power ring and pad escapes
 set track_pitch_x 0.48

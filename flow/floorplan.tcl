@@ -38,7 +38,7 @@ set widest [tcl::mathfunc::max {*}[dict values $row_width]]
 
 # CORE SIDE
 set side_utilization [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set side_rows [expr {$widest + $macro_gap}]
+set side_rows [expr {$widest + $macro_gap + $site_width}]   ;# one site for the east macro's snap to the site grid
 set side_stack [expr {$stack_height + 2 * $channel_min + 2 * $macro_halo}]
 set side $side_utilization
 set binding "53% utilization"

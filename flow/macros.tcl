@@ -61,7 +61,9 @@ set channels [expr {$core_y1 - $core_y0 - $height(north) - $height(middle) - $he
 set row_y(north) [expr {$core_y0 + [snap [expr {$core_y1 - $height(north) - $core_y0}] $row_height]}]
 set row_y(south) $core_y0
 set row_y(middle) [expr {$core_y0 + [snap [expr {$row_y(north) - $channels * $north_share - $height(middle) - $core_y0}] $row_height]}]
-set row_y(lower) [expr {$row_y(middle) - $height(lower)}]
+# The middle and lower rows face away from each other, 2 um apart: abutted, the SRAMs' edge shapes
+# broke Metal2 and Metal4 spacing (M2.b, M4.a, M4.b) along the whole seam.
+set row_y(lower) [expr {$row_y(middle) - $height(lower) - 2.0}]
 puts [format "MACROS channels: north %.1f um, south %.1f um" \
     [expr {$row_y(north) - $row_y(middle) - $height(middle)}] [expr {$row_y(lower) - $core_y0 - $height(south)}]]
 

@@ -42,15 +42,30 @@ if {$route_step ne "detail"} {
         -congestion_report_file $stage_dir/reports/6_1_congestion.rpt
     estimate_parasitics -global_routing
     report_corner_slack "after global route"
+    report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+        -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_before_repair.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 40 -sort_by_slack -format end \
+        >> $stage_dir/reports/6_1_setup_before_repair.rpt
 
     # REPAIR
     # Long nets seen only now can miss setup or hold. The incremental router stopped on congestion
     # (GRT-0232) during repair, so the repaired design is routed again from scratch.
     # dec_clk mixes the corners' latencies in one session; see the clock tree stage.
+    # The pad script leaves the supply nets dont_touch, which stops repair from removing a buffer.
     set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
+    set supply_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+            lappend supply_nets $net
+            $net setDoNotTouch 0
+        }
+    }
     hold_test_mode
-    repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
+    repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 60
     repair_hold_by_mode 0.05 10
+    foreach net $supply_nets {
+        $net setDoNotTouch 1
+    }
     detailed_placement
     global_route -congestion_iterations 10 -allow_congestion \
         -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt

@@ -52,3 +52,33 @@ macro instead of through the gap. The rows left in the gap carried Metal1 rails,
 stack at each TopMetal1 strap across the gap's tracks; they are now removed, and the router's Metal2
 derating in the gap is cut to 0.15. Detailed routing was not started on either run, since both
 overflowed. Both ran on the RTL before the slicer reset and the Icarus rewrites.
+
+R08 to R10: the RTL of 5d50c45, lane pairs, a wider gap
+-------------------------------------------------------
+
+R08 ran the new RTL (slicer reset, Icarus rewrites) on the T05 flow with the rows of the gap removed.
+Global routing left 123 overflowing gcells, now in the gap itself, and -2.83 ns. At two lanes lane l
+owns ``u_wff[l]`` and ``u_wff[l + 2]``, so every lane had one north and one south macro and its address,
+write data and read data crossed the middle rows. R09 put each lane's pair in one row (second review,
+FP2 cases) and the new clock tree in: overflow fell to 52 gcells, all in the gap, and -8.08 ns before
+repair on the memory test's address logic, whose cells the placer spreads between all eight macros.
+The repair after global routing first stopped on a supply net left dont_touch (ODB-0372); with that
+released it reached -1.31 ns. R10 widened the gap to 280 um, so the macro rows set the core at 1,686 um
+(1,629 um at 53%), and set the middle and lower rows 2 um apart, since the abutted SRAMs broke
+Metal2 and Metal4 spacing along the seam in a trial DRC of the merged layout (2,765 M2.b markers).
+
+=============================  ==========  ==========  ==========
+slow corner                    R08         R09         R10
+=============================  ==========  ==========  ==========
+placed WNS (ideal clocks)      -0.14 ns    0.00 ns     -0.01 ns
+insertion after the tree       3.957 ns    3.324 ns    3.765 ns
+setup after the tree           -0.110 ns   -0.166 ns   -0.069 ns
+global route overflow          123         52          0
+WNS before repair              -2.83 ns    -8.08 ns    -1.29 ns
+WNS after repair and reroute   stopped     -1.31 ns    -0.56 ns
+overflow after reroute         \-          37          19
+=============================  ==========  ==========  ==========
+
+A trial with the router's Metal2 and Metal4 derating in the gap set to 0.0 (between R09 and R10) cut the
+gap's capacity instead (2 and 9 tracks a gcell), and left 523 overflowing gcells; it was dropped.
+Insertion grew in R10 with the larger core and misses 3.5 ns by 0.27 ns.
