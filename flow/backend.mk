@@ -24,10 +24,10 @@ $(BUILD)/stamps/global_route.sha: $(BUILD)/5_cts.odb $(SDC) flow/route.tcl $(BAC
 $(BUILD)/6_1_global.odb: $(BUILD)/stamps/global_route.sha
 	$(call run_stage,6_1_global_route,ROUTE_STEP=global SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/stamps/detail_route.sha: $(BUILD)/6_1_global.odb flow/route.tcl $(BACKEND_SCRIPTS) FORCE
+$(BUILD)/stamps/detail_route.sha: $(BUILD)/6_1_global.odb $(SDC) flow/detail_route.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)
 $(BUILD)/6_route.odb: $(BUILD)/stamps/detail_route.sha
-	$(call run_stage,6_2_detail_route,ROUTE_STEP=detail SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
+	$(call run_stage,6_2_detail_route,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/detail_route.tcl)
 $(BUILD)/6_route.png: $(BUILD)/6_route.odb
 
 # FINISH
