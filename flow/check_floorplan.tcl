@@ -273,11 +273,28 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+    # The chain's previous flop may sit behind repair buffers or a lockup latch.
     set from_flop 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-            set from_flop 1
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[$driver findITerm SCD] ne "NULL"} {
+            set from_flop 1
+            break
+        }
+        set through [expr {[cell_kind [$driver getMaster]] eq "buffer" ? "A" :
+            ([string match sg13g2_dllrq* [[$driver getMaster] getName]] ? "D" : "")}]
+        if {$through eq ""} {
+            break
+        }
+        set net [[$driver findITerm $through] getNet]
     }
     if {!$from_flop} {
         incr heads
