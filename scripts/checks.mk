@@ -123,3 +123,20 @@ test-check-ir:
 	    echo "test-check-ir: FAIL: the check passed a run without its VSS map"; exit 1; fi
 	grep -F "IR FAIL: no voltage map for VSS" $(IR_TEST_DIR)/no_vss_map.log
 	@echo "test-check-ir: PASS"
+
+# SIGNAL LAYERS
+# Signal and clock wiring on Metal5 and below, read from the routed DEF. The bad input routes one net on
+# TopMetal1.
+SIGNAL_DEF ?= $(BUILD)/6_final.def
+
+.PHONY: check-signal-layers test-check-signal-layers
+
+checks: check-signal-layers
+
+check-signal-layers:
+	scripts/signal_layers $(SIGNAL_DEF)
+
+test-check-signal-layers:
+	@if scripts/signal_layers tests/cases/signal_layers_bad.def; then \
+	    echo "test-check-signal-layers: FAIL: the check passed a net on TopMetal1"; exit 1; fi
+	@echo "test-check-signal-layers: PASS"

@@ -35,7 +35,7 @@ mkdir -p build/ci
 step model python3 -m unittest discover -s model -q
 step function signoff_step build/ci/function.log --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_function
 step coverage make coverage test-coverage
-step check-tests make test-check-power test-check-ir test-check-tm2
+step check-tests make test-check-power test-check-ir test-check-tm2 test-check-signal-layers
 step placement make ci-place THREADS=4
 step early signoff_step build/ci/early.log --early build/dfe_chip/4_1_global.odb -j "$threads" --out build/signoff/ci_early
 

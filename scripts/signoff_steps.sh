@@ -41,6 +41,7 @@ step scan make check-scan SCAN_NETLIST=$netlist
 step mbist make check-mbist MBIST_NETLIST=$netlist
 step clock make check-clock THREADS=2
 step tm2 make check-tm2
+step signal-layers make check-signal-layers
 step power make check-power
 step ir make check-ir
 step coverage make coverage

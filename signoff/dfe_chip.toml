@@ -48,6 +48,58 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ASYNCHRONOUS INPUTS
+# The boundary register's observe cells capture pads and core outputs on tck under SAMPLE and EXTEST,
+# when the board holds the pins; its update stage drives the output pads only under EXTEST.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_core.u_bsr.chain", "u_core.bsr_tdo"]
+reason = "boundary-scan capture on tck of pads and core outputs that the board and the tester hold still"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.bsr_extest", "u_core.u_bsr.g_cell[*].g_drive.held"]
+to = ["dec_data", "dec_valid"]
+reason = "EXTEST drives the decision pads from the boundary register's update stage, with the core's outputs held off"
+
+[[crossing]]
+scheme = "other"
+from = ["tdi"]
+to = ["u_core.u_tap.bypass", "u_core.u_tap.idcode_shift", "u_core.u_tap.ir_shift", "u_core.u_tap.mbist_shift"]
+reason = "TDI is sampled on tck's rising edge; the SDC gives it 50 ns of outside delay from that edge"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset, asynchronous to tck; the standard has TMS held high while it is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.u_mbist_start_sync.src_toggle", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
+reason = "two-flop synchronisers: static control bits, Gray-coded FIFO pointers and toggle events"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
+to = ["u_core.u_spi.u_sync.meta"]
+reason = "the SPI pins are oversampled on core_clk through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_fifo.mem"]
+reason = "sample FIFO words, read only behind the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dec_fifo.mem"]
+reason = "decision FIFO words, read only behind the synchronised Gray write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.mbist_done", "u_core.mbist_fail"]
+to = ["u_core.u_tap.mbist_shift"]
+reason = "memory test results, stable once done is set; the TAP reads them after the run ends"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -79,9 +131,10 @@ output_ns = [0.0, 10.0]
 
 # SCAN INSERTION
 # The flow swaps flops for scan flops and stitches the chains after placement; the RTL has neither.
-# Functional mode holds every scan enable low.
+# Functional mode holds the scan output muxes on dec_data in their functional input, and every scan
+# enable low; repair upsizes some scan flops.
 [[inserted]]
-hold = { "sg13g2_sdfrbpq_1/SCE" = 0 }
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "u_core.g_scan_mux*.u_scan_mux.u_cell/S" = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops and chain wiring are added by the flow after synthesis and global placement"
