@@ -30,8 +30,15 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/detail_route.sha
 	$(call run_stage,6_2_detail_route,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/detail_route.tcl)
 $(BUILD)/6_route.png: $(BUILD)/6_route.odb
 
+# ECO
+# The last setup, hold and antenna misses are repaired on the routed database.
+$(BUILD)/stamps/eco.sha: $(BUILD)/6_route.odb $(SDC) flow/eco.tcl $(BACKEND_SCRIPTS) FORCE
+	$(stamp)
+$(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
+	$(call run_stage,6_eco,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl)
+
 # FINISH
-$(BUILD)/stamps/final.sha: $(BUILD)/6_route.odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
+$(BUILD)/stamps/final.sha: $(BUILD)/6_eco.odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
 	$(call run_stage,6_3_final,SDC=$(SDC) $(OPENROAD) flow/finish.tcl)
@@ -60,8 +67,7 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
 	    -rd width=$$(cut -d' ' -f1 $(BUILD)/6_final.die) -rd height=$$(cut -d' ' -f2 $(BUILD)/6_final.die) \
 	    -rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds)
 	$(call run_stage,6_7_fill,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
-	    -rd no_activ -rd output_file=$@.tmp $(BUILD)/6_sealed.gds)
+	    -rd no_activ -rd output_file=$(BUILD)/6_metal_fill.gds $(BUILD)/6_sealed.gds)
 	$(call run_stage,6_8_fill_front,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/fill_activ.py \
-	    -rd input=$@.tmp -rd output=$@.front)
-	mv $@.front $@.tmp
-	mv $@.tmp $@
+	    -rd input=$(BUILD)/6_metal_fill.gds -rd output=$(BUILD)/6_front_fill.gds)
+	mv $(BUILD)/6_front_fill.gds $@
