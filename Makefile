@@ -132,10 +132,13 @@ $(BUILD)/stamps/picture.sha: $(BUILD)/4_place.odb flow/picture.tcl flow/config.t
 $(BUILD)/4_place.png: $(BUILD)/stamps/picture.sha
 	$(call run_stage,4_3_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
-# The README's picture is the small image of the placed chip.
-readme-picture: $(BUILD)/4_place.png
+# The README's picture is the small image of the finished chip.
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	$(call run_stage,6_9_picture,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+
+readme-picture: $(BUILD)/6_final.png
 	mkdir -p doc/images
-	cp $(BUILD)/4_place_small.png doc/images/dfe_chip_placed.png
+	cp $(BUILD)/6_final_small.png doc/images/dfe_chip_routed.png
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v $(BUILD)/logs

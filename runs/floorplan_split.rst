@@ -82,3 +82,35 @@ overflow after reroute         \-          37          19
 A trial with the router's Metal2 and Metal4 derating in the gap set to 0.0 (between R09 and R10) cut the
 gap's capacity instead (2 and 9 tracks a gcell), and left 523 overflowing gcells; it was dropped.
 Insertion grew in R10 with the larger core and misses 3.5 ns by 0.27 ns.
+
+R10 detailed routing and R11
+----------------------------
+
+R10 routed with no violation in 21 minutes on eight threads (5 threads of output, 64 iterations
+allowed; the count fell from 12,648 after the first pass to 0). Slack on global-route parasitics was
+-0.574 ns and hold -0.069 ns at slow; extracted, the finish stage read setup -0.460 ns, hold -0.097 ns,
+insertion 3.696 ns and skew 0.430 ns at slow. The router left 20 antenna violations.
+
+R11 ran the reworked clock tree (root gates at the centre of their loads, leaf gate copies within
+250 um, tree buffers moved towards their drivers, the test clock tapped after the first trunk buffer)
+on the R10 placement, in a copy of the build folder. Before balancing its latest sink came at 3.29 ns,
+against 3.80 ns in R10, where the fbf root gate's branch ran from the pad to the centre, back
+south-west to the gate and north-east again to its flops.
+
+=============================  ==========  ==========
+slow corner                    R10         R11
+=============================  ==========  ==========
+insertion after the tree       3.765 ns    3.256 ns
+skew after the tree            0.343 ns    0.369 ns
+global route overflow          0           0
+WNS after repair and reroute   -0.561 ns   -0.519 ns
+router violations              0           0
+WNS after detailed route       -0.574 ns   -0.510 ns
+hold after detailed route      -0.069 ns   +0.081 ns
+insertion after detailed route \-          3.264 ns
+skew after detailed route      \-          0.422 ns
+=============================  ==========  ==========
+
+Both tables' routed figures use global-route parasitics. R11's ECO stopped on the first ECO script
+(one tie cell without load, DRT-0222), so R11 has no GDS and no sign-off run; its tree goes into the next
+full run.

@@ -23,6 +23,8 @@ T05    829a884+    global route repair   -2.138  -42.27    -0.24  160       \-  
 R08    5d50c45+    global route          -2.832  -173.4    -0.54  123       \-     \-           floorplan_split.rst
 R09    83a8863     global route repair   -1.308  -30.68    -0.08  52        \-     \-           floorplan_split.rst
 R10    83a8863+    global route repair   -0.561  -17.02    -0.07  0         \-     \-           floorplan_split.rst
+R10    963c288     detailed route        -0.574  -16.79    -0.07  0         0      \-           signoff_r10.rst
+R11    963c288+    detailed route        -0.510  -14.32    +0.08  0         0      \-           floorplan_split.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
