@@ -28,22 +28,12 @@ write_spef $stage_dir/6_eco_start.spef
 read_spef $stage_dir/6_eco_start.spef
 report_corner_slack "routed, extracted"
 
-# Each net's pins before the changes, so that only nets whose pins changed lose their wires.
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
 proc inst_places {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     return $places
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
 }
 
 # REPAIR
@@ -153,35 +143,24 @@ hold_test_mode
 detailed_placement
 check_placement -verbose
 
-# WIRES OF CHANGED NETS
-# A net keeps its routing only if its pins and their cells' places are unchanged.
-set places_after [inst_places]
-set moved {}
-dict for {name place} $places_after {
+# WIRES
+# Kept wires stopped the router twice: it cannot read back its own off-grid access to the SRAM pins
+# (DRT-1010), and cells moved beside kept wires lost their pin access (DRT-1231). Every signal and
+# clock wire is therefore routed again; the placement is kept.
+set moved 0
+dict for {name place} [inst_places] {
     if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-        lappend moved $name
+        incr moved
     }
 }
 set touched 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] getName] in $moved} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr touched
     }
 }
-puts "ECO [llength $moved] cells new or moved, $touched routed nets reopened"
+puts "ECO $moved cells new or moved, $touched nets routed again"
 
 # ROUTING
 # The antenna rules are repaired on the detailed wires, a round at a time, and the fill cells go in
@@ -189,7 +168,7 @@ puts "ECO [llength $moved] cells new or moved, $touched routed nets reopened"
 global_route -allow_congestion
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_route -output_drc $stage_dir/reports/6_eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
         break
     }

@@ -86,8 +86,8 @@ Insertion grew in R10 with the larger core and misses 3.5 ns by 0.27 ns.
 R10 detailed routing and R11
 ----------------------------
 
-R10 routed with no violation in 21 minutes on eight threads (5 threads of output, 64 iterations
-allowed; the count fell from 12,648 after the first pass to 0). Slack on global-route parasitics was
+R10 routed with no violation in 21 minutes on eight threads (the count of router violations fell from
+12,648 after the first pass to 0). Slack on global-route parasitics was
 -0.574 ns and hold -0.069 ns at slow; extracted, the finish stage read setup -0.460 ns, hold -0.097 ns,
 insertion 3.696 ns and skew 0.430 ns at slow. The router left 20 antenna violations.
 

@@ -8,45 +8,50 @@ slices, adapts every weight once per symbol by sign-error LMS, and returns the d
 port. The core runs at 140 MHz with two multiply-accumulate lanes and holds the weights of 16 links in
 eight SRAMs.
 
-![Placed dfe_chip](doc/images/dfe_chip_placed.png)
+![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is the placed chip of run R05 (`make readme-picture`): three macro rows, the power mesh
-and the pad ring. It is not routed yet.
+The picture is the finished chip of run R10 with its ECO (`make readme-picture`): the feed-forward
+weight macros on the north and south core edges, the feedback and delay-line macros split to the west and
+east edges with the 280 um wiring gap between them, the power mesh and the pad ring.
 
 ## Targets and results
 
-Placement figures are from run R05 (commit 0f2f648), clock-tree figures from runs R06 and R07 (the tree
-on the R04 and R05 placements, which gave the same clock figures), and bench figures from `signoff run --only design,bench,mutants` on
-the commit that added the mutant tests. "not measured" means that the stage giving the figure has not
-run on this design yet. Slack is at the slow corner, 1.08 V and 125 C.
+Layout figures come from run R10 (commit 963c288 for the flow to detailed routing, e0e130a and later for
+the ECO stage), sign-off figures from a whole `signoff run` on the routed R10 database before its ECO
+(runs/signoff_r10.rst), and bench figures from `signoff run --only lock,design,bench` on commit 5d50c45.
+Slack is at the slow corner, 1.08 V and 125 C. "not measured" means that no run has given the figure yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 140 MHz (7.14 ns) | placed WNS +0.01 ns, ideal clocks (R05); -0.101 ns after the tree on R05 (R07), placement parasitics | runs/timing_placement.rst |
-| hold | met at slow and fast | +0.033 ns slow, +0.005 ns fast after the tree (R07), placement parasitics | runs/timing_placement.rst |
-| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes, 36,859 logic cells after placement | runs/cell_count.rst |
+| core clock | 140 MHz (7.14 ns) | signoff setup -0.835 ns in func at slow before the ECO (7 endpoints, memory test address); ECO result in runs/signoff_r10.rst | runs/signoff_r10.rst |
+| hold, every mode | met at slow, typical and fast | func -0.03 ns (3 endpoints); shift and capture -2.82 ns at two scan inputs, before the ECO | runs/signoff_r10.rst |
+| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; signoff size passes | runs/cell_count.rst |
 | symbol rate per stream | 140 MHz x lanes / 64 | 32 core cycles per symbol (4.375 Msym/s); the locked goal of 16 assumes four lanes | bench workload |
-| latency, last sample to decision | at most 26 core cycles | 14 at two lanes, 12 at four (at window offsets 0 and 1; see the design review) | LATMAX in the bench, scripts/lanes2 |
-| clock insertion | at most 3.5 ns | 3.891 ns slow, 1.855 ns fast (R06, R07): missed | runs/timing_placement.rst |
-| clock skew | at most 0.6 ns | 0.285 ns slow, 0.260 ns fast (R06, R07) | runs/timing_placement.rst |
-| gating share | at least 90% of flops | 93.8% (6,041 of 6,441 flops, synthesized netlist) | scripts/gating |
-| idle and one-in-four power | 15% and 40% of full load | not measured | |
-| static IR drop | under 2% at 1.25 x full load | not measured | |
-| die | square, 52 pads, 53% start utilization | 2362 x 2362 um, core 1621 um, 53.0% at floorplan, 54.9% placed | run R05 |
-| signal layers | Metal1 to Metal5 | Metal5 top; the floorplan check passes | flow/check_floorplan.tcl |
-| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; 100% lines, 99.8% branches; 27 of 30 and 18 of 20 mutants | signoff --only |
+| latency, last sample to decision | at most 26 core cycles | 14 at two lanes (at window offsets 0 and 1; see the design review) | LATMAX in the bench, scripts/lanes2 |
+| clock insertion | at most 3.5 ns | 3.696 ns slow after routing (R10, missed); 3.264 ns with the reworked tree of R11, routed but not signed off | runs/floorplan_split.rst |
+| clock skew | at most 0.6 ns | 0.430 ns slow, 0.271 ns fast (R10, routed, extracted) | runs/floorplan_split.rst |
+| gating share | at least 90% of flops | 93.4% (synthesized netlist) | scripts/gating |
+| idle and one-in-four power | 15% and 40% of full load | not measured: scripts/power_ratio has run only on its test cases | scripts/power_ratio |
+| static IR drop | under 2% at 1.25 x full load | not measured: signoff's ir check stopped on supply pins left open, which the ECO connects | runs/signoff_r10.rst |
+| die | square, 52 pads | 2430 x 2430 um, core 1686 x 1690 um, 51.2% placed (the 280 um gap binds) | run R10 |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (scripts/signal_layers); signoff's routing check fails on the bond pads' port shapes | runs/signoff_r10.rst |
+| bench, coverage, mutants | every run, 90% lines and branches | 9 of 9 runs; 99.6% lines, 98.1% branches (scripts/coverage, in CI) | scripts/coverage |
 
 ## Closed and open
 
-Closed: the specification and reference model, the full-size RTL at two lanes, every bench run with
-coverage and mutants, the constraints in the func, shift and capture modes (early sign-off passes lock,
-constrained, sdc and exceptions on the placed database), and the flow through detailed placement with
-setup met at the slow corner with ideal clocks.
+Closed: the specification and reference model, the RTL at two lanes (the four-state check passes on RTL
+and netlist), every bench run with coverage in CI, the constraints in the func, shift and capture modes,
+and the flow from RTL to a routed, filled and sealed GDS with no router violation. On the routed R10
+database signoff passed lock, design, size, structure, bench, coverage, placement, parasitics, corners,
+constrained, clocks, sdc, exceptions, power, lvs and macros; equivalence passed once the scan insertion
+was held off in functional mode.
 
-Open, each with its figure in signoff/pending: clock insertion at the slow corner, routing (global route of the
-two-lane design left 398 overflows and -4.56 ns of setup slack, run T03), the GDS and every layout sign-off item, scan chain stitching, the
-four-state check (scripts/xcheck), the locked throughput goal at two lanes, and the latency reading at
-window offsets of 2 and more (doc/design_review.rst). The design is not signed off.
+Open, each with its figure in signoff/pending: setup and hold before the ECO, clock insertion, the pads'
+load range on tdo and spi_miso, SRAM pin slew and capacitance, antenna rules on 20 nets, supply pins left
+open by the flow before the ECO (and with them the IR check), the metal density of the windows over the
+macros and NW.b1 along the lower macro row, the routing check's reading of the bond pads, the project's
+power, IR and MBIST checks on the final netlist, RTL freeze, the locked throughput goal at two lanes, and
+the latency reading at window offsets of 2 and more (doc/design_review.rst). The design is not signed off.
 
 ## Use
 
@@ -54,11 +59,11 @@ The tools come with the machine image: Yosys (with read_slang), OpenROAD and Ope
 Verilog, KLayout, Python 3, and the `signoff` command, which is the project's sign-off. Only its verdict
 SIGNOFF PASS counts as signed off.
 
-    make ci              # the CI test command: model tests, lock, design, bench, mutants, flow to global placement, early sign-off
+    make ci              # the CI test command: model tests, lock, design, bench, mutants, coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
-    make check-floorplan # floorplan and scan rules on the placed database
-    make checks          # the project's own scripts (four-state check, two lanes, gating, scan shift, MBIST)
-    signoff run signoff/dfe_chip.toml
+    make gds views       # clock tree, routing, ECO, finish, GDS and timing views
+    make signoff         # everything to the GDS, then the whole signoff run and the project's own checks
+    make checks          # the project's own scripts on the current databases
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
 
@@ -69,10 +74,10 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench |
 | model/ | the reference model, its unit tests and the case generator |
-| tests/ | generated cases and the benches of the own scripts |
+| tests/ | benches of the own scripts; tests/cases holds generated cases and bad inputs |
 | constraints/ | the SDC for the func, shift and capture modes |
-| flow/ | one Tcl script per stage |
-| scripts/ | the project's own checks and the CI sequence |
+| flow/ | one Tcl script per stage, and the GDS scripts |
+| scripts/ | the project's own checks and the CI and sign-off sequences |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, design review, integration notes |
 | runs/ | the run table and run records |
