@@ -97,20 +97,20 @@ on the R10 placement, in a copy of the build folder. Before balancing its latest
 against 3.80 ns in R10, where the fbf root gate's branch ran from the pad to the centre, back
 south-west to the gate and north-east again to its flops.
 
-=============================  ==========  ==========
-slow corner                    R10         R11
-=============================  ==========  ==========
-insertion after the tree       3.765 ns    3.256 ns
-skew after the tree            0.343 ns    0.369 ns
-global route overflow          0           0
-WNS after repair and reroute   -0.561 ns   -0.519 ns
-router violations              0           0
-WNS after detailed route       -0.574 ns   -0.510 ns
-hold after detailed route      -0.069 ns   +0.081 ns
-insertion after detailed route \-          3.264 ns
-skew after detailed route      \-          0.422 ns
-=============================  ==========  ==========
+==============================  ==========  ==========
+slow corner                     R10         R11
+==============================  ==========  ==========
+insertion after the tree        3.765 ns    3.256 ns
+skew after the tree             0.343 ns    0.369 ns
+global route overflow           0           0
+WNS after repair and reroute    -0.561 ns   -0.519 ns
+router violations               0           0
+WNS after detailed route        -0.574 ns   -0.510 ns
+hold after detailed route       -0.069 ns   +0.081 ns
+insertion after detailed route  \-          3.264 ns
+skew after detailed route       \-          0.422 ns
+==============================  ==========  ==========
 
-Both tables' routed figures use global-route parasitics. R11's ECO stopped on the first ECO script
+The routed figures of this table use global-route parasitics. R11's ECO stopped on the first ECO script
 (one tie cell without load, DRT-0222), so R11 has no GDS and no sign-off run; its tree goes into the next
 full run.

@@ -59,3 +59,46 @@ antennas on the detailed wires. Two ECO attempts that kept the routing stopped i
 its own off-grid SRAM pin access, then DRT-1231 for cells moved beside kept wires), so the ECO now routes
 every signal net again on the kept placement. Density over the macros, NW.b1, the pad load range and the
 rtl check are not addressed by it.
+
+After the ECO (R10E)
+--------------------
+
+The ECO stage ran on the R10 database: 1,140 SRAM tie pins got their own tie cells and 134 emptied tie
+cells went, repair_design fixed 49 nets, setup repair met the 7 endpoints of the memory test address,
+68 hold buffers went in, 12 delay cells ahead of two chain heads, and every signal net was routed again
+on the kept placement (router violations 0 after two antenna rounds, antenna check clean, no supply pin
+open). signoff was then run on the ECO database for the layout and timing checks alone
+(``--only size,structure,crossings,equiv,grid,placement,macros,routing,antenna,electrical,slack,corners,parasitics,clocks``):
+
+===========  =======  ==================================================================================
+check        verdict  figure or cause
+===========  =======  ==================================================================================
+size         pass
+structure    pass
+crossings    pass     every crossing listed; its pending row is removed
+equiv        pass     with the scan enables and the scan output muxes held
+grid         pass     no supply pin open
+antenna      pass
+placement    pass
+macros       pass
+parasitics   pass
+corners      pass
+clocks       pass
+routing      open     the bond pads' port shapes on TopMetal2 (tool row); no signal wire above Metal5
+slack        open     setup -3.90 ns at slow in func on 9 paths from smp_data to the chain heads' scan data
+                      pins through the ECO's delay cells; hold met in every mode (worst +0.017 ns)
+electrical   open     75 slew misses at slow, SRAM pins, the tri-state pads' 10.25 pF
+===========  =======  ==================================================================================
+
+The setup miss is an own goal of the ECO: the delay cells that give shift hold sit on the scan data
+path, which func mode also times, since the SDC does not yet exclude scan data pins when scan enable is
+held low. The next step is that exclusion in func (scan enable is a constant 0 there by case analysis,
+which is its proof), or the delay placed where only shift sees it. lock, design, bench, coverage, mutants,
+gatesim, rtl, power, ir, drc, lvs, sdc, constrained and exceptions were not rerun on the ECO database.
+
+Project checks on the ECO database: scripts/signal_layers passes (49,024 routed nets, none above Metal5),
+scripts/tm2_spacing passes on the GDS, scripts/clock_check fails on insertion only (3.702 ns at slow
+against 3.5 ns; skew and slew pass at every corner and mode).
+scripts/scan_shift passes on the routed netlist (four chains of 1,597 to 1,598 flops, each pattern seen at
+dec_data after its chain's length, 128 or 129 bits checked per chain); its lockup pattern had matched the
+delay cells, which is fixed.
