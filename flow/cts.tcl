@@ -149,17 +149,37 @@ if {$cts_step ne "repair"} {
                 dict lappend groups cell $iterm
             }
         }
-        # Tree cells are left to share the driver with the other kinds' roots, to avoid a detour through
-        # the centre of all gates on the trunk.
-        dict for {kind loads} $groups {
-            set limit [expr {$kind eq "cell" ? 8 - ([dict size $groups] - 1) : 1}]
-            set cell sg13g2_buf_8
-            set span 120
-            while {[llength $loads] > $limit} {
-                set loads [buffer_level $net $loads $cell $span]
-                set cell sg13g2_buf_16
-                set span 100000
+        # The kinds share the driver's eight loads, and the kind with the most loads gets the next level,
+        # which saves the single root buffer per kind on most branches. On a net with more than one kind the
+        # registers stay behind buffers of their own and the SRAM pins behind one root, so that each kind
+        # can be delayed alone.
+        set mixed [expr {[dict size $groups] > 1}]
+        set levels [dict map {kind loads} $groups {expr 0}]
+        while 1 {
+            set total 0
+            set widest ""
+            set widest_count 0
+            dict for {kind loads} $groups {
+                set count [llength $loads]
+                incr total $count
+                if {$count > 1 && ($kind eq "macro" || ($mixed && $kind eq "register" && [dict get $levels $kind] == 0))} {
+                    set count 1000000
+                }
+                if {$count > 1 && $count > $widest_count} {
+                    set widest $kind
+                    set widest_count $count
+                }
             }
+            if {$widest eq "" || ($total <= 8 && $widest_count < 1000000)} {
+                break
+            }
+            if {[dict get $levels $widest] == 0} {
+                set loads [buffer_level $net [dict get $groups $widest] sg13g2_buf_8 120]
+            } else {
+                set loads [buffer_level $net [dict get $groups $widest] sg13g2_buf_16 100000]
+            }
+            dict set groups $widest $loads
+            dict incr levels $widest
         }
     }
 
@@ -180,9 +200,11 @@ if {$cts_step ne "repair"} {
     # LEAF GATE CLONES
     # A leaf gate from synthesis serves one enable, however far apart its registers lie (the MBIST gate
     # spans the die). Such a gate is cloned for each cluster of its registers and each copy is placed among
-    # them, so the long wires stay on the ungated tree, where they are balanced. The copies' enable and
-    # test enable pins share one new buffer, to keep the enable nets within the fanout limit.
+    # them, so the long wires stay on the ungated tree, where they are balanced. A cluster holds at most
+    # 64 registers within leaf_span, since longer gated wires set the insertion delay. The copies' enable
+    # and test enable pins get their own buf_8 tree, to keep the enable nets within the fanout limit.
     set clone_count 0
+    set leaf_span 250
     set cloned_gates {}
     set dbu [$block getDbUnitsPerMicron]
     foreach net $supply_nets {
@@ -207,12 +229,7 @@ if {$cts_step ne "repair"} {
         if {[llength $items] < 2} {
             continue
         }
-        set span 300
-        set groups [split_groups $items 64 [expr {round($span * $dbu)}]]
-        while {[llength $groups] > 8} {
-            set span [expr {$span * 1.5}]
-            set groups [split_groups $items 64 [expr {round($span * $dbu)}]]
-        }
+        set groups [split_groups $items 64 [expr {round($leaf_span * $dbu)}]]
         if {[llength $groups] < 2} {
             continue
         }
@@ -253,21 +270,54 @@ if {$cts_step ne "repair"} {
     set enable_count 0
     foreach copies $cloned_gates {
         set gate [lindex $copies 0]
-        set xs [lmap copy $copies {lindex [$copy getLocation] 0}]
-        set ys [lmap copy $copies {lindex [$copy getLocation] 1}]
-        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
         foreach pin_name {GATE SCE} {
             if {[$gate findITerm $pin_name] eq "NULL" || [[$gate findITerm $pin_name] getNet] eq "NULL"} {
                 continue
             }
-            set pins [lmap copy $copies {pin_of [$copy findITerm $pin_name]}]
-            incr enable_count
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-                -buffer_name clock_enable_$enable_count -net_name clock_enable_net_$enable_count
+            set loads [lmap copy $copies {$copy findITerm $pin_name}]
+            while 1 {
+                set next {}
+                foreach group [split_groups [lmap iterm $loads {concat $iterm [pin_xy $iterm]}] 8 1000000000] {
+                    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+                    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+                    incr enable_count
+                    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+                        -load_pins [lmap item $group {pin_of [lindex $item 0]}] -location [list $x $y] \
+                        -buffer_name clock_enable_$enable_count -net_name clock_enable_net_$enable_count]]
+                    lappend next [$buffer findITerm A]
+                }
+                set loads $next
+                if {[llength $loads] == 1} {
+                    break
+                }
+            }
         }
     }
     puts "LEAF GATE COPIES $clone_count"
+
+    # ROOT GATE PLACEMENT
+    # Placement leaves the root gates by their enable logic near the centre gap, while their sinks lie
+    # up to 800 um away, so the core clock went out to the centre, back to a gate and out again. Each root
+    # gate is moved to the centre of its loads. The enable wires get longer, and repair sees them.
+    foreach gate [$block getInsts] {
+        if {![string match *u_cg_*.u_cell [$gate getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [pin_xy $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $gate setLocation $x $y
+        puts [format "ROOT GATE %s at %.0f %.0f um over %d loads" [$gate getName] [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}] [llength $xs]]
+    }
 
     # Every core, sample and TAP clock net below the pads, widest first so that new nets are not revisited.
     set tree_nets [clock_network_nets]
@@ -284,6 +334,51 @@ if {$cts_step ne "repair"} {
         build_net_tree $net
     }
     puts "CLOCK TREE $tree_count buffers"
+
+    # TREE BUFFER PLACEMENT
+    # A buffer at the centre of loads spread over the core sends part of its paths back towards the
+    # driver. Top down, every tree buffer above the register level is moved to the point of its loads'
+    # box nearest its driver, so that paths from the pad run one way in x and y. Buffers beside the
+    # gates stay where they are.
+    foreach net [clock_network_nets] {
+        set driver NULL
+        set xs {}
+        set ys {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} {
+                    set leaf 1
+                }
+                lassign [pin_xy $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq "NULL" || $leaf || [llength $xs] == 0} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![string match clock_tree_* [$inst getName]]} {
+            continue
+        }
+        set above NULL
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set above [$iterm getInst]
+            }
+        }
+        if {$above eq "NULL" || [string match sg13g2_*gcp* [[$above getMaster] getName]]} {
+            continue
+        }
+        lassign [$above getLocation] x y
+        set x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+        set y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+        $inst setLocation $x $y
+    }
 
     # BRANCH BALANCING
     # Early branches get delay cells at their roots, top down, until every sink of a clock lies within a
@@ -478,10 +573,25 @@ if {$cts_step ne "repair"} {
     # In shift and capture the core_clk pad clocks the sample domain through the mux's test input. That
     # input gets its own repeaters from the pad and a delay that centres the sample domain's sinks on the
     # core domain's. Only test mode sees this delay, so its chain is rounded to the nearest step.
+    # The branch starts after the first trunk buffer where that has room, because the pad's input cell
+    # slows under any added load, and every core sink would then come late after balancing.
     set pad_net [pad_output_net core_clk]
-    $test_clock_pin connect $pad_net
-    estimate_parasitics -placement
+    set tap_net $pad_net
+    set pad_loads {}
     foreach iterm [$pad_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pad_loads $iterm
+        }
+    }
+    if {[llength $pad_loads] == 1} {
+        set below [output_net [[lindex $pad_loads 0] getInst]]
+        if {$below ne "NULL" && [llength [$below getITerms]] <= 8} {
+            set tap_net $below
+        }
+    }
+    $test_clock_pin connect $tap_net
+    estimate_parasitics -placement
+    foreach iterm [$tap_net getITerms] {
         if {[$iterm isOutputSignal]} {
             lassign [pin_xy $iterm] start_x start_y
         }

@@ -17,10 +17,11 @@ east edges with the 280 um wiring gap between them, the power mesh and the pad r
 ## Targets and results
 
 Layout figures come from run R10 with its ECO stage (R10E), built by the flow of commit df3d60b (the
-stages to global routing unchanged since 963c288); this README's commit adds records only. Sign-off
+stages to global routing unchanged since 963c288); commit b789a86 adds records only. Sign-off
 figures come from a whole `signoff run` on routed R10 before its ECO and from the layout and timing
 checks on R10E (runs/signoff_r10.rst), bench figures from `signoff run --only lock,design,bench` on
-commit 5d50c45. Slack is at the slow corner, 1.08 V and 125 C. "not measured" means that no run has given the figure yet.
+commit 5d50c45. This README's commit replaces the clock tree with that of run R11, which has been
+measured through detailed routing only (runs/floorplan_split.rst); make rebuilds from the clock tree on. Slack is at the slow corner, 1.08 V and 125 C. "not measured" means that no run has given the figure yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
