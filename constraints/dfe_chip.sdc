@@ -101,6 +101,29 @@ if {$timing_mode eq "func"} {
     set_input_delay -clock smp_clk -clock_fall -min 0.0 -add_delay $sample_pins
 }
 
+# SCAN DATA PINS IN FUNC
+if {$timing_mode eq "func"} {
+    # The flow stitches each chain's head scan data pin (SCD) to smp_data[3:0] behind the delay cells
+    # that shift hold needs. In func every scan enable is 0: test_mode is held 0 above and scan_en is
+    # test_mode and smp_frame, so each scan flop captures D and nothing is captured through SCD.
+    # scripts/scan_enable shows every SCE pin at 0 under this file's case analysis on the final netlist.
+    # Before the chains are stitched there are no such pins, and nothing is excepted. Hold stays timed:
+    # it costs nothing with the delay cells in place, and the flow repairs shift hold with this file read
+    # in func and the scan enable set by hand.
+    set chain_head_scan_data {}
+    foreach pin [get_fanout -from [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}] -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] eq "SCD"} {
+            lappend chain_head_scan_data $pin
+        }
+    }
+    if {[llength $chain_head_scan_data] > 0} {
+        # Chain heads' scan data pins: no data is captured there while scan enable is 0 (see above), so one
+        # sample period bounds them in place of the core period or half period of their capture clocks.
+        set_max_delay 20.0 -ignore_clock_latency -from [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}] \
+            -to $chain_head_scan_data
+    }
+}
+
 # DECISION PORT
 if {$timing_mode eq "func"} {
     set decision_pins [get_ports {dec_data[*] dec_valid}]

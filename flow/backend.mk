@@ -22,7 +22,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sha
 $(BUILD)/stamps/global_route.sha: $(BUILD)/5_cts.odb $(SDC) flow/route.tcl $(BACKEND_SCRIPTS) $(KIT_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/6_1_global.odb: $(BUILD)/stamps/global_route.sha
-	$(call run_stage,6_1_global_route,ROUTE_STEP=global SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
+	$(call run_stage,6_1_global_route,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl)
 
 $(BUILD)/stamps/detail_route.sha: $(BUILD)/6_1_global.odb $(SDC) flow/detail_route.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)

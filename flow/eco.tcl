@@ -166,6 +166,18 @@ puts "ECO $moved cells new or moved, $touched nets routed again"
 # The antenna rules are repaired on the detailed wires, a round at a time, and the fill cells go in
 # last so that the diodes find room.
 global_route -allow_congestion
+
+# Slew and capacitance once more, on the new global routes. The placement estimate above sees a straight
+# wire, and the router detoured some long nets: one o21ai_1 at a lane sample register drove 1,030 um of
+# a 450 um span, 0.24 pF, a slew of 4.0 ns at slow after extraction against 1.2 ns estimated (run R10E).
+# The margins keep the SRAM pins, whose slew limit at typical (0.476 ns) is below the slow one (0.595 ns),
+# inside both, since the flow loads the slow and fast views alone.
+# The incremental router stopped on congestion before (GRT-0232), so the design is routed globally again.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_route -output_drc $stage_dir/reports/6_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= 2} {incr round} {

@@ -2,12 +2,7 @@ source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
 set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
-set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
-if {$route_step eq "detail"} {
-    load_stage $stage_dir/6_1_global.odb
-} else {
-    load_stage $stage_dir/5_cts.odb
-}
+load_stage $stage_dir/5_cts.odb
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -24,95 +19,76 @@ foreach pattern $dont_use_cells {
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 file mkdir $stage_dir/reports
 
-
-if {$route_step ne "detail"} {
-    # GLOBAL ROUTING
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-
-    # The centre gap holds no cells, so its Metal2 is not needed for pin access.
-    set dbu [$block getDbUnitsPerMicron]
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-        set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
-    }
-    global_route -congestion_iterations 10 -allow_congestion -verbose \
-        -congestion_report_file $stage_dir/reports/6_1_congestion.rpt
-    estimate_parasitics -global_routing
-    report_corner_slack "after global route"
-    report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
-        -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_before_repair.rpt
-    report_checks -path_delay max -scenes slow -group_path_count 40 -sort_by_slack -format end \
-        >> $stage_dir/reports/6_1_setup_before_repair.rpt
-
-    # REPAIR
-    # Long nets seen only now can miss setup or hold. The incremental router stopped on congestion
-    # (GRT-0232) during repair, so the repaired design is routed again from scratch.
-    # dec_clk mixes the corners' latencies in one session; see the clock tree stage.
-    # The pad script leaves the supply nets dont_touch, which stops repair from removing a buffer.
-    set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
-    set supply_nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
-            lappend supply_nets $net
-            $net setDoNotTouch 0
-        }
-    }
-    hold_test_mode
-    repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 60
-    repair_hold_by_mode 0.05 10
-    foreach net $supply_nets {
-        $net setDoNotTouch 1
-    }
-    detailed_placement
-    global_route -congestion_iterations 10 -allow_congestion \
-        -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt
-    estimate_parasitics -global_routing
-    report_corner_slack "after global route repair"
-
-    # ANTENNAS
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    check_placement -verbose
-
-    # FILL
-    # Plain fill only, placed ahead of detailed routing: decap cells break M1.b beside some cells.
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch]} {
-            lappend kept $inst
-            $inst setDoNotTouch 0
-        }
-    }
-    global_connect
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
-    save_stage $stage_dir/6_1_global.odb
-    save_image -width 2000 $stage_dir/6_1_global.png
-    report_clock_tree "after global route"
-    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-        -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_slow.rpt
-    if {$route_step eq "global"} {
-        exit
-    }
+# Global routing, repair on its parasitics, antennas and fill; detailed routing is flow/detail_route.tcl.
+# GLOBAL ROUTING
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# DETAILED ROUTING
-detailed_route -output_drc $stage_dir/reports/6_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_route_layer -verbose 1
-check_antennas -report_file $stage_dir/reports/6_route_antenna.rpt
-
-# Fill was placed before routing; the router may have added diodes since, so supplies are joined again.
-global_connect
-save_stage $stage_dir/6_route.odb
-
-# REPORTS
+# The centre gap holds no cells, so its Metal2 is not needed for pin access.
+set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
+}
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $stage_dir/reports/6_1_congestion.rpt
 estimate_parasitics -global_routing
-report_corner_slack "after detailed route (global route parasitics)"
-report_clock_tree "after detailed route"
+report_corner_slack "after global route"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_before_repair.rpt
+report_checks -path_delay max -scenes slow -group_path_count 40 -sort_by_slack -format end \
+    >> $stage_dir/reports/6_1_setup_before_repair.rpt
 
-# PICTURE
-save_image -width 2000 $stage_dir/6_route.png
+# REPAIR
+# Long nets seen only now can miss setup or hold. The incremental router stopped on congestion
+# (GRT-0232) during repair, so the repaired design is routed again from scratch.
+# dec_clk mixes the corners' latencies in one session; see the clock tree stage.
+# The pad script leaves the supply nets dont_touch, which stops repair from removing a buffer.
+set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+        lappend supply_nets $net
+        $net setDoNotTouch 0
+    }
+}
+hold_test_mode
+# Slew and capacitance on the global routes first. The margins keep the SRAM pins, whose slew limit
+# at typical (0.476 ns) is below the slow one (0.595 ns), inside both; the flow loads slow and fast.
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 60
+repair_hold_by_mode 0.05 10
+foreach net $supply_nets {
+    $net setDoNotTouch 1
+}
+detailed_placement
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $stage_dir/reports/6_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_slack "after global route repair"
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# FILL
+# Plain fill only, placed ahead of detailed routing: decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+save_stage $stage_dir/6_1_global.odb
+save_image -width 2000 $stage_dir/6_1_global.png
+report_clock_tree "after global route"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} > $stage_dir/reports/6_1_setup_slow.rpt
