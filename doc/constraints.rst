@@ -150,7 +150,14 @@ less.
 Exceptions
 ----------
 
-The SDC has no multicycle path and no false path inside one clock, so none needs a proof. Every
+The SDC has no multicycle path and no false path. One bound loosens paths inside one clock: in func,
+the scan data pins (SCD) of the chain heads, which the flow stitches to ``smp_data[3:0]`` behind the
+delay cells that shift hold needs, are bounded by one sample period (``set_max_delay 20.0
+-ignore_clock_latency``) in place of their capture clock's setup check. Two of the four heads are
+sample-domain flops, so the bound acts inside smp_clk. Its proof is ``scripts/scan_enable``: on the
+final netlist and under this SDC's func case analysis, every SCE pin of the scan flops and clock gates
+is at logic 0, so no data is captured through SCD. The check fails on the SDC without its case
+analysis on test_mode (``make test-check-scan-enable``). Hold on those pins stays timed. Every
 exception carries a comment in the SDC. What covers each kind is listed below.
 
 ==============================  ============================================================
@@ -165,6 +172,7 @@ crossing bounds, no hold        sign-off's crossings check for the synchroniser 
                                 data stability, which that check does not judge
 asynchronous pin bounds         the SPI and reset runs of the testbench, at the rates above
 disabled mux arc (func)         the same case analysis, which holds the select at 0
+chain-head SCD bound (func)     ``scripts/scan_enable``: every scan enable at 0 in func
 ==============================  ============================================================
 
 Checks run

@@ -140,3 +140,28 @@ test-check-signal-layers:
 	@if scripts/signal_layers tests/cases/signal_layers_bad.def; then \
 	    echo "test-check-signal-layers: FAIL: the check passed a net on TopMetal1"; exit 1; fi
 	@echo "test-check-signal-layers: PASS"
+
+# SCAN ENABLE IN FUNC
+# Ground for the func SDC's bound on the chain heads' scan data pins. The bad input is the SDC without its
+# case analysis on test_mode, read with the synthesis netlist, whose clock gates carry the scan enable.
+SCAN_ENABLE_NETLIST ?= $(BUILD)/views/$(DESIGN).v
+SCAN_ENABLE_TEST_NETLIST ?= $(BUILD)/1_synth.v
+SCAN_ENABLE_TEST_DIR = build/checks/scan_enable_test
+
+.PHONY: check-scan-enable test-check-scan-enable
+
+checks: check-scan-enable
+
+check-scan-enable:
+	scripts/scan_enable $(SCAN_ENABLE_NETLIST)
+
+test-check-scan-enable:
+	mkdir -p $(SCAN_ENABLE_TEST_DIR)
+	scripts/scan_enable $(SCAN_ENABLE_TEST_NETLIST)
+	sed -e '/set_case_analysis 0 $$test_mode_pin/d' constraints/$(DESIGN).sdc > $(SCAN_ENABLE_TEST_DIR)/free_test_mode.sdc
+	if scripts/scan_enable $(SCAN_ENABLE_TEST_NETLIST) $(SCAN_ENABLE_TEST_DIR)/free_test_mode.sdc \
+	    > $(SCAN_ENABLE_TEST_DIR)/free_test_mode.log; then \
+	    echo "test-check-scan-enable: FAIL: the check passed with test_mode free"; exit 1; fi
+	grep -E "^scan_enable: FAIL: [0-9]+ of [0-9]+ scan enable pins are not held at 0 in func" \
+	    $(SCAN_ENABLE_TEST_DIR)/free_test_mode.log
+	@echo "test-check-scan-enable: PASS"
