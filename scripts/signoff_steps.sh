@@ -26,8 +26,9 @@ step() {
 }
 
 # Only SIGNOFF PASS passes; OPEN means every miss is on the pending list, which is still a miss here.
+# The run writes its figures to runs/signoff.csv, to be committed with the results.
 signoff_whole() {
-    signoff run signoff/dfe_chip.toml -j "$threads" > build/signoff_run.log 2>&1
+    signoff run signoff/dfe_chip.toml --record -j "$threads" > build/signoff_run.log 2>&1
     tail -40 build/signoff_run.log
     grep -q "^SIGNOFF PASS" build/signoff_run.log
 }

@@ -132,9 +132,10 @@ output_ns = [0.0, 10.0]
 # SCAN INSERTION
 # The flow swaps flops for scan flops and stitches the chains after placement; the RTL has neither.
 # Functional mode holds the scan output muxes on dec_data in their functional input, and every scan
-# enable low; repair upsizes some scan flops.
+# enable low: the scan flops' (repair upsizes some) and the clock gates', whose SCE passes the clock in
+# shift.
 [[inserted]]
-hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "u_core.g_scan_mux*.u_scan_mux.u_cell/S" = 0 }
+hold = { "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "sg13g2_slgcp_1/SCE" = 0, "u_core.g_scan_mux*.u_scan_mux.u_cell/S" = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops and chain wiring are added by the flow after synthesis and global placement"
