@@ -54,10 +54,11 @@ MACRO_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}  # the SRAMs' own layers
 # FILL GRID
 # Rectangles are cut from the free space by a grid of PITCH, so none is wider than PITCH - FILL_SPACE. Where
 # they would cover more than TILE_MOST of a tile, only those of every other grid cell are kept, so open areas
-# get about 40% and no window comes near the 75% of MnFil.k or the die near the 60% of Mn.k.
+# get about 40% and no window comes near the 75% of MnFil.k or the die near the 60% of Mn.k. Metal2 is not
+# thinned, because its drawn metal over the whole die is the least and it would end under the 35% of M2.j.
 PITCH = 5.0
 TILE = 100.0
-TILE_MOST = 0.45
+TILE_MOST = {"Metal1": 0.45, "Metal2": 1.0, "Metal3": 0.45, "Metal4": 0.45, "Metal5": 0.45}
 THREADS = int(globals().get("threads", 2))
 assert PITCH - FILL_SPACE <= MAX_WIDTH
 
@@ -147,7 +148,6 @@ tiles.var("metal_space", um(METAL_SPACE))
 tiles.var("fill_space", um(FILL_SPACE))
 tiles.var("half_width", um(MIN_WIDTH / 2))
 tiles.var("min_width", um(MIN_WIDTH))
-tiles.var("most", TILE_MOST)
 for name, number in METALS.items():
     top_metal = pya.RecursiveShapeIterator(layout, top, metal_layers[name])
     top_metal.max_depth = 0
@@ -168,7 +168,7 @@ for name, number in METALS.items():
         var pieces = ((free & grid).sized(-half_width).sized(half_width) & free).merged;
         var necks = pieces.width_check(min_width) + pieces.space_check(fill_space);
         pieces = pieces.not_interacting(necks.polygons(1));
-        _output({name}_fill, pieces.area > most * tile.area ? pieces & checker : pieces)
+        _output({name}_fill, pieces.area > {TILE_MOST[name]} * tile.area ? pieces & checker : pieces)
     """)
 tiles.execute("metal fill")
 for index in blockage.values():
