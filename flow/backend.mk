@@ -37,8 +37,14 @@ $(BUILD)/stamps/eco.sha: $(BUILD)/6_route.odb $(SDC) flow/eco.tcl $(BACKEND_SCRI
 $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
 	$(call run_stage,6_eco,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl)
 
+# A second round routes first and repairs slew, capacitance and setup on those global routes.
+$(BUILD)/stamps/eco_timing.sha: $(BUILD)/6_eco.odb $(SDC) flow/eco_timing.tcl flow/rc.tcl $(BACKEND_SCRIPTS) FORCE
+	$(stamp)
+$(BUILD)/6_eco_timing.odb: $(BUILD)/stamps/eco_timing.sha
+	$(call run_stage,6_eco_timing,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_timing.tcl)
+
 # FINISH
-$(BUILD)/stamps/final.sha: $(BUILD)/6_eco.odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
+$(BUILD)/stamps/final.sha: $(BUILD)/6_eco_timing.odb $(SDC) flow/finish.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
 	$(call run_stage,6_3_final,SDC=$(SDC) $(OPENROAD) flow/finish.tcl)
@@ -47,9 +53,10 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/6_final.odb
 	$(call run_stage,6_4_liberty_$*,FINISH_STEP=liberty FINISH_CORNER=$* SDC=$(SDC) $(OPENROAD) flow/finish.tcl)
 
 # GDS
-# Cells, pads, bond pads and SRAMs come from the kit's GDS; the seal ring and metal fill come from the
-# kit's own scripts. The kit's Activ and GatPoly fill would take hours on this die, so
-# flow/fill_activ.py draws that fill in tiles.
+# Cells, pads, bond pads and SRAMs come from the kit's GDS; the seal ring and the TopMetal fill come from
+# the kit's own scripts. The kit's Activ and GatPoly fill would take hours on this die, and its metal
+# squares on a fixed grid left the 800 um windows over the logic under 25% (M2Fil.h to M5Fil.h), so
+# flow/fill_activ.py and flow/fill_metal.py draw those fills.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
@@ -57,7 +64,7 @@ GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
     $(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 
-$(BUILD)/stamps/gds.sha: $(BUILD)/6_final.odb flow/finish.py flow/fill_activ.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+$(BUILD)/stamps/gds.sha: $(BUILD)/6_final.odb flow/finish.py flow/fill_activ.py flow/fill_metal.py $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(stamp)
 $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
 	$(call run_stage,6_5_merge,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/finish.py \
@@ -67,7 +74,9 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sha
 	    -rd width=$$(cut -d' ' -f1 $(BUILD)/6_final.die) -rd height=$$(cut -d' ' -f2 $(BUILD)/6_final.die) \
 	    -rd input=$(BUILD)/6_merged.gds -rd output=$(BUILD)/6_sealed.gds)
 	$(call run_stage,6_7_fill,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_SCRIPTS)/filler.py \
-	    -rd no_activ -rd output_file=$(BUILD)/6_metal_fill.gds $(BUILD)/6_sealed.gds)
+	    -rd no_activ -rd no_metal -rd output_file=$(BUILD)/6_topmetal_fill.gds $(BUILD)/6_sealed.gds)
+	$(call run_stage,6_7_fill_metal,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/fill_metal.py \
+	    -rd threads=2 -rd input=$(BUILD)/6_topmetal_fill.gds -rd output=$(BUILD)/6_metal_fill.gds)
 	$(call run_stage,6_8_fill_front,$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r flow/fill_activ.py \
 	    -rd input=$(BUILD)/6_metal_fill.gds -rd output=$(BUILD)/6_front_fill.gds)
 	mv $(BUILD)/6_front_fill.gds $@
