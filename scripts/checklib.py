@@ -144,6 +144,8 @@ def cell_outputs(check):
             for declaration in re.findall(r"^\s*output\s+(?:wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?([^;]+);", body, re.M):
                 pins.update(p.strip() for p in declaration.split(","))
             outputs[name.group(1)] = pins
+    # Bond pads are metal alone and drive nothing.
+    outputs["bondpad_70x70"] = set()
     return outputs
 
 
