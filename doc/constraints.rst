@@ -153,7 +153,7 @@ Exceptions
 The SDC has no multicycle path and no false path. One bound loosens paths inside one clock: in func,
 the scan data pins (SCD) of the chain heads, which the flow stitches to ``smp_data[3:0]`` behind the
 delay cells that shift hold needs, are bounded by one sample period (``set_max_delay 20.0
--ignore_clock_latency``) in place of their capture clock's setup check. Two of the four heads are
+-ignore_clock_latency``) in place of their capture clock's setup check. In run R13 two of the four heads are
 sample-domain flops, so the bound acts inside smp_clk. Its proof is ``scripts/scan_enable``: on the
 final netlist and under this SDC's func case analysis, every SCE pin of the scan flops and clock gates
 is at logic 0, so no data is captured through SCD. The check fails on the SDC without its case
