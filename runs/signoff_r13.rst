@@ -71,7 +71,7 @@ Sign-off of R13
 ---------------
 
 The whole run (``signoff run signoff/dfe_chip.toml --record -j 8``, 06:33 to 07:54, in the build of
-commit 4586372 with the pending list of commit 93ee086) ended SIGNOFF OPEN: 26 checks passed, and all
+commit 4586372 and its pending list) ended SIGNOFF OPEN: 26 checks passed, and all
 that failed stands in signoff/pending. Its figures are in runs/signoff.csv.
 
 ===========  =======  ==================================================================================
@@ -136,5 +136,7 @@ power_ratio         fail     idle 16.6% of full load (at most 15%), one in four 
 ==================  =======  =========================================================================
 
 The idle miss is the clock network: 4.96 mW of the idle run's 7.29 mW of standard-cell power at typical.
-The tree's balancing delay cells and the free-running sample domain toggle at idle; we have not changed
-the tree for it.
+By instance in the idle run's power report: clock tree and wire buffers 3.88 mW (2,120 cells, mostly
+sg13g2_buf_16), flops 2.33 mW, the tree's balancing delay cells 0.73 mW, clock gates 0.32 mW, and logic
+0.03 mW. Smaller tree buffers and fewer delay cells are the next step; the tree was not changed for it in
+this run.
