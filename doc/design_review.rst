@@ -224,6 +224,55 @@ FP2-9    process    An RTL fix for FP2-3 or FP2-4 would need     Taken: any such
                     this review again.                           first.
 =======  =========  ===========================================  ===========================================
 
+Review of the reset fault fixes
+-------------------------------
+
+Reading the mutants that survive the bench found two RTL faults. After an odd number of MBIST starts
+from the TAP, every rst_n starts MBIST again, because the start toggle is reset by trst_n and its
+destination in pulse_sync by the core reset. And an SPI frame in progress at the release of rst_n can be
+accepted, because the last sclk sample resets to 0. We proposed (A) arming pulse_sync's edge detector two
+core cycles after its reset, with the alternative of resetting this instance's destination by trst_n
+synchronised into core_clk, and (B) an ``armed`` bit in spi_slave, set once spi_cs_n is seen high. A
+reader with the requirements and the change alone worked cases through both, with Icarus probes on
+copies of the RTL. Neither fix is in the RTL yet.
+
+=======  ========  ===========================================  ===========================================
+finding  severity  case                                         outcome
+=======  ========  ===========================================  ===========================================
+RF-1     high      Fix A arms one cycle early: at the second    Take the alternative (shared TAP reset).
+                   edge after release the synchronised toggle
+                   is 1 and the reference 0, so MBIST starts.
+RF-2     high      trst_n alone clears the toggle while the     Same: only a shared reset covers rst_n
+                   destination runs, so MBIST starts and        alone, trst_n alone and both in either
+                   overwrites weights and delay line; fix A     order (probe: no spurious start).
+                   misses it.
+RF-3     medium    Fix A drops a legal start in the first       Same; the other pulse_sync instances keep
+                   20 ns after release and adds cells to        both ends on rst_n and stay unchanged.
+                   instances that need none.
+RF-4     medium    With the shared reset, the XOR output can    Register the pulse in a flop on the same
+                   glitch into MBIST start while trst_n clears  reset, or use a request and acknowledge
+                   the two flops at slightly different times.   handshake. Not yet checked by a tool.
+RF-5     high      Fix B does nothing: the select synchroniser  Arm from a one-bit synchroniser of raw
+                   resets to deselected, so armed is set right  spi_cs_n that resets to selected (probe:
+                   after release.                               frame ignored).
+RF-6     medium    spi_miso_oe stays on for about 300 cycles    Gate reg_rd, reg_wr, spi_miso_oe and the
+                   of an ignored frame.                         bit count with armed.
+RF-7     low       The plan does not say when a frame after     State that a frame whose spi_cs_n falls at
+                   the release is accepted.                     least 3 core cycles (22 ns) after rst_n
+                                                                rises is accepted.
+RF-8     low       Without trst_n at power-up the tck-side      Require trst_n at power-up and assert it
+                   toggle is unknown.                           in the four-state reset run.
+RF-9     low       A spi_cs_n glitch under 2 core cycles may    State it; an armed frame cannot complete.
+                   be missed.
+=======  ========  ===========================================  ===========================================
+
+The reader also gave the bench checks that fail on today's RTL and must pass after the fix: a TAP start
+followed by rst_n alone, trst_n alone and both in either order (no MBIST run, weights intact); a start
+swept across the release (exactly one run from 22 ns on); a write and a read frame cut by the release
+(register unchanged, spi_miso_oe low); spi_cs_n falling 0 to 40 ns after the release; and glitches on
+spi_cs_n. With the shared reset, three core_clk flops take the TAP's reset, so the plan's reset table and
+the scan setup (trst_n held high) change with it.
+
 Open items
 ----------
 
