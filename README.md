@@ -45,7 +45,7 @@ and corner, drc (with density), lvs, rtl, equiv, crossings, grid, antenna, ir, p
 gatesim, and all that fails stands in signoff/pending. Every project check but power_ratio passes on
 R13: clock_check, scan_shift, scan_enable, mbist_netlist, gating, xcheck, lanes2, signal_layers,
 tm2_spacing and ir_check. These ran as separate commands beside the signoff run, not through make
-signoff. CI passes in a fresh clone with an empty HOME (7 steps, at commit d80c5e4; later commits touch the README alone).
+signoff. CI passes in a fresh clone with an empty HOME (7 steps, at commit d80c5e4; later commits touch the README and doc/design_review.rst alone).
 
 Open:
 
