@@ -62,6 +62,8 @@ HOOK_MBIST_SPI_TWICE = 4
 HOOK_MBIST_TAP_REFUSED = 5
 HOOK_IR_MBIST = 6
 HOOK_PARK_BYPASS = 7
+HOOK_MBIST_RESETS = 8
+HOOK_SPI_RELEASE = 9
 
 MAX_VARIANTS = 64
 CORE_PERIOD_NS = 7.14
@@ -627,6 +629,8 @@ def run_resets():
     # link A never adapted, so its words are as loaded
     for mem, addr in some_words(s.rng, a.link, 6):
         s.weight_check(mem, addr, poll=True)
+    # SPI frames cut by the release of rst_n, frames just after it and glitches on spi_cs_n
+    s.hook(HOOK_SPI_RELEASE)
     return s
 
 
@@ -1065,6 +1069,8 @@ def run_mbist():
     s.spi_wr(R_MBIST, 1)
     s.wait_ns(45000)
     s.spi_rd(R_MBIST, 0x00FF)
+    # starts from the TAP against rst_n and trst_n, alone, together and swept across the release
+    s.hook(HOOK_MBIST_RESETS)
     return s
 
 

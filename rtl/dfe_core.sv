@@ -377,14 +377,36 @@ module dfe_core #(
   logic [5:0][31:0] wgt_b_dout;
   logic         eq_idle;
 
+  // The TAP's MBIST start crosses into core_clk on the TAP reset at both ends: trst_n clears the
+  // source toggle, and trst_n synchronised into core_clk clears the destination and the registered
+  // pulse, so rst_n or trst_n alone, or both in either order, leave the two ends equal and start no run.
+  // The pulse register holds back the edge detector's glitch while trst_n clears its two flops.
+  logic tap_rst_core_n;
+  logic tap_mbist_start_sync;
+
+  rst_sync u_rst_sync_tap (
+    .clk       (core_clk),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tap_rst_core_n)
+  );
+
   pulse_sync u_mbist_start_sync (
     .src_clk   (tck),
     .src_rst_n (trst_n),
     .src_pulse (tap_mbist_start),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
-    .dst_pulse (tap_mbist_start_core)
+    .dst_rst_n (tap_rst_core_n),
+    .dst_pulse (tap_mbist_start_sync)
   );
+
+  always_ff @(posedge core_clk or negedge tap_rst_core_n) begin
+    if (!tap_rst_core_n) begin
+      tap_mbist_start_core <= 1'b0;
+    end else begin
+      tap_mbist_start_core <= tap_mbist_start_sync;
+    end
+  end
 
   mbist u_mbist (
     .clk        (core_clk),

@@ -15,17 +15,39 @@ module spi_slave (
 );
 
   // SYNCHRONIZERS
-  // Select is synchronized active high, so the reset value of the synchronizer means deselected.
+  // spi_cs_n has a synchronizer of its own with no reset, which follows the pin while rst_n is low, so
+  // the slave knows at the release whether a frame is in progress. The slave is armed once it has seen
+  // spi_cs_n high after the release, and only an armed slave is selected: a frame in progress at the
+  // release is ignored whole, and one whose spi_cs_n falls after the second core_clk edge that follows
+  // the release is accepted.
   logic sclk_sync;
-  logic select_sync;
   logic mosi_sync;
+  logic cs_n_sync;
+  logic armed;
+  logic select_sync;
 
-  sync_2ff #(.W(3)) u_sync (
+  sync_2ff #(.W(2)) u_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    ({spi_sclk, ~spi_cs_n, spi_mosi}),
-    .q    ({sclk_sync, select_sync, mosi_sync})
+    .d    ({spi_sclk, spi_mosi}),
+    .q    ({sclk_sync, mosi_sync})
   );
+
+  sync_2ff_noreset u_cs_sync (
+    .clk(clk),
+    .d  (spi_cs_n),
+    .q  (cs_n_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (cs_n_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign select_sync = armed && !cs_n_sync;
 
   // EDGES
   logic sclk_q;

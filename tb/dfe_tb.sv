@@ -32,7 +32,9 @@ module dfe_tb;
   localparam int MAX_DECISIONS = 8192;
 
   // REGISTERS
+  localparam logic [6:0] R_ID     = 7'h00;
   localparam logic [6:0] R_CTRL   = 7'h01;
+  localparam logic [6:0] R_OFFSET = 7'h02;
   localparam logic [6:0] R_STATUS = 7'h03;
   localparam logic [6:0] R_WDATA_LO = 7'h06;
   localparam logic [6:0] R_WDATA_HI = 7'h07;
@@ -978,6 +980,210 @@ module dfe_tb;
       fail("a second MBIST start during a run restarted it");
   endtask
 
+  // MBIST START AGAINST THE RESETS
+  // A start from the TAP crosses into core_clk on the TAP reset at both ends, so no reset, alone or with the
+  // other in either order, starts a run; a start while rst_n holds the core is lost, and a start 22 ns or more
+  // after the release of rst_n runs once. A run is seen as STATUS.MBIST (set by the end of a run) within
+  // 60 us, well over the length of a run.
+  localparam logic [15:0] ST_MBIST_BIT = 16'h0004;
+
+  task automatic mbist_outcome(input bit run_expected, input bit either, input string where);
+    logic [15:0] status;
+    logic [15:0] result;
+    #(60000.0);
+    spi_read(R_STATUS, status);
+    spi_read(R_MBIST, result);
+    if (either && (status & ST_MBIST_BIT) === 16'h0000 && result === 16'h0000)
+      return;
+    if (run_expected || either) begin
+      if ((status & ST_MBIST_BIT) !== ST_MBIST_BIT || result !== 16'h00FF)
+        fail($sformatf("%s: STATUS %04h and MBIST %04h, expected one completed run (STATUS.MBIST, MBIST 00FF)",
+                       where, status, result));
+    end else begin
+      if ((status & ST_MBIST_BIT) !== 16'h0000)
+        fail($sformatf("%s: STATUS %04h, MBIST %04h: a run ended though none was started", where, status, result));
+    end
+    spi_write(R_STATUS, ST_MBIST_BIT);
+  endtask
+
+  task automatic rst_n_low();
+    cut_allowed_until = $realtime + 1.0e9;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic rst_n_high();
+    rst_n = 1'b1;
+    decisions_since_rst = 0;
+  endtask
+
+  task automatic hook_mbist_resets();
+    logic [63:0] out;
+    bit unused;
+    real released;
+    real toggled;
+    real sweep [6] = '{-100.0, -60.0, -10.0, 22.0, 30.0, 50.0};
+
+    // rst_n alone after an odd number of starts from the TAP (the run below adds one to the count)
+    hook_mbist_tap();
+    spi_write(R_STATUS, ST_MBIST_BIT);
+    rst_n_low();
+    #(200.0);
+    rst_n_high();
+    mbist_outcome(1'b0, 1'b0, "rst_n alone after a start from the TAP");
+
+    // trst_n alone after another start
+    hook_mbist_tap();
+    spi_write(R_STATUS, ST_MBIST_BIT);
+    trst_n = 1'b0;
+    #(100.0);
+    trst_n = 1'b1;
+    mbist_outcome(1'b0, 1'b0, "trst_n alone after a start from the TAP");
+
+    // both, rst_n first and released first
+    hook_mbist_tap();
+    spi_write(R_STATUS, ST_MBIST_BIT);
+    rst_n_low();
+    #(50.0);
+    trst_n = 1'b0;
+    #(200.0);
+    rst_n_high();
+    #(100.0);
+    trst_n = 1'b1;
+    mbist_outcome(1'b0, 1'b0, "rst_n and trst_n, rst_n released first");
+
+    // both, trst_n first and released first
+    hook_mbist_tap();
+    spi_write(R_STATUS, ST_MBIST_BIT);
+    trst_n = 1'b0;
+    #(50.0);
+    rst_n_low();
+    #(200.0);
+    trst_n = 1'b1;
+    #(100.0);
+    rst_n_high();
+    mbist_outcome(1'b0, 1'b0, "rst_n and trst_n, trst_n released first");
+
+    // a start swept across the release of rst_n: d is the time from the release to the TCK rising edge on
+    // which the TAP toggles the start (the edge that leaves Update-DR)
+    tap_clock(1'b0, 1'b0, unused);
+    load_ir(IR_MBIST);
+    foreach (sweep[i]) begin
+      rst_n_low();
+      tap_clock(1'b1, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      for (int b = 0; b < 16; b++)
+        tap_clock(b == 15, b == 0, unused);
+      tap_clock(1'b1, 1'b0, unused);
+      // now at the falling edge in Update-DR; the start toggles on the next rising edge, half a period on
+      toggled = $realtime + TCK_PERIOD_NS / 2.0;
+      fork
+        begin
+          #(TCK_PERIOD_NS / 2.0 - sweep[i]);
+          rst_n_high();
+          released = $realtime;
+        end
+      join_none
+      tap_clock(1'b0, 1'b0, unused);
+      tap_clock(1'b0, 1'b0, unused);
+      wait (rst_n === 1'b1);
+      if (toggled - released < sweep[i] - 0.001 || toggled - released > sweep[i] + 0.001)
+        fail("the sweep missed its release time");
+      mbist_outcome(sweep[i] >= 22.0, sweep[i] > -60.0 && sweep[i] < 22.0,
+                    $sformatf("start from the TAP %0.0f ns after the release of rst_n", sweep[i]));
+    end
+    $display("%0.1f us: MBIST starts against rst_n and trst_n checked", $realtime / 1000.0);
+  endtask
+
+  // SPI FRAMES AGAINST THE RELEASE OF rst_n
+  // A frame in progress when rst_n rises is ignored whole, and spi_miso stays undriven through it; a frame
+  // whose spi_cs_n falls two core periods (15 ns) or more after the release is accepted; one that falls
+  // earlier is accepted whole or ignored whole. OFFSET resets to 0 and takes six bits.
+  task automatic spi_cut_frame(input logic [23:0] tx, input real release_ns, output logic [15:0] rx);
+    rst_n_low();
+    #(200.0);
+    fork
+      begin
+        #(release_ns);
+        rst_n_high();
+      end
+    join_none
+    spi_frame(tx, 24, rx);
+    wait (rst_n === 1'b1);
+  endtask
+
+  task automatic hook_spi_release();
+    logic [15:0] rx;
+    logic [15:0] data;
+    real cuts [7] = '{20.0, 55.0, 75.0, 90.0, 140.0, 160.0, 1240.0};
+    real falls [7] = '{0.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0};
+    logic [15:0] value;
+
+    // write and read frames cut by the release, at points across the first rising edges and mid-frame
+    foreach (cuts[i]) begin
+      value = 16'h0015 + 16'(i);
+      spi_cut_frame({1'b0, R_OFFSET, value}, cuts[i], rx);
+      spi_read(R_OFFSET, data);
+      if (data !== 16'h0000)
+        fail($sformatf("a write frame cut by the release of rst_n %0.0f ns after spi_cs_n fell was accepted: OFFSET reads %04h",
+                       cuts[i], data));
+      spi_cut_frame({1'b1, R_ID, 16'h0000}, cuts[i], rx);
+      if (rx !== 16'h0000)
+        fail($sformatf("a read frame cut by the release of rst_n %0.0f ns after spi_cs_n fell drove spi_miso: %04h",
+                       cuts[i], rx));
+    end
+
+    // spi_cs_n falling 0 to 40 ns after the release
+    foreach (falls[i]) begin
+      value = 16'h0021 + 16'(i);
+      rst_n_low();
+      #(200.0);
+      rst_n_high();
+      #(falls[i]);
+      spi_write(R_OFFSET, value);
+      spi_read(R_OFFSET, data);
+      if (falls[i] >= 15.0 && data !== value)
+        fail($sformatf("a write whose spi_cs_n fell %0.0f ns after the release of rst_n was lost: OFFSET reads %04h",
+                       falls[i], data));
+      if (falls[i] < 15.0 && data !== value && data !== 16'h0000)
+        fail($sformatf("a write whose spi_cs_n fell %0.0f ns after the release of rst_n was taken in part: OFFSET reads %04h",
+                       falls[i], data));
+    end
+
+    // glitches on spi_cs_n in the middle of a write: the frame is taken whole or not at all
+    for (int g = 0; g < 2; g++) begin
+      spi_write(R_OFFSET, 16'h0000);
+      value = 16'h0033 + 16'(g);
+      spi_cs_n = 1'b0;
+      spi_mosi = 1'b0;
+      #(SPI_HALF_NS);
+      for (int e = 0; e < 24; e++) begin
+        logic [23:0] tx;
+        tx = {1'b0, R_OFFSET, value};
+        spi_sclk = 1'b1;
+        #(SPI_HALF_NS);
+        spi_sclk = 1'b0;
+        spi_mosi = (e < 23) ? tx[22 - e] : 1'b0;
+        if (e == 11) begin
+          #(5.0);
+          spi_cs_n = 1'b1;
+          #(g == 0 ? 3.0 : 10.0);
+          spi_cs_n = 1'b0;
+          #(SPI_HALF_NS - (g == 0 ? 8.0 : 15.0));
+        end else begin
+          #(SPI_HALF_NS);
+        end
+      end
+      #(SPI_HALF_NS);
+      spi_cs_n = 1'b1;
+      #(2.0 * SPI_HALF_NS);
+      spi_read(R_OFFSET, data);
+      if (data !== 16'h0000 && data !== value)
+        fail($sformatf("a write with a %0d ns glitch on spi_cs_n left OFFSET at %04h", g == 0 ? 3 : 10, data));
+    end
+    $display("%0.1f us: SPI frames against the release of rst_n checked", $realtime / 1000.0);
+  endtask
+
   // SCRIPT PLAYER
   logic [1:0] sweep_seen = 2'b00;
 
@@ -1120,6 +1326,8 @@ module dfe_tb;
               load_ir(IR_MBIST);
             end
             7: tap_park_bypass();
+            8: hook_mbist_resets();
+            9: hook_spi_release();
             default: fail("unknown hook");
           endcase
         end
