@@ -54,6 +54,23 @@ foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
 }
+# Nets into the fixed delay cells are held: the resizer cannot buffer ahead of a dont_touch load
+# (RSZ-3006 on dec_valid_tx).
+set held_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isDoNotTouch] || [$master isBlock] || [$master isPad]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+}
+puts "nets into fixed cells held: [llength $held_nets]"
 hold_test_mode
 # Slew and capacitance on the global routes first. The margins keep the SRAM pins, whose slew limit
 # at typical (0.476 ns) is below the slow one (0.595 ns), inside both; the flow loads slow and fast.
@@ -62,6 +79,9 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 10 -max_passes 60
 repair_hold_by_mode 0.05 10
 foreach net $supply_nets {
     $net setDoNotTouch 1
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 detailed_placement
 global_route -congestion_iterations 10 -allow_congestion \
