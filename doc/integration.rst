@@ -67,8 +67,9 @@ reset       minimum length               board requirement
 ==========  ===========================  ================================================================
 rst_n       200 ns low                   core_clk and smp_clk should run while it is released; an SPI
                                          frame in progress at the release is ignored, so the host
-                                         starts a new one after it
-trst_n      100 ns low                   may be tied high if the probe resets the TAP through TMS
+                                         starts a new one 15 ns or more after it
+trst_n      100 ns low                   low at power-up together with rst_n; afterwards it may stay
+                                         high if the probe resets the TAP through TMS
 ==========  ===========================  ================================================================
 
 After ``rst_n`` the part accepts no frames until the host sets ``CTRL.run``. No reset clears the

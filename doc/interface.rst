@@ -37,8 +37,8 @@ spi_miso            out  sg13g2_IOPadTriOut16mA  E           valid 35 ns after s
                                                              spi_cs_n is high
 ==================  ===  ======================  ==========  ===============================================  ==========================
 
-In test mode (instruction SCAN) the resets follow ``rst_n`` and the sample-port logic is clocked from
-``core_clk``. The four scan chains are balanced and shift at 25 MHz.
+In test mode (instruction SCAN) the resets follow ``rst_n`` (``trst_n`` for the ``core_clk`` end of the
+TAP's MBIST start, held high) and the sample-port logic is clocked from ``core_clk``. The four scan chains are balanced and shift at 25 MHz.
 
 Sample port
 -----------
@@ -291,13 +291,18 @@ The lengths and the effect on the core are in the specification. Seen from the p
 ==========  ======================================================================================
 reset       transfers in progress
 ==========  ======================================================================================
-rst_n       An SPI frame in progress is lost. A frame whose spi_cs_n falls after the release is
-            accepted.
+rst_n       An SPI frame in progress at the release is ignored whole, and spi_miso stays
+            undriven through it. A frame whose spi_cs_n falls 15 ns (two core_clk periods) or
+            more after the release is accepted. One that falls earlier is accepted whole or
+            ignored whole.
             A pending weight access is lost and WCMD.busy reads 0. A sample frame is lost, and
             smp_rx waits for a start pattern. A symbol being sent is cut. An MBIST run stops with
-            done and fail cleared. The TAP is not affected.
+            done and fail cleared, and starts no new run. A start from the TAP whose TCK edge
+            (the rising edge that leaves Update-DR) comes 60 ns or more before the release is
+            lost, and one 22 ns or more after it runs once. The TAP is not affected.
 trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR holds IDCODE. EXTEST
-            and SCAN end. An MBIST run continues.
+            and SCAN end. An MBIST run continues, and no run starts, whether trst_n acts alone or
+            with rst_n in either order.
 dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
             are dropped and the first one written afterwards carries L. Symbols already in
             dec_fifo are still sent.

@@ -453,10 +453,13 @@ side never sees a pointer jump, a phantom word or a replay.
 =============  ============================  ==================================================  ==========================
 reset          source                        clears                                              minimum length
 =============  ============================  ==================================================  ==========================
-rst_n          pad, asynchronous assertion   every flop except the TAP's, including both FIFOs'  200 ns (10 smp_clk cycles)
-                                             pointers, released through rst_sync in core_clk
-                                             and smp_clk
-trst_n         pad                           the TAP alone (so do 5 TCK cycles with TMS high)    100 ns (one TCK cycle)
+rst_n          pad, asynchronous assertion   every flop except the TAP's, the TAP's MBIST        200 ns (10 smp_clk cycles)
+                                             start and the spi_cs_n synchronizer, including
+                                             both FIFOs' pointers, released through rst_sync in
+                                             core_clk and smp_clk
+trst_n         pad, asynchronous assertion   the TAP (as do 5 TCK cycles with TMS high) and the  100 ns (one TCK cycle)
+                                             core_clk end of the TAP's MBIST start, released
+                                             through rst_sync in core_clk
 dp_reset       CTRL[2], level                seq, delay-line control, lanes, fbf, slicer         64 core cycles
 sp_reset       CTRL[3], synchronized         smp_rx and dec_tx                                   16 smp_clk cycles
 =============  ============================  ==================================================  ==========================
@@ -482,11 +485,13 @@ What each reset does in mid-traffic:
 
 What the first access after each reset sees:
 
-* After ``rst_n``, registers read their reset values (``CTRL.run`` = 0). An SPI frame whose
-  ``spi_cs_n`` falls after the release is accepted, with the frame timing of the interface
-  specification. A frame already in progress at the release has fewer than 24 rising edges left and
-  is ignored. ``smp_rx`` waits for a start pattern, and the
-  first frame written carries L.
+* After ``rst_n``, registers read their reset values (``CTRL.run`` = 0). The SPI slave is armed once
+  it has seen ``spi_cs_n`` high through its own synchronizer, which has no reset and so follows the pin
+  during the reset. A frame in progress at the release is therefore ignored whole, with ``spi_miso``
+  undriven, and a frame whose ``spi_cs_n`` falls 15 ns (two ``core_clk`` periods) or more after the
+  release is accepted, with the frame timing of the interface specification. The two periods cover
+  the release through ``rst_sync`` and one cycle lost to metastability. ``smp_rx`` waits for a start
+  pattern, and the first frame written carries L.
 * After ``trst_n``, the TAP is in Test-Logic-Reset with IDCODE in the IR. The core is unaffected.
 * After ``dp_reset``, registers and weights are as before. A pending weight access was served during
   the reset. The first frame written after the release carries L and starts a burst, with LMS on only
@@ -494,10 +499,18 @@ What the first access after each reset sees:
 * After ``sp_reset``, ``smp_rx`` waits for a start pattern and the first frame written carries L. The
   first symbol sent is a whole word written after the release.
 
+The TAP's MBIST start crosses into ``core_clk`` as a toggle (``pulse_sync``). Its source is on
+``trst_n``, and its destination and the registered start pulse are on ``trst_n`` synchronized into
+``core_clk``. The two ends are therefore cleared by the same reset and always agree after it, so
+``rst_n`` alone, ``trst_n`` alone, or both in either order start no run. A start that reaches MBIST
+while ``rst_n`` holds it is lost. The start reaches MBIST three to four ``core_clk`` cycles after its
+TCK edge, so a start 60 ns or more before the release of ``rst_n`` is lost and one 22 ns or more after
+it runs once. ``trst_n`` must be low at power-up, with ``rst_n``, so that the toggle starts known.
+
 Resets together follow from these. ``rst_n`` clears CTRL, so it ends both software resets. ``dp_reset``
 and ``sp_reset`` together drain both FIFOs and may be released in either order. ``trst_n`` and
-``rst_n`` act on separate logic. MBIST holds the datapath in the ``dp_reset`` state for its whole run,
-so the first frame after a run is handled as after ``dp_reset``.
+``rst_n`` act on separate logic, apart from the MBIST start above. MBIST holds the datapath in the
+``dp_reset`` state for its whole run, so the first frame after a run is handled as after ``dp_reset``.
 
 Floorplan
 ---------
@@ -608,8 +621,9 @@ and ``dec_tx`` sit at the east pads. ``dec_clk`` leaves through the same pad typ
 clocks ``dec_tx``. Data and clock leave on the same edge, so ``dec_data`` and ``dec_valid`` pass a fixed
 delay of at least 0.5 ns at the fast corner (placed delay cells behind ``dly_fixed``).
 
-In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, and the
-synchronized resets follow ``rst_n``. The TAP is not scanned, and no chain ends on the first stage of a
+In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, the
+synchronized resets follow ``rst_n``, and the ``core_clk`` end of the TAP's MBIST start follows ``trst_n``,
+which the tester holds high while the TAP holds SCAN. The TAP is not scanned, and no chain ends on the first stage of a
 synchronizer. The four chains are balanced and stitched by location. Insertion delay and skew are
 measured at every corner and mode, and so is the clock slew at every pin of the tree.
 

@@ -71,7 +71,7 @@ reason = "TDI is sampled on tck's rising edge; the SDC gives it 50 ns of outside
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 test reset, asynchronous to tck; the standard has TMS held high while it is released"
+reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; in core_clk it clears the MBIST start's destination through rst_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +81,7 @@ reason = "two-flop synchronisers: static control bits, Gray-coded FIFO pointers 
 [[crossing]]
 scheme = "synchroniser"
 from = ["spi_cs_n", "spi_mosi", "spi_sclk"]
-to = ["u_core.u_spi.u_sync.meta"]
+to = ["u_core.u_spi.u_cs_sync.meta", "u_core.u_spi.u_sync.meta"]
 reason = "the SPI pins are oversampled on core_clk through two-flop synchronisers"
 
 [[crossing]]
