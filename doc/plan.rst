@@ -489,8 +489,9 @@ What the first access after each reset sees:
   it has seen ``spi_cs_n`` high through its own synchronizer, which has no reset and so follows the pin
   during the reset. A frame in progress at the release is therefore ignored whole, with ``spi_miso``
   undriven, and a frame whose ``spi_cs_n`` falls 15 ns (two ``core_clk`` periods) or more after the
-  release is accepted, with the frame timing of the interface specification. The two periods cover
-  the release through ``rst_sync`` and one cycle lost to metastability. ``smp_rx`` waits for a start
+  release is accepted, with the frame timing of the interface specification. Without metastability
+  the level of ``spi_cs_n`` at the first ``core_clk`` rising edge after the release decides, and the
+  two periods cover one more cycle lost to metastability in ``rst_sync``. ``smp_rx`` waits for a start
   pattern, and the first frame written carries L.
 * After ``trst_n``, the TAP is in Test-Logic-Reset with IDCODE in the IR. The core is unaffected.
 * After ``dp_reset``, registers and weights are as before. A pending weight access was served during

@@ -1150,6 +1150,31 @@ module dfe_tb;
                        falls[i], data));
     end
 
+    // with no metastability at the release, the level of spi_cs_n at the first core_clk edge after it arms
+    // the slave: a frame whose spi_cs_n falls before that edge is ignored, one that falls after it is taken
+    for (int k = 0; k < 2; k++) begin
+      value = 16'h002C + 16'(k);
+      rst_n_low();
+      #(200.0);
+      @(posedge core_clk);
+      #(1.0);
+      rst_n_high();
+      if (k == 0) begin
+        #(2.0);
+      end else begin
+        @(posedge core_clk);
+        #(1.0);
+      end
+      spi_write(R_OFFSET, value);
+      spi_read(R_OFFSET, data);
+      if (k == 0 && data !== 16'h0000)
+        fail($sformatf("a write whose spi_cs_n fell before the first core_clk edge after the release was taken: OFFSET reads %04h",
+                       data));
+      if (k == 1 && data !== value)
+        fail($sformatf("a write whose spi_cs_n fell after the first core_clk edge after the release was lost: OFFSET reads %04h",
+                       data));
+    end
+
     // glitches on spi_cs_n in the middle of a write: the frame is taken whole or not at all
     for (int g = 0; g < 2; g++) begin
       spi_write(R_OFFSET, 16'h0000);
