@@ -234,7 +234,7 @@ accepted, because the last sclk sample resets to 0. We proposed (A) arming pulse
 core cycles after its reset, with the alternative of resetting this instance's destination by trst_n
 synchronised into core_clk, and (B) an ``armed`` bit in spi_slave, set once spi_cs_n is seen high. A
 reader with the requirements and the change alone worked cases through both, with Icarus probes on
-copies of the RTL. Neither fix is in the RTL yet.
+copies of the RTL. The fixes as built are reviewed in the next section.
 
 =======  ========  ===========================================  ===========================================
 finding  severity  case                                         outcome
@@ -272,6 +272,50 @@ swept across the release (exactly one run from 22 ns on); a write and a read fra
 (register unchanged, spi_miso_oe low); spi_cs_n falling 0 to 40 ns after the release; and glitches on
 spi_cs_n. With the shared reset, three core_clk flops take the TAP's reset, so the plan's reset table and
 the scan setup (trst_n held high) change with it.
+
+Review of the reset fault fixes as built
+----------------------------------------
+
+The RTL now takes the shared TAP reset for the MBIST start: ``trst_n`` clears the source toggle, and
+``trst_n`` synchronised into ``core_clk`` (``u_rst_sync_tap``) clears the destination and a new start pulse
+register. The SPI slave is armed once ``spi_cs_n`` is seen high through a synchroniser with no reset
+(``sync_2ff_noreset``), which follows the pin during the reset, and only an armed slave is selected. A
+reader given the requirements and this change alone worked the cases below, with zero-delay Icarus probes
+on copies of the RTL. Metastability (an extra cycle in either synchroniser) was reasoned, not simulated.
+
+=======  ========  ===========================================  ===========================================
+finding  severity  case                                         outcome
+=======  ========  ===========================================  ===========================================
+RG-1     medium    A scan load leaves the core_clk end of the   Probe: both cases start a run. A scan
+                   MBIST start unrelated to its tck end, and    session now ends with trst_n and rst_n low
+                   rst_n no longer clears it. With core_clk     together for 200 ns with core_clk running
+                   stopped across the following rst_n, the      (plan, clocking). The scan simulation does
+                   mismatch becomes a start after the release.  not yet check this sequence.
+RG-2     medium    trst_n falling within the start pulse's      Probe: the start input falls 0.1 ns after
+                   cycle clears the pulse register              trst_n. Whether MBIST's flops then disagree
+                   asynchronously to MBIST, which runs on the   is reasoning only. Open: a clear from trst_n
+                   core reset (a reset-domain crossing that     synchronised without an asynchronous clear.
+                   the crossings entry for trst_n, scheme       Until then the plan bars trst_n within 1 us
+                   other, does not judge).                      of a start from the TAP.
+RG-3     low       trst_n tied high at power-up leaves the      Probe: the start stays unknown in Icarus.
+                   toggle and its destination unknown.          The integration notes require trst_n low
+                                                                at power-up with rst_n.
+RG-4     low       spi_cs_n falling 1.1 to 1.5 ns before the    Probe (1.5 ns of added cs_n path delay):
+                   release was accepted once the spi_cs_n path  36 of 420 such frames accepted whole. The
+                   is slower than the rst_n path.               rule now ignores a frame only if spi_cs_n
+                                                                fell 5 ns or more before the release.
+RG-5     low       A 10 ns high glitch in an ignored frame      Probe: a write became a read with spi_miso
+                   arms the slave, and the rest of the frame    driven. Out of the interface (100 ns high
+                   is taken as a new one.                       time), now stated there.
+RG-6     low       With metastability in the destination        Reasoning. The plan says three to five
+                   synchroniser a start reaches MBIST three to  cycles. The 22 ns and 60 ns bounds keep
+                   five core cycles after its TCK edge.         their margin (probe boundary -14 to -6 ns).
+=======  ========  ===========================================  ===========================================
+
+The reader found no fault in the reset values of the new flops, in a stopped ``core_clk`` during the
+reset (the ``spi_cs_n`` synchroniser is flushed by the first two edges after the release), in ``trst_n``
+during a run, or in the test-mode bypass of ``u_rst_sync_tap`` while ``trst_n`` is held high. The bench
+checks these rules in the mbist and resets runs (hooks 8 and 9); both fail on the RTL before the fix.
 
 Open items
 ----------

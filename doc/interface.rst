@@ -146,7 +146,8 @@ On a read the register value is taken when the address is complete (at the 8th r
 ``spi_sclk``) and shifted out on ``spi_miso`` in bits 15:0, changing after falling edges. During bits
 23 to 16 and through a write frame ``spi_miso`` is driven with a value that carries no meaning. A write
 takes effect when ``spi_cs_n`` rises after exactly 24 rising edges. A frame with any other count is
-ignored.
+ignored. A high level of ``spi_cs_n`` that lasts one ``core_clk`` period can be seen and then ends a
+frame, so glitches shorter than the 100 ns high time below are outside the interface.
 
 =====================================================  ==============================
 timing                                                 value
@@ -291,10 +292,10 @@ The lengths and the effect on the core are in the specification. Seen from the p
 ==========  ======================================================================================
 reset       transfers in progress
 ==========  ======================================================================================
-rst_n       An SPI frame in progress at the release is ignored whole, and spi_miso stays
-            undriven through it. A frame whose spi_cs_n falls 15 ns (two core_clk periods) or
-            more after the release is accepted. One that falls earlier is accepted whole or
-            ignored whole.
+rst_n       An SPI frame whose spi_cs_n fell 5 ns or more before the release is ignored whole,
+            and spi_miso stays undriven through it. A frame whose spi_cs_n falls 15 ns (two
+            core_clk periods) or more after the release is accepted. One that falls in between
+            is accepted whole or ignored whole.
             A pending weight access is lost and WCMD.busy reads 0. A sample frame is lost, and
             smp_rx waits for a start pattern. A symbol being sent is cut. An MBIST run stops with
             done and fail cleared, and starts no new run. A start from the TAP whose TCK edge
@@ -302,7 +303,7 @@ rst_n       An SPI frame in progress at the release is ignored whole, and spi_mi
             lost, and one 22 ns or more after it runs once. The TAP is not affected.
 trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR holds IDCODE. EXTEST
             and SCAN end. An MBIST run continues, and no run starts, whether trst_n acts alone or
-            with rst_n in either order.
+            with rst_n in either order. trst_n must not fall within 1 us of a start from the TAP.
 dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
             are dropped and the first one written afterwards carries L. Symbols already in
             dec_fifo are still sent.

@@ -487,11 +487,13 @@ What the first access after each reset sees:
 
 * After ``rst_n``, registers read their reset values (``CTRL.run`` = 0). The SPI slave is armed once
   it has seen ``spi_cs_n`` high through its own synchronizer, which has no reset and so follows the pin
-  during the reset. A frame in progress at the release is therefore ignored whole, with ``spi_miso``
-  undriven, and a frame whose ``spi_cs_n`` falls 15 ns (two ``core_clk`` periods) or more after the
-  release is accepted, with the frame timing of the interface specification. Without metastability
+  during the reset. A frame whose ``spi_cs_n`` fell 5 ns or more before the release is therefore
+  ignored whole, with ``spi_miso`` undriven, and a frame whose ``spi_cs_n`` falls 15 ns (two
+  ``core_clk`` periods) or more after the release is accepted, with the frame timing of the interface specification. Without metastability
   the level of ``spi_cs_n`` at the first ``core_clk`` rising edge after the release decides, and the
-  two periods cover one more cycle lost to metastability in ``rst_sync``. ``smp_rx`` waits for a start
+  two periods cover one more cycle lost to metastability in ``rst_sync``. Between 5 ns before and
+  15 ns after the release a frame is accepted whole or ignored whole, and the 5 ns cover the skew
+  between the ``rst_n`` and ``spi_cs_n`` input paths. ``smp_rx`` waits for a start
   pattern, and the first frame written carries L.
 * After ``trst_n``, the TAP is in Test-Logic-Reset with IDCODE in the IR. The core is unaffected.
 * After ``dp_reset``, registers and weights are as before. A pending weight access was served during
@@ -504,9 +506,11 @@ The TAP's MBIST start crosses into ``core_clk`` as a toggle (``pulse_sync``). It
 ``trst_n``, and its destination and the registered start pulse are on ``trst_n`` synchronized into
 ``core_clk``. The two ends are therefore cleared by the same reset and always agree after it, so
 ``rst_n`` alone, ``trst_n`` alone, or both in either order start no run. A start that reaches MBIST
-while ``rst_n`` holds it is lost. The start reaches MBIST three to four ``core_clk`` cycles after its
+while ``rst_n`` holds it is lost. The start reaches MBIST three to five ``core_clk`` cycles after its
 TCK edge, so a start 60 ns or more before the release of ``rst_n`` is lost and one 22 ns or more after
 it runs once. ``trst_n`` must be low at power-up, with ``rst_n``, so that the toggle starts known.
+The start pulse is cleared by ``trst_n`` asynchronously to the MBIST controller, so ``trst_n`` must not
+fall within 1 us of a start from the TAP.
 
 Resets together follow from these. ``rst_n`` clears CTRL, so it ends both software resets. ``dp_reset``
 and ``sp_reset`` together drain both FIFOs and may be released in either order. ``trst_n`` and
@@ -624,7 +628,9 @@ delay of at least 0.5 ns at the fast corner (placed delay cells behind ``dly_fix
 
 In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, the
 synchronized resets follow ``rst_n``, and the ``core_clk`` end of the TAP's MBIST start follows ``trst_n``,
-which the tester holds high while the TAP holds SCAN. The TAP is not scanned, and no chain ends on the first stage of a
+which the tester holds high while the TAP holds SCAN. A scan session ends with ``trst_n`` and ``rst_n``
+low together for at least 200 ns with ``core_clk`` running, because the scan load leaves the two ends of
+the MBIST start unrelated and only ``trst_n`` clears them. The TAP is not scanned, and no chain ends on the first stage of a
 synchronizer. The four chains are balanced and stitched by location. Insertion delay and skew are
 measured at every corner and mode, and so is the clock slew at every pin of the tree.
 
