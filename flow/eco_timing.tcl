@@ -20,6 +20,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# as in the route stage
+set_global_routing_layer_adjustment Metal4 0.10
 file mkdir $stage_dir/reports
 
 # STARTING POINT

@@ -21,15 +21,23 @@ file mkdir $stage_dir/reports
 
 # Global routing, repair on its parasitics, antennas and fill; detailed routing is flow/detail_route.tcl.
 # GLOBAL ROUTING
+# Metal4 carries the north-south traffic through the centre gap. At the config's 0.15 the gap's mouths
+# kept 7 overflowing gcells after 10 congestion rounds; at 0.10 they kept none.
+set metal4_route_adjustment 0.10
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set_global_routing_layer_adjustment Metal4 $metal4_route_adjustment
 
-# The centre gap holds no cells, so its Metal2 is not needed for pin access.
+# The centre gap holds no cells, so its Metal2 is not needed for pin access. Every north-south net
+# between the die's halves passes it, and the gcell rows that straddle its ends overflowed on Metal2
+# and Metal4, so the relief reaches one gcell row (7.2 um) beyond them.
 set dbu [$block getDbUnitsPerMicron]
+set gap_mouth 7.2
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - $gap_mouth}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu + $gap_mouth}]]
     set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.15
 }
 global_route -congestion_iterations 10 -allow_congestion -verbose \
