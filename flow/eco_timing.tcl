@@ -27,6 +27,9 @@ file mkdir $stage_dir/reports
 # STARTING POINT
 read_spef $stage_dir/6_eco_end.spef
 report_corner_slack "second ECO start, extracted"
+source flow/clock_sizing.tcl
+report_corner_slack "after clock sizing"
+report_clock_tree "after clock sizing"
 
 # WIRES
 # The first ECO judged its new cells without wires (EST-0027) and routed afterwards, so a buffer left at
