@@ -26,15 +26,17 @@ step() {
 }
 
 # Only SIGNOFF PASS passes; OPEN means every miss is on the pending list, which is still a miss here.
-# The run writes its figures to runs/signoff.csv, to be committed with the results.
+# The run writes its figures to runs/signoff.csv, to be committed with the results. It takes longest, so
+# the project's checks run beside it; they read the same database and write only their own folders.
 signoff_whole() {
-    signoff run signoff/dfe_chip.toml --record -j "$threads" > build/signoff_run.log 2>&1
+    wait "$signoff_pid"
     tail -40 build/signoff_run.log
     grep -q "^SIGNOFF PASS" build/signoff_run.log
 }
 
 mkdir -p build
-step signoff signoff_whole
+signoff run signoff/dfe_chip.toml --record -j "$threads" > build/signoff_run.log 2>&1 &
+signoff_pid=$!
 step xcheck make check-xcheck XCHECK_NETLIST=$netlist
 step lanes2 make check-lanes2
 step gating make check-gating GATING_NETLIST=$netlist
@@ -47,6 +49,7 @@ step signal-layers make check-signal-layers
 step power make check-power
 step ir make check-ir
 step coverage make coverage
+step signoff signoff_whole
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"

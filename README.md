@@ -75,7 +75,7 @@ SIGNOFF PASS counts as signed off.
     make ci              # the CI test command: model tests, lock, design, bench, mutants, coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
     make gds views       # clock tree, routing, ECO, finish, GDS and timing views
-    make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) and the project's own checks
+    make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
     make checks          # the project's own scripts on the current databases
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
