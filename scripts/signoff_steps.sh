@@ -47,9 +47,10 @@ step clock make check-clock THREADS=2
 step tm2 make check-tm2
 step signal-layers make check-signal-layers
 step power make check-power
-step ir make check-ir
 step coverage make coverage
 step signoff signoff_whole
+# ir_check reads the whole run's report, so it comes after it.
+step ir make check-ir
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"
