@@ -29,7 +29,7 @@ if {$finish_step eq "liberty"} {
 source flow/load.tcl
 source flow/clock_report.tcl
 set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
-load_stage $stage_dir/6_eco_timing.odb
+load_stage $stage_dir/6_eco_hold.odb
 set block [ord::get_db_block]
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
