@@ -1,5 +1,5 @@
-Run R14: the fixed RTL, rebuilt from synthesis
-==============================================
+Runs R14 and R15: the fixed RTL, rebuilt from synthesis
+=======================================================
 
 R14 is the first build of the RTL with the two reset faults fixed (the TAP's MBIST start on the TAP reset
 at both ends, and the SPI slave armed by ``spi_cs_n``), taken from synthesis to the filled GDS by
@@ -136,3 +136,33 @@ at SRAM and pad pins back as non-orthogonal (DRT-1010), and with those nets' wir
 first pass left 385,167 violations. The stage therefore routes the chip again, as the second ECO does.
 On R14 it read -0.114 ns at the start, added 35 buffers, ended with no routing violation after two antenna
 rounds, and read +0.032 ns at the end (1,798 s). Its setup at slow is left to signoff.
+
+Run R15: R14 with the hold ECO stage
+------------------------------------
+
+R15 is R14's database taken through ``flow/eco_hold.tcl`` (commit 616a1d1), then finish, GDS and views.
+Its release run (``make signoff`` in a fresh clone of commit 163f7f9, build/ linked, 14:33 to 15:55)
+rebuilt nothing and ended SIGNOFF OPEN with 26 checks passed: all that fails stands in signoff/pending. make signoff
+counts that as its one failed step of 13. The own checks ran beside it, and ir_check after it.
+
+===========  =======  ==================================================================================
+check        verdict  figure or cause
+===========  =======  ==================================================================================
+slack        pass     57 of 57 items: setup and hold met in func, shift and capture at slow, typical
+                      and fast
+electrical   open     the tri-state pads' 10.25 pF (pending row); four slew pins at slow on one net,
+                      u_fbf.dd_u[4] D and the antenna diode ANTENNA_242 at 2.658 ns against 2.507 ns,
+                      which the hold stage's rerouting left, since that stage sees the fast corner alone
+routing      open     the bond pads' port shapes on TopMetal2 (tool row, retried: still fails)
+goals        open     bench_symbol_cycles 32 against the locked 16 (four-lane limit)
+drc          pass     3 of 3 items (4,784 s)
+others       pass     lock, design, size, structure, bench, placement, crossings, antenna, coverage,
+                      grid, equiv, parasitics, corners, constrained, clocks, exceptions, sdc, power,
+                      gatesim, macros, ir, rtl, lvs, mutants (four survivors noted)
+===========  =======  ==================================================================================
+
+Project checks of the release run: xcheck, lanes2, gating, scan_shift, scan_enable (6,770 pins at 0),
+mbist_netlist, clock_check (core_clk insertion 3.258 ns and skew 0.422 ns at slow in every mode),
+tm2_spacing, signal_layers (48,979 nets, none above Metal5), power_ratio (idle 14.4% of full load, 6.13
+of 42.47 mW of cells; one in four 36.6%), coverage and ir_check (1.189% on VDD and 0.552% on VSS at 1.25 times full load). Hold is +0.031 ns at
+its worst, and signoff's unjudged clock_skew_ns figure reads 0.813 ns.
