@@ -101,10 +101,17 @@ driver = "sg13g2_buf_8"
 load_ff = 10000
 
 # THROUGHPUT AND LATENCY
+# Two lanes: 140 MHz x 2 / 64, one symbol per stream every 32 core cycles.
 [[goal]]
 figure = "bench_symbol_cycles"
-max = 16
+max = 32
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# DIE
+# Square die around a core at 53% starting utilization (side about 1,629 um) and the pad ring.
+[[goal]]
+figure = "die_area_um2"
+max = 5630000
