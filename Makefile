@@ -151,4 +151,4 @@ include flow/backend.mk
 # own checks (scripts/signoff_steps.sh).
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds views
-	scripts/signoff_steps.sh
+	RUN=$(RUN) scripts/signoff_steps.sh

@@ -165,3 +165,26 @@ test-check-scan-enable:
 	grep -E "^scan_enable: FAIL: [0-9]+ of [0-9]+ scan enable pins are not held at 0 in func" \
 	    $(SCAN_ENABLE_TEST_DIR)/free_test_mode.log
 	@echo "test-check-scan-enable: PASS"
+
+# DELIVERABLE EXCERPTS
+# Power, IR map, scan, MBIST and four-state excerpts of the final database, each headed by the run that
+# RUN names. Power and IR are read from the reports that make signoff leaves, and must be of the present
+# database. The bad inputs are an unnamed run and the crafted power reports, which name no database.
+RUN ?=
+DELIVERABLES_TEST_DIR = build/checks/deliverables_test
+
+.PHONY: reports test-reports
+
+reports:
+	IR_RUN=$(IR_RUN) scripts/deliverables "$(RUN)"
+
+test-reports:
+	mkdir -p $(DELIVERABLES_TEST_DIR)
+	if scripts/deliverables "" > $(DELIVERABLES_TEST_DIR)/unnamed.log; then \
+	    echo "test-reports: FAIL: excerpts written for an unnamed run"; exit 1; fi
+	grep -F "run not named" $(DELIVERABLES_TEST_DIR)/unnamed.log
+	if POWER_REPORTS=tests/cases/power/good DELIVERABLES_DIR=$(DELIVERABLES_TEST_DIR) \
+	    scripts/deliverables test power > $(DELIVERABLES_TEST_DIR)/other_database.log; then \
+	    echo "test-reports: FAIL: power excerpt passed on reports of another database"; exit 1; fi
+	grep -F "measured another database" $(DELIVERABLES_TEST_DIR)/other_database.log
+	@echo "test-reports: PASS"

@@ -51,6 +51,12 @@ step coverage make coverage
 step signoff signoff_whole
 # ir_check reads the whole run's report, so it comes after it.
 step ir make check-ir
+# Excerpts for the run record, of the same database, when make signoff is given RUN=name.
+if [ -n "${RUN:-}" ]; then
+    step reports make reports RUN="$RUN"
+else
+    echo "reports: run not named, no excerpts written"
+fi
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"

@@ -74,6 +74,7 @@ SIGNOFF PASS counts as signed off.
     make gds views       # clock tree, routing, ECO, finish, GDS and timing views
     make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
     make checks          # the project's own scripts on the current databases
+    make reports RUN=R15 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
 
