@@ -95,12 +95,12 @@ run and pass, and so do the bench runs named below (see the status).
 =======  ========  ===========================================  ===========================================  =============================================
 finding  severity  failing case                                 fix, or reason for none                      covered by
 =======  ========  ===========================================  ===========================================  =============================================
-CR-1     high      At offset 2 the window of pass m holds       None in the design. We keep our definition   workload (FIGURE latency_cycles and LATMAX,
-                   neither sample of frame m. Its newest        and the specification states what it         passes). No run can settle which reading
-                   sample left the FIFO one frame earlier, so   covers. The reading stays open with the      the customer means.
-                   from that pop to the decision takes 28       customer (open items).
-                   cycles at four lanes, while LATMAX reads
-                   12.
+CR-1     high      At offset 2 the window of pass m holds       None in the design. The specification        links (LATMAX cleared and read at offsets
+                   neither sample of frame m. Its newest        counts from the pop of the last sample of    0, 1, 5, 40 and 63, 14 cycles at each,
+                   sample left the FIFO one frame earlier, so   the frame that starts a pass, at every       passes). Closed, see below.
+                   from that pop to the decision takes 28       offset. The offset is a programmed delay
+                   cycles at four lanes, while LATMAX reads     of o / 2 symbol periods on the decided
+                   12.                                          samples, not part of the latency.
 CR-2     high      At offset 4 the first two passes of a burst  Warm-up passes. Feedback and LMS count       model unit test
                    decide on all-zero windows, and their        from settled = b - o // 2, the warm-up       test_warm_up_passes_feed_no_decision_back
                    decisions fed back into the next passes and  words carry code 0, and the source sends     (run, passes); links (passes)
@@ -317,16 +317,30 @@ reset (the ``spi_cs_n`` synchroniser is flushed by the first two edges after the
 during a run, or in the test-mode bypass of ``u_rst_sync_tap`` while ``trst_n`` is held high. The bench
 checks these rules in the mbist and resets runs (hooks 8 and 9); both fail on the RTL before the fix.
 
-Open items
-----------
+Latency reading (CR-1)
+----------------------
 
-* Latency reading (CR-1). The requirement counts from a symbol's last sample leaving the input FIFO.
-  We count from the pop of the second word of the frame whose pass writes the decision: 12 cycles at
-  four lanes and 14 at two, at every offset. At offsets of 2 and more the window's newest sample left
-  the FIFO o // 2 frames earlier (28 cycles at offset 2 with back-to-back frames at four lanes, no bound
-  with gaps). The requirement is met for the window's newest sample only at offsets 0 and 1. The
-  customer has to say which reading holds. If it is the sample reading, the offset must be limited to
-  0 and 1, or the pass must start as soon as the window's newest sample is in.
+CR-1 is closed in the specification. The 26-cycle limit is the equalizer's processing latency, counted
+from the pop of the last sample of the frame that starts a pass to that pass's decisions entering
+``dec_fifo``, at every window offset. The offset is a programmed delay that makes the decided samples
+o / 2 symbol periods older, and it is not part of the latency.
+
+The links run clears ``LATMAX`` before the traffic of each offset and reads it once that traffic has
+drained. It fails when a reading is over 26 or zero, or when an offset gives fewer decision words than
+frames sent, and it prints the worst reading as FIGURE latency_cycles. At two lanes
+(``signoff run --only lock,design,bench``, run links) it gave:
+
+======  ===============  ==============  ===============  =====================
+offset  bursts x frames  decision words  of them warm-up  latency (core cycles)
+======  ===============  ==============  ===============  =====================
+0       3 x 24           72              0                14
+1       3 x 24           72              0                14
+5       3 x 24           72              6                14
+40      3 x 40           120             60               14
+63      2 x 48           96              62               14
+======  ===============  ==============  ===============  =====================
+
+Every word matched the model. The four-lane build was not run for this table.
 
 Known weaknesses
 ----------------

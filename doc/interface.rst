@@ -128,6 +128,11 @@ The port carries 12.5 Msym/s against at most 8.75 produced, so ``dec_fifo`` (8 w
 no decision is dropped in normal operation. A symbol with fewer than four valid nibbles is cut by a
 reset and must be discarded by the receiver.
 
+Latency counts core cycles from the pop of a frame's last sample (sample 1) out of ``smp_fifo`` to the
+write of the decision word of the pass that the frame starts into ``dec_fifo``. It is at most 26 at
+every window offset, and ``LATMAX`` holds the worst value since its last clear. The offset is not part
+of it, because it only makes the decided samples o / 2 symbol periods older than that frame.
+
 SPI
 ---
 

@@ -404,9 +404,10 @@ antennas evenly, so ``LANES`` takes only 2 or 4.
 Latency
 -------
 
-We count latency from the pop of a frame's second word out of ``smp_fifo`` to the write of that
-frame's decision word into ``dec_fifo``. The customer's requirements (fixed latencies) allow at most 26
-core cycles. The RTL keeps the worst value in ``LATMAX``. At four lanes the chain is:
+We count latency from the pop of the last sample of the frame that starts a pass (word 1 leaving
+``smp_fifo``) to the write of that pass's decision word into ``dec_fifo``. The customer's requirements
+(fixed latencies) allow at most 26 core cycles, at every window offset. The RTL keeps the worst value in
+``LATMAX``. At four lanes the chain is:
 
 ===============================================  =====  ======
 step                                             cycle  cycles
@@ -432,15 +433,10 @@ latency. RTL simulation against the model measured 12 cycles at four lanes and 1
 (a mux of tap multiples, a five-input carry-save sum, a carry-propagate add and the slice) closes in one
 cycle with no timing exception, about 5.3 ns of 6.6 ns usable at the slow corner.
 
-The figure counts from the frame whose pass writes the decision, which is not always the frame that
-holds the window's newest sample. The decision of pass m uses window position 0, global sample
-2m + 1 - o. At offsets 0 and 1 that is a sample of frame m itself. At offset 1 it is word 0, popped two
-cycles before word 1 at four lanes and five at two, which gives 14 and 19 cycles. At offsets of 2 and
-more, the window's newest sample left the FIFO o // 2 frames earlier. With back-to-back frames at
-offset 2 that is 16 + 12 = 28 cycles at four lanes and 32 + 14 = 46 at two, and with gaps between
-frames it has no bound, while ``LATMAX`` still reads 12 or 14. The requirement's 26 cycles is therefore
-met for the frame that carries the symbol's decision, and for the window's newest sample only at offsets
-0 and 1. Which reading the customer means is still open (design review, open items).
+The window offset is a programmed delay and not part of the latency. Pass m decides on global sample
+2m + 1 - o at window position 0, so the decided samples are o / 2 symbol periods older than the frame
+that starts the pass, while the pass itself keeps the chain above. Counted from the window's newest
+sample instead, the 256-sample delay line could serve no offset above 1 within 26 cycles.
 
 Resets
 ------

@@ -36,6 +36,9 @@ OP_SEGCOUNT = 0x14
 OP_WINDOW = 0x15
 OP_LABEL = 0x16
 OP_SMP_HOLD = 0x17
+OP_LATENCY_CLEAR = 0x18
+OP_LATENCY = 0x19
+OP_LATENCY_FIGURE = 0x1A
 
 # REGISTERS
 R_ID, R_CTRL, R_OFFSET, R_STATUS, R_IRQ_EN = 0x00, 0x01, 0x02, 0x03, 0x04
@@ -184,6 +187,10 @@ class Script:
     def window(self, start):
         """Prints the time as FIGURE window_start_ns or window_end_ns, for the power window."""
         self.add(OP_WINDOW, [(0, 1, int(start))])
+
+    def latency(self, offset, least):
+        """LATMAX read for the traffic at one window offset, with at least `least` decision words since the clear."""
+        self.add(OP_LATENCY, [(0, 6, offset), (32, 16, least)])
 
     def mark(self, text_id):
         self.add(OP_MARK, [(0, 16, text_id)])
@@ -447,7 +454,7 @@ def run_workload():
     # lanes a frame arrives in less than half a pass, so the passes follow back to back from the first.
     head_start = 2 if LANES == 4 else 1
     s.add(OP_FIGURE, [(0, 32, first_index + head_start), (32, 32, first_index + SATURATED - 1)])
-    s.add(OP_LATMAX, [])
+    s.latency(0, s.frame_count)
     s.spi_wr(R_LATMAX, 0)
     s.spi_rd(R_LATMAX, 0)
     s.add(OP_SYMCNT, [])
@@ -787,18 +794,23 @@ def run_links():
     s = Script("links", 106)
     sources = [Source(s, 0, 1100, main_tap=1), Source(s, 10, 1110, main_tap=0), Source(s, 15, 1115, main_tap=1)]
     prologue(s, sources, offset=0)
-    # each offset also runs with its own step sizes, and one with LMS off
+    # Each offset also runs with its own step sizes, and one with LMS off. Offset 63 is the largest that
+    # OFFSET holds. The latency is read for each offset's traffic alone.
     schedule = [(0, [0, 1, 2], 24, ctrl_word()),
                 (1, [2, 0, 1], 24, ctrl_word(mu_ff=5, mu_fb=6)),
                 (5, [1, 2, 0], 24, ctrl_word(lms=0, mu_ff=9, mu_fb=7)),
-                (40, [0, 2, 1], 40, ctrl_word(mu_ff=4, mu_fb=5))]
+                (40, [0, 2, 1], 40, ctrl_word(mu_ff=4, mu_fb=5)),
+                (63, [1, 0], 48, ctrl_word())]
     for offset, order, length, ctrl in schedule:
         s.set_registers(offset=offset, ctrl=ctrl)
         s.spi_rd(R_OFFSET, offset)
         s.spi_rd(R_CTRL, ctrl)
+        s.add(OP_LATENCY_CLEAR, [])
         for number, which in enumerate(order):
             burst(s, sources[which], length, paced=True, restart=(number == 0))
         s.seg_end()
+        s.latency(offset, len(order) * length)
+    s.add(OP_LATENCY_FIGURE, [])
     s.add(OP_SYMCNT, [])
     for source in sources:
         words = all_words(source.link)

@@ -26,6 +26,9 @@ module dfe_tb;
   localparam logic [7:0] OP_WINDOW = 8'h15;
   localparam logic [7:0] OP_LABEL = 8'h16;
   localparam logic [7:0] OP_SMP_HOLD = 8'h17;
+  localparam logic [7:0] OP_LATENCY_CLEAR = 8'h18;
+  localparam logic [7:0] OP_LATENCY = 8'h19;
+  localparam logic [7:0] OP_LATENCY_FIGURE = 8'h1A;
 
   localparam int SCRIPT_WORDS  = 16384;
   localparam int MAX_VARIANTS  = 64;
@@ -52,6 +55,8 @@ module dfe_tb;
   localparam logic [4:0] IR_SCAN    = 5'b01000;
   localparam logic [4:0] IR_BYPASS  = 5'b11111;
   localparam logic [31:0] IDCODE    = 32'h1D5E10FB;
+
+  localparam int LATENCY_MAX = 26;        // core cycles, pop of a frame's last sample to its pass's decisions
 
   localparam real SMP_PERIOD_NS = 20.0;
   localparam real TCK_PERIOD_NS = 100.0;
@@ -1209,6 +1214,31 @@ module dfe_tb;
     $display("%0.1f us: SPI frames against the release of rst_n checked", $realtime / 1000.0);
   endtask
 
+  // LATENCY BY WINDOW OFFSET
+  // LATMAX counts from the pop of a frame's last sample to the write of its pass's decision word. It is
+  // cleared ahead of each offset's traffic, so the value read afterwards comes from that offset alone.
+  int latency_from = 0;
+  int latency_worst = 0;
+  int latency_offsets = 0;
+
+  task automatic latency_check(input int offset, input int least);
+    logic [15:0] data;
+    int words;
+    words = decisions - latency_from;
+    spi_read(R_LATMAX, data);
+    $display("latency at window offset %0d: %0d core cycles over %0d decision words", offset, data[5:0], words);
+    if (words == 0 || words < least)
+      fail($sformatf("window offset %0d gave %0d decision words, expected at least %0d", offset, words,
+                     least > 0 ? least : 1));
+    if (data[5:0] == 0)
+      fail($sformatf("LATMAX is 0 after the traffic at window offset %0d, so the latency was not measured", offset));
+    if (int'(data[5:0]) > LATENCY_MAX)
+      fail($sformatf("latency %0d core cycles at window offset %0d is over %0d", data[5:0], offset, LATENCY_MAX));
+    if (int'(data[5:0]) > latency_worst)
+      latency_worst = int'(data[5:0]);
+    latency_offsets++;
+  endtask
+
   // SCRIPT PLAYER
   logic [1:0] sweep_seen = 2'b00;
 
@@ -1315,10 +1345,26 @@ module dfe_tb;
         OP_LATMAX: begin
           spi_read(R_LATMAX, data);
           $display("FIGURE latency_cycles %0d", data[5:0]);
-          if (data[5:0] > 26)
-            fail($sformatf("LATMAX %0d is over 26", data[5:0]));
+          if (int'(data[5:0]) > LATENCY_MAX)
+            fail($sformatf("LATMAX %0d is over %0d", data[5:0], LATENCY_MAX));
           if (data[5:0] == 0)
             fail("LATMAX is 0 after traffic, so the latency was not measured");
+        end
+        OP_LATENCY_CLEAR: begin
+          spi_write(R_LATMAX, 16'h0000);
+          spi_read(R_LATMAX, data);
+          if (data[5:0] != 0)
+            fail($sformatf("LATMAX reads %0d after a clear with no traffic", data[5:0]));
+          latency_from = decisions;
+        end
+        OP_LATENCY: begin
+          latency_check(int'(line[5:0]), int'(line[47:32]));
+        end
+        OP_LATENCY_FIGURE: begin
+          if (latency_offsets == 0)
+            fail("no window offset had its latency measured");
+          $display("latency over %0d window offsets: worst %0d core cycles", latency_offsets, latency_worst);
+          $display("FIGURE latency_cycles %0d", latency_worst);
         end
         OP_IRQ: begin
           if (line[1]) begin

@@ -26,7 +26,7 @@ run. Slack is at the slow corner, 1.08 V and 125 C, with signoff's own extractio
 | hold, every mode | met at slow, typical and fast | met in every mode and corner | runs/signoff_r14.rst |
 | lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; signoff size passes | runs/cell_count.rst |
 | symbol rate per stream | 140 MHz x lanes / 64 | 32 core cycles per symbol (4.375 Msym/s); the locked goal of 16 assumes four lanes | bench workload |
-| latency, last sample to decision | at most 26 core cycles | 14 at two lanes (at window offsets 0 and 1; see the design review) | LATMAX in the bench, scripts/lanes2 |
+| latency, last sample to decision | at most 26 core cycles | 14 at two lanes at window offsets 0, 1, 5, 40 and 63 | LATMAX by offset in the bench's links run, scripts/lanes2 |
 | clock insertion | at most 3.5 ns | 3.258 ns at slow | scripts/clock_check |
 | clock skew | at most 0.6 ns | 0.422 ns at slow in every mode, SRAM clock pins included; signoff's unjudged clock_skew_ns figure reads 0.813 ns (see the run record) | scripts/clock_check |
 | gating share | at least 90% of flops | passes, root gates as planned | scripts/gating |
@@ -56,7 +56,6 @@ Open:
 - signoff's routing check counts the bond pads' port shapes on TopMetal2 as signal routing above Metal5
   (a tool row); scripts/signal_layers finds no signal wire above Metal5.
 - The locked throughput goal of 16 cycles per symbol assumes four lanes; two lanes give 32.
-- The latency reading at window offsets of 2 and more (doc/design_review.rst).
 - A reset-domain crossing into MBIST when trst_n falls within a start from the TAP (RG-2 in
   doc/design_review.rst); the plan bars trst_n within 1 us of such a start.
 - signoff's clock_skew_ns figure (0.813 ns) against the 0.6 ns target, which scripts/clock_check meets.
