@@ -47,13 +47,21 @@ check-floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$(BUILD)/4_place.odb CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl
 picture: $(BUILD)/4_place.png
 
-# The check must fail on a placed database with one SRAM turned R180.
-test-check-floorplan: $(BUILD)/4_place.odb
+# The check must fail on a placed database with one SRAM turned R180, and on a floorplan whose core and
+# die are 60 um wider (starting utilization and die goal).
+test-check-floorplan: $(BUILD)/4_1_global.odb
 	$(OPENROAD) tests/cases/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
-	@if CHECK_DB=$(BUILD)/rotated_macro.odb CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_rotated.log 2>&1; then \
+	@if CHECK_DB=$(BUILD)/rotated_macro.odb CHECK_LEGAL=0 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_rotated.log 2>&1; then \
 	    echo "floorplan check passed a rotated macro"; exit 1; fi
 	@grep -E "^FAIL .*orientation R180|FLOORPLAN CHECK" $(BUILD)/logs/check_rotated.log
 	@grep -q "^FAIL .*orientation R180" $(BUILD)/logs/check_rotated.log
+	$(OPENROAD) tests/cases/wide_core.tcl > $(BUILD)/logs/wide_core.log 2>&1
+	@if CHECK_DB=$(BUILD)/4_1_global.odb CHECK_FLOORPLAN_DB=$(BUILD)/wide_core.odb CHECK_LEGAL=0 \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_wide_core.log 2>&1; then \
+	    echo "floorplan check passed a wide core"; exit 1; fi
+	@grep -E "^FAIL (starting utilization|die area)|FLOORPLAN CHECK" $(BUILD)/logs/check_wide_core.log
+	@grep -q "^FAIL starting utilization" $(BUILD)/logs/check_wide_core.log
+	@grep -q "^FAIL die area" $(BUILD)/logs/check_wide_core.log
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never on dates alone: each stamp holds the

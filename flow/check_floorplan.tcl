@@ -28,7 +28,30 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# The core is sized at 53% or by the macro rows, whichever is larger; repair may add a few points.
+# Starting utilization is read at the floorplan stage, before repair and the tree add cells. Rounding
+# the side up to whole sites and rows may take it below the target by that much and no more.
+set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build_dir/2_2_floorplan.odb"}]
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan_path
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_die [$floorplan_block getDieArea]
+set die_area [expr {[um [$floorplan_die dx]] * [um [$floorplan_die dy]]}]
+set started 0.0
+foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE BLOCK} || [string match CORE_* [$master getType]]} {
+        set started [expr {$started + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set floorplan_core [$floorplan_block getCoreArea]
+set starting [expr {$started / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
+set ideal_side [expr {sqrt($started / $core_utilization) / $dbu}]
+set rounded [expr {$core_utilization * $ideal_side * $ideal_side / (($ideal_side + $site_width) * ($ideal_side + $row_height))}]
+item [expr {$starting >= $rounded - 1e-6}] \
+    [format "starting utilization %.2f%% at the floorplan stage against %.0f%% (at least %.2f%% after rounding to sites and rows)" \
+        [expr {100 * $starting}] [expr {100 * $core_utilization}] [expr {100 * $rounded}]]
+odb::dbDatabase_destroy $floorplan_db
+
 set summary [cell_summary]
 set used 0.0
 foreach kind [dict keys $summary] {
@@ -37,46 +60,19 @@ foreach kind [dict keys $summary] {
     }
 }
 set utilization [expr {$used / [core_area_um2]}]
-set widest 0.0
-set row_widths [dict create]
-foreach inst $macros {
-    dict lappend row_widths [[$inst getBBox] yMin] [um [[$inst getBBox] getDX]]
-}
-dict for {y widths} $row_widths {
-    set widest [expr {max($widest, [tcl::mathop::+ {*}$widths])}]
-}
-set row_bound [expr {$widest + $macro_gap}]
-set core_side [um [$core dx]]
-set rows_bind [expr {$core_side <= $row_bound + 2 * $site_width + 0.01 && $utilization < $core_utilization}]
 item [expr {$utilization <= $core_utilization + $utilization_margin}] \
-    [format "utilization %.1f%% against the %.0f%% target (at most %.0f%% after repair)" \
-        [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * ($core_utilization + $utilization_margin)}]]
-item [expr {$utilization >= $core_utilization - 0.01 || $rows_bind}] \
-    [format "core side %.1f um: %s" $core_side \
-        [expr {$rows_bind ? "set by the macro rows ($row_bound um with their gaps)" : "set by utilization"}]]
-# North-south wiring: every row between the two channels leaves at least one gap of macro_gap
-dict for {y widths} $row_widths {
-    set spans {}
-    set on_edge 0
-    foreach inst $macros {
-        if {[[$inst getBBox] yMin] == $y} {
-            set on_edge [expr {$on_edge || $y < [$core yMin] + $row_height * $dbu || [[$inst getBBox] yMax] > [$core yMax] - $row_height * $dbu}]
-            lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-        }
-    }
-    if {$on_edge} {
-        continue
-    }
-    set edge [$core xMin]
-    set widest_gap 0.0
-    foreach span [lsort -integer -index 0 $spans] {
-        set widest_gap [expr {max($widest_gap, [um [expr {[lindex $span 0] - $edge}]])}]
-        set edge [lindex $span 1]
-    }
-    set widest_gap [expr {max($widest_gap, [um [expr {[$core xMax] - $edge}]])}]
-    item [expr {$widest_gap >= $macro_gap - 0.01}] \
-        [format "macro row at y %.1f um leaves a wiring gap of %.1f um (at least %.0f um)" [um $y] $widest_gap $macro_gap]
+    [format "utilization %.1f%% now (at most %.0f%% after repair)" \
+        [expr {100 * $utilization}] [expr {100 * ($core_utilization + $utilization_margin)}]]
+
+# DIE
+# The die goal is the specification's, read from its limits file; the die is set at the floorplan stage.
+set limits [open signoff/dfe_chip.limits.toml]
+set text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $text -> die_goal]} {
+    error "no die_area_um2 goal in signoff/dfe_chip.limits.toml"
 }
+item [expr {$die_area <= $die_goal}] [format "die area %.0f um2 against the goal of at most %.0f um2" $die_area $die_goal]
 item [expr {abs([$die dx] - [$die dy]) == 0}] [format "die %.1f x %.1f um is square" [um [$die dx]] [um [$die dy]]]
 
 # MACROS
@@ -86,7 +82,8 @@ foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
     set orient [$inst getOrient]
-    item [expr {$orient in {R0 MX}}] "$name orientation $orient is R0 or MX"
+    set allowed [expr {[$box getDX] > [$box getDY] ? {R0 MX} : {R90 MXR90}}]
+    item [expr {$orient in $allowed}] "$name orientation $orient is one of $allowed for its shape"
     item [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
     item [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
         "$name lies inside the core"
@@ -99,30 +96,39 @@ foreach inst $macros {
     }
 
     # Pins face their logic: the strip just beyond the pin edge is in the core and under no macro.
+    set pin_x {}
     set pin_y {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
             continue
         }
         set pbox [$iterm getBBox]
+        lappend pin_x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
         lappend pin_y [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
     }
     if {[llength $pin_y] == 0} {
         item 0 "$name has connected signal pins"
         continue
     }
-    set pin_mean [expr {[tcl::mathop::+ {*}$pin_y] / double([llength $pin_y])}]
-    set facing [expr {$pin_mean < ([$box yMin] + [$box yMax]) / 2 ? "south" : "north"}]
-    set probe_y [expr {$facing eq "south" ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    set mean_x [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]) - ([$box xMin] + [$box xMax]) / 2.0}]
+    set mean_y [expr {[tcl::mathop::+ {*}$pin_y] / double([llength $pin_y]) - ([$box yMin] + [$box yMax]) / 2.0}]
     set probe_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set open [expr {$probe_y > [$core yMin] && $probe_y < [$core yMax]}]
+    set probe_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($mean_x) / [$box getDX] > abs($mean_y) / [$box getDY]} {
+        set facing [expr {$mean_x < 0 ? "west" : "east"}]
+        set probe_x [expr {$facing eq "west" ? [$box xMin] - $halo : [$box xMax] + $halo}]
+    } else {
+        set facing [expr {$mean_y < 0 ? "south" : "north"}]
+        set probe_y [expr {$facing eq "south" ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    }
+    set open [expr {$probe_x > [$core xMin] && $probe_x < [$core xMax] && $probe_y > [$core yMin] && $probe_y < [$core yMax]}]
     foreach other $macros {
         set obox [$other getBBox]
         if {$other ne $inst && $probe_x > [$obox xMin] && $probe_x < [$obox xMax] && $probe_y >= [$obox yMin] && $probe_y <= [$obox yMax]} {
             set open 0
         }
     }
-    item $open "$name pins face $facing into a logic channel"
+    item $open "$name pins face $facing into logic"
 }
 
 # Keep-outs: no row within a macro's halo, and once legalized no standard cell there

@@ -77,8 +77,6 @@ set utilization_margin 0.05       ;# repair and the tree may add this much befor
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set macro_gap 280.0               ;# north-south wiring gap at the centre of the middle rows
-set channel_min 150.0             ;# least height of the north and south logic channels
 set core_margin 50.0              ;# core edge to the pad ring: power ring and pad escapes
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -100,9 +98,9 @@ set io_filler_cells {
 
 # Ring order: north and south run west to east, east and west run south to north.
 # Supply entries name the pad master; the pad script hands them out in instance-name order.
-# Signal pads sit where their nets reach the logic channels without crossing a macro row: at the
-# ends of the north and south rows, and off the middle rows on the east and west sides. Supply
-# pads fill the slots in front of the macros.
+# Signal pads on the north and south sides sit at the ends of the macro rows, so their nets reach the
+# logic without crossing a macro; supply pads fill the slots in front of the rows. The east and west
+# signal nets cross a macro column on Metal5.
 set pads_north {
     tck tms tdi trst_n IOVDD VDD VSS IOVSS VDD tdo rst_n core_clk irq
 }
@@ -124,21 +122,25 @@ array set supply_pad_master {
 
 # MACROS
 # Each macro is found by master and by a pattern on its instance path; pins lie on the
-# south edge in R0, so MX turns them north.
-# At two lanes, lane l owns u_wff[l] and u_wff[l + 2]: each lane's pair shares a row, so that the
-# lane sits in one channel and only its samples, sums and error signs cross the middle rows.
+# south edge in R0, so MX turns them north, R90 east and MXR90 west.
+# At two lanes, lane l owns u_wff[l] and u_wff[l + 2], so each lane's pair shares a row on the north
+# or south core edge. The feedback and delay-line macros stand in columns on the west and east
+# core edges with their pins facing the centre, so the logic between the rows is one region.
 set macro_rows {
     north  {wff 0 wff 2}
-    middle {wfb 0 wfb 1}
-    lower  {dly lo dly hi}
     south  {wff 1 wff 3}
 }
+set macro_columns {
+    west {wfb 0 dly lo}
+    east {wfb 1 dly hi}
+}
 set macro_orient(north) R0
-set macro_orient(middle) MX
-set macro_orient(lower) R0
 set macro_orient(south) MX
+set macro_orient(west) R90
+set macro_orient(east) MXR90
+set column_spacing 2.0            ;# SRAM edge shapes broke Metal2 and Metal4 spacing when abutted
+set column_clearance 20.0         ;# least gap between a column and a row, for the row's pins at its ends
 set macro_halo 10.0
-set north_share 0.55              ;# of the channel height: lanes 0 and 1 share the north with fbf, slicer, seq and the periphery
 set macro_match(wff) {wff}
 set macro_match(wfb) {wfb}
 set sram_for(wff) RM_IHPSG13_2P_256x32_c2_bm_bist

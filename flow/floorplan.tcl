@@ -13,7 +13,7 @@ foreach kind {buffer tie gate flop latch logic} {
 }
 set macro_area [lindex [dict get $summary macro] 1]
 
-# Macro rows: the widest row plus the centre wiring gap, and the stacked rows plus both channels.
+# Macro rows on the north and south edges, and columns between them on the west and east edges.
 proc macro_size {kind index} {
     global sram_for
     set key [expr {[info exists sram_for($kind,$index)] ? "$kind,$index" : $kind}]
@@ -21,8 +21,8 @@ proc macro_size {kind index} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
-set row_width {}
-set stack_height 0.0
+set widest 0.0
+set rows_height 0.0
 foreach {row members} $macro_rows {
     set width 0.0
     set height 0.0
@@ -31,34 +31,45 @@ foreach {row members} $macro_rows {
         set width [expr {$width + $w}]
         set height [expr {max($height, $h)}]
     }
-    dict set row_width $row $width
-    set stack_height [expr {$stack_height + $height}]
+    set widest [expr {max($widest, $width)}]
+    set rows_height [expr {$rows_height + $height}]
 }
-set widest [tcl::mathfunc::max {*}[dict values $row_width]]
+
+# A column is turned, so its macros' widths stack up the core.
+set tallest 0.0
+foreach {column members} $macro_columns {
+    set length [expr {-$column_spacing}]
+    foreach {kind index} $members {
+        lassign [macro_size $kind $index] w h
+        set length [expr {$length + $w + $column_spacing}]
+    }
+    set tallest [expr {max($tallest, $length)}]
+}
 
 # CORE SIDE
 set side_utilization [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set side_rows [expr {$widest + $macro_gap + $site_width}]   ;# one site for the east macro's snap to the site grid
-set side_stack [expr {$stack_height + 2 * $channel_min + 2 * $macro_halo}]
+set side_rows [expr {$widest + $site_width}]   ;# one site for the east macro's snap to the site grid
+set side_columns [expr {$tallest + $rows_height + 2 * $column_clearance + 2 * $row_height}]
 set side $side_utilization
 set binding "53% utilization"
 if {$side_rows > $side} {
     set side $side_rows
-    set binding "macro row width with its wiring gaps"
+    set binding "macro row width"
 }
-if {$side_stack > $side} {
-    set side $side_stack
-    set binding "macro stack height with its channels"
+if {$side_columns > $side} {
+    set side $side_columns
+    set binding "macro column height with its clearances"
 }
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "FLOORPLAN side for %.0f%% utilization %.1f um" [expr {100 * $core_utilization}] $side_utilization]
-puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um, centre gap %.0f um)" $side_rows $widest $macro_gap]
-puts [format "FLOORPLAN side for the macro stack %.1f um" $side_stack]
+puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um)" $side_rows $widest]
+puts [format "FLOORPLAN side for the macro columns %.1f um (tallest column %.2f um, rows %.2f um)" $side_columns $tallest $rows_height]
 puts "FLOORPLAN binding bound: $binding"
 
-# Width in sites and height in rows, both at least the side; the die is square around them.
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+# Width in sites and height in rows, each the nearest to the side; the die is square around them.
+# Rounding up by a whole row would push the die over its goal by a few um.
+set core_width [expr {round($side / $site_width) * $site_width}]
+set core_height [expr {round($side / $row_height) * $row_height}]
 set inset [expr {$core_margin + $pad_depth + $bondpad_size + $sealring_offset}]
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
 set core_x [expr {round(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]

@@ -54,14 +54,23 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
-# SRAM GRID
-# The SRAMs' supply pins run north to south on Metal4; Metal5 straps cross them and rise to TopMetal1.
-define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+# SRAM GRIDS
+# The SRAMs' supply pins run across their short side on Metal4. In the rows, Metal5 straps cross them
+# and rise to TopMetal1; in the turned columns they run east to west, so TopMetal1 straps cross them.
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram_row_grid -macro -cells $sram_masters -orient {R0 MX} \
+    -voltage_domains CORE -halo $halo -grid_over_boundary
+add_pdn_stripe -grid sram_row_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
     -offset [expr {$macro_strap_pitch / 4}]
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram_row_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_row_grid -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name sram_column_grid -macro -cells $sram_masters -orient {R90 MXR90} \
+    -voltage_domains CORE -halo $halo -grid_over_boundary
+add_pdn_stripe -grid sram_column_grid -layer TopMetal1 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid sram_column_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram_column_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
 

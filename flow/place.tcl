@@ -109,8 +109,19 @@ if {$step eq "global"} {
     repair_design
     hold_test_mode
 
-    # Setup repair by sizing and buffering only; hold waits for the clock tree.
+    # Setup repair by sizing and buffering only; hold waits for the clock tree. Removing a repair buffer
+    # disconnects its supply pins, which the pad script left dont_touch.
+    set supply_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+            lappend supply_nets $net
+            $net setDoNotTouch 0
+        }
+    }
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    foreach net $supply_nets {
+        $net setDoNotTouch 1
+    }
 
     # DETAILED PLACEMENT
     detailed_placement

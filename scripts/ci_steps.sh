@@ -37,6 +37,7 @@ step function signoff_step build/ci/function.log --only lock,design,bench,mutant
 step coverage make coverage test-coverage
 step check-tests make test-check-power test-check-ir test-check-tm2 test-check-signal-layers
 step placement make ci-place THREADS=4
+step floorplan-tests make test-check-floorplan THREADS=4
 step scan-enable make test-check-scan-enable
 step early signoff_step build/ci/early.log --early build/dfe_chip/4_1_global.odb -j "$threads" --out build/signoff/ci_early
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_stage $build_dir/4_place.odb
+load_stage $build_dir/4_1_global.odb
 set block [ord::get_db_block]
 
 # Turn the first SRAM half round in place, so its pins face the core edge.
