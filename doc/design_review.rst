@@ -77,12 +77,12 @@ case  failing case                                 status and fix               
 Status
 ------
 
-At the commit of this text every bench run passes at two lanes in ``signoff run --only
-lock,design,bench,mutants`` (workload, idle, quarter, resets, spi_weights, links, framing, jtag,
-mbist), and ``scripts/lanes2`` passes with 14 cycles of latency. The floorplan check passes on the
-placed database (DR-11: the 53% bound binds at a core of 1621 um). Still open: DR-09 waits for the
-clock script on a routed tree (run R06 on placement parasitics gave 0.285 ns of skew and at most
-0.224 ns of SRAM clock advance against 0.3 ns), and DR-10 and DR-12 wait for sign-off timing on the routed database.
+Every bench run passes at two lanes in ``signoff run --only lock,design,bench,mutants`` (workload,
+idle, quarter, resets, spi_weights, links, framing, jtag, mbist), and ``scripts/lanes2`` passes with 14
+cycles of latency. DR-09, DR-10 and DR-12 were settled by the whole signoff run of R15 (setup and hold met
+in every mode and corner) and by ``scripts/clock_check`` on its final layout (insertion 3.258 ns, skew
+0.422 ns, SRAM clock pins included). The floorplan check holds the 53% starting utilization and the die
+goal (F2 and later runs).
 
 Review of the plan changes
 --------------------------
@@ -316,6 +316,48 @@ The reader found no fault in the reset values of the new flops, in a stopped ``c
 reset (the ``spi_cs_n`` synchroniser is flushed by the first two edges after the release), in ``trst_n``
 during a run, or in the test-mode bypass of ``u_rst_sync_tap`` while ``trst_n`` is held high. The bench
 checks these rules in the mbist and resets runs (hooks 8 and 9); both fail on the RTL before the fix.
+
+Review of the 53% floorplan
+---------------------------
+
+The change to the SRAM columns (see the plan's floorplan, run F2 in runs/floorplan_53.rst) was reviewed
+before its first full run by a reader who had only the requirements and the change. Each case was worked
+from the kit's LEF and Liberty figures and the rule deck, and no flow was run for it. The disposition
+gives what runs have shown since.
+
+=====  ========  ===========================================  ===========================================
+case   severity  failing case                                 disposition
+=====  ========  ===========================================  ===========================================
+FC-1   high      ``core_clk`` must enter at a row end, and    Measured: F2's tree reached 3.280 ns at
+                 the register beside ``u_wff[3]`` is 2,958    slow after balancing and 3.304 ns after
+                 um from the north-east pad. At 0.10 to 0.15  global routing, under 3.5 ns.
+                 ns per 100 um of wire, with pad and root     scripts/clock_check holds it at every
+                 gate, the insertion comes to 3.4 to 5.0 ns   corner and mode on the final layout.
+                 against 3.5 ns. The earlier floorplan
+                 shares it.
+FC-2   low       Only four pad slots lie beyond each row      None. The pad ring is the one of R10 to
+                 end, so one of the nine south sample pads    R15, whose sample-port budgets signoff met,
+                 faces a row and its net runs through the     and signoff's port checks judge them again.
+                 ring margin to the south-west logic.
+FC-3   low       MBIST reaches SRAMs up to 1,378 um from the  None in the design. MBIST registers every
+                 centre. A compare on the raw SRAM outputs    SRAM output bit (lo_q, hi_q, dp_q) and
+                 would need 7.1 to 7.9 ns of the 7.14 ns      compares a cycle later, so only the wire
+                 period.                                      from a macro to its own registers is in the
+                                                              access cycle, and the placer puts those
+                                                              registers by their macro. Signoff's setup
+                                                              check judges it on R16.
+FC-4   check     A turned SRAM's Metal2 pins stand on a       The pin pitch is 0.51 um or more, above the
+                 vertical edge under Metal1 and Metal3        Metal3 pitch of 0.42 um. The first detailed
+                 obstructions, so each pin is reached by a    route of the columns (run R16) must end
+                 horizontal Metal2 stub, against Metal2's     with no violation to confirm it.
+                 direction.
+=====  ========  ===========================================  ===========================================
+
+The reader found no fault in the core and die arithmetic (53.01%, 5,616,900 um2), the column clearances
+(27 and 117 um), the orientations (the SRAM LEF allows all, and the rule deck has no orientation rule), the
+pad nets over the columns on Metal5, the SRAM read path, the cross-die paths of the delay line and the
+lanes, and the turned SRAMs' supply (under 2 mV of drop through the TopMetal1 straps at 1.25 times
+full load).
 
 Latency reading (CR-1)
 ----------------------

@@ -516,10 +516,9 @@ and ``sp_reset`` together drain both FIFOs and may be released in either order. 
 Floorplan
 ---------
 
-The core is sized from two bounds, and the floorplan script computes both and reports which binds.
-The first is the side at 53% utilization (cells and macros over the core area). The second is the side
-that the macro rows need. All figures below rest on the instance estimate until the first synthesis
-gives the real cell area.
+The core is sized at the specification's 53% starting utilization, cells and macros over the core area
+at the floorplan stage. The floorplan script also computes the sides that the macro rows and columns
+need and reports which of the three binds.
 
 ======================================  ==================  ==================
 item                                    size (um)           area (um2)
@@ -532,45 +531,47 @@ standard cells (31,000 at 16 to 18)                         496,000 to 558,000
 hold repair on SRAM inputs                                  18,000
 ======================================  ==================  ==================
 
-The 53% side is sqrt((cells + macros) / 0.53), which gives 1,512 to 1,550 um. The widest macro rows are
-two 2P macros, 1,405.66 um, and the rows between the two channels must leave one north-south wiring gap
-of 280 um, so that bound is 1,686 um with one site for snapping. The rows stack to 3 x 136.97 + 118.78 = 529.69 um,
-which leaves about 1,000 um of height for the two channels, so the height does not bind. In the two-lane
-build the 53% side is 1,629 um, so the gap binds: the core is 1,686 x 1,690 um and the die 2,430 um
-square (run R10). A gap of 223 um, the spare width of a 53% core, overflowed in global routing (R08, R09).
+With the synthesized netlist and its scan flops (709,396 um2 of cells) the 53% side is 1,629.5 um.
+The script rounds it to the nearest whole site and row, 3,395 sites and 431 rows, so the core is
+1,629.60 x 1,629.18 um at 53.0%. The widest macro row is two 2P macros, 1,405.66 um. A column holds one 2P
+and the 256x48 macro turned, 702.83 + 2 + 596.48 = 1,301.31 um, and with the two rows (2 x 136.97 um),
+20 um of clearance at each end and a row of rounding at each, it needs 1,622.8 um. Neither binds.
 
-The die follows from the core side. Each side adds a 55 um margin for the core ring (two TopMetal rails
-of 10 um with the 5 um spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um
-bond pad and the seal ring offset. At a 1,526 um core the die is 2,276 um square. Thirteen 80 um pads
-and two 180 um corners need 1,400 um per side, so the pad ring does not bind.
+The die adds 370 um a side: a 50 um margin for the core ring (two TopMetal rails of 10 um with the 5 um
+spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um bond pad and the seal-ring
+offset. The die is 2,370 um square (5,616,900 um2, against the goal of at most 5,630,000 um2). Thirteen
+80 um pads and two 180 um corners need 1,400 um a side, so the pad ring does not bind.
 
-Rows from north to south:
+Macros, from north to south:
 
-1. ``u_wff[0]`` and ``u_wff[2]`` abutted at the middle of the north core edge, pins facing south.
-2. North channel: lane 0 under its weight macros, ``fff_sum``, ``fbf``, ``slicer`` and ``seq``, with
-   ``dec_fifo``, ``dec_tx``, ``spi_slave`` and ``regs`` at its east end.
-3. ``u_wfb[0]`` on the west core edge and ``u_wfb[1]`` on the east core edge, pins facing north.
-4. ``u_dly_lo`` under ``u_wfb[0]`` and ``u_dly_hi`` under ``u_wfb[1]``, back to back with row 3, pins
-   facing south.
-5. South channel: lane 1, ``dly_line``, and ``smp_rx`` with ``smp_fifo`` at the south-west corner.
-6. ``u_wff[1]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north.
+1. ``u_wff[0]`` and ``u_wff[2]`` abutted at the middle of the north core edge, pins facing south (R0).
+2. The west column on the west core edge: ``u_wfb[0]`` on top and ``u_dly_lo`` below it, 2 um apart,
+   turned R90 so that their pins face east.
+3. The east column on the east core edge: ``u_wfb[1]`` on top and ``u_dly_hi`` below it, 2 um apart,
+   turned MXR90 so that their pins face west.
+4. ``u_wff[1]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north (MX).
 
-At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so each lane's pair shares a row and the lane
-sits in one channel. With the four-lane order of the rows every lane owned one north and one south
-macro, and its address, write data and read data crossed the middle rows (run R08).
+Each column is centred between the rows. The west column leaves 27 um to each row and the east column
+117 um. The rows overhang the columns by 112 um at each end, and the row pins above and below a column
+escape along that clearance on Metal3 and Metal5.
 
-Every SRAM pin lies on one long edge on Metal2, so every macro is unrotated or mirrored about x. Only
-Metal5 (east to west) routes over the macros, so north-south traffic (samples, lane sums, error signs,
-weight write-back and the memory test buses) passes the gap at the centre of rows 3 and 4, 280 um
-wide, and is registered on both sides. Rows 3 and 4 stand 2 um apart: abutted, the SRAMs' edge shapes
-break Metal2 and Metal4 spacing along the seam. A hard placement blockage keeps cells out of that gap, so all of
-its Metal2 and Metal4 tracks serve the crossing nets. The first plan abutted rows 3 and 4 at the middle
-with gaps at both ends; its global route overflowed at the east gap (run T03), and the change was
-reviewed before it was made (see the design review).
+At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so each lane's pair shares a row. All logic
+lies in one region of about 1,356 x 1,355 um between the rows and columns, with no placement blockage
+and no wiring gap, so the placer puts every unit next to the macros that it reads and writes. In the
+earlier plan the feedback and delay-line macros formed two middle rows with a 280 um gap at the centre.
+Every net between the two channels passed that gap (266 on the R15 placement), the gap set the core at
+1,686 um (51%), and at the 223 um that a 53% core leaves it overflowed in global routing (runs R08, R09
+and F1). Macro turns and pin sides are held by the floorplan check.
 
-Signal pads sit where their nets reach a channel without crossing a macro row: the north and south
-signals at the ends of those rows, the east and west signals off rows 3 and 4. Supply pads take the
-slots in front of the macros. ``mbist`` sits in the centre and the TAP at the north-west pads.
+Every SRAM pin lies on one long edge on Metal2, and the SRAMs obstruct Metal1 to Metal4, so only Metal5
+(east to west) routes over them. The east and west signal pads therefore reach the logic over a column
+on Metal5, about 137 um. A turned SRAM's pins stand on a vertical edge at a pitch of 0.51 um or more, and
+the router reaches them with short Metal2 stubs and Metal3. The macro halo of 10 um keeps rows and cells
+away from every macro, and the 2 um between the macros of a column keeps their edge shapes apart: abutted,
+the SRAMs broke Metal2 and Metal4 spacing (M2.b, M4.a, M4.b) along the whole seam.
+
+Signal pads on the north and south sides sit at the ends of the rows, and supply pads take the slots in
+front of the macros. ``mbist`` sits in the centre and the TAP at the north-west pads.
 
 Clocking
 --------
@@ -647,8 +648,11 @@ idle         clocks running, no frames, SPI quiet                               
 ===========  =================================================================  =====================
 
 A core ring on TopMetal1 and TopMetal2 joins the five VDD and five VSS core pads, which are spread over
-all four sides. TopMetal1 and TopMetal2 straps form the mesh, Metal5 straps cross the SRAMs' Metal4
-supply pins and the rows, and Metal1 follows the rows. No signal or clock runs above Metal5.
+all four sides. TopMetal1 and TopMetal2 straps form the mesh, and Metal1 follows the rows. The SRAMs'
+supply pins run across their short side on Metal4. In the rows, Metal5 straps (2 um at a 20 um pitch)
+cross them and rise to TopMetal1. In the turned columns the pins run east to west, so TopMetal1 straps of
+the same width and pitch cross them with via stacks through Metal5 and join TopMetal2. No signal or clock
+runs above Metal5.
 
 Static drop must stay under 2% per rail at 1.25 times full-load power. Drop is linear in current, so
 the limit at full load is 2% / 1.25 = 1.6% (19.2 mV at 1.20 V). The chip is one level, so the whole
