@@ -1,4 +1,3 @@
-# Nets between the two logic channels, by driving unit and direction, on a placed database.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
