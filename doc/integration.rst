@@ -1,129 +1,422 @@
 Integration notes
 =================
 
-fairywren-dfe sits beside the sector card's radio FPGA. The FPGA sends four antennas of samples on a
-source-synchronous DDR port and takes the decisions back on a 4-bit SDR port with a returned clock. A
-host programs it over SPI, and a JTAG probe reaches its TAP. These notes list what the board must
-provide and what the hand-off contains. Port-level timing and the register map are in the interface
-specification.
+``dfe_chip`` is one flat chip in IHP SG13G2, an equalizer core inside a ring of 52 pads. On the sector
+card it sits beside the radio FPGA, which sends four antennas of samples on a 16-bit DDR port with a
+forwarded 50 MHz clock and takes the decisions back on a 4-bit SDR port with a returned clock. A host
+programs the chip over SPI, and a JTAG probe or a tester reaches its TAP, boundary scan, scan chains and
+memory test. The core runs at 140 MHz from its own clock pad with two multiply-accumulate lanes and
+decides one symbol per stream every 32 core cycles (4.375 Msym/s).
+
+What is seen at each port and register is specified in the interface specification, and the design
+behind it in the specification.
+
+Pads
+----
+
+The die is square with 13 pads on each side, 36 signal pads and 16 supply pads, a corner cell in each
+corner, a seal ring and fill. The pad cells are 80 um wide and 180 um deep, each with a 70 um square
+bond pad between it and the die edge. The die of run R15 is 2430 um square. Because it may still shrink
+(section on sign-off), bond pad positions are taken from the LEF of the released run.
+
+Slots are counted from west to east on the north and south sides and from south to north on the east
+and west sides. Slot 1 of the west side and slot 1 of the south side meet at the south-west corner,
+where ``smp_clk`` enters.
+
+====  ==========  ============  ============  ============
+slot  north       east          south         west
+====  ==========  ============  ============  ============
+1     tck         VSS           smp_data[7]   smp_clk
+2     tms         spi_sclk      smp_data[8]   smp_data[6]
+3     tdi         spi_cs_n      smp_data[9]   smp_data[5]
+4     trst_n      spi_mosi      smp_data[10]  smp_data[4]
+5     IOVDD       spi_miso      smp_data[11]  smp_data[3]
+6     VDD         IOVSS         VDD           VSS
+7     VSS         VDD           VSS           VDD
+8     IOVSS       dec_data[0]   IOVDD         smp_data[2]
+9     VDD         dec_data[1]   VSS           smp_data[1]
+10    tdo         dec_data[2]   smp_data[12]  smp_data[0]
+11    rst_n       dec_data[3]   smp_data[13]  smp_frame
+12    core_clk    dec_valid     smp_data[14]  IOVDD
+13    irq         dec_clk       smp_data[15]  IOVSS
+====  ==========  ============  ============  ============
+
+Each signal pad is the instance ``u_pad_`` followed by its port name (``u_pad_smp_data_7`` for
+``smp_data[7]``).
+
+======================  =====  ===================================================================
+pad cell                count  pads
+======================  =====  ===================================================================
+sg13g2_IOPadIn          27     core_clk, rst_n, tck, tms, tdi, trst_n, smp_clk, smp_frame,
+                               smp_data[15:0], spi_sclk, spi_cs_n, spi_mosi
+sg13g2_IOPadOut16mA     7      irq, dec_clk, dec_valid, dec_data[3:0]
+sg13g2_IOPadTriOut16mA  2      tdo, spi_miso
+sg13g2_IOPadVdd         5      VDD
+sg13g2_IOPadVss         5      VSS
+sg13g2_IOPadIOVdd       3      IOVDD
+sg13g2_IOPadIOVss       3      IOVSS
+======================  =====  ===================================================================
+
+The input pads have no pull resistor, and the board must drive each input, ``trst_n`` included.
+``tdo`` is driven only in Shift-IR and Shift-DR, and ``spi_miso`` only while the SPI slave is selected.
+Where the receiver needs a level outside those times, the board holds the net with a resistor.
+
+Supplies
+--------
+
+============  =====  =========================  =======  ==========  ==========
+supply        pads   instances                  typical  slow        fast
+============  =====  =========================  =======  ==========  ==========
+VDD           5      u_pad_vdd_0 to _4          1.20 V   1.08 V      1.32 V
+VSS           5      u_pad_vss_0 to _4          0 V
+IOVDD         3      u_pad_iovdd_0 to _2        3.3 V    3.0 V       3.6 V
+IOVSS         3      u_pad_iovss_0 to _2        0 V
+============  =====  =========================  =======  ==========  ==========
+
+VDD and VSS supply the core, and IOVDD and IOVSS the pad ring. Each side has at least one VDD and one
+VSS pad, and a core ring on TopMetal1 and TopMetal2 joins all ten. The signal pads switch at the IOVDD
+level.
+
+The static drop inside the die stays under 2% per rail at 1.25 times full-load power. In run R15 it is
+1.189% on VDD and 0.552% on VSS at that power. The package and the board need a separate drop budget on
+top of this.
+
+Power in run R15, on the full-load workload at the typical corner, is 63.7 mW, of which 42.5 mW is
+standard cells, 12.3 mW the SRAMs and 9.0 mW the pads. Idle standard-cell power is 14.4% of full load,
+and with one burst slot in four it is 36.6%.
+
+Board loads and the pad tables
+------------------------------
+
+Each output is timed into a 10 pF board load, and each input is driven by an ``sg13g2_buf_8`` model of
+the board driver. The pads' Liberty tables cover these ranges:
+
+======================  ===========================  =========================  =========================
+pad cell                table range at the pad       pad-pin capacitance        at the board load
+======================  ===========================  =========================  =========================
+sg13g2_IOPadOut16mA     load 1 to 15 pF              none                       10 pF, inside the tables
+sg13g2_IOPadTriOut16mA  load 1 to 10 pF              0.249 pF slow, 0.241 pF    10.25 pF, beyond the
+                                                     typical, 0.235 pF fast     tables
+sg13g2_IOPadIn          input transition 0.12 to     0.22 pF                    inside for a board edge
+                        3.5 ns                                                  of 3.5 ns or less
+======================  ===========================  =========================  =========================
+
+``tdo`` and ``spi_miso`` use tri-state pads. Their pad pins carry the board's 10 pF and the pad's own
+0.25 pF, 10.25 pF in all (10,250 fF at slow and 10,240 fF at typical and fast in run R15), while their
+tables end at 10 pF. Their delay and transition at a 10 pF board load are therefore extrapolated beyond
+the tables. Linear extrapolation from the last two table points adds about 0.04 ns of delay and 0.08 ns
+of transition at the slow corner. No tri-state pad of the kit has longer tables (the TriOut and InOut
+pads at 4, 16 and 30 mA all end at 10 pF), and no choice of pad removes this.
+
+The ``max_capacitance`` of each output pad pin lies below the board load (2.10 pF for the 16 mA output
+pad and 2.22 pF for the tri-state pad at slow). The sign-off configuration holds these pad pins to their
+tables' range instead. A board load above 10 pF must be checked against the port budgets below, and for
+``tdo`` and ``spi_miso`` it lies further outside the tables.
 
 Clocks
 ------
 
-==========  ===========  ================================================================
-clock       frequency    board requirement
-==========  ===========  ================================================================
-core_clk    140 MHz      free running whenever the part is in use, also during rst_n
-smp_clk     50 MHz       forwarded by the FPGA with the sample data, asynchronous to core
-tck         10 MHz max   from the JTAG probe, asynchronous to both
-spi_sclk    10 MHz max   from the host, mode 0, oversampled on core_clk
-==========  ===========  ================================================================
+==========  ==============  ===============  ==================================================
+clock       pin             frequency        board source and relationship
+==========  ==============  ===============  ==================================================
+core_clk    core_clk        140 MHz          the board, asynchronous to every other clock
+smp_clk     smp_clk         50 MHz           forwarded by the FPGA with the samples,
+                                             asynchronous to core_clk and tck
+dec_clk     dec_clk, out    50 MHz           smp_clk returned from the branch that clocks the
+                                             decision port
+tck         tck             at most 10 MHz   JTAG probe or tester, asynchronous to the others
+spi_sclk    spi_sclk        at most 10 MHz   host, oversampled on core_clk and clocking no flop
+scan_clk    core_clk        25 MHz           tester, in the scan modes only, asynchronous to tck
+==========  ==============  ===============  ==================================================
 
-The core takes one frame per 16 core cycles at four lanes, and a back-to-back frame stream (one per
-100 ns) is faster. The FPGA must keep to the rate contract: in every interval of T core cycles it
-sends at most T x 4 / 64 + 6 frames, which allows 48 back-to-back frames from an empty input FIFO.
-It can derive both clocks from one reference and pace bursts by count, or pace with margin against the
-worst ppm difference. A frame sent beyond the contract is dropped whole and reported in STATUS[0] and
-on ``irq``.
+The constraints take every clock with a 50% duty cycle. They allow 0.2 ns of setup uncertainty on
+core_clk and scan_clk, 0.4 ns on smp_clk, dec_clk and tck, and 50 ps of hold uncertainty on all
+clocks. A board clock with more jitter or duty-cycle error must be checked against the port budgets.
+``core_clk`` and ``smp_clk`` run whenever the chip is in use, and both must be running when ``rst_n``
+is released.
+
+The three board clocks are asynchronous to each other. The board may choose their phases freely,
+because the chip synchronizes each functional crossing between them. The one relation that the FPGA
+keeps is the rate contract below.
+
+Port budgets
+------------
+
+Clocked budgets count at the pins from the clock edge at its own pin. The first four rows are the
+specification's, and the two scan rows are the project's budgets for the tester.
+
+=========================  ==============  ===============  =====================================================
+ports                      modes           clock edge       budget at the pins
+=========================  ==============  ===============  =====================================================
+smp_data[15:0], smp_frame  func            smp_clk, both    valid from 4.0 ns after the forwarded edge that
+                                                            launches the beat until the next forwarded edge
+dec_data[3:0], dec_valid   func            dec_clk rising   change no earlier than the dec_clk edge that launches
+                                                            them and are valid 8.0 ns before the next rising edge
+tms, tdi                   all             tck rising       settled 50 ns after the rising edge, sampled on the
+                                                            next rising edge
+tdo                        all             tck falling      launched on a falling edge and valid 50 ns before the
+                                                            next falling edge
+smp_data[3:0] (scan in)    shift, capture  scan_clk rising  settled 10 ns after the edge, held to the next edge
+dec_data[3:0], dec_valid   shift, capture  scan_clk rising  valid 10 ns before the next rising edge
+=========================  ==============  ===============  =====================================================
+
+The FPGA captures the decisions on the next rising edge of ``dec_clk``, so its setup time plus the board
+skew between ``dec_clk`` and the data must fit in 8 ns, and its hold time plus that skew in 0 ns.
+
+The JTAG probe samples TDO on the falling edge of TCK one full period after the falling edge that
+launched it. A probe that samples TDO on the rising edge does not meet the budget.
+
+The SPI, reset and interrupt pins have no clock on the board:
+
+==================  ===========================================================================
+pin                 requirement
+==================  ===========================================================================
+spi_sclk            mode 0 (CPOL 0, CPHA 0), at most 10 MHz, high and low for 50 ns or more
+spi_cs_n            low 50 ns or more before the first rising edge of spi_sclk and after the
+                    last falling edge, high 100 ns or more between frames
+spi_mosi            stable from 15 ns before to 15 ns after each rising edge of spi_sclk
+spi_miso            valid at most 35 ns after a falling edge of spi_sclk, which leaves 15 ns for
+                    the board and the host's setup at 10 MHz
+irq                 level, active high, from a flop and free of glitches
+rst_n, trst_n       asynchronous, active low (section on resets)
+==================  ===========================================================================
+
+A high time of ``spi_cs_n`` under 100 ns lies outside the interface, because a high level that lasts
+one ``core_clk`` period can already end a frame.
 
 Sample source and decision receiver
 -----------------------------------
 
-Besides the rate contract, the FPGA's frame logic must keep two rules that the chip cannot check:
+The FPGA's frame logic keeps three rules that the chip cannot check:
 
-* A started frame is always sent whole, also across a reset of the FPGA's own frame logic. A frame cut
-  short and followed by a gap is taken with the gap's beats, its missing link bits read as 0,
-  with no loss tag and no status bit, so LMS trains on
-  it and the receiver gets one decision word too many.
-* At window offset o, each burst ends with o // 2 padding frames that carry the burst's link and no
-  start marker. Their content is free. Without them the burst's last o // 2 symbols are never decided.
+* Rate. In every interval of T core cycles it sends at most T x 2 / 64 + 6 frames. A back-to-back
+  stream (one frame per 100 ns) is faster than the core, and at most 10 back-to-back frames may follow
+  an empty input FIFO. Deriving both clocks from one reference and pacing bursts by count keeps the
+  contract, and so does pacing with margin for the worst frequency difference. A frame beyond the
+  contract may find the input FIFO full. It is then dropped whole and sets STATUS[0] (overflow), with
+  ``irq`` if enabled, and the next frame taken carries the loss tag.
+* Whole frames. A started frame is always sent whole, also across a reset of the FPGA's own frame
+  logic. A frame cut short and followed by a gap is taken with the gap's beats as its missing bits,
+  with no loss tag and no status bit. LMS then trains on it, and the receiver gets one decision word
+  too many.
+* Padding. At window offset o, each burst ends with o // 2 padding frames that carry the burst's link
+  and no start marker. Their content is free. Without them the burst's last o // 2 symbols are never
+  decided.
 
-The receiver discards the first o // 2 decision words of every burst. They are warm-up words with code
-0 in both streams, and the burst's decisions follow them in order. The host writes ``OFFSET`` between
-bursts, since a new value applies only from the next burst start, and it changes ``mu_ff`` or
-``mu_fb`` only while LMS is off or the equalizer is idle.
+The receiver discards the first o // 2 decision words of every burst. They are warm-up words with code 0
+in both streams (the word is link x 4096), and the burst's decisions follow them in order. It also
+discards a word with fewer than four valid nibbles, which a reset has cut.
 
-Board-level timing
-------------------
-
-* Sample port. Each beat is launched on a forwarded ``smp_clk`` edge, both edges, and must be valid
-  at the pins from 4.0 ns after that edge until the next edge. Frames start on a rising edge and carry
-  the strobe layout of the specification.
-* Decision port. ``dec_data`` and ``dec_valid`` leave on the same edge as ``dec_clk``. The FPGA
-  captures them on the next rising edge of ``dec_clk``. Its setup time plus the board skew between
-  clock and data must fit in 8 ns, and its hold time plus skew in 0 ns.
-* JTAG. The probe drives TMS and TDI so that they settle within 50 ns after TCK's rising edge, and it
-  samples TDO on TCK's falling edge, one full period after the falling edge that launched it. A probe
-  that samples TDO on the rising edge does not meet the budget.
-* SPI. At most 10 MHz, with the frame timing of the interface specification. MISO is valid 35 ns after
-  SCLK falls, so a host sampling on the next rising edge has 15 ns for board delay and setup.
-* Loads. Every output is timed into 10 pF. A heavier load must be checked against the budgets above.
+The host writes ``OFFSET`` between bursts, because a new value applies only from the next burst start.
+It changes ``mu_ff`` or ``mu_fb`` only while LMS is off or the equalizer is idle, because each LMS step
+uses the value in the register in the cycle in which it is computed.
 
 Resets
 ------
 
-==========  ===========================  ================================================================
-reset       minimum length               board requirement
-==========  ===========================  ================================================================
-rst_n       200 ns low                   core_clk and smp_clk should run while it is released; an SPI
-                                         frame in progress at the release is ignored, so the host
-                                         starts a new one 15 ns or more after it
-trst_n      100 ns low                   low at power-up together with rst_n; afterwards it may stay
-                                         high if the probe resets the TAP through TMS
-==========  ===========================  ================================================================
+=========  ==========================  =========================  ==============================================
+reset      source                      minimum length             what it clears
+=========  ==========================  =========================  ==============================================
+rst_n      pad, asserted               200 ns low                 every flop except the TAP's, the TAP's MBIST
+           asynchronously                                         start and the spi_cs_n synchronizer,
+                                                                  including both FIFOs' pointers
+trst_n     pad, asserted               100 ns low                 the TAP (as do 5 TCK cycles with TMS high) and
+           asynchronously                                         the core_clk end of the TAP's MBIST start
+dp_reset   CTRL[2]                     64 core_clk cycles         sequencer, delay-line control, lanes,
+                                                                  feedback filter and slicer
+sp_reset   CTRL[3]                     16 smp_clk cycles          sample receiver and decision transmitter
+=========  ==========================  =========================  ==============================================
 
-After ``rst_n`` the part accepts no frames until the host sets ``CTRL.run``. No reset clears the
-weights. The host writes them after power-up, after every MBIST run, and after an ``rst_n`` that fell
-while the equalizer was running.
+A software reset is set by one SPI frame and cleared by another, so it always lasts 2.4 us or more at
+10 MHz. No reset clears the SRAMs. The weights after power-up are unknown, and the host rewrites them
+after every MBIST run and after an ``rst_n`` that fell while the equalizer was running, because a word
+being written when ``rst_n`` falls may be corrupt.
 
-Supplies and pads
------------------
+Power-up:
 
-The die is square with 52 pads, 13 on each side: 36 signal pads and 16 supply pads.
+1. Hold ``rst_n`` and ``trst_n`` low together while the supplies come up. ``trst_n`` must be low at
+   power-up, so that both ends of the TAP's MBIST start begin in a known state.
+2. Start ``core_clk`` and ``smp_clk``, and release ``rst_n`` once it has been low for 200 ns or more.
+   Release ``trst_n`` with TMS held high.
+3. Begin the first SPI frame with ``spi_cs_n`` falling 15 ns or more after the release of ``rst_n``.
+   The host can read ``ID`` (0xD5E1) and ``CONFIG`` (2 lanes) to check the part.
+4. Run MBIST if wanted, then write the weights, ``OFFSET`` and ``IRQ_EN``, and set ``CTRL.run`` (and
+   ``CTRL.lms_en``). Frames sent before ``CTRL.run`` is set are dropped without a status bit, and the
+   first frame taken afterwards carries the loss tag.
 
-=============  =====  ===========================================================
-supply pad     count  use
-=============  =====  ===========================================================
-VDD            5      core supply, 1.2 V nominal (1.08 V at the slow corner)
-VSS            5      core ground
-IOVDD          3      pad ring supply, 3.3 V nominal (3.0 V at the slow corner)
-IOVSS          3      pad ring ground
-=============  =====  ===========================================================
+``rst_n`` alone in operation abandons every transfer. An SPI frame whose ``spi_cs_n`` fell 5 ns or more
+before the release is ignored whole, with ``spi_miso`` undriven, and one whose ``spi_cs_n`` falls 15 ns
+or more after the release is accepted. A frame between the two is accepted whole or ignored whole. A
+pending weight access is lost, the sample receiver waits for a start pattern, and the decision word
+being sent is cut. An MBIST run stops with done and fail cleared. A start from the TAP whose TCK edge
+(the rising edge that leaves Update-DR) comes 60 ns or more before the release is lost, and one 22 ns or
+more after it runs once. The TAP is not affected.
 
-=====  =======  ========
-side   signals  supplies
-=====  =======  ========
-N      8        5
-E      10       3
-S      9        4
-W      9        4
-=====  =======  ========
+``trst_n`` alone abandons a TAP shift and puts the TAP in Test-Logic-Reset with IDCODE in the
+instruction register. EXTEST and SCAN end, and the pads return to the core. An MBIST run continues,
+and no run starts. After power-up ``trst_n`` may stay high if the probe resets the TAP through TMS,
+except at the end of a scan session. It must not fall within 1 us of an MBIST start from the TAP.
 
-Every side has at least one core VDD and one core VSS pad, and the IO supply pads sit beside the
-switching outputs. The signal inputs and outputs use 3.3 V CMOS levels. The static drop inside the
-die is held under 2% per rail at 1.25 times full-load power. The package and board must add their own
-drop budget on top.
+``dp_reset`` alone keeps SPI working and serves a pending weight access. Sample frames are dropped and
+the first one taken afterwards carries the loss tag. Words already in the decision FIFO are still sent.
 
-Hand-off
---------
+``sp_reset`` alone keeps SPI working. A sample frame already admitted is written whole and later frames
+are dropped. The decision word being sent is cut (``dec_valid`` goes low), the decision FIFO is
+drained, and the first word sent after the release is whole.
 
-The hand-off is built by ``make`` from a clean checkout of the repository.
+Resets together:
 
-=====================  ==================================================================================
-view                   content
-=====================  ==================================================================================
-GDS                    the whole chip with pad ring, bond pads, seal ring and fill
-netlists               the synthesized netlist and the final netlist with scan, both of ``dfe_chip``
-SDC                    one set per mode (func, shift, capture)
-LEF                    abstract of ``dfe_chip``
-Liberty                timing model of ``dfe_chip`` at the slow and fast corners
-SPEF                   extracted parasitics of the final layout at the slow and fast corners
-power reports          idle, one burst slot in four, and full load, with standard-cell power separated
-IR report              static drop per rail and the drop map at 1.25 times full load
-scan simulation        a shift through every chain on the final netlist
-BIST simulation        an MBIST run on the final netlist, started from the TAP and from SPI
-sign-off report        the result of the sign-off run for ``dfe_chip``
-=====================  ==================================================================================
+* ``rst_n`` clears CTRL, so it also ends both software resets.
+* ``dp_reset`` and ``sp_reset`` together drain both FIFOs and may be released in either order.
+* ``trst_n`` and ``rst_n`` act on separate logic apart from the MBIST start. Together, in either order,
+  they start no MBIST run.
+* A scan session ends with ``trst_n`` and ``rst_n`` low together for 200 ns or more with ``core_clk``
+  running (section on scan).
 
-None of these views has been built yet. The README gives the status of each target against its
-measured result once the first full run exists.
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with a 5-bit instruction register. TMS and TDI are sampled on the rising
+edge of TCK, and TDO changes on the falling edge. Capture-IR loads 5'b00001. Bit 0 of a code is the
+first bit shifted in, and codes not listed select BYPASS.
+
+==============  ==========  ==================  ======  =======================================
+instruction     code        data register       length  effect
+==============  ==========  ==================  ======  =======================================
+EXTEST          5'b00000    boundary scan       32      output pads driven from the cells
+SAMPLE/PRELOAD  5'b00001    boundary scan       32      none on the pads
+IDCODE          5'b00010    IDCODE              32      none, selected after reset
+SCAN            5'b01000    BYPASS              1       test_mode = 1 from Update-IR
+MBIST           5'b01001    MBIST               16      a run starts on Update-DR with bit 0 = 1
+BYPASS          5'b11111    BYPASS              1       none
+==============  ==========  ==================  ======  =======================================
+
+IDCODE is 32'h1D5E10FB, with version 0x1, part number 0xD5E1 and manufacturer 0x07D. The boundary-scan
+register covers every signal pad but the five JTAG pads, with one control cell for ``spi_miso``. Its
+cell order and the action of each TAP state are in the interface specification (section on the test
+access port).
+
+Scan
+~~~~
+
+The tester loads SCAN through the TAP and holds ``trst_n`` high for the whole session. In test mode the
+pins change their use:
+
+=================  ===========================================================================
+pin                use in test mode
+=================  ===========================================================================
+core_clk           scan clock of all scanned flops, at most 25 MHz (40 ns)
+smp_frame          scan enable, 1 in shift and 0 in capture
+smp_data[3:0]      scan inputs of chains 0 to 3
+dec_data[3:0]      scan outputs of chains 0 to 3
+rst_n              bypasses the reset synchronizers, held high while shifting and moved
+                   half a scan period (20 ns) away from the capture edge
+smp_clk,           held low
+smp_data[15:4]
+=================  ===========================================================================
+
+The four chains hold 1,598, 1,599, 1,598 and 1,599 flops (run R15), stitched by location. Their order is
+in the final netlist. The TAP is not scanned.
+
+A session ends with ``trst_n`` and ``rst_n`` low together for 200 ns or more with ``core_clk`` running.
+``trst_n`` ends SCAN, and ``rst_n`` clears the core, whose state the scan load has destroyed. After
+the release the chip starts as after power-up, from step 3.
+
+MBIST
+~~~~~
+
+MBIST runs March C- on both ports of all eight SRAMs in parallel at ``core_clk``, in about 5,200 core
+cycles (37 us). It is started from SPI by writing 1 to bit 0 of the ``MBIST`` register, or from the TAP
+by the MBIST instruction with bit 0 of its data register set at Update-DR. A start while the equalizer is
+not idle is refused, and nothing is tested. During a run the datapath is held reset, frames are dropped,
+and the weights and the delay line are overwritten.
+
+At the end done[i] is set for each memory tested and fail[i] for each that failed, and STATUS[2] is
+set (with ``irq`` if enabled). SPI reads the result as {fail[7:0], done[7:0]} from the ``MBIST``
+register, and the TAP captures the same 16 bits in its MBIST data register. Bit i stands for memory
+index i of the register map.
+
+Registers
+---------
+
+The register map, its reset values and the outcome of requests that meet on one register or memory are
+in the interface specification (sections on SPI, registers, weight words and requests that meet). We do
+not repeat them here.
+
+Restrictions
+------------
+
+These rules stand in the frozen RTL. The design review gives the failing case behind each finding.
+
+=========  =================================================  ===============================================
+item       restriction                                        rule for the board, host or tester
+=========  =================================================  ===============================================
+RG-1       The scan load leaves the two ends of the TAP's     End each scan session with trst_n and rst_n
+           MBIST start unrelated, and rst_n alone does not    low together for 200 ns or more with core_clk
+           clear them, so a later release can start a run     running. The scan simulation does not check
+           that destroys the weights.                         this sequence.
+RG-2       trst_n falling within the cycle of the TAP's       trst_n must not fall within 1 us of an MBIST
+           start pulse clears the pulse register              start from the TAP. Not fixed in the frozen
+           asynchronously to MBIST, a reset-domain crossing.  RTL.
+CR-1       Latency is met (14 core cycles against 26) when    If the window's newest sample is meant, keep
+           counted from the frame that carries the symbol's   OFFSET at 0 or 1. Which reading holds is open
+           decision. For the window's newest sample it is     with the customer.
+           met only at offsets 0 and 1.
+CR-4       A frame cut short and followed by a gap cannot be  The FPGA sends every started frame whole.
+           detected.
+padding    The last o // 2 symbols of a burst are decided     The FPGA sends o // 2 padding frames at the end
+           only on padding frames.                            of every burst.
+pad load   tdo and spi_miso carry 10.25 pF beyond their       None. Their timing at 10 pF board load rests
+           tables' 10 pF (section on board loads).            on extrapolation.
+=========  =================================================  ===============================================
+
+Sign-off status (run R15)
+-------------------------
+
+This section gives run R15 and will be replaced after the next run. Run R15 was built by the flow of
+commit 616a1d1 from the RTL frozen at commit 83571b4. Its release run (``make signoff`` in a fresh
+clone of commit 163f7f9) ended SIGNOFF OPEN with 26 checks passed. The design is not signed off.
+
+* Passed: setup and hold in func, shift and capture at slow, typical and fast (worst hold +0.031 ns),
+  DRC, LVS, antennas, the power grid, static IR drop, crossings, equivalence, gate-level simulation, the
+  testbench, coverage and mutants.
+* Passed among the project's own checks: clock insertion 3.258 ns and skew 0.422 ns at slow in every
+  mode, scan shift through all four chains, MBIST on the final netlist, no control output unknown after
+  reset, no signal wire above Metal5 (48,979 nets), and the power ratios and IR figures given above.
+* Open, as listed in ``signoff/pending``:
+
+  ==================================  ======================================================================
+  item                                figure
+  ==================================  ======================================================================
+  electrical, capacitance             tdo and spi_miso pad pins at 10.25 pF beyond their tables' 10 pF
+  electrical, slew at slow            one net, u_core.u_fbf.dd_u[4] with its antenna diode, at 2.658 ns
+                                      against 2.507 ns
+  routing, top layer                  the check counts the 36 bond-pad ports on TopMetal2 as signal
+                                      routing above Metal5, a fault of the check
+  goals, die area                     5,904,900 um2 (2430 um square) against 5,630,000 um2. A smaller
+                                      floorplan is being closed, and the die and the pad positions may
+                                      change with it
+  ==================================  ======================================================================
+
+The release run judged the symbol-rate goal against 16 cycles, a four-lane figure. The goal is now 32
+cycles, which the two-lane design gives. The sign-off command's clock_skew_ns figure reads 0.813 ns
+against the 0.6 ns target. It is not judged, and the project's clock check, which takes the spread of
+the latest arrivals at all sinks, reads 0.422 ns.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/dfe_chip/handoff/``.
+
+============================================  =============================================  ==============  ======
+file                                          contents                                       run             commit
+============================================  =============================================  ==============  ======
+dfe_chip.gds                                  the chip, filled and sealed                    not yet built   \-
+dfe_chip.lef                                  abstract with bond-pad pins and layer          not yet built   \-
+                                              blockages
+dfe_chip_slow.lib, _typ.lib, _fast.lib        timing models in func mode                     not yet built   \-
+dfe_chip.v                                    final netlist                                  not yet built   \-
+dfe_chip_lvs.v                                netlist with supplies and physical cells       not yet built   \-
+dfe_chip_<corner>.spef                        parasitics, one file per extraction corner     not yet built   \-
+dfe_chip_func.sdc, _shift.sdc, _capture.sdc   constraints with propagated clocks             not yet built   \-
+============================================  =============================================  ==============  ======
