@@ -146,8 +146,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock or edge"
 
 # BOARD LOADS
-# The output pads' Liberty limits (about 2.6 pF and 1.2 ns) lie below the 10 pF board load that the
-# requirements give; their tables reach the load, so the outside pins are held to the tables' range.
+# The output pads' Liberty limits (2.10 pF for the 16 mA output pad and 2.22 pF for the tri-state pad at
+# slow) lie below the 10 pF board load that the requirements give. Their tables reach the load, so the
+# outside pins are held to the tables' range.
 [[timing.macro_pin]]
 name = ["u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_dec_clk/pad", "u_pad_dec_valid/pad", "u_pad_dec_data_0/pad",
     "u_pad_dec_data_1/pad", "u_pad_dec_data_2/pad", "u_pad_dec_data_3/pad", "u_pad_spi_miso/pad"]
