@@ -1,30 +1,5 @@
-set finish_step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/dfe_chip.sdc"}]
 set ::clock_tree_built 1
-
-if {$finish_step eq "liberty"} {
-    # TIMING VIEW
-    # One corner a session: with both loaded, the fast view takes the slow clock-to-output.
-    source flow/config.tcl
-    set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
-    set corner $::env(FINISH_CORNER)
-    read_lef $tech_lef
-    read_lef $cell_lef
-    read_lef $io_lef
-    read_lef $bondpad_lef
-    foreach lef $sram_lefs {
-        read_lef $lef
-    }
-    foreach lib $libs($corner) {
-        read_liberty $lib
-    }
-    set_thread_count $threads
-    read_db $stage_dir/6_final.odb
-    read_sdc $sdc_file
-    read_spef $stage_dir/views/$design.spef
-    write_timing_model -library_name ${design}_$corner $stage_dir/views/${design}_$corner.lib
-    exit
-}
 
 source flow/load.tcl
 source flow/clock_report.tcl
@@ -43,12 +18,11 @@ set channel [open $stage_dir/6_final.die w]
 puts $channel [format "%.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 close $channel
 
-# HAND-OFF VIEWS
+# NETLIST
+# The project's checks read this netlist and the SPEF below; the hand-off views are written in stages of
+# their own.
 file mkdir $stage_dir/views
 write_verilog $stage_dir/views/$design.v
-write_verilog -include_pwr_gnd $stage_dir/views/${design}_power.v
-write_abstract_lef -bloat_occupied_layers $stage_dir/views/$design.lef
-write_sdc $stage_dir/views/$design.sdc
 
 # PARASITICS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -73,7 +73,7 @@ SIGNOFF PASS counts as signed off.
 
     make ci              # the CI test command: model tests, lock, design, bench, mutants, coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
-    make gds views       # clock tree, routing, ECO, finish, GDS and timing views
+    make gds views       # clock tree, routing, ECO, finish, GDS and hand-off views in build/dfe_chip/handoff/
     make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
     make checks          # the project's own scripts on the current databases
     make reports RUN=R15 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
