@@ -136,6 +136,112 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "HOLD ECO antenna round $round"
     detailed_route -output_drc $stage_dir/reports/6_eco_hold_drc.rpt -verbose 1
 }
+
+# SLOW CORNER LIMITS
+# This session sees neither the slow corner's slew, capacitance and fanout limits nor what the new
+# routes and diodes do to them (run R15: u_core.u_fbf.dd_u[4] at 2.658 ns against 2.507 ns). A session
+# with the slow corner alone judges each routed result in each mode and lists repairs, which are routed
+# here: read back into a new session, the router's wires at the SRAM pins fail (DRT-1010).
+file mkdir $stage_dir/logs
+set ::env(SLOW_DB) $stage_dir/6_eco_hold_routed.odb
+set slow_buffers 0
+for {set round 1} {1} {incr round} {
+    write_db $::env(SLOW_DB)
+    set over {}
+    set repairs {}
+    foreach mode {func shift capture} {
+        set ::env(SIGNOFF_MODE) $mode
+        set ::env(SLOW_REPAIRS) $stage_dir/6_eco_hold_slow_$mode.tcl
+        exec openroad -no_splash -exit -threads $threads flow/eco_slow.tcl >& $stage_dir/logs/6_eco_hold_slow_${round}_$mode.log
+        source $::env(SLOW_REPAIRS)
+        puts [format "HOLD ECO slow check %d in %s: setup WNS %.3f ns, %d pins over a limit" $round $mode \
+            $slow_setup_wns [llength $slow_violations]]
+        foreach violation $slow_violations {
+            puts "  [join $violation {  }]"
+            lappend over $violation
+        }
+        foreach repair $slow_repairs {
+            if {![dict exists $repairs [lindex $repair 1]]} {
+                dict set repairs [lindex $repair 1] $repair
+            }
+        }
+    }
+    unset ::env(SIGNOFF_MODE)
+    if {[llength $over] == 0} {
+        break
+    }
+    if {$round > 3 || [dict size $repairs] == 0} {
+        error "[llength $over] pins over a slow-corner limit, the first [lindex $over 0]"
+    }
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    # The routing and diodes above leave the estimator's parasitics stale, and insert_buffer then stops
+    # on EST-0104; the placement estimate clears them and is never read, since the reports extract.
+    estimate_parasitics -placement
+    global_route -start_incremental
+    foreach repair [dict values $repairs] {
+        lassign $repair kind name cell x y
+        puts "HOLD ECO slow repair $kind $name $cell"
+        if {$kind eq "resize"} {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+        } else {
+            incr slow_buffers
+            insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
+                -buffer_name slow_limit_buffer_$slow_buffers -net_name slow_limit_net_$slow_buffers
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set slow_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set slow_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $slow_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "HOLD ECO slow round $round: [dict size $slow_nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/reports/6_eco_hold_drc.rpt -verbose 1
+    for {set antenna_round 1} {$antenna_round <= 2} {incr antenna_round} {
+        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+            break
+        }
+        detailed_route -output_drc $stage_dir/reports/6_eco_hold_drc.rpt -verbose 1
+    }
+    dict for {name net} $slow_nets {
+        if {[$net getWire] eq "NULL"} {
+            error "net $name is left without wires"
+        }
+    }
+}
+file delete $::env(SLOW_DB)
 check_antennas -report_file $stage_dir/reports/6_eco_hold_antenna.rpt
 
 # FILL AND SUPPLIES
