@@ -406,17 +406,38 @@ the latest arrivals at all sinks, reads 0.422 ns.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/dfe_chip/handoff/``.
+``make views`` writes the views from the final database into ``build/dfe_chip/handoff/`` and reads each
+back once: OpenSTA times the netlist with each SPEF and SDC at slow and fast, OpenROAD reads the LEF,
+the timing models and the LVS netlist, and KLayout reads the GDS. ``make signoff`` builds them too.
 
-============================================  =============================================  ==============  ======
-file                                          contents                                       run             commit
-============================================  =============================================  ==============  ======
-dfe_chip.gds                                  the chip, filled and sealed                    not yet built   \-
-dfe_chip.lef                                  abstract with bond-pad pins and layer          not yet built   \-
-                                              blockages
-dfe_chip_slow.lib, _typ.lib, _fast.lib        timing models in func mode                     not yet built   \-
-dfe_chip.v                                    final netlist                                  not yet built   \-
-dfe_chip_lvs.v                                netlist with supplies and physical cells       not yet built   \-
-dfe_chip_<corner>.spef                        parasitics, one file per extraction corner     not yet built   \-
-dfe_chip_func.sdc, _shift.sdc, _capture.sdc   constraints with propagated clocks             not yet built   \-
-============================================  =============================================  ==============  ======
+====================  =================================================================  ======  ======
+file                  contents                                                           run     commit
+====================  =================================================================  ======  ======
+dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill        \-      \-
+dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of the  \-      \-
+                      bond pads, with blockages on Metal1 to TopMetal2
+dfe_chip.v            final netlist with scan, without fill, pad fillers, corners and    \-      \-
+                      bond pads
+dfe_chip_lvs.v        final netlist with every cell and its supply connections, as LVS   \-      \-
+                      reads it
+dfe_chip_slow.spef    parasitics of the final layout, capacitance at 1.12 times nominal  \-      \-
+dfe_chip_typ.spef     parasitics of the final layout at nominal capacitance              \-      \-
+dfe_chip_fast.spef    parasitics of the final layout, capacitance at 0.88 times nominal  \-      \-
+dfe_chip_func.sdc     functional constraints with propagated clocks, as the final        \-      \-
+                      database was timed
+dfe_chip_shift.sdc    scan shift constraints, likewise                                   \-      \-
+dfe_chip_capture.sdc  scan capture constraints, likewise                                 \-      \-
+dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C                      \-      \-
+dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C                        \-      \-
+dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C                      \-      \-
+====================  =================================================================  ======  ======
+
+The timing models leave out the board's driver on the clock pins, because the integrator's timing adds
+its own. They carry no arc into ``dec_clk``, which is a generated clock on an output.
+
+The views and the flow use the kit's standard-cell Liberty (revision 0.1.4), whose input pins carry a
+range of capacitance that OpenSTA applies at the upper end on late paths. The signoff command reads the
+OpenROAD platform's copy (revision 0.1.3), with one capacitance a pin. The same netlist, parasitics and
+constraints therefore time slightly worse with the hand-off views than in sign-off: on run R15 the worst
+slow func setup was -0.150 ns at ``u_core.fb_a_first`` with the kit's file and +0.073 ns in sign-off, and
+with the platform's file the hand-off check reproduced sign-off's figure exactly.
