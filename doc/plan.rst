@@ -551,9 +551,9 @@ Macros, from north to south:
    turned MXR90 so that their pins face west.
 4. ``u_wff[1]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north (MX).
 
-Each column is centred between the rows. The west column leaves 27 um to each row and the east column
-117 um. The rows overhang the columns by 112 um at each end, and the row pins above and below a column
-escape along that clearance on Metal3 and Metal5.
+Each column is centred between the rows and snapped to whole rows. The west column leaves 27 and 22 um
+to the north and south rows, and the east column 117 and 112 um. The rows overhang the columns by 112 um
+at each end, and the row pins above and below a column escape along that clearance on Metal3 and Metal5.
 
 At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so each lane's pair shares a row. All logic
 lies in one region of about 1,356 x 1,355 um between the rows and columns, with no placement blockage
