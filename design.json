@@ -31,6 +31,6 @@
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/dfe_chip.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": 16},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": 32},
   "lineage": {"kind": "own", "documents": []}
 }
