@@ -81,8 +81,22 @@ was missing and the east side broken, although the VSS drop stayed at 0.663%.
 
 The macro grids now have no halo (commit 7a73fe9). A power grid built that way on R16's macro
 placement has every row's stacks (76 more Metal1 vias on VDD) and the whole ring, and every SRAM keeps
-its 560 (2P) or 432 and 576 (1P) Metal4 vias. Its drop is not measured: that needs the rebuild from the
-power grid (run R17), which was started but had not finished when this record was written.
+its 560 (2P) or 432 and 576 (1P) Metal4 vias. Its drop on a routed database is not measured: that needs
+the rebuild from the power grid (run R17), which was started but had not finished when this record was
+written.
+
+A probe compares the two grids on their placed databases (``scripts/ir_probe.tcl``: OpenROAD's
+analyze_power_grid on VDD, the VDD bond pads as sources, each cell drawing in proportion to its area, 65.6
+mW in all, and each SRAM 1.5 mW). It is no sign-off figure, since the power has no activity behind it:
+
+==========================  ==================================  ==================================
+placed database             worst VDD drop                      where
+==========================  ==================================  ==================================
+R16 (halo 10 um)            307 mV (28.4%)                      (501.9, 518.0) um, first row above
+                                                                the south SRAMs, west end
+R17 (no halo)               8.2 mV (0.76%), average 6.0 mV      (769.1, 1175.9) um, core centre
+==========================  ==================================  ==================================
+
 
 Project checks
 --------------

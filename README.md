@@ -54,8 +54,10 @@ Open:
 
 - Static IR on R16: VDD drops 3.718% at full load against signoff's 1.6%, on the first row above the
   south macros, whose via stacks pdngen cleared within the SRAM grid's halo. The grid now has no halo
-  (commit 7a73fe9), which restores them and the inner VSS ring beside the columns; the rebuild from the
-  power grid that measures it (R17) has not finished.
+  (commit 7a73fe9), which restores them and the inner VSS ring beside the columns. A probe on the placed
+  databases (scripts/ir_probe.tcl, power by cell area, no sign-off figure) puts the worst VDD drop at
+  307 mV with the old grid and 8.2 mV with the new; the rebuild that measures it on a routed database
+  (R17) has not finished.
 - The tri-state pads of tdo and spi_miso carry 10.25 pF, the board's 10 pF and the pad's own 0.25 pF,
   beyond their tables' 10 pF. Every tri-state pad of the kit has tables that end at 10 pF, so no pad
   choice fixes it (pending row by item).
