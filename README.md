@@ -47,7 +47,7 @@ with the SRAM columns (runs/floorplan_53.rst, design review FC-1 to FC-4). On R1
 passed but ir, electrical (the tri-state pads' 10.25 pF only) and routing (the bond-pad tool row), and
 every project check passed but ir_check. `make views` builds and reads back the hand-off views
 (GDS, LEF, Liberty at three corners, netlists, SPEF per corner, SDC per mode). CI passes in a fresh clone
-with an empty HOME (8 steps, at commit 8c9d073). The die outline is 2370 x 2370 um with the core at
+with an empty HOME (8 steps, at commits 8c9d073 and d6cac1c). The die outline is 2370 x 2370 um with the core at
 (370.08, 370.44) um, 1629.60 x 1629.18 um.
 
 Open:
