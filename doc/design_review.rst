@@ -289,8 +289,13 @@ finding  severity  case                                         outcome
 RG-1     medium    A scan load leaves the core_clk end of the   Probe: both cases start a run. A scan
                    MBIST start unrelated to its tck end, and    session now ends with trst_n and rst_n low
                    rst_n no longer clears it. With core_clk     together for 200 ns with core_clk running
-                   stopped across the following rst_n, the      (plan, clocking). The scan simulation does
-                   mismatch becomes a start after the release.  not yet check this sequence.
+                   stopped across the following rst_n, the      (plan, clocking). The scan simulation of
+                   mismatch becomes a start after the release.  run R16's netlist loads unequal ends, ends
+                                                                the session so and reads no run 45 us
+                                                                later (make check-scan). With rst_n alone
+                                                                and core_clk stopped it reads a run (make
+                                                                test-check-scan-exit); with core_clk
+                                                                running, rst_n alone starts none.
 RG-2     medium    trst_n falling within the start pulse's      Probe: the start input falls 0.1 ns after
                    cycle clears the pulse register              trst_n. Whether MBIST's flops then disagree
                    asynchronously to MBIST, which runs on the   is reasoning only. Open: a clear from trst_n

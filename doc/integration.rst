@@ -353,8 +353,8 @@ item       restriction                                        rule for the board
 =========  =================================================  ===============================================
 RG-1       The scan load leaves the two ends of the TAP's     End each scan session with trst_n and rst_n
            MBIST start unrelated, and rst_n alone does not    low together for 200 ns or more with core_clk
-           clear them, so a later release can start a run     running. The scan simulation does not check
-           that destroys the weights.                         this sequence.
+           clear them, so a later release can start a run     running. The scan simulation of the final
+           that destroys the weights.                         netlist checks this sequence.
 RG-2       trst_n falling within the cycle of the TAP's       trst_n must not fall within 1 us of an MBIST
            start pulse clears the pulse register              start from the TAP. Not fixed in the frozen
            asynchronously to MBIST, a reset-domain crossing.  RTL.

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. Each script fails on a miss or when it cannot run.
 # Deliberately bad inputs: --selftest of xcheck, lanes2 and mbist_netlist, tests/cases/gating_bad.v for
-# gating, and the unstitched synthesis netlist for scan_shift.
+# gating, and for scan_shift the unstitched synthesis netlist and a session exit that breaks the rule.
 XCHECK_NETLIST ?= $(BUILD)/1_synth.v
 GATING_NETLIST ?= $(BUILD)/1_synth.v
 MBIST_NETLIST ?= $(BUILD)/1_synth.v
@@ -24,6 +24,21 @@ check-gating: $(GATING_NETLIST)
 # The chains are stitched after synthesis, so the default is the final netlist; the script fails if it is missing.
 check-scan:
 	scripts/scan_shift $(SCAN_NETLIST)
+
+# SCAN SESSION EXIT
+# The bad input is rst_n alone with core_clk stopped across it, which lets the loaded MBIST start run.
+# rst_n alone with core_clk running starts no run, so it cannot serve here.
+SCAN_EXIT_TEST_DIR = build/checks/scan_exit_test
+
+.PHONY: test-check-scan-exit
+
+test-check-scan-exit:
+	mkdir -p $(SCAN_EXIT_TEST_DIR)
+	if scripts/scan_shift $(SCAN_NETLIST) --exit rst_n_stopped > $(SCAN_EXIT_TEST_DIR)/rst_n_stopped.log; then \
+	    echo "test-check-scan-exit: FAIL: the check passed rst_n alone with core_clk stopped"; exit 1; fi
+	grep -E "^scan_shift: FAIL: exit rst_n_stopped: SCAN FAIL: the MBIST register reads [0-9a-fx]{4} after" \
+	    $(SCAN_EXIT_TEST_DIR)/rst_n_stopped.log
+	@echo "test-check-scan-exit: PASS"
 
 check-mbist: $(MBIST_NETLIST)
 	scripts/mbist_netlist $(MBIST_NETLIST)

@@ -41,6 +41,7 @@ step xcheck make check-xcheck XCHECK_NETLIST=$netlist
 step lanes2 make check-lanes2
 step gating make check-gating GATING_NETLIST=$netlist
 step scan make check-scan SCAN_NETLIST=$netlist
+step scan-exit-test make test-check-scan-exit SCAN_NETLIST=$netlist
 step scan-enable make check-scan-enable SCAN_ENABLE_NETLIST=$netlist
 step mbist make check-mbist MBIST_NETLIST=$netlist
 step clock make check-clock THREADS=2
