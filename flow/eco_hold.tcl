@@ -141,7 +141,9 @@ for {set round 1} {$round <= 2} {incr round} {
 # This session sees neither the slow corner's slew, capacitance and fanout limits nor what the new
 # routes and diodes do to them (run R15: u_core.u_fbf.dd_u[4] at 2.658 ns against 2.507 ns). A session
 # with the slow corner alone judges each routed result in each mode and lists repairs, which are routed
-# here: read back into a new session, the router's wires at the SRAM pins fail (DRT-1010).
+# here: read back into a new session, the router's wires at the SRAM pins fail (DRT-1010). The same
+# session sizes up drivers on paths that miss setup at sign-off's capacitance, and a miss left after
+# three rounds stops the stage.
 file mkdir $stage_dir/logs
 set ::env(SLOW_DB) $stage_dir/6_eco_hold_routed.odb
 set slow_buffers 0
@@ -160,6 +162,9 @@ for {set round 1} {1} {incr round} {
             puts "  [join $violation {  }]"
             lappend over $violation
         }
+        if {$slow_setup_wns < 0} {
+            lappend over [list setup $mode 0 $slow_setup_wns]
+        }
         foreach repair $slow_repairs {
             if {![dict exists $repairs [lindex $repair 1]]} {
                 dict set repairs [lindex $repair 1] $repair
@@ -171,7 +176,7 @@ for {set round 1} {1} {incr round} {
         break
     }
     if {$round > 3 || [dict size $repairs] == 0} {
-        error "[llength $over] pins over a slow-corner limit, the first [lindex $over 0]"
+        error "[llength $over] misses at the slow corner, the first [lindex $over 0]"
     }
 
     set before {}

@@ -144,6 +144,71 @@ foreach violation $violations {
     puts "SLOW LIMITS repair [lindex $repairs end]"
 }
 
+# SETUP AT SIGN-OFF CAPACITANCE
+# The ECO stages repair setup on nominal parasitics, and sign-off's slow corner has 12% more capacitance
+# (run R18: the MBIST data tree into u_core.g_wfb[1] at -0.051 ns in sign-off, 0.000 ns in the flow).
+# Drivers on failing paths are sized up here, without new buffers, and the hold stage routes them.
+if {$setup_wns < 0} {
+    set candidates {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$inst isDoNotTouch] || [$master isBlock] || [$master isPad] || [$master isSequential]
+                    || [lsearch -exact $candidates $inst] >= 0} {
+                continue
+            }
+            lappend candidates $inst
+        }
+    }
+    set resized 0
+    foreach inst $candidates {
+        set master [$inst getMaster]
+        if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> family drive]
+                || [lsearch -exact -index 1 $repairs [$inst getName]] >= 0} {
+            continue
+        }
+        set best_cell $master
+        set best_wns [sta::worst_slack_cmd max]
+        set best_tns [sta::total_negative_slack_cmd max]
+        foreach size {2 4 8 16} {
+            set larger [$db findMaster ${family}_$size]
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern ${family}_$size]} {
+                    set barred 1
+                }
+            }
+            if {$size <= $drive || $larger eq "NULL" || $barred} {
+                continue
+            }
+            $inst swapMaster $larger
+            set wns [sta::worst_slack_cmd max]
+            set tns [sta::total_negative_slack_cmd max]
+            if {$wns >= $best_wns && $tns > $best_tns + 1e-12} {
+                set best_cell $larger
+                set best_wns $wns
+                set best_tns $tns
+            }
+        }
+        $inst swapMaster $best_cell
+        if {$best_cell ne $master} {
+            lappend repairs [list resize [$inst getName] [$best_cell getName]]
+            incr resized
+        }
+    }
+    set sized_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+    puts [format "SLOW SETUP %d drivers sized up, setup WNS %.3f ns after sizing" $resized $sized_wns]
+}
+
 set out [open $::env(SLOW_REPAIRS) w]
 puts $out [list set slow_violations $violations]
 puts $out [list set slow_repairs $repairs]
