@@ -203,3 +203,13 @@ test-reports:
 	    echo "test-reports: FAIL: power excerpt passed on reports of another database"; exit 1; fi
 	grep -F "measured another database" $(DELIVERABLES_TEST_DIR)/other_database.log
 	@echo "test-reports: PASS"
+
+# SURVIVING MUTANTS
+# Block proofs for the mutants whose effect never reaches a pin, outside CI and make signoff (a few minutes).
+# Needs sby, yosys with read_slang, yosys-abc, yosys-smtbmc and z3 on PATH; the chip image carries them.
+# Bad inputs, which must fail: pass with neither reset nor idle clear, the lane MAC gate closed one cycle
+# early, a pass started on a lone word 1, and busy pulses of one sample clock cycle.
+.PHONY: check-survivors
+
+check-survivors:
+	scripts/survivor_proofs
