@@ -16,7 +16,7 @@ Pads
 
 The die is square with 13 pads on each side, 36 signal pads and 16 supply pads, a corner cell in each
 corner, a seal ring and fill. The pad cells are 80 um wide and 180 um deep, each with a 70 um square
-bond pad between it and the die edge. The die is 2,370 um square (run R16), and the bond pad positions
+bond pad between it and the die edge. The die is 2,370 um square (run R19), and the bond pad positions
 are taken from the LEF of the released run.
 
 Slots are counted from west to east on the north and south sides and from south to north on the east
@@ -77,13 +77,13 @@ VDD and VSS supply the core, and IOVDD and IOVSS the pad ring. Each side has at 
 VSS pad, and a core ring on TopMetal1 and TopMetal2 joins all ten. The signal pads switch at the IOVDD
 level.
 
-The static drop inside the die must stay under 2% per rail at 1.25 times full-load power. In run R16 it
-is 4.648% on VDD and 0.829% on VSS at that power, over the limit on VDD (section on sign-off). The package
-and the board need a separate drop budget on top of this.
+The static drop inside the die must stay under 2% per rail at 1.25 times full-load power. In run R19 it
+is 0.614% on VDD and 0.570% on VSS at that power. The package and the board need a separate drop budget
+on top of this.
 
-Power in run R16, on the full-load workload at the typical corner, is 65.2 mW, of which 44.0 mW is
+Power in run R19, on the full-load workload at the typical corner, is 65.3 mW, of which 44.0 mW is
 standard cells, 12.3 mW the SRAMs and 9.0 mW the pads. Idle standard-cell power is 14.4% of full load,
-and with one burst slot in four it is 36.5%.
+and with one burst slot in four it is 36.6%.
 
 Board loads and the pad tables
 ------------------------------
@@ -102,7 +102,7 @@ sg13g2_IOPadIn          input transition 0.12 to     0.22 pF                    
 ======================  ===========================  =========================  =========================
 
 ``tdo`` and ``spi_miso`` use tri-state pads. Their pad pins carry the board's 10 pF and the pad's own
-0.25 pF, 10.25 pF in all (10,250 fF at slow and 10,240 fF at typical and fast in run R16), while their
+0.25 pF, 10.25 pF in all (10,250 fF at slow and 10,240 fF at typical and fast in run R19), while their
 tables end at 10 pF. Their delay and transition at a 10 pF board load are therefore extrapolated beyond
 the tables. Linear extrapolation from the last two table points adds about 0.04 ns of delay and 0.08 ns
 of transition at the slow corner. No tri-state pad of the kit has longer tables (the TriOut and InOut
@@ -315,7 +315,7 @@ smp_clk,           held low
 smp_data[15:4]
 =================  ===========================================================================
 
-The four chains hold 1,598, 1,599, 1,598 and 1,599 flops (run R16), stitched by location. Their order is
+The four chains hold 1,598, 1,599, 1,598 and 1,599 flops (run R19), stitched by location. Their order is
 in the final netlist. The TAP is not scanned.
 
 A session ends with ``trst_n`` and ``rst_n`` low together for 200 ns or more with ``core_clk`` running.
@@ -370,37 +370,33 @@ pad load   tdo and spi_miso carry 10.25 pF beyond their       None. Their timing
            tables' 10 pF (section on board loads).            on extrapolation.
 =========  =================================================  ===============================================
 
-Sign-off status (run R16)
--------------------------
+Sign-off status (run R19, release 1.0)
+--------------------------------------
 
-Run R16 was built by the flow of commit 5ecc798 from the RTL frozen at commit 83571b4, on the 2,370 um
-die. ``make signoff`` in a fresh clone of commit e6f6329 ended SIGNOFF FAIL with 25 checks passed, on the
-static IR drop. The design is not signed off.
+Release 1.0 is commit 7ffe1c5. Its release run R19 built the RTL frozen at commit 83571b4 on the
+2,370 um die from a fresh clone with an empty build folder, and ``make signoff`` ended SIGNOFF OPEN with
+27 checks passed. The design is not signed off, since only SIGNOFF PASS is.
 
 * Passed: setup and hold in func, shift and capture at slow, typical and fast (worst hold +0.042 ns),
-  slew, capacitance and fanout apart from the two tri-state pads, DRC, LVS, antennas, the power grid,
-  crossings, equivalence, gate-level simulation, the testbench, coverage and mutants.
-* Passed among the project's own checks: clock insertion 3.092 ns and skew 0.336 ns at slow (0.356 ns
-  in the scan modes), scan shift through all four chains, MBIST on the final netlist, no control output
-  unknown after reset, no signal wire above Metal5, and the power ratios (idle 14.4%, one in four 36.5%).
+  slew, capacitance and fanout apart from the two tri-state pads, static IR (VDD 0.491% at full load),
+  DRC, LVS, antennas, the power grid, crossings, equivalence, gate-level simulation, the testbench,
+  coverage and mutants.
+* Passed among the project's own checks: clock insertion 3.096 ns and skew 0.367 ns at slow, scan shift
+  through all four chains with the session exit, MBIST on the final netlist, no control output unknown
+  after reset, no signal wire above Metal5, static IR at 1.25 times full load, and the power ratios
+  (idle 14.4%, one in four 36.6%).
 * Open, as listed in ``signoff/pending``:
 
   ==================================  ======================================================================
   item                                figure
   ==================================  ======================================================================
-  ir, VDD                             3.718% at full load against 1.6% (4.648% at 1.25 times against 2%),
-                                      on the first row above the south SRAMs. The power grid is corrected
-                                      and not yet measured on a routed run, so the supply grid of a later
-                                      run may differ from R16's
   electrical, capacitance             tdo and spi_miso pad pins at 10.25 pF beyond their tables' 10 pF
   routing, top layer                  the check counts the 36 bond-pad ports on TopMetal2 as signal
                                       routing above Metal5, a fault of the check
   ==================================  ======================================================================
 
-The die, the pad ring and the bond-pad positions of R16 (2,370 um square) are those of the floorplan at
-53% and are not expected to change. The sign-off command's clock_skew_ns figure reads 0.706 ns. It is not
-judged, and it spans every scan_clk sink at slow including the five scan lockup latches, which are
-clocked on the other phase; without them the spread is 0.345 ns.
+The sign-off command's clock_skew_ns figure reads 0.692 ns. It is not judged, and it spans every scan_clk
+sink at slow including the five scan lockup latches, which are clocked on the other phase.
 
 Hand-off views
 --------------
@@ -412,23 +408,23 @@ the timing models and the LVS netlist, and KLayout reads the GDS. ``make signoff
 ====================  =================================================================  ======  ======
 file                  contents                                                           run     commit
 ====================  =================================================================  ======  ======
-dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill        \-      \-
-dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of the  \-      \-
+dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill        R19     7ffe1c5
+dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of the  R19     7ffe1c5
                       bond pads, with blockages on Metal1 to TopMetal2
-dfe_chip.v            final netlist with scan, without fill, pad fillers, corners and    \-      \-
+dfe_chip.v            final netlist with scan, without fill, pad fillers, corners and    R19     7ffe1c5
                       bond pads
-dfe_chip_lvs.v        final netlist with every cell and its supply connections, as LVS   \-      \-
+dfe_chip_lvs.v        final netlist with every cell and its supply connections, as LVS   R19     7ffe1c5
                       reads it
-dfe_chip_slow.spef    parasitics of the final layout, capacitance at 1.12 times nominal  \-      \-
-dfe_chip_typ.spef     parasitics of the final layout at nominal capacitance              \-      \-
-dfe_chip_fast.spef    parasitics of the final layout, capacitance at 0.88 times nominal  \-      \-
-dfe_chip_func.sdc     functional constraints with propagated clocks, as the final        \-      \-
+dfe_chip_slow.spef    parasitics of the final layout, capacitance at 1.12 times nominal  R19     7ffe1c5
+dfe_chip_typ.spef     parasitics of the final layout at nominal capacitance              R19     7ffe1c5
+dfe_chip_fast.spef    parasitics of the final layout, capacitance at 0.88 times nominal  R19     7ffe1c5
+dfe_chip_func.sdc     functional constraints with propagated clocks, as the final        R19     7ffe1c5
                       database was timed
-dfe_chip_shift.sdc    scan shift constraints, likewise                                   \-      \-
-dfe_chip_capture.sdc  scan capture constraints, likewise                                 \-      \-
-dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C                      \-      \-
-dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C                        \-      \-
-dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C                      \-      \-
+dfe_chip_shift.sdc    scan shift constraints, likewise                                   R19     7ffe1c5
+dfe_chip_capture.sdc  scan capture constraints, likewise                                 R19     7ffe1c5
+dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C                      R19     7ffe1c5
+dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C                        R19     7ffe1c5
+dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C                      R19     7ffe1c5
 ====================  =================================================================  ======  ======
 
 The timing models leave out the board's driver on the clock pins, because the integrator's timing adds
@@ -439,5 +435,5 @@ range of capacitance that OpenSTA applies at the upper end on late paths. The si
 OpenROAD platform's copy (revision 0.1.3), with one capacitance a pin. The same netlist, parasitics and
 constraints therefore time slightly worse with the hand-off views than in sign-off. On run R15 the worst
 slow func setup was -0.150 ns at ``u_core.fb_a_first`` with the kit's file and +0.073 ns in sign-off, and
-with the platform's file the hand-off check reproduced sign-off's figure exactly. On run R16 the hand-off
-check meets setup and hold in every mode (hold +0.094 ns at slow and +0.028 ns at fast).
+with the platform's file the hand-off check reproduced sign-off's figure exactly. On run R19 the hand-off
+check meets setup and hold in every mode (hold +0.096 ns at slow and +0.024 ns at fast).

@@ -10,79 +10,96 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is the finished chip of run R16 (`make readme-picture`): the feed-forward weight macros on
-the north and south core edges, the feedback and delay-line macros turned into columns on the west and
-east edges with their pins facing the logic, the power mesh and the pad ring.
+The picture is the finished chip of run R19, release 1.0 (`make readme-picture`): the feed-forward weight
+macros on the north and south core edges, the feedback and delay-line macros turned into columns on the
+west and east edges with their pins facing the logic, the power mesh and the pad ring.
+
+## Release 1.0
+
+Release 1.0 is commit 7ffe1c5 (tag `v1.0`). Its release run R19 was `make signoff RUN=R19 THREADS=8` in
+a fresh clone of that commit with an empty build folder: synthesis to the filled and sealed GDS, the
+hand-off views, the whole signoff run, the project's checks and the report excerpts, in 3 h 30 min 36 s at eight
+threads (runs/signoff_r19.rst). The signoff command's verdict is SIGNOFF OPEN: 27 checks pass, and the two open checks fail only
+on the items of the pending list below. Every project check passes. The design is not signed off, since
+only SIGNOFF PASS is.
+
+Open in release 1.0:
+
+- The tri-state pads of tdo and spi_miso carry 10.25 pF, the board's 10 pF and the pad's own 0.25 pF,
+  beyond their tables' 10 pF. Every tri-state pad of the kit has tables that end at 10 pF, so no pad
+  choice fixes it (pending row `dfe_chip:electrical:capacitance/*`, 10,250 fF at slow). Their timing at
+  the board load rests on extrapolation (doc/integration.rst).
+- signoff's routing check counts the 36 bond-pad ports on TopMetal2 as signal routing above Metal5, a
+  fault of the check (pending row `dfe_chip:routing:top_layer`, reason starting with 'tool:'; retried
+  with signoff 1.6d, still counted). scripts/signal_layers stands in and finds no signal or clock wire
+  above Metal5.
+- `signoff run signoff/dfe_chip.toml --release` was started on R19's files after the release run, with its own output
+  folder. Under the release bars an open item fails, so the two rows above are expected to fail it; its
+  result had not come in when this README was written.
+- A reset-domain crossing into MBIST when trst_n falls within a start from the TAP (RG-2 in
+  doc/design_review.rst). It is not fixed in the frozen RTL; the integration notes bar trst_n within
+  1 us of such a start.
+- A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
+  joins, flags 8 gates inside the west-column SRAMs above a ratio of 220 (largest 237.2 against 200) on
+  R18's GDS and the same on R19's (18 gates, 8 above 220). signoff's antenna check and the kit's deck pass. No diode is placed beside the SRAM
+  inputs yet.
+- The hand-off views are timed with the kit's standard-cell Liberty (0.1.4) and signoff with the
+  OpenROAD platform's copy (0.1.3); on R19 both meet.
 
 ## Targets and results
 
-Figures come from run R16, built from synthesis by the flow of commit 5ecc798, and from its
-`make signoff RUN=R16` in a fresh clone of commit e6f6329 with the build linked (runs/signoff_r16.rst);
-bench figures come from the same run. Slack is at the slow corner, 1.08 V and 125 C, with signoff's own
-extraction.
+Figures come from release run R19 (commit 7ffe1c5, runs/signoff_r19.rst). Slack is at the slow corner,
+1.08 V and 125 C, with signoff's own extraction.
 
-| target | specification | measured (R16) | source |
+| target | specification | measured (R19) | source |
 |---|---|---|---|
-| core clock | 140 MHz (7.14 ns) | met: signoff slack passes in func, shift and capture at slow, typical and fast | runs/signoff_r16.rst |
-| hold, every mode | met at slow, typical and fast | met in every mode and corner, worst +0.042 ns at fast | runs/signoff_r16.rst |
-| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; signoff size passes | runs/cell_count.rst |
-| symbol rate per stream | 140 MHz x lanes / 64, at most 32 cycles at two lanes | 32 core cycles per symbol (4.375 Msym/s) | bench workload |
-| latency, last sample to decision | at most 26 core cycles | 14 at two lanes at window offsets 0, 1, 5, 40 and 63 | LATMAX by offset in the bench's links run, scripts/lanes2 |
-| clock insertion | at most 3.5 ns | 3.092 ns at slow | scripts/clock_check |
-| clock skew | at most 0.6 ns | 0.336 ns (func) and 0.356 ns (shift) at slow, SRAM clock pins included; signoff's unjudged clock_skew_ns reads 0.706 ns, the spread over every scan_clk sink including the five scan lockup latches (0.345 ns without them) | scripts/clock_check, runs/signoff_r16.rst |
+| core clock | 140 MHz (7.14 ns) | met: signoff slack passes in func, shift and capture at slow, typical and fast; 0.000 ns on two scan lockup latches that borrow, +0.140 ns on the worst flop or SRAM path | signoff slack |
+| hold, every mode | met at slow, typical and fast | met in every mode and corner, worst +0.042 ns at fast | signoff slack |
+| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; 37,032 cells without buffers and ties, signoff size passes | signoff size, runs/cell_count.rst |
+| symbol rate per stream | 140 MHz x lanes / 64, at most 32 cycles at two lanes | 32 core cycles per symbol (4.375 Msym/s) | signoff bench |
+| latency, last sample to decision | at most 26 core cycles | 14 at window offsets 0, 1, 5, 40 and 63 | signoff bench, scripts/lanes2 |
+| clock insertion | at most 3.5 ns | 3.096 ns at slow | scripts/clock_check |
+| clock skew | at most 0.6 ns | 0.367 ns at slow in func and in the scan modes, SRAM clock pins included; signoff's unjudged clock_skew_ns reads 0.692 ns, the spread over every scan_clk sink including the five scan lockup latches | scripts/clock_check, signoff report |
 | gating share | at least 90% of flops | passes, root gates as planned | scripts/gating |
-| idle and one-in-four power | 15% and 40% of full load | idle 14.4%, one in four 36.5% | scripts/power_ratio |
-| static IR drop | under 2% at 1.25 x full load | **missed**: VDD 4.648%, VSS 0.829% at 1.25 x; signoff ir 3.718% against 1.6% at full load | scripts/ir_check, runs/signoff_r16.rst |
+| idle and one-in-four power | 15% and 40% of full load | idle 14.4%, one in four 36.6% | scripts/power_ratio |
+| static IR drop | under 2% at 1.25 x full load, signoff's 1.6% at full load | VDD 0.614%, VSS 0.570% at 1.25 x; signoff ir VDD 0.491% at full load | scripts/ir_check, signoff ir |
 | die | square, 52 pads, 53% starting utilization, at most 5,630,000 um2 | 2370 x 2370 um (5,616,900 um2), core 1629.60 x 1629.18 um at 53.0% | runs/floorplan_53.rst |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (scripts/signal_layers); signoff's routing check fails on the bond pads' port shapes | runs/signoff_r16.rst |
-| bench, coverage, mutants | every run, 90% lines and branches | 14 of 14 bench items, coverage and mutants pass (93.3%, control 90.0%) | runs/signoff_r16.rst |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (scripts/signal_layers); signoff's routing check counts the bond pads' port shapes | signoff routing |
+| DRC, LVS, antennas | clean with fill and seal ring | DRC (3 of 3 items), LVS (26 of 26) and antennas pass | signoff drc, lvs, antenna |
+| bench, coverage, mutants | every run, 90% lines and branches | 14 of 14 bench items; lines 99.8%, branches 99.1%; mutants 93.3% (control 90.0%), four survivors with block proofs | signoff bench, coverage, mutants |
 
 ## Closed and open
 
 Closed: the specification and reference model, the RTL at two lanes (frozen as of commit 83571b4, rtl/
 unchanged since), the bench with coverage in CI, the constraints in func, shift and capture, and the
 flow from RTL to a filled and sealed GDS with three ECO stages, the last of which keeps the slow corner's
-slew, capacitance and fanout limits. The floorplan meets the 53% starting utilization and the die goal
-with the SRAM columns (runs/floorplan_53.rst, design review FC-1 to FC-4). On R16 every signoff check
-passed but ir, electrical (the tri-state pads' 10.25 pF only) and routing (the bond-pad tool row), and
-every project check passed but ir_check. `make views` builds and reads back the hand-off views
-(GDS, LEF, Liberty at three corners, netlists, SPEF per corner, SDC per mode). CI passes in a fresh clone
-with an empty HOME (8 steps, at commits 8c9d073 and d6cac1c). The die outline is 2370 x 2370 um with the core at
-(370.08, 370.44) um, 1629.60 x 1629.18 um.
+slew, capacitance and fanout limits and repairs setup at sign-off's capacitance. The floorplan meets the
+53% starting utilization and the die goal with the SRAM columns (runs/floorplan_53.rst, design review
+FC-1 to FC-4), and its power grid meets the IR limits since the SRAM grids lost their halo (runs R17 and
+R18). On R19 every signoff check passes but electrical and routing, each only on its pending row, and
+every project check passes. `make views` builds and reads back the hand-off views (GDS, LEF, Liberty at three
+corners, netlists, SPEF per corner, SDC per mode), which the release run built from its clean checkout.
+The scan simulation of the final netlist also checks the scan session's exit (RG-1). After the release
+commit, `make check-survivors` proves the four surviving mutants harmless at the pins; it reads the RTL,
+unchanged since the freeze.
 
-Open:
+Open: the items of release 1.0 above. CI passes in a fresh clone with an empty HOME (8 steps, at commits c97daa7, 2ba8486 and 5dbf05d).
 
-- Static IR on R16: VDD drops 3.718% at full load against signoff's 1.6%, on the first row above the
-  south macros, whose via stacks pdngen cleared within the SRAM grid's halo. The grid now has no halo
-  (commit 7a73fe9), which restores them and the inner VSS ring beside the columns. A probe on the placed
-  databases (scripts/ir_probe.tcl, power by cell area, no sign-off figure) puts the worst VDD drop at
-  307 mV with the old grid and 8.2 mV with the new; the rebuild that measures it on a routed database
-  (R17) has not finished.
-- The tri-state pads of tdo and spi_miso carry 10.25 pF, the board's 10 pF and the pad's own 0.25 pF,
-  beyond their tables' 10 pF. Every tri-state pad of the kit has tables that end at 10 pF, so no pad
-  choice fixes it (pending row by item).
-- signoff's routing check counts the bond pads' port shapes on TopMetal2 as signal routing above Metal5
-  (a tool row for those 36 ports); scripts/signal_layers finds no signal wire above Metal5.
-- A reset-domain crossing into MBIST when trst_n falls within a start from the TAP (RG-2 in
-  doc/design_review.rst); the integration notes bar trst_n within 1 us of such a start.
-- The hand-off views are timed with the kit's Liberty revision and signoff with the OpenROAD platform's
-  older copy; on R16 both meet, on R15 the views read -0.150 ns (doc/integration.rst).
-- Release 1.0 is not made: it needs `make signoff` from a fresh clone with an empty build folder.
-
-The design is not signed off.
+The design is not signed off: signoff's verdict is OPEN, not PASS.
 
 ## Use
 
 The tools come with the machine image: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout, Python 3, and the `signoff` command, which is the project's sign-off. Only its verdict
-SIGNOFF PASS counts as signed off.
+Verilog, KLayout, SymbiYosys, Python 3, and the `signoff` command, which is the project's sign-off. Only
+its verdict SIGNOFF PASS counts as signed off.
 
     make ci              # the CI test command: model tests, lock, design, bench, mutants, coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
     make gds views       # clock tree, routing, ECO, finish, GDS and hand-off views in build/dfe_chip/handoff/
     make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
     make checks          # the project's own scripts on the current databases
-    make reports RUN=R16 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
+    make reports RUN=R19 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
+    make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
 
@@ -93,10 +110,10 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench |
 | model/ | the reference model, its unit tests and the case generator |
-| tests/ | benches of the own scripts; tests/cases holds generated cases and bad inputs |
+| tests/ | benches of the own scripts and the block proofs; tests/cases holds generated cases and bad inputs |
 | constraints/ | the SDC for the func, shift and capture modes |
 | flow/ | one Tcl script per stage, and the GDS scripts |
 | scripts/ | the project's own checks and the CI and sign-off sequences |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, design review, integration notes |
-| runs/ | the run table and run records |
+| runs/ | the run table and run records; runs/r19/ holds the release run's report excerpts |
