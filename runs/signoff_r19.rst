@@ -142,9 +142,18 @@ signoff's +0.042 ns.
 Release bars
 ------------
 
-``signoff run signoff/dfe_chip.toml --release`` was started on R19's files after ``make signoff``
-ended, with its own output folder. Under the release bars an open item fails, so it is expected to end
-SIGNOFF FAIL on the two pending rows; its result had not come in when this record was written.
+``signoff run signoff/dfe_chip.toml --release -j 8`` ran on R19's files after ``make signoff`` ended,
+with its own output folder (30 minutes). Under the release bars an open item fails, and it says::
+
+    FAIL  electrical   19 of 28 items passed, 519 s
+    FAIL  routing      5 of 6 items passed, 613 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL dfe_chip (not signed off): 28 passed; failed: routing, electrical; not applicable:
+    frozen, rebuilt, levels, faults
+
+The two failures are the two pending rows, the tri-state pads' 10.25 pF and the bond-pad tool row. The
+record check, which is not judged without the release bars, compares the 19 figures in runs/signoff.csv
+with R19's and passes.
 
 Surviving mutants
 -----------------

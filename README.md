@@ -33,9 +33,8 @@ Open in release 1.0:
   fault of the check (pending row `dfe_chip:routing:top_layer`, reason starting with 'tool:'; retried
   with signoff 1.6d, still counted). scripts/signal_layers stands in and finds no signal or clock wire
   above Metal5.
-- `signoff run signoff/dfe_chip.toml --release` was started on R19's files after the release run, with its own output
-  folder. Under the release bars an open item fails, so the two rows above are expected to fail it; its
-  result had not come in when this README was written.
+- `signoff run signoff/dfe_chip.toml --release` on R19's files ends SIGNOFF FAIL with 28 checks passed:
+  under the release bars an open item fails, and its two failures are the two rows above.
 - A reset-domain crossing into MBIST when trst_n falls within a start from the TAP (RG-2 in
   doc/design_review.rst). It is not fixed in the frozen RTL; the integration notes bar trst_n within
   1 us of such a start.
