@@ -153,6 +153,7 @@ clean-flow:
 
 include scripts/checks.mk
 include flow/backend.mk
+include flow/eco1.mk
 
 # SIGN-OFF
 # Builds every stage to the GDS and the hand-off views, then runs the signoff command and the project's

@@ -1,0 +1,480 @@
+source flow/config.tcl
+source flow/load.tcl
+set eco_build $::env(ECO_BUILD)
+set eco_patch $::env(ECO_PATCH)
+file mkdir $eco_build/reports $eco_build/views
+
+# Functional ECO on release 1.0's final database. The patch (flow/eco1_diff.py) names the registers
+# whose data or clear cones change, the gates of those cones in the resynthesised netlist, and the
+# cells that the new RTL no longer has. Start cells stay where they are; only new cells are placed, and
+# only the nets whose pins change are routed again.
+load_stage $build_dir/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# as in the route stage
+set_global_routing_layer_adjustment Metal4 0.10
+source $eco_patch
+
+# The supply nets are dont_touch, which stops removing a cell; they are held again before the database
+# is written.
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+        lappend supply_nets $net
+        $net setDoNotTouch 0
+    }
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        # the database keeps bus brackets escaped
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: $name is not in the database"
+    }
+    return $inst
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# START STATE
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+# The global router follows every edit from here on, so that it routes exactly the nets they touch.
+global_route -start_incremental
+
+# REMOVED CELLS
+# A removed scan flop leaves its chain: the flop or lockup latch that took its output as scan data,
+# through hold buffers or not, takes its scan input instead. The hold buffers left behind are swept
+# below with the other dead cells.
+proc scan_loads {net} {
+    set loads {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+                lappend loads $iterm
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                set out [$inst findITerm X]
+                if {[$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+set removed {}
+set chain_repairs 0
+foreach name $eco_removed {
+    set inst [find_inst $name]
+    set scan_in [$inst findITerm SCD]
+    set scan_out [$inst findITerm Q]
+    if {$scan_in ne "NULL"} {
+        set chain_net [$scan_in getNet]
+        set loads [scan_loads [$scan_out getNet]]
+        if {[llength $loads] != 1} {
+            error "ECO: scan flop $name feeds [llength $loads] scan inputs, not one"
+        }
+        foreach iterm $loads {
+            touch [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $chain_net
+            touch $chain_net
+            incr chain_repairs
+            puts "ECO chain: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes [$chain_net getName], the scan input of $name"
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            touch [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    lappend removed $name
+    odb::dbInst_destroy $inst
+}
+
+# CHANGED REGISTER PINS
+foreach {name pin token} $eco_connections {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "ECO: $name has no pin $pin"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+}
+
+# NEW CELLS
+# A boundary signal that the layout buffers (the core reset tree) is taken from the net of its tree
+# nearest to the cell that reads it.
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set out [$inst findITerm X]
+                if {[$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc boundary_net {token sink} {
+    lassign [split [string range $token 4 end] /] name pin
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: boundary $name/$pin has no net"
+    }
+    lassign [inst_center $sink] x y
+    set best [$iterm getNet]
+    set best_distance inf
+    foreach net [buffered_nets [$iterm getNet]] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [inst_center $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# New cells start at the register they feed, then at the centre of their pins once those are known.
+set new_cells {}
+set new_nets {}
+set cell_index 0
+foreach {gate master_name terms} $eco_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "ECO: no master $master_name"
+    }
+    incr cell_index
+    set inst [odb::dbInst_create $block $master eco1_cell_$cell_index]
+    dict set new_cells $gate $inst
+}
+proc token_net {token sink} {
+    global new_nets block
+    switch -glob -- $token {
+        new:* {
+            if {![dict exists $new_nets $token]} {
+                set net [odb::dbNet_create $block eco1_net_[expr {[dict size $new_nets] + 1}]]
+                dict set new_nets $token $net
+            }
+            return [dict get $new_nets $token]
+        }
+        pin:* {
+            return [boundary_net $token $sink]
+        }
+        default {
+            error "ECO: token $token is not a cell pin or a new net"
+        }
+    }
+}
+set sink_of {}
+foreach {name pin token} $eco_connections {
+    if {![dict exists $sink_of $token]} {
+        dict set sink_of $token [find_inst $name]
+    }
+}
+foreach {gate master_name terms} $eco_cells {
+    set inst [dict get $new_cells $gate]
+    set sink [lindex [dict values $sink_of] 0]
+    foreach {pin token} $terms {
+        if {[dict exists $sink_of $token]} {
+            set sink [dict get $sink_of $token]
+        }
+    }
+    lassign [inst_center $sink] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach {pin token} $terms {
+        set net [token_net $token $inst]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+}
+foreach {name pin token} $eco_connections {
+    set inst [find_inst $name]
+    set net [token_net $token $inst]
+    [$inst findITerm $pin] connect $net
+    touch $net
+    puts "ECO connect $name/$pin to [$net getName]"
+}
+
+# DEAD GATES
+# Gates, clock gates, buffers and diodes left driving nothing go, up their cones. Registers, macros,
+# pads and held cells stay even when unread.
+set dead 0
+set sweep [dict keys $touched]
+while {[llength $sweep] > 0} {
+    set next {}
+    foreach name $sweep {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] > 0} {
+            continue
+        }
+        if {$driver ne "NULL"} {
+            set master [$driver getMaster]
+            set gate [string match *lgcp* [$master getName]]
+            if {([$master isSequential] && !$gate) || [$master isBlock] || [$master isPad] || [$driver isDoNotTouch]
+                    || ![string match sg13g2_* [$master getName]]} {
+                continue
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set driver NULL
+                }
+            }
+            if {$driver eq "NULL"} {
+                continue
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [[$iterm getNet] getName]
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+            puts "ECO dead [$driver getName] ([$master getName])"
+            lappend removed [$driver getName]
+            odb::dbInst_destroy $driver
+            incr dead
+        }
+        foreach iterm [$net getITerms] {
+            set diode [$iterm getInst]
+            puts "ECO dead [$diode getName] (diode)"
+            lappend removed [$diode getName]
+            odb::dbInst_destroy $diode
+            incr dead
+        }
+        dict unset touched $name
+        odb::dbNet_destroy $net
+    }
+    set sweep $next
+}
+puts "ECO: [llength $eco_removed] cells removed by the patch, $dead dead cells swept, [dict size $new_cells] cells added"
+
+# PLACEMENT
+# Every start cell is locked, so legalisation moves only the new cells, into the sites that the removed
+# cells left or any other free site nearby.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [dict values $new_cells] {
+    lassign [inst_center $inst] x y
+    puts [format "ECO placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+        puts "ECO moved $name"
+    }
+}
+if {$moved > 0} {
+    error "ECO: $moved start cells moved"
+}
+
+# ROUTING
+# Only the touched nets lose their wires; the router keeps every other wire and reroutes these. A net
+# left with one pin keeps no wire.
+set routed {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO single-pin net [$net getName] has no wire"
+        continue
+    }
+    lappend routed $net
+}
+foreach net $routed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO route [$net getName]"
+}
+global_route -end_incremental
+detailed_route -output_drc $eco_build/reports/6_eco1_drc.rpt -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+    if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+        break
+    }
+    puts "ECO antenna round $round"
+    detailed_route -output_drc $eco_build/reports/6_eco1_drc.rpt -verbose 1
+}
+check_antennas -report_file $eco_build/reports/6_eco1_antenna.rpt
+foreach net $routed {
+    if {[$net getWire] eq "NULL"} {
+        error "ECO: net [$net getName] is left without wires"
+    }
+}
+puts "ECO: [llength $routed] nets routed again"
+
+# FILL AND SUPPLIES
+# New fill goes only into the sites that removed cells left empty.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+foreach net $supply_nets {
+    $net setDoNotTouch 1
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply > 0} {
+    error "ECO: $open_supply supply pins are on no net"
+}
+
+# CHANGE LIST
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend added "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+set channel [open $eco_build/reports/6_eco1_changes.txt w]
+puts $channel "removed [llength $removed]"
+foreach name $removed {
+    puts $channel "  $name"
+}
+puts $channel "added [llength $added]"
+foreach line $added {
+    puts $channel "  $line"
+}
+puts $channel "rerouted [llength $routed]"
+foreach net $routed {
+    puts $channel "  [$net getName]"
+}
+puts $channel "scan chain repairs $chain_repairs"
+close $channel
+puts "ECO: [llength $removed] cells removed, [llength $added] added (fill included), [llength $routed] nets rerouted"
+
+# DATABASE, DEF, NETLIST AND PARASITICS
+# The same files as the final stage writes, in the ECO's build folder.
+save_stage $eco_build/6_final.odb
+write_def $eco_build/6_final.def
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set channel [open $eco_build/6_final.die w]
+puts $channel [format "%.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+close $channel
+write_verilog $eco_build/views/$design.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_build/views/$design.spef
+read_spef $eco_build/views/$design.spef
+
+# TIMING WHERE THE CHANGE REACHES
+# Every register whose cones changed and every cell the patch added, at both corners in this mode.
+set endpoints {}
+foreach {name pin token} $eco_connections {
+    lappend endpoints [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+}
+set channel [open $eco_build/reports/6_eco1_timing.txt w]
+foreach pin [concat {*}$endpoints] {
+    foreach {kind scene} {max slow min fast} {
+        set path [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+        if {[llength $path] == 0} {
+            puts $channel [format "%-60s %s %s unconstrained" [get_full_name $pin] $kind $scene]
+            continue
+        }
+        puts $channel [format "%-60s %s %s slack %.3f ns" [get_full_name $pin] $kind $scene \
+            [get_property [lindex $path 0] slack]]
+    }
+}
+close $channel
+puts [exec cat $eco_build/reports/6_eco1_timing.txt]
+report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_cells eco1_cell_*]] \
+    -format full_clock_expanded > $eco_build/reports/6_eco1_new_cells.rpt
