@@ -7,7 +7,7 @@ ECO_ROOT := build/$(ECO)
 ECO_BUILD := $(ECO_ROOT)/build/$(DESIGN)
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-src eco-synth eco
+.PHONY: eco-src eco-synth eco eco-picture
 
 # PATCHED COPY
 # The copy is a project root of its own: patched rtl/, tb/ and design.json, and links to the unchanged
@@ -88,3 +88,9 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco1.sha
 # Release 1.0's rules, run in the copy on the ECO's database, which they take as built.
 eco: $(ECO_BUILD)/6_final.odb
 	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.gds views
+
+# The hand-off views are the ECO's; make views builds release 1.0's on the way.
+views: eco
+
+eco-picture: $(ECO_BUILD)/6_final.odb
+	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.png

@@ -136,7 +136,7 @@ foreach {name pin token} $eco_connections {
 
 # NEW CELLS
 # A boundary signal that the layout buffers (the core reset tree) is taken from the net of its tree
-# nearest to the cell that reads it.
+# nearest to the cell that reads it, among the nets whose driver stays within the Liberty's fanout limit.
 proc buffered_nets {net} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -162,18 +162,29 @@ proc net_driver {net} {
     return NULL
 }
 
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc boundary_net {token sink} {
+    global tie_fanout
     lassign [split [string range $token 4 end] /] name pin
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "ECO: boundary $name/$pin has no net"
     }
     lassign [inst_center $sink] x y
-    set best [$iterm getNet]
+    set best NULL
     set best_distance inf
     foreach net [buffered_nets [$iterm getNet]] {
         set driver [net_driver $net]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [net_loads $net] >= $tie_fanout} {
             continue
         }
         lassign [inst_center $driver] dx dy
@@ -182,6 +193,9 @@ proc boundary_net {token sink} {
             set best $net
             set best_distance $distance
         }
+    }
+    if {$best eq "NULL"} {
+        error "ECO: every net of $name/$pin is at the fanout limit"
     }
     return $best
 }
@@ -246,6 +260,159 @@ foreach {name pin token} $eco_connections {
     [$inst findITerm $pin] connect $net
     touch $net
     puts "ECO connect $name/$pin to [$net getName]"
+}
+
+# SCAN CHAIN BALANCE
+# Removed scan flops shorten their chain. While the chains differ by more than one flop, the flop of the
+# longest chain that lies nearest to a link of the shortest moves into that link. The flop and both ends
+# of the link share one clock net, so no lockup latch is needed, and a hold delay cell goes on the new
+# link from the moved flop, as hold repair put on the other links of the chains.
+proc scan_next {inst} {
+    set loads [scan_loads [[$inst findITerm Q] getNet]]
+    if {[llength $loads] > 1} {
+        error "ECO: [$inst getName] feeds [llength $loads] scan inputs"
+    }
+    return [lindex $loads 0]
+}
+
+proc trace_chains {} {
+    global scan_in_ports
+    set block [ord::get_db_block]
+    set chains {}
+    foreach port $scan_in_ports {
+        set head NULL
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set p2c [[$iterm getInst] findITerm p2c]
+            if {$p2c ne "NULL" && [$p2c getNet] ne "NULL"} {
+                set head $p2c
+            }
+        }
+        if {$head eq "NULL"} {
+            error "ECO: no pad drives the core from $port"
+        }
+        set loads [scan_loads [$head getNet]]
+        if {[llength $loads] != 1} {
+            error "ECO: $port feeds [llength $loads] scan inputs"
+        }
+        set chain {}
+        set iterm [lindex $loads 0]
+        while {$iterm ne ""} {
+            set inst [$iterm getInst]
+            lappend chain $inst
+            if {[llength $chain] > 100000} {
+                error "ECO: scan chain from $port does not end"
+            }
+            set iterm [scan_next $inst]
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+proc chain_flops {chain} {
+    set flops {}
+    foreach inst $chain {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc clock_net {inst} {
+    foreach pin {CLK GATE_N GATE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return "$pin [[$iterm getNet] getName]"
+        }
+    }
+    error "ECO: no clock net on [$inst getName]"
+}
+
+set balance_moves 0
+for {set move 1} {$move <= 8} {incr move} {
+    set chains [trace_chains]
+    set lengths {}
+    foreach chain $chains {
+        lappend lengths [llength [chain_flops $chain]]
+    }
+    puts "ECO scan chains: [join $lengths /] flops"
+    set order [lsort -integer -indices $lengths]
+    set short [lindex $order 0]
+    set long [lindex $order end]
+    if {[lindex $lengths $long] - [lindex $lengths $short] <= 1} {
+        break
+    }
+    # links of the shortest chain by clock net: a flop and the flop that it feeds, on one net
+    set links {}
+    set chain [lindex $chains $short]
+    for {set index 0} {$index + 1 < [llength $chain]} {incr index} {
+        set from [lindex $chain $index]
+        set to [lindex $chain [expr {$index + 1}]]
+        if {[string match scan_lockup_* [$from getName]] || [string match scan_lockup_* [$to getName]]} {
+            continue
+        }
+        if {[clock_net $from] eq [clock_net $to]} {
+            dict lappend links [clock_net $from] [list $from $to]
+        }
+    }
+    # flops of the longest chain whose two neighbours share their clock net
+    set best {}
+    set best_distance inf
+    set chain [lindex $chains $long]
+    for {set index 1} {$index + 1 < [llength $chain]} {incr index} {
+        set before [lindex $chain [expr {$index - 1}]]
+        set flop [lindex $chain $index]
+        set after [lindex $chain [expr {$index + 1}]]
+        set net [clock_net $flop]
+        if {![dict exists $links $net] || [string match scan_lockup_* [$flop getName]]
+                || [clock_net $before] ne $net || [clock_net $after] ne $net} {
+            continue
+        }
+        lassign [inst_center $flop] fx fy
+        foreach link [dict get $links $net] {
+            lassign [inst_center [lindex $link 0]] lx ly
+            set distance [expr {abs($fx - $lx) + abs($fy - $ly)}]
+            if {$distance < $best_distance} {
+                set best [list $flop $after $link]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "ECO: no flop of chain $long shares a clock net with a link of chain $short"
+    }
+    lassign $best flop after link
+    lassign $link from to
+    # out of the long chain: the next flop takes the moved flop's scan input
+    set flop_in [$flop findITerm SCD]
+    set after_in [scan_next $flop]
+    set flop_in_net [$flop_in getNet]
+    touch [$after_in getNet]
+    $after_in disconnect
+    $after_in connect $flop_in_net
+    # into the short chain: the moved flop takes the link's scan input, and feeds the link's end
+    set to_in [scan_next $from]
+    set link_net [$to_in getNet]
+    touch $flop_in_net
+    $flop_in disconnect
+    $flop_in connect $link_net
+    touch $link_net
+    $to_in disconnect
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] eco1_scan_hold_$move]
+    set delay_net [odb::dbNet_create $block eco1_scan_hold_net_$move]
+    [$delay findITerm A] connect [[$flop findITerm Q] getNet]
+    [$delay findITerm X] connect $delay_net
+    $to_in connect $delay_net
+    lassign [inst_center $to] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    dict set new_cells eco1_scan_hold_$move $delay
+    touch [[$flop findITerm Q] getNet]
+    touch $delay_net
+    incr balance_moves
+    puts [format "ECO chain balance: %s moves from chain %d to chain %d between %s and %s, %.1f um away" \
+        [$flop getName] $long $short [$from getName] [$to getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # DEAD GATES

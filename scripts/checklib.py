@@ -40,9 +40,49 @@ def need_file(check, path, what="file"):
         fail(check, f"{what} missing: {path}")
 
 
-def rtl_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        return [os.path.join(ROOT, f) for f in json.load(handle)["files"]]
+# DESIGN LIST
+# CHECK_DESIGN names another design list, such as the ECO's patched copy (build/eco1/signoff_design.json).
+# Its paths, and the paths inside it, are relative to the repository root.
+def design_list():
+    return os.path.join(ROOT, os.environ.get("CHECK_DESIGN") or "design.json")
+
+
+def read_design(check="checklib"):
+    path = design_list()
+    need_file(check, path, "design list")
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        files = design["files"]
+        bench = design["bench"]["files"]
+        top = design["top"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(check, f"{path} cannot be read: {error!r}")
+    if not files or not bench or not isinstance(top, str):
+        fail(check, f"{path} names no top, RTL or bench")
+    return design
+
+
+def rtl_files(check="checklib"):
+    return [os.path.join(ROOT, f) for f in read_design(check)["files"]]
+
+
+def bench_files(check="checklib"):
+    return [os.path.join(ROOT, f) for f in read_design(check)["bench"]["files"]]
+
+
+def top_file(check="checklib"):
+    """The RTL file of the list that holds the top module."""
+    design = read_design(check)
+    found = []
+    for path in rtl_files(check):
+        need_file(check, path, "RTL file")
+        with open(path) as handle:
+            if re.search(rf"^\s*module\s+{re.escape(design['top'])}\b", handle.read(), re.M):
+                found.append(path)
+    if len(found) != 1:
+        fail(check, f"{len(found)} files of {design_list()} hold module {design['top']}, expected one")
+    return found[0]
 
 
 def run(check, command, log, seconds, cwd=ROOT):

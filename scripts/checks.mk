@@ -3,6 +3,8 @@
 # Deliberately bad inputs: --selftest of xcheck, lanes2 and mbist_netlist, tests/cases/gating_bad.v for
 # gating, and for scan_shift the unstitched synthesis netlist and a session exit that breaks the rule.
 XCHECK_NETLIST ?= $(BUILD)/1_synth.v
+# The ECO's checks read its patched copy: CHECK_DESIGN=build/eco1/signoff_design.json.
+CHECK_DESIGN ?= design.json
 GATING_NETLIST ?= $(BUILD)/1_synth.v
 MBIST_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_NETLIST ?= $(BUILD)/views/$(DESIGN).v
@@ -12,11 +14,11 @@ SCAN_NETLIST ?= $(BUILD)/views/$(DESIGN).v
 checks: check-xcheck check-lanes2 check-gating check-scan check-mbist
 
 check-xcheck: $(XCHECK_NETLIST)
-	scripts/xcheck rtl
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/xcheck rtl
 	scripts/xcheck netlist $(XCHECK_NETLIST)
 
 check-lanes2:
-	scripts/lanes2
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/lanes2
 
 check-gating: $(GATING_NETLIST)
 	scripts/gating $(GATING_NETLIST)
@@ -26,45 +28,31 @@ check-scan:
 	scripts/scan_shift $(SCAN_NETLIST)
 
 # SCAN SESSION EXIT
-# The bad input is rst_n alone with core_clk stopped across it, which lets the loaded MBIST start run.
-# rst_n alone with core_clk running starts no run, so it cannot serve here.
+# The bad input is trst_n alone with rst_n held high, which lets the loaded MBIST start run. rst_n alone with
+# core_clk stopped (--exit rst_n_stopped) was the bad input on release 1.0 and stays selectable. It no longer
+# serves, because since the ECO rst_n clears every flop of the start path together with MBIST without a clock
+# edge, so that exit starts no run either.
 SCAN_EXIT_TEST_DIR = build/checks/scan_exit_test
 
 .PHONY: test-check-scan-exit
 
 test-check-scan-exit:
 	mkdir -p $(SCAN_EXIT_TEST_DIR)
-	if scripts/scan_shift $(SCAN_NETLIST) --exit rst_n_stopped > $(SCAN_EXIT_TEST_DIR)/rst_n_stopped.log; then \
-	    echo "test-check-scan-exit: FAIL: the check passed rst_n alone with core_clk stopped"; exit 1; fi
-	grep -E "^scan_shift: FAIL: exit rst_n_stopped: SCAN FAIL: the MBIST register reads [0-9a-fx]{4} after" \
-	    $(SCAN_EXIT_TEST_DIR)/rst_n_stopped.log
+	if scripts/scan_shift $(SCAN_NETLIST) --exit trst_n > $(SCAN_EXIT_TEST_DIR)/trst_n.log; then \
+	    echo "test-check-scan-exit: FAIL: the check passed trst_n alone with rst_n high"; exit 1; fi
+	grep -E "^SCAN EXIT mbist_busy rose at [0-9.]+ ns" $(SCAN_EXIT_TEST_DIR)/trst_n.log
+	grep -E "^MISS exit trst_n: SCAN FAIL: the MBIST register reads [0-9a-fx]{4} after" $(SCAN_EXIT_TEST_DIR)/trst_n.log
 	@echo "test-check-scan-exit: PASS"
 
 check-mbist: $(MBIST_NETLIST)
 	scripts/mbist_netlist $(MBIST_NETLIST)
-
-# COVERAGE
-.PHONY: coverage test-coverage
-
-coverage:
-	scripts/coverage
-
-# The idle run alone must pass and still fall under 90%.
-test-coverage:
-	@mkdir -p build/coverage
-	@if scripts/coverage --selftest > build/coverage/selftest.log 2>&1; then \
-	    echo "coverage passed on the idle run alone"; exit 1; fi
-	@grep -E "^(MISS|COVERAGE|coverage:)" build/coverage/selftest.log
-	@if grep -qE "^(MISS|coverage:)" build/coverage/selftest.log; then \
-	    echo "the idle run failed for another reason than its figures"; exit 1; fi
-	@grep -qE "^COVERAGE .* FAIL$$" build/coverage/selftest.log
 
 # CLOCK TREE AND TOPMETAL2
 # Bad inputs: an SRAM clock pin behind four delay cells, which must fail on skew with that pin as the
 # latest sink, and two wide TopMetal2 lines 3 um apart. Databases are not prerequisites, so that make
 # never rebuilds a stage for a check.
 CLOCK_DB ?= $(BUILD)/6_final.odb
-CLOCK_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DB)),$(BUILD)/views/$(DESIGN).spef)
+CLOCK_SPEF ?= $(patsubst %/6_final.odb,%/views/$(DESIGN).spef,$(filter %/6_final.odb,$(CLOCK_DB)))
 CLOCK_TEST_DB ?= $(BUILD)/5_cts.odb
 CLOCK_TEST_DIR = build/checks/clock_test
 TM2_GDS ?= $(BUILD)/6_final.gds
@@ -104,6 +92,8 @@ test-check-tm2:
 # last whole signoff run (IR_RUN). Bad inputs are crafted signoff reports: idle at 30% of full load, a
 # quarter run without its power check, a VSS drop of 2.125% at 1.25 times, and a run without its VSS map.
 IR_RUN ?= build/signoff/dfe_chip
+IR_CONFIG ?= signoff/$(DESIGN).toml
+POWER_CONFIG ?= signoff/$(DESIGN).toml
 POWER_TEST_DIR = build/checks/power_test
 IR_TEST_DIR = build/checks/ir_test
 
@@ -112,10 +102,10 @@ IR_TEST_DIR = build/checks/ir_test
 checks: check-power check-ir
 
 check-power:
-	scripts/power_ratio
+	POWER_CONFIG=$(POWER_CONFIG) scripts/power_ratio
 
 check-ir:
-	scripts/ir_check $(IR_RUN)
+	IR_CONFIG=$(IR_CONFIG) scripts/ir_check $(IR_RUN)
 
 test-check-power:
 	mkdir -p $(POWER_TEST_DIR)
@@ -186,12 +176,13 @@ test-check-scan-enable:
 # RUN names. Power and IR are read from the reports that make signoff leaves, and must be of the present
 # database. The bad inputs are an unnamed run and the crafted power reports, which name no database.
 RUN ?=
+DELIVERABLES_BUILD ?= $(BUILD)
 DELIVERABLES_TEST_DIR = build/checks/deliverables_test
 
 .PHONY: reports test-reports
 
 reports:
-	IR_RUN=$(IR_RUN) scripts/deliverables "$(RUN)"
+	DELIVERABLES_BUILD=$(DELIVERABLES_BUILD) IR_RUN=$(IR_RUN) IR_CONFIG=$(IR_CONFIG) scripts/deliverables "$(RUN)"
 
 test-reports:
 	mkdir -p $(DELIVERABLES_TEST_DIR)
@@ -213,3 +204,30 @@ test-reports:
 
 check-survivors:
 	scripts/survivor_proofs
+
+# RESET-DOMAIN CROSSINGS
+# Paths out of trst_n's domain in the final netlist. The bad input has the TAP's MBIST start reaching a
+# core-reset flop through an AND gate. A netlist given as RESET_FROZEN_NETLIST must fail on crossings too.
+RESET_NETLIST ?= $(BUILD)/views/$(DESIGN).v
+RESET_FROZEN_NETLIST ?=
+RESET_TEST_DIR = build/checks/reset_crossing_test
+
+.PHONY: check-reset-crossing test-check-reset-crossing
+
+check-reset-crossing:
+	scripts/reset_crossing $(RESET_NETLIST)
+
+test-check-reset-crossing:
+	mkdir -p $(RESET_TEST_DIR)
+	if scripts/reset_crossing tests/cases/reset_crossing_bad.v > $(RESET_TEST_DIR)/bad.log; then \
+	    echo "test-check-reset-crossing: FAIL: the check passed the MBIST start through an AND gate"; exit 1; fi
+	grep -Fx "RDC u_core.u_tap.mbist_start_tck -> u_core.u_mbist.run D, 1 gate" $(RESET_TEST_DIR)/bad.log
+	grep -E "^reset_crossing: FAIL: 1 of [0-9]+ crossings out of trst_n's domain is neither" $(RESET_TEST_DIR)/bad.log
+ifneq ($(RESET_FROZEN_NETLIST),)
+	if scripts/reset_crossing $(RESET_FROZEN_NETLIST) > $(RESET_TEST_DIR)/frozen.log; then \
+	    echo "test-check-reset-crossing: FAIL: the check passed $(RESET_FROZEN_NETLIST)"; exit 1; fi
+	grep -E "^RDC " $(RESET_TEST_DIR)/frozen.log
+	grep -E "^reset_crossing: FAIL: [0-9]+ of [0-9]+ crossings out of trst_n's domain (is|are) neither" \
+	    $(RESET_TEST_DIR)/frozen.log
+endif
+	@echo "test-check-reset-crossing: PASS"

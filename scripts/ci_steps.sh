@@ -24,22 +24,29 @@ step() {
 
 # A signoff run passes on PARTIAL or OPEN, fails on FAIL, ERROR or a missing verdict.
 signoff_step() {
-    local log="$1"
-    shift
-    signoff run signoff/dfe_chip.toml "$@" > "$log" 2>&1
+    local config="$1"
+    local log="$2"
+    shift 2
+    signoff run "$config" "$@" > "$log" 2>&1
     tail -25 "$log"
     grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)" "$log"
 }
 
+eco_function() {
+    make eco-src && signoff_step signoff/dfe_chip_eco1.toml build/ci/eco_function.log --only lock,design,bench \
+        -j "$threads" --out build/signoff/ci_eco_function
+}
+
 mkdir -p build/ci
 step model python3 -m unittest discover -s model -q
-step function signoff_step build/ci/function.log --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_function
-step coverage make coverage test-coverage
-step check-tests make test-check-power test-check-ir test-check-tm2 test-check-signal-layers
+step function signoff_step signoff/dfe_chip.toml build/ci/function.log --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_function
+# Release 1.1's configuration on the patched copy of the RTL and bench that make builds from eco/.
+step eco-function eco_function
+step check-tests make test-check-power test-check-ir test-check-tm2 test-check-signal-layers test-check-reset-crossing
 step placement make ci-place THREADS=4
 step floorplan-tests make test-check-floorplan THREADS=4
 step scan-enable make test-check-scan-enable
-step early signoff_step build/ci/early.log --early build/dfe_chip/4_1_global.odb -j "$threads" --out build/signoff/ci_early
+step early signoff_step signoff/dfe_chip.toml build/ci/early.log --early build/dfe_chip/4_1_global.odb -j "$threads" --out build/signoff/ci_early
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"

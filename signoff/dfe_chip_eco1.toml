@@ -23,26 +23,54 @@ except = [
     "u_core.u_rst_sync_tap.u_bypass.u_cell",
     # the old toggle's gates, clock gate and clock branch, left driving nothing
     "_76707_", "_76734_", "_76976_", "clock_tree_49919769", "clock_delay_32821283", "clock_delay_51521470",
-    # hold buffers on the removed flops' scan outputs, the trst_n reset buffer, diodes on removed nets
-    "hold21795", "hold21842", "fanout22711", "ANTENNA_201", "ANTENNA_203", "ANTENNA_204",
+    # hold buffers on the removed flops' scan outputs and a trst_n reset buffer
+    "hold21795", "hold21842", "fanout22711",
 ]
-reason = "cells of the old MBIST start crossing that the new RTL removes, and the gates, buffers and diodes that the ECO stage swept because they then drove nothing; the ECO adds no flop"
+reason = "cells of the old MBIST start crossing that the new RTL removes, and the gates and buffers that the ECO stage swept because they then drove nothing; the ECO adds no flop"
+
+# ECO SIZE
+# The change rewires four registers and adds one gate, the new start edge. The patch removes four cells
+# and the stage sweeps nine that are left driving nothing. Eighteen nets change pins; the detailed router
+# may rip up about as many neighbours again. Fill and diodes are not counted.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 13
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
 
 # CORNERS
+# Sign-off reads the kit's standard-cell Liberty, the revision that the flow and the hand-off views read.
 # The pad cells' Liberty comes from the IO library at the matching core voltage.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MODES

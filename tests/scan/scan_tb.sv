@@ -13,21 +13,31 @@ module scan_tb;
   real released = -1.0;
   real busy_at = -1.0;
 
-  // Each chain gets its own pseudo-random bit stream. The trace file holds, for every shift, the bits
-  // driven on smp_data[3:0] and the bits seen on dec_data[3:0] just before that shift edge.
+  // Each chain gets its own pseudo-random bit stream, except for the bits listed in the load file (shift,
+  // chain, bit), which set chosen flops at the end of the load. The trace file holds, for every shift, the
+  // bits driven on smp_data[3:0] and the bits seen on dec_data[3:0] just before that shift edge.
   initial begin
     logic [4:0]  ir;
     logic [31:0] lfsr [4];
     logic [3:0]  bits;
+    bit   [3:0]  load_mask [];
+    bit   [3:0]  load_bits [];
     int          shifts;
     int          trace;
+    int          load;
+    int          load_shift;
+    int          load_chain;
+    int          load_bit;
+    int          load_count;
     string       path;
+    string       load_path;
     string       exit_case;
-    bit          both_resets;
+    bit          rst_n_low;
+    bit          trst_n_low;
     bit          clock_stopped;
     logic [63:0] status;
-    logic [3:0]  core_end;
-    logic        tck_end;
+    logic [7:0]  mbist_fail;
+    logic        eq_idle;        // the netlist keeps it inverted in its flop
 
     if (!$value$plusargs("shifts=%d", shifts))
       shifts = 256;
@@ -35,13 +45,46 @@ module scan_tb;
       path = "scan_trace.txt";
     if (!$value$plusargs("exit=%s", exit_case))
       exit_case = "both";
-    if (exit_case != "both" && exit_case != "both_stopped" && exit_case != "rst_n"
-        && exit_case != "rst_n_stopped") begin
-      $display("SCAN FAIL: exit case %s is not both, both_stopped, rst_n or rst_n_stopped", exit_case);
+    if (!$value$plusargs("load=%s", load_path)) begin
+      $display("SCAN FAIL: no load file given (+load=PATH)");
       $finish;
     end
-    both_resets = exit_case == "both" || exit_case == "both_stopped";
-    clock_stopped = exit_case == "both_stopped" || exit_case == "rst_n_stopped";
+    rst_n_low = exit_case == "both" || exit_case == "both_stopped" || exit_case == "rst_n"
+                || exit_case == "rst_n_stopped";
+    trst_n_low = exit_case == "both" || exit_case == "both_stopped" || exit_case == "trst_n"
+                 || exit_case == "trst_n_stopped";
+    clock_stopped = exit_case == "both_stopped" || exit_case == "rst_n_stopped" || exit_case == "trst_n_stopped";
+    if (!rst_n_low && !trst_n_low) begin
+      $display("SCAN FAIL: exit case %s is not both, rst_n or trst_n, with or without _stopped", exit_case);
+      $finish;
+    end
+
+    // LOAD FILE
+    load_mask = new[shifts];
+    load_bits = new[shifts];
+    load = $fopen(load_path, "r");
+    if (load == 0) begin
+      $display("SCAN FAIL: cannot open the load file %s", load_path);
+      $finish;
+    end
+    load_count = 0;
+    while ($fscanf(load, "%d %d %d\n", load_shift, load_chain, load_bit) == 3) begin
+      if (load_shift < 0 || load_shift >= shifts || load_chain < 0 || load_chain > 3 || load_bit < 0
+          || load_bit > 1) begin
+        $display("SCAN FAIL: load file line %0d %0d %0d is out of range", load_shift, load_chain, load_bit);
+        $finish;
+      end
+      // Icarus 13 cannot assign a bit of a dynamic array element, so each element is rewritten whole.
+      load_mask[load_shift] = load_mask[load_shift] | (4'b0001 << load_chain);
+      load_bits[load_shift] = load_bits[load_shift] | ({3'b000, load_bit[0]} << load_chain);
+      load_count++;
+    end
+    if (!$feof(load) || load_count == 0) begin
+      $display("SCAN FAIL: the load file %s has an unreadable line or none after %0d bits", load_path, load_count);
+      $finish;
+    end
+    $fclose(load);
+
     trace = $fopen(path, "w");
     for (int c = 0; c < 4; c++)
       lfsr[c] = 32'h1234_5679 * (c + 3);
@@ -78,6 +121,7 @@ module scan_tb;
         bits[c] = lfsr[c][0];
         lfsr[c] = {1'b0, lfsr[c][31:1]} ^ (lfsr[c][0] ? 32'h8020_0003 : 32'h0);
       end
+      bits = (bits & ~load_mask[t]) | (load_bits[t] & load_mask[t]);
       smp_data[3:0] = bits;
       #(10.0);
       $fdisplay(trace, "%0d %b %b", t, bits, dec_data);
@@ -101,26 +145,37 @@ module scan_tb;
     end
 
     // MBIST START AFTER THE LOAD
-    // The TAP is not scanned, so the tck end of the start keeps its reset value while the load sets the
-    // core_clk end. The exit is tested only when the two differ and the TAP reset synchronizer, also
-    // loaded, does not clear the core_clk end by itself once test_mode falls.
-    tck_end = dut.\u_core.u_mbist_start_sync.src_toggle ;
-    core_end = {dut.\u_core.u_mbist_start_sync.u_sync.meta ,
-                dut.\u_core.u_mbist_start_sync.dst_toggle ,
-                dut.\u_core.u_mbist_start_sync.dst_toggle_q ,
-                dut.\u_core.tap_mbist_start_core };
-    $display("SCAN LOAD src_toggle %b meta %b dst_toggle %b dst_toggle_q %b tap_mbist_start_core %b",
-             tck_end, core_end[3], core_end[2], core_end[1], core_end[0]);
-    $display("SCAN LOAD tap_rst_core_n %b core_rst_n %b mbist_busy %b after leaving SCAN",
-             dut.\u_core.tap_rst_core_n , dut.\u_core.core_rst_n , dut.\u_core.mbist_busy );
-    // Icarus 13 reports any concatenation as unknown in $isunknown, so the two ends are tested apart.
-    if ($isunknown(core_end) || $isunknown(tck_end) || core_end[3:1] == {3{tck_end}}) begin
-      $display("SCAN FAIL: the load leaves the two ends of the MBIST start equal, so the exit is not tested");
+    // The load leaves a start at MBIST's input and the strobe's level behind it, with the core reset
+    // synchronizer released and MBIST idle, so that a run follows unless the exit clears them. A start
+    // already cleared by the load itself would leave the exit untested.
+    $display("SCAN LOAD meta %b dst_toggle %b dst_toggle_q %b tap_mbist_start_core %b",
+             dut.\u_core.u_mbist_start_sync.u_sync.meta , dut.\u_core.u_mbist_start_sync.dst_toggle ,
+             dut.\u_core.u_mbist_start_sync.dst_toggle_q , dut.\u_core.tap_mbist_start_core );
+    $display("SCAN LOAD core_rst_n %b stage1 %b tap_mbist_start %b after leaving SCAN", dut.\u_core.core_rst_n ,
+             dut.\u_core.u_rst_sync_core.stage1 , dut.\u_core.tap_mbist_start );
+    mbist_fail = {dut.\u_core.mbist_fail[7] , dut.\u_core.mbist_fail[6] , dut.\u_core.mbist_fail[5] ,
+                  dut.\u_core.mbist_fail[4] , dut.\u_core.mbist_fail[3] , dut.\u_core.mbist_fail[2] ,
+                  dut.\u_core.mbist_fail[1] , dut.\u_core.mbist_fail[0] };
+    eq_idle = !dut.\u_core.eq_idle$_DFF_PN1_ .Q;
+    $display("SCAN LOAD mbist_busy %b mbist_done %b mbist_fail %b reg_mbist_start %b eq_idle %b",
+             dut.\u_core.mbist_busy , dut.\u_core.mbist_done[0] , mbist_fail, dut.\u_core.reg_mbist_start ,
+             eq_idle);
+    if (dut.\u_core.u_mbist_start_sync.dst_toggle !== 1'b1 || dut.\u_core.u_mbist_start_sync.dst_toggle_q !== 1'b0
+        || dut.\u_core.tap_mbist_start_core !== 1'b1) begin
+      $display("SCAN FAIL: the load leaves no MBIST start pending on core_clk, so the exit is not tested");
       $finish;
     end
-    if (dut.\u_core.tap_rst_core_n !== 1'b1) begin
-      $display("SCAN FAIL: the load leaves tap_rst_core_n at %b, so the exit is not tested",
-               dut.\u_core.tap_rst_core_n );
+    if (dut.\u_core.core_rst_n !== 1'b1 || dut.\u_core.u_rst_sync_core.stage1 !== 1'b1) begin
+      $display("SCAN FAIL: the load leaves the core reset synchronizer asserting, so the exit is not tested");
+      $finish;
+    end
+    if (dut.\u_core.tap_mbist_start !== 1'b0) begin
+      $display("SCAN FAIL: tap_mbist_start is %b after leaving SCAN, expected 0", dut.\u_core.tap_mbist_start );
+      $finish;
+    end
+    if (dut.\u_core.mbist_busy !== 1'b0 || dut.\u_core.mbist_done[0] !== 1'b0 || mbist_fail !== 8'h00
+        || dut.\u_core.reg_mbist_start !== 1'b0 || eq_idle !== 1'b1) begin
+      $display("SCAN FAIL: the load leaves MBIST busy, reporting or blocked, so the exit is not tested");
       $finish;
     end
 
@@ -128,16 +183,16 @@ module scan_tb;
     exiting = 1'b1;
     core_free = !clock_stopped;
     smp_free = !clock_stopped;
-    rst_n = 1'b0;
-    trst_n = !both_resets;
+    rst_n = !rst_n_low;
+    trst_n = !trst_n_low;
     #(RESET_NS);
     rst_n = 1'b1;
     trst_n = 1'b1;
     core_free = 1'b1;
     smp_free = 1'b1;
     released = $realtime;
-    $display("SCAN EXIT case %s: rst_n low, trst_n low %b, core_clk running %b for %0.0f ns, released at %0.1f ns",
-             exit_case, both_resets, !clock_stopped, RESET_NS, released);
+    $display("SCAN EXIT case %s: rst_n low %b, trst_n low %b, core_clk running %b for %0.0f ns, released at %0.1f ns",
+             exit_case, rst_n_low, trst_n_low, !clock_stopped, RESET_NS, released);
 
     // NO MBIST RUN
     // A run takes about 40 us, so after AFTER_US one that started has set its done bits.
@@ -160,10 +215,10 @@ module scan_tb;
   end
 
   // EXIT WAVEFORM
-  always @(dut.\u_core.tap_mbist_start_core or dut.\u_core.core_rst_n or dut.\u_core.tap_rst_core_n )
+  always @(dut.\u_core.u_mbist_start_sync.dst_toggle or dut.\u_core.tap_mbist_start_core or dut.\u_core.core_rst_n )
     if (exiting && (released < 0.0 || $realtime - released < 1000.0))
-      $display("SCAN EXIT %0.1f ns tap_mbist_start_core %b core_rst_n %b tap_rst_core_n %b", $realtime,
-               dut.\u_core.tap_mbist_start_core , dut.\u_core.core_rst_n , dut.\u_core.tap_rst_core_n );
+      $display("SCAN EXIT %0.1f ns dst_toggle %b tap_mbist_start_core %b core_rst_n %b", $realtime,
+               dut.\u_core.u_mbist_start_sync.dst_toggle , dut.\u_core.tap_mbist_start_core , dut.\u_core.core_rst_n );
 
   always @(posedge dut.\u_core.mbist_busy )
     if (exiting && busy_at < 0.0) begin

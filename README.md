@@ -92,7 +92,7 @@ The tools come with the machine image: Yosys (with read_slang), OpenROAD and Ope
 Verilog, KLayout, SymbiYosys, Python 3, and the `signoff` command, which is the project's sign-off. Only
 its verdict SIGNOFF PASS counts as signed off.
 
-    make ci              # the CI test command: model tests, lock, design, bench, mutants, coverage, check tests, flow to global placement, early sign-off
+    make ci              # the CI test command: model tests, signoff's lock, design, bench, mutants and coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
     make gds views       # clock tree, routing, ECO, finish, GDS and hand-off views in build/dfe_chip/handoff/
     make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
