@@ -4,7 +4,8 @@ Timing constraints
 One SDC, ``constraints/dfe_chip.sdc``, holds the constraints of ``dfe_chip`` in all three modes. The
 mode comes from the Tcl variable ``SIGNOFF_MODE``, or else from the environment variable of that name,
 and is ``func`` when neither is set. The same file is read before and after the clock tree. When
-``::clock_tree_built`` is 1 it propagates every clock, otherwise the clocks stay ideal.
+``::clock_tree_built`` is 1 it propagates every clock, otherwise the clocks stay ideal. The SDC is
+release 1.0's, and release 1.1 uses it unchanged.
 
 Clocks
 ------
@@ -95,6 +96,11 @@ dec_clk, shift and     40 ns             carries scan_clk, which the tester does
 capture
 =====================  ================  ============================================================
 
+The SDC's comment on ``trst_n`` has it reach the ``core_clk`` end of the TAP's MBIST start through
+``rst_sync``. That describes release 1.0. In release 1.1 ``trst_n`` reaches only the TAP, the boundary
+register and the new tck flop that retimes the MBIST start strobe (``tap_mbist_start_n``), under the
+same 50 ns bound.
+
 OpenSTA counts a synchroniser's data pin that has no clocked arrival as an unconstrained endpoint. The
 SPI inputs therefore also get an input delay of 0 against the clock that samples them (core_clk, or
 scan_clk in scan modes). The bound above replaces the setup check that this brings.
@@ -114,8 +120,9 @@ core_clk and smp_clk        7.14 ns   Gray pointer bits settle within one period
                                       clock, so a sample never catches two changing bits. A FIFO word
                                       is written with its pointer and read two core cycles later at
                                       the earliest, so 7.14 ns leaves one cycle to spare.
-core_clk and tck            7.14 ns   MBIST start (``pulse_sync``) and the MBIST status read in
-                                      Capture-DR, which is static by then
+core_clk and tck            7.14 ns   MBIST start (``pulse_sync`` in release 1.0, the retimed
+                                      strobe into ``strobe_sync`` in 1.1) and the MBIST status
+                                      read in Capture-DR, which is static by then
 smp_clk and tck             20 ns     boundary cells on the sample pins and on the decision port in
                                       EXTEST, where the pad outputs also carry their 8 ns delay
 scan_clk and tck            40 ns     boundary cells and MBIST in the scan modes

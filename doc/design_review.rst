@@ -167,11 +167,14 @@ FP-3   risk       Nets of the outer thirds lose their nearby   Confirmed in T05.
 FP-4   fault      mbist in the centre sits on the blockage     Not seen in this build. The crossing nets of
                   and its buses cross the gap.                 the T04 placement, counted by driver, held
                                                                no group of five or more from mbist.
-FP-5   risk       Flush macros move the farthest DOUT bits     Open: measured by signoff timing on the
-                  up to 800 um from the centre.                routed database (read path after the tree).
-FP-6   risk       dly_line fills the band under the gap,       Open: global-route usage at the gap's
-                  where the crossing nets fan out.             south mouth is judged from the congestion
-                                                               report of each run.
+FP-5   risk       Flush macros move the farthest DOUT bits     Superseded: the SRAM columns of run F2
+                  up to 800 um from the centre.                (runs/floorplan_53.rst) replaced the flush
+                                                               macro rows. Every DOUT is registered
+                                                               beside its macro, and signoff timing met
+                                                               every path in R19.
+FP-6   risk       dly_line fills the band under the gap,       Superseded: the F2 floorplan has no centre
+                  where the crossing nets fan out.             gap and no placement blockage, and its
+                                                               global route left no overflow.
 FP-7   fault      Flush rows close the west and east edges     Fixed: supply pads take the slots in front
                   over rows 3 and 4, and pads in front of      of rows 3 and 4 and of the north and south
                   them must detour.                            rows, and signal pads the ends.
@@ -201,14 +204,21 @@ FP2-1    risk       About 575 nets still cross: lane 1's         Measured by the
                     test buses and sequencer links.
 FP2-2    none       Registered crossings (sums, samples, host    None needed.
                     read data) leave 1 to 4 ns.
-FP2-3    fault      The slicer's error signs reach lane 1's      Open until measured: placed timing of
-                    LMS step through 4.7 ns of logic, so a       u_slicer err_neg to lane 1's step
-                    2 mm crossing misses by 0.4 ns.              registers on global-route parasitics (R09).
-                                                                 The RTL fix is a copy of the sign register
-                                                                 in the lane.
-FP2-4    fault      ln_a_first into lane 1's accumulator:        Open until measured as FP2-3. The same
-                    7.6 ns of unbuffered logic before wire.      path in lane 0 met timing at placement, so
-                                                                 the estimate is taken as pessimistic.
+FP2-3    fault      The slicer's error signs reach lane 1's      Closed, measured on release 1.0's final
+                    LMS step through 4.7 ns of logic, so a       database: OpenSTA on R19's hand-off
+                    2 mm crossing misses by 0.4 ns.              netlist, slow SPEF and func SDC with the
+                                                                 kit's slow Liberty. From the err_neg
+                                                                 registers to lane 1's step registers the
+                                                                 worst setup slack is +0.663 ns (err_neg[1]
+                                                                 to step_q_d[1]) and hold +1.375 ns. No
+                                                                 RTL fix is needed.
+FP2-4    fault      ln_a_first into lane 1's accumulator:        Closed, measured as FP2-3. From the
+                    7.6 ns of unbuffered logic before wire.      ln_a_first register (in the netlist
+                                                                 u_core.g_lane[0].u_lane.a_first, which
+                                                                 both lanes read) to lane 1's accumulator
+                                                                 the worst setup slack is +0.710 ns (to
+                                                                 acc_i[119]) and hold +0.955 ns, against
+                                                                 +0.727 ns into lane 0's.
 FP2-5    fault      MBIST captures every macro's DOUT one        Not new with this change: the memory test
                     cycle after the read, across the chip.       runs at 140 MHz and its read capture is
                                                                  judged by signoff timing like every path.
@@ -276,7 +286,7 @@ the scan setup (trst_n held high) change with it.
 Review of the reset fault fixes as built
 ----------------------------------------
 
-The RTL now takes the shared TAP reset for the MBIST start: ``trst_n`` clears the source toggle, and
+Release 1.0's RTL takes the shared TAP reset for the MBIST start: ``trst_n`` clears the source toggle, and
 ``trst_n`` synchronised into ``core_clk`` (``u_rst_sync_tap``) clears the destination and a new start pulse
 register. The SPI slave is armed once ``spi_cs_n`` is seen high through a synchroniser with no reset
 (``sync_2ff_noreset``), which follows the pin during the reset, and only an armed slave is selected. A
@@ -286,22 +296,30 @@ on copies of the RTL. Metastability (an extra cycle in either synchroniser) was 
 =======  ========  ===========================================  ===========================================
 finding  severity  case                                         outcome
 =======  ========  ===========================================  ===========================================
-RG-1     medium    A scan load leaves the core_clk end of the   Probe: both cases start a run. A scan
-                   MBIST start unrelated to its tck end, and    session now ends with trst_n and rst_n low
-                   rst_n no longer clears it. With core_clk     together for 200 ns with core_clk running
-                   stopped across the following rst_n, the      (plan, clocking). The scan simulation of
-                   mismatch becomes a start after the release.  run R16's netlist loads unequal ends, ends
-                                                                the session so and reads no run 45 us
-                                                                later (make check-scan). With rst_n alone
-                                                                and core_clk stopped it reads a run (make
-                                                                test-check-scan-exit); with core_clk
-                                                                running, rst_n alone starts none.
-RG-2     medium    trst_n falling within the start pulse's      Probe: the start input falls 0.1 ns after
-                   cycle clears the pulse register              trst_n. Whether MBIST's flops then disagree
-                   asynchronously to MBIST, which runs on the   is reasoning only. Open: a clear from trst_n
-                   core reset (a reset-domain crossing that     synchronised without an asynchronous clear.
-                   the crossings entry for trst_n, scheme       Until then the plan bars trst_n within 1 us
-                   other, does not judge).                      of a start from the TAP.
+RG-1     medium    A scan load leaves the core_clk end of the   Probe: both cases start a run. In release
+                   MBIST start unrelated to its tck end, and    1.0 a session ends with trst_n and rst_n
+                   rst_n no longer clears it. With core_clk     low together for 200 ns with core_clk
+                   stopped across the following rst_n, the      running. The scan simulation of run R16's
+                   mismatch becomes a start after the release.  netlist loads unequal ends, ends the
+                                                                session so and reads no run 45 us later
+                                                                (make check-scan). Its bad exit, rst_n
+                                                                alone with core_clk stopped, reads a run
+                                                                (make test-check-scan-exit). In release
+                                                                1.1 rst_n clears the start's core_clk end,
+                                                                so that exit starts no run. The exit is
+                                                                rst_n low, falling before or with trst_n,
+                                                                and the scan check's bad exit is trst_n
+                                                                alone with rst_n high, where a loaded
+                                                                pending start runs.
+RG-2     medium    trst_n falling within the start pulse's      Closed in release 1.1, whose crossing has
+                   cycle clears the pulse register              no core_clk flop on trst_n (review of the
+                   asynchronously to MBIST, which runs on the   crossing fix below), and the 1 us rule is
+                   core reset (a reset-domain crossing that     dropped. Covered by scripts/reset_crossing
+                   the crossings entry for trst_n, scheme       (make check-reset-crossing), which fails
+                   other, does not judge).                      on release 1.0's final netlist with 18
+                                                                crossings from tap_mbist_start_core into
+                                                                MBIST and passes on the ECO's, and by the
+                                                                bench cases of eco/tb.patch.
 RG-3     low       trst_n tied high at power-up leaves the      Probe: the start stays unknown in Icarus.
                    toggle and its destination unknown.          The integration notes require trst_n low
                                                                 at power-up with rst_n.
@@ -388,6 +406,100 @@ offset  bursts x frames  decision words  of them warm-up  latency (core cycles)
 ======  ===============  ==============  ===============  =====================
 
 Every word matched the model. The four-lane build was not run for this table.
+
+Review of the reset-domain crossing fix
+---------------------------------------
+
+Release 1.1 fixes RG-2 by an ECO on release 1.0's final database (specification, release 1.1 ECO). A
+reader worked cases through the first cut of the fix, with probes on copies of the RTL. In the first cut the TAP's start strobe, high for one TCK period from the
+falling edge F in Update-DR, was synchronized into ``core_clk`` as a level on flops cleared to 0, and
+its rising edge started MBIST. Below, E is the rising TCK edge that leaves Update-DR, G the falling edge
+after it and R the release of ``rst_n``.
+
+RG2-1 changed the fix before any layout was built. A new tck flop, ``tap_mbist_start_n``, cleared to 1 by ``trst_n``, now holds the
+strobe inverted and retimed onto E. The synchronizer and the edge flop clear to 0, the strobe's active
+level, and the falling edge of the synchronized level starts MBIST. A second review of the revised fix
+follows.
+
+=======  ========  ===========================================  ===========================================
+finding  severity  case                                         outcome
+=======  ========  ===========================================  ===========================================
+RG2-1    high      A reset of rst_n inside a start strobe       The fix was changed: the synchronizer
+                   starts a second run. At 1 MHz, with rst_n    clears to the strobe's active level, so a
+                   low for 200 ns and released 22 ns before E,  strobe active at R gives no edge, and the
+                   MBIST starts at F + 25 ns, rst_n stops it,   strobe is retimed onto E. Probe of the
+                   and a new run starts 38 ns after R. Two      level clear: never two runs.
+                   runs appear for TCK below about 4 MHz, and
+                   with TCK parked in Update-DR every rst_n
+                   starts a run. Release 1.0 starts nothing
+                   before E.
+RG2-2    medium    The lost bound followed G, not E. At 1 MHz   The retiming onto E makes the bounds count
+                   every start with E from R - 480 ns to        from E. A strobe that ended before R, or
+                   R - 60 ns ran once where the rule said       was active at R, is lost.
+                   lost, and the 60 ns bound held only for
+                   TCK at or above about 6.8 MHz.
+RG2-3    low       The latency was counted from F, and at       Counted from E: three to five core_clk
+                   10 MHz MBIST started before E.               cycles.
+RG2-4    none      trst_n across a start at 10 MHz, swept from  The 1 us rule on trst_n is dropped.
+                   F - 20 ns to F + 130 ns: no run before F,
+                   one run whenever a core_clk edge lies
+                   between F and trst_n, never two, and no
+                   change of MBIST's start off a core_clk
+                   edge. The same probe on release 1.0 shows
+                   three such changes at 68 to 74 ns (RG-2).
+RG2-5    none      Reset grid at 10 MHz and 1 MHz, 1,300        None beyond RG2-1.
+                   cases each (rst_n low 200 ns, trst_n low
+                   100 ns or not, 25 ns steps from F - 400 ns
+                   to F + 200 ns, start bit 0 and 1): no run
+                   without a start, no change off an edge,
+                   and two runs only in RG2-1's cases.
+RG2-6    low       Scan exit with trst_n falling 50 ns before   The exit rule has rst_n fall before trst_n
+                   rst_n and core_clk running: the loaded       or with it.
+                   start path starts a run in the gap in 20 of
+                   64 loads, and rst_n then stops it.
+RG2-7    none      No run in 64 loads for these exits: rst_n    The scan check's bad exit becomes trst_n
+                   then trst_n with core_clk running, both      alone with rst_n high.
+                   with core_clk stopped, and rst_n alone with
+                   core_clk stopped, then Test-Logic-Reset or
+                   trst_n (release 1.0: 12 of 64, RG-1).
+                   trst_n alone (20 of 64) and
+                   Test-Logic-Reset alone with core_clk
+                   running (48 of 64) are not exits.
+RG2-8    low       Power-up with trst_n high leaves the strobe  The power-up rule stays: trst_n low with
+                   flop unknown.                                rst_n.
+RG2-9    none      A start during a run, and two starts back    None needed.
+                   to back at 10 MHz and 1 MHz: one run, the
+                   second refused while busy.
+RG2-10   low       Also in release 1.0: under the MBIST         Not fixed, since capturing 0 into the start
+                   instruction a DR pass with no Shift-DR       bit is an RTL change of its own. Rule for
+                   after a completed run leaves done[0] = 1 in  the tester: every DR pass of the MBIST
+                   bit 0 and starts a run, and a read shorter   instruction shifts all 16 bits.
+                   than 16 bits puts fail[0] in bit 0.
+RG2-11   medium    The first bench patch ran TCK at 10 MHz      Taken for the revised bench patch: a 1 MHz
+                   only and passed with RG2-1 present.          sweep with a 200 ns rst_n inside the
+                                                                strobe, TCK stopped in Update-DR across two
+                                                                rst_n pulses, bounds measured from E, and a
+                                                                count that tells one run from two.
+RG2-12   none      Scan: the start path's core_clk flops reset  None needed.
+                   from rst_n in test mode, which ATPG
+                   controls. The first stage takes its data
+                   from the unscanned TAP, and the name
+                   u_sync.meta is kept, so the chain rule for
+                   first stages still applies.
+RG2-13   none      The strobe's path into the first stage is    The SDC stays as frozen with release 1.0,
+                   bounded by the 7.14 ns between tck and       and the timing constraints note says that
+                   core_clk, and the strobe holds for at least  the comment describes 1.0.
+                   100 ns. The SDC comment on trst_n still
+                   says that it reaches the core_clk end
+                   through rst_sync.
+RG2-14   none      The change removes src_toggle, both flops    None needed.
+                   of u_rst_sync_tap, their bypass mux, the
+                   toggle logic and the XOR.
+RG2-15   low       strobe_sync must also state a minimum        Its port comment gives at least two
+                   inactive time between strobes, and           dst_clk cycles high between strobes. The
+                   dst_toggle now holds a level, not a toggle.  names are kept for the ECO's one-to-one
+                                                                register mapping.
+=======  ========  ===========================================  ===========================================
 
 Known weaknesses
 ----------------

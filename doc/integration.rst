@@ -217,11 +217,12 @@ Resets
 =========  ==========================  =========================  ==============================================
 reset      source                      minimum length             what it clears
 =========  ==========================  =========================  ==============================================
-rst_n      pad, asserted               200 ns low                 every flop except the TAP's, the TAP's MBIST
-           asynchronously                                         start and the spi_cs_n synchronizer,
-                                                                  including both FIFOs' pointers
+rst_n      pad, asserted               200 ns low                 every flop except the TAP's, the retimed MBIST
+           asynchronously                                         start strobe and the spi_cs_n synchronizer,
+                                                                  including both FIFOs' pointers and the
+                                                                  core_clk end of the MBIST start
 trst_n     pad, asserted               100 ns low                 the TAP (as do 5 TCK cycles with TMS high) and
-           asynchronously                                         the core_clk end of the TAP's MBIST start
+           asynchronously                                         the retimed MBIST start strobe, both on tck
 dp_reset   CTRL[2]                     64 core_clk cycles         sequencer, delay-line control, lanes,
                                                                   feedback filter and slicer
 sp_reset   CTRL[3]                     16 smp_clk cycles          sample receiver and decision transmitter
@@ -235,7 +236,7 @@ being written when ``rst_n`` falls may be corrupt.
 Power-up:
 
 1. Hold ``rst_n`` and ``trst_n`` low together while the supplies come up. ``trst_n`` must be low at
-   power-up, so that both ends of the TAP's MBIST start begin in a known state.
+   power-up, so that the TAP and its retimed MBIST start strobe begin in a known state.
 2. Start ``core_clk`` and ``smp_clk``, and release ``rst_n`` once it has been low for 200 ns or more.
    Release ``trst_n`` with TMS held high.
 3. Begin the first SPI frame with ``spi_cs_n`` falling 15 ns or more after the release of ``rst_n``.
@@ -248,14 +249,17 @@ Power-up:
 before the release is ignored whole, with ``spi_miso`` undriven, and one whose ``spi_cs_n`` falls 15 ns
 or more after the release is accepted. A frame between the two is accepted whole or ignored whole. A
 pending weight access is lost, the sample receiver waits for a start pattern, and the decision word
-being sent is cut. An MBIST run stops with done and fail cleared. A start from the TAP whose TCK edge
-(the rising edge that leaves Update-DR) comes 60 ns or more before the release is lost, and one 22 ns or
-more after it runs once. The TAP is not affected.
+being sent is cut. An MBIST run stops with done and fail cleared, also with ``core_clk`` stopped. A start
+from the TAP whose TCK edge E (the rising edge that leaves Update-DR) comes 22 ns or more after the
+release runs once. A start whose strobe ended before the release, or was still active at it, is lost,
+however long TCK stays in Update-DR or Run-Test/Idle, so a start with E 60 ns or more before the release
+is lost at any TCK rate. The TAP is not affected.
 
 ``trst_n`` alone abandons a TAP shift and puts the TAP in Test-Logic-Reset with IDCODE in the
-instruction register. EXTEST and SCAN end, and the pads return to the core. An MBIST run continues,
-and no run starts. After power-up ``trst_n`` may stay high if the probe resets the TAP through TMS,
-except at the end of a scan session. It must not fall within 1 us of an MBIST start from the TAP.
+instruction register. EXTEST and SCAN end, and the pads return to the core. It may fall at any time. An
+MBIST run continues. A start whose E came before ``trst_n`` fell runs once or not at all, never twice,
+and no other run starts. After power-up ``trst_n`` may stay high if the probe resets the TAP through
+TMS.
 
 ``dp_reset`` alone keeps SPI working and serves a pending weight access. Sample frames are dropped and
 the first one taken afterwards carries the loss tag. Words already in the decision FIFO are still sent.
@@ -268,10 +272,9 @@ Resets together:
 
 * ``rst_n`` clears CTRL, so it also ends both software resets.
 * ``dp_reset`` and ``sp_reset`` together drain both FIFOs and may be released in either order.
-* ``trst_n`` and ``rst_n`` act on separate logic apart from the MBIST start. Together, in either order,
-  they start no MBIST run.
-* A scan session ends with ``trst_n`` and ``rst_n`` low together for 200 ns or more with ``core_clk``
-  running (section on scan).
+* ``trst_n`` and ``rst_n`` clear separate logic, and no ``core_clk`` flop takes ``trst_n``. Together,
+  in either order, they start no MBIST run that the TAP did not request.
+* A scan session ends with ``rst_n`` low, falling no later than ``trst_n`` (section on scan).
 
 Test access
 -----------
@@ -315,12 +318,15 @@ smp_clk,           held low
 smp_data[15:4]
 =================  ===========================================================================
 
-The four chains hold 1,598, 1,599, 1,598 and 1,599 flops (run R19), stitched by location. Their order is
-in the final netlist. The TAP is not scanned.
+In release 1.1 the four chains hold 1,598 flops each, stitched by location (release 1.0: 1,598, 1,599,
+1,598 and 1,599, run R19). Their order is in the final netlist. The TAP and the retimed MBIST start
+strobe on tck are not scanned.
 
-A session ends with ``trst_n`` and ``rst_n`` low together for 200 ns or more with ``core_clk`` running.
-``trst_n`` ends SCAN, and ``rst_n`` clears the core, whose state the scan load has destroyed. After
-the release the chip starts as after power-up, from step 3.
+A session ends with ``rst_n`` low for 200 ns or more, falling before or together with ``trst_n``.
+``core_clk`` may run or be stopped. ``rst_n`` clears the core, whose state the scan load has made
+arbitrary, and ``trst_n`` (or five TCK cycles with TMS high, after ``rst_n`` has fallen) ends SCAN. If
+``trst_n`` falls while ``rst_n`` is still high, a pending MBIST start that the load left can run and
+destroy the weights. After the release of ``rst_n`` the chip starts as after power-up, from step 3.
 
 MBIST
 ~~~~~
@@ -346,18 +352,21 @@ not repeat them here.
 Restrictions
 ------------
 
-These rules stand in the frozen RTL. The design review gives the failing case behind each finding.
+These rules stand in release 1.1. The design review gives the failing case behind each finding.
 
 =========  =================================================  ===============================================
 item       restriction                                        rule for the board, host or tester
 =========  =================================================  ===============================================
-RG-1       The scan load leaves the two ends of the TAP's     End each scan session with trst_n and rst_n
-           MBIST start unrelated, and rst_n alone does not    low together for 200 ns or more with core_clk
-           clear them, so a later release can start a run     running. The scan simulation of the final
-           that destroys the weights.                         netlist checks this sequence.
-RG-2       trst_n falling within the cycle of the TAP's       trst_n must not fall within 1 us of an MBIST
-           start pulse clears the pulse register              start from the TAP. Not fixed in the frozen
-           asynchronously to MBIST, a reset-domain crossing.  RTL.
+RG-1       The scan load leaves the core_clk end of the       End each scan session with rst_n low for 200
+           TAP's MBIST start arbitrary, so a pending start    ns or more, falling before or with the trst_n
+           can run when SCAN ends and destroy the weights.    (or Test-Logic-Reset) that ends SCAN, with
+                                                              core_clk running or stopped. The scan
+                                                              simulation of the final netlist checks this
+                                                              exit.
+RG2-10     Under the MBIST instruction, a DR pass with no     Every DR pass of the MBIST instruction shifts
+           Shift-DR after a completed run starts a run, and   all 16 bits. Release 1.0 has the same fault,
+           a pass shorter than 16 bits puts fail[0] in bit    and release 1.1 does not fix it.
+           0.
 CR-1       Latency is met (14 core cycles against 26) when    If the window's newest sample is meant, keep
            counted from the frame that carries the symbol's   OFFSET at 0 or 1. Which reading holds is open
            decision. For the window's newest sample it is     with the customer.
@@ -370,8 +379,65 @@ pad load   tdo and spi_miso carry 10.25 pF beyond their       None. Their timing
            tables' 10 pF (section on board loads).            on extrapolation.
 =========  =================================================  ===============================================
 
-Sign-off status (run R19, release 1.0)
---------------------------------------
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 is a functional ECO on the final database of release 1.0 (commit 7ffe1c5). It fixes the
+reset-domain crossing of the TAP's MBIST start (design review, RG-2). In 1.0 the start crossed into
+``core_clk`` as a toggle whose ``core_clk`` end was cleared by ``trst_n`` through a reset synchronizer,
+and ``trst_n`` could clear the start pulse asynchronously to MBIST. In 1.1 a new tck flop retimes the
+TAP's start strobe onto the rising TCK edge that leaves Update-DR, and the strobe crosses as a level
+into flops on the core reset. No ``core_clk`` flop takes ``trst_n`` (specification, resets).
+
+At the ports this changes only the MBIST start and the resets:
+
+* ``trst_n`` may fall at any time. The 1 us rule of release 1.0 is gone.
+* A scan session ends with ``rst_n`` low, falling no later than ``trst_n``, and ``core_clk`` may be
+  stopped. Release 1.0 needed both low together with ``core_clk`` running.
+* The timing of a TAP start against the release of ``rst_n`` counts from the rising TCK edge that
+  leaves Update-DR (section on resets).
+
+=====================  ============================================================================
+item                   change
+=====================  ============================================================================
+RTL                    ``strobe_sync`` replaces ``pulse_sync`` for the TAP's MBIST start, the new
+                       tck flop ``u_core.tap_mbist_start_n`` is added, and ``u_rst_sync_tap`` is
+                       removed
+cells removed          the source toggle, both flops of ``u_rst_sync_tap`` and its bypass mux, and
+                       nine cells left driving nothing: the old toggle's gates, its clock gate and
+                       clock branch, two hold buffers on the removed flops' scan outputs and a
+                       reset buffer
+cells added            one AND-NOT gate (the start pulse), the new tck flop with its output
+                       inverter, and two hold delay cells on moved scan links
+registers rewired      the three flops of the MBIST start's synchronizer and edge detector and
+                       ``tap_mbist_start_core``, now cleared by the core reset
+scan chains            repaired round the two removed scan flops, then rebalanced to 1,598 flops
+                       each by moving two flops into the shortened chain
+routing                only the nets whose pins changed are routed again, and every other wire
+                       stays as in release 1.0
+placement              every cell of release 1.0 stays where it was, and new cells take free sites
+pins and LEF           unchanged
+sign-off Liberty       the kit's standard-cell Liberty, revision 0.1.4 (release 1.0 signed off
+                       with the platform's revision 0.1.3)
+=====================  ============================================================================
+
+Figures in these notes that name run R19 are release 1.0's.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL and scripts are unchanged, and the RTL and bench changes of 1.1 are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco`` rebuilds release 1.0's final database when needed,
+builds the patched copy under ``build/eco1``, runs the ECO stage on the 1.0 database and writes release
+1.1's database, GDS and hand-off views under ``build/eco1/build/dfe_chip/``. ``make views`` builds the
+views of both releases (section on hand-off views). ``make signoff`` runs the sign-off configurations of both releases side by side
+(``signoff/dfe_chip.toml`` and ``signoff/dfe_chip_eco1.toml``) and the project's checks on the ECO's
+database.
+
+Sign-off status of release 1.0 (run R19)
+----------------------------------------
+
+Release 1.1 has not yet been through ``make signoff``, and this section gives release 1.0's status.
 
 Release 1.0 is commit 7ffe1c5. Its release run R19 built the RTL frozen at commit 83571b4 on the
 2,370 um die from a fresh clone with an empty build folder, and ``make signoff`` ended SIGNOFF OPEN with
@@ -401,9 +467,12 @@ sink at slow including the five scan lockup latches, which are clocked on the ot
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into ``build/dfe_chip/handoff/`` and reads each
-back once: OpenSTA times the netlist with each SPEF and SDC at slow and fast, OpenROAD reads the LEF,
-the timing models and the LVS netlist, and KLayout reads the GDS. ``make signoff`` builds them too.
+``make views`` writes release 1.0's views from its final database into ``build/dfe_chip/handoff/``, and
+release 1.1's from the ECO's database into ``build/eco1/build/dfe_chip/handoff/``, with the same rules.
+It reads each back once: OpenSTA times the netlist with each SPEF and SDC at slow and fast, OpenROAD
+reads the LEF, the timing models and the LVS netlist, and KLayout reads the GDS. ``make signoff`` builds
+them too. The table gives release 1.0's views. Release 1.1 has the same files, and its LEF is the same
+as 1.0's.
 
 ====================  =================================================================  ======  ======
 file                  contents                                                           run     commit
@@ -430,10 +499,11 @@ dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C             
 The timing models leave out the board's driver on the clock pins, because the integrator's timing adds
 its own. They carry no arc into ``dec_clk``, which is a generated clock on an output.
 
-The views and the flow use the kit's standard-cell Liberty (revision 0.1.4), whose input pins carry a
-range of capacitance that OpenSTA applies at the upper end on late paths. The signoff command reads the
-OpenROAD platform's copy (revision 0.1.3), with one capacitance a pin. The same netlist, parasitics and
-constraints therefore time slightly worse with the hand-off views than in sign-off. On run R15 the worst
+The flow and the views of both releases use the kit's standard-cell Liberty (revision 0.1.4), whose
+input pins carry a range of capacitance that OpenSTA applies at the upper end on late paths. Release
+1.1's sign-off configuration reads the same file. Release 1.0's reads the OpenROAD platform's copy
+(revision 0.1.3), with one capacitance a pin, so in release 1.0 the same netlist, parasitics and
+constraints time slightly worse with the hand-off views than in sign-off. On run R15 the worst
 slow func setup was -0.150 ns at ``u_core.fb_a_first`` with the kit's file and +0.073 ns in sign-off, and
 with the platform's file the hand-off check reproduced sign-off's figure exactly. On run R19 the hand-off
 check meets setup and hold in every mode (hold +0.096 ns at slow and +0.024 ns at fast).

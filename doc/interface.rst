@@ -37,8 +37,8 @@ spi_miso            out  sg13g2_IOPadTriOut16mA  E           valid 35 ns after s
                                                              spi_cs_n is high
 ==================  ===  ======================  ==========  ===============================================  ==========================
 
-In test mode (instruction SCAN) the resets follow ``rst_n`` (``trst_n`` for the ``core_clk`` end of the
-TAP's MBIST start, held high) and the sample-port logic is clocked from ``core_clk``. The four scan chains are balanced and shift at 25 MHz.
+In test mode (instruction SCAN) the resets follow ``rst_n`` and the sample-port logic is clocked from
+``core_clk``. The four scan chains are balanced and shift at 25 MHz.
 
 Sample port
 -----------
@@ -289,6 +289,10 @@ and the contents of the weight memories and the delay line are destroyed. At the
 for every memory, fail[i] for every memory that failed, and STATUS[2] is set. The SRAMs allow no access
 in the cycle before and the cycle after BIST_EN changes, and the design keeps both cycles free.
 
+A start from the TAP is taken on the rising TCK edge that leaves Update-DR (E). Its strobe is active
+from E until the next rising TCK edge, one TCK period or longer if TCK stops. The start reaches MBIST
+three to five ``core_clk`` cycles after E.
+
 Resets at the ports
 -------------------
 
@@ -303,12 +307,19 @@ rst_n       An SPI frame whose spi_cs_n fell 5 ns or more before the release is 
             is accepted whole or ignored whole.
             A pending weight access is lost and WCMD.busy reads 0. A sample frame is lost, and
             smp_rx waits for a start pattern. A symbol being sent is cut. An MBIST run stops with
-            done and fail cleared, and starts no new run. A start from the TAP whose TCK edge
-            (the rising edge that leaves Update-DR) comes 60 ns or more before the release is
-            lost, and one 22 ns or more after it runs once. The TAP is not affected.
+            done and fail cleared, also with core_clk stopped, and starts no new run. A start
+            from the TAP whose edge E (section on MBIST) comes 22 ns or more after the release
+            runs once. A start whose strobe ended before the release is lost, and so is one whose
+            strobe was still active at the release, however long TCK stays in Update-DR or
+            Run-Test/Idle. A start with E 60 ns or more before the release is therefore lost at
+            any TCK rate. Between the two a start runs once or not at all. The TAP is not
+            affected.
 trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR holds IDCODE. EXTEST
-            and SCAN end. An MBIST run continues, and no run starts, whether trst_n acts alone or
-            with rst_n in either order. trst_n must not fall within 1 us of a start from the TAP.
+            and SCAN end. trst_n may fall at any time. An MBIST run continues. A start whose E
+            came before trst_n fell runs once or not at all, depending on whether its strobe was
+            taken at a core_clk edge, and never twice. MBIST's start never changes off a core_clk
+            edge. Neither trst_n alone nor trst_n with rst_n, in either order, starts a run that
+            was not requested.
 dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
             are dropped and the first one written afterwards carries L. Symbols already in
             dec_fifo are still sent.
@@ -380,10 +391,17 @@ boundary scan   32      order and cell types below
 MBIST           16      captures {fail[7:0], done[7:0]}; Update-DR with bit 0 = 1 starts a run
 ==============  ======  ======================================================================
 
+Every DR pass under the MBIST instruction must shift all 16 bits. A pass with no Shift-DR (Capture-DR,
+Exit1-DR, Update-DR) after a completed run leaves done[0] = 1 in bit 0 and so starts a run, and a pass
+that shifts fewer than 16 bits puts fail[0] in bit 0.
+
 SCAN sets ``test_mode`` from Update-IR until another instruction is loaded. In test mode ``smp_frame``
 is scan_en, ``smp_data[3:0]`` are the scan inputs, ``dec_data[3:0]`` carry the scan outputs, the core
-clock pad clocks every scanned flop, and the resets follow ``rst_n``. The core state is lost after
-scan, so ``rst_n`` must be pulsed before functional use.
+clock pad clocks every scanned flop, and the resets follow ``rst_n``. The scan load leaves the core
+state arbitrary, the pending MBIST start included. A session therefore ends with ``rst_n`` low for
+200 ns or more, falling no later than the ``trst_n`` or the Test-Logic-Reset that ends SCAN, with
+``core_clk`` running or stopped. ``trst_n`` alone is not an exit, because a loaded pending start then
+runs.
 
 Boundary scan register
 ~~~~~~~~~~~~~~~~~~~~~~

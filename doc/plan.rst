@@ -449,13 +449,13 @@ side never sees a pointer jump, a phantom word or a replay.
 =============  ============================  ==================================================  ==========================
 reset          source                        clears                                              minimum length
 =============  ============================  ==================================================  ==========================
-rst_n          pad, asynchronous assertion   every flop except the TAP's, the TAP's MBIST        200 ns (10 smp_clk cycles)
-                                             start and the spi_cs_n synchronizer, including
-                                             both FIFOs' pointers, released through rst_sync in
-                                             core_clk and smp_clk
+rst_n          pad, asynchronous assertion   every flop except the TAP's, the retimed MBIST      200 ns (10 smp_clk cycles)
+                                             start strobe and the spi_cs_n synchronizer,
+                                             including both FIFOs' pointers and the core_clk
+                                             end of the MBIST start, released through rst_sync
+                                             in core_clk and smp_clk
 trst_n         pad, asynchronous assertion   the TAP (as do 5 TCK cycles with TMS high) and the  100 ns (one TCK cycle)
-                                             core_clk end of the TAP's MBIST start, released
-                                             through rst_sync in core_clk
+                                             retimed MBIST start strobe, both on tck
 dp_reset       CTRL[2], level                seq, delay-line control, lanes, fbf, slicer         64 core cycles
 sp_reset       CTRL[3], synchronized         smp_rx and dec_tx                                   16 smp_clk cycles
 =============  ============================  ==================================================  ==========================
@@ -470,7 +470,8 @@ What each reset does in mid-traffic:
   accesses and write-backs are lost. The SRAM contents are not cleared, but a word being written in
   the cycle in which ``rst_n`` falls may be corrupt, because the assertion is asynchronous to the SRAM
   clock. The host therefore rewrites the weights after a reset in traffic.
-* ``trst_n`` abandons a TAP shift. EXTEST and SCAN end, so the pads return to the core.
+* ``trst_n`` abandons a TAP shift. EXTEST and SCAN end, so the pads return to the core. An MBIST run
+  continues.
 * ``dp_reset`` ends the pass in progress without a decision. Write-backs not yet presented are dropped,
   so each weight word holds its value from before or after the interrupted update. The core side of ``smp_fifo`` discards words, ``dec_fifo``
   is not written, and ``smp_rx`` drops frames.
@@ -498,20 +499,35 @@ What the first access after each reset sees:
 * After ``sp_reset``, ``smp_rx`` waits for a start pattern and the first frame written carries L. The
   first symbol sent is a whole word written after the release.
 
-The TAP's MBIST start crosses into ``core_clk`` as a toggle (``pulse_sync``). Its source is on
-``trst_n``, and its destination and the registered start pulse are on ``trst_n`` synchronized into
-``core_clk``. The two ends are therefore cleared by the same reset and always agree after it, so
-``rst_n`` alone, ``trst_n`` alone, or both in either order start no run. A start that reaches MBIST
-while ``rst_n`` holds it is lost. The start reaches MBIST three to five ``core_clk`` cycles after its
-TCK edge, so a start 60 ns or more before the release of ``rst_n`` is lost and one 22 ns or more after
-it runs once. ``trst_n`` must be low at power-up, with ``rst_n``, so that the toggle starts known.
-The start pulse is cleared by ``trst_n`` asynchronously to the MBIST controller, so ``trst_n`` must not
-fall within 1 us of a start from the TAP.
+The TAP raises its MBIST start strobe on the falling TCK edge in Update-DR. A tck flop,
+``tap_mbist_start_n``, inverts it and retimes it onto the rising edge that leaves Update-DR (E below),
+so the strobe is low for one TCK period from E, at least 14 ``core_clk`` cycles. ``trst_n`` clears this
+flop to 1. ``strobe_sync`` takes the strobe into ``core_clk`` through a two-flop synchronizer and an
+edge flop, and a one-cycle pulse on the falling edge of the synchronized level is registered in
+``tap_mbist_start_core``, which starts MBIST. These three flops are on the core reset and clear to 0,
+the strobe's active level. No ``core_clk`` flop takes ``trst_n``.
+
+* ``rst_n`` clears the ``core_clk`` end of the start together with MBIST, also with ``core_clk``
+  stopped. A strobe that is already low at the release gives no falling edge, so it starts no run,
+  however long TCK stays in Update-DR or Run-Test/Idle.
+* ``trst_n`` clears only the TAP and the retimed strobe, and it may fall at any time. A run in progress
+  continues. A start whose E came before ``trst_n`` fell runs once if the synchronizer took its strobe
+  at a ``core_clk`` edge, and otherwise not at all, never twice. MBIST's start input never changes off
+  a ``core_clk`` edge.
+* Neither reset can make the synchronized level fall, so ``rst_n`` alone, ``trst_n`` alone, or both in
+  either order start no run that the TAP did not request.
+
+The start reaches MBIST three to five ``core_clk`` cycles after E. Around the release of ``rst_n``, a
+start whose E comes 22 ns or more after the release runs once. A start whose strobe ended before the
+release, or was still low at it, is lost, so a start with E 60 ns or more before the release is lost at
+any TCK rate. Between the two a start runs once or not at all. ``trst_n`` must be low at power-up, with
+``rst_n``, so that the TAP and the retimed strobe start known.
 
 Resets together follow from these. ``rst_n`` clears CTRL, so it ends both software resets. ``dp_reset``
 and ``sp_reset`` together drain both FIFOs and may be released in either order. ``trst_n`` and
-``rst_n`` act on separate logic, apart from the MBIST start above. MBIST holds the datapath in the
-``dp_reset`` state for its whole run, so the first frame after a run is handled as after ``dp_reset``.
+``rst_n`` clear separate logic, and the MBIST start crosses from the one to the other as above. MBIST
+holds the datapath in the ``dp_reset`` state for its whole run, so the first frame after a run is
+handled as after ``dp_reset``.
 
 Floorplan
 ---------
@@ -623,12 +639,13 @@ and ``dec_tx`` sit at the east pads. ``dec_clk`` leaves through the same pad typ
 clocks ``dec_tx``. Data and clock leave on the same edge, so ``dec_data`` and ``dec_valid`` pass a fixed
 delay of at least 0.5 ns at the fast corner (placed delay cells behind ``dly_fixed``).
 
-In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, the
-synchronized resets follow ``rst_n``, and the ``core_clk`` end of the TAP's MBIST start follows ``trst_n``,
-which the tester holds high while the TAP holds SCAN. A scan session ends with ``trst_n`` and ``rst_n``
-low together for at least 200 ns with ``core_clk`` running, because the scan load leaves the two ends of
-the MBIST start unrelated and only ``trst_n`` clears them. The TAP is not scanned, and no chain ends on the first stage of a
-synchronizer. The four chains are balanced and stitched by location. Insertion delay and skew are
+In shift and capture modes the ``core_clk`` pad clocks every scanned flop through ``clk_mux``, and the
+synchronized resets follow ``rst_n``, the ``core_clk`` end of the TAP's MBIST start included. The scan
+load leaves that end's flops arbitrary, so a scan session ends with ``rst_n`` low for at least 200 ns,
+falling no later than the ``trst_n``, or the five TCK cycles with TMS high, that ends SCAN.
+``core_clk`` may run or be stopped. If ``trst_n`` falls first, a loaded pending start can run in the
+gap. The TAP and the retimed start strobe on tck are not scanned, and no chain ends on the first stage
+of a synchronizer. The four chains are balanced and stitched by location. Insertion delay and skew are
 measured at every corner and mode, and so is the clock slew at every pin of the tree.
 
 Power
@@ -661,6 +678,51 @@ budget is its own. We also draw the drop map at 1.25 times full load.
 TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour where they run side by side for
 over 50 um (the kit's TM2.bR). This holds for rings and straps too, and a project script measures it
 on the final layout.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 (commit 7ffe1c5) is frozen. Its RTL and scripts stay as they are, so that make rebuilds its
+final database, and release 1.1 is a functional ECO on that database. The ECO replaces 1.0's crossing of
+the TAP's MBIST start, a toggle whose ``core_clk`` end was cleared by ``trst_n`` synchronized into
+``core_clk`` (``u_rst_sync_tap``), by the level crossing described under resets. In 1.0 ``trst_n``
+cleared the start pulse register asynchronously to MBIST, a reset-domain crossing (design review, RG-2).
+
+The RTL and bench changes are patches in ``eco/``. make builds release 1.1 in these steps:
+
+1. Copy ``rtl/``, ``tb/`` and ``design.json`` into ``build/eco1`` and apply ``eco/rtl.patch`` and
+   ``eco/tb.patch``. A patch that needs an offset or fuzz fails.
+2. Synthesize the copy with the unchanged synthesis script and settings.
+3. Compare the registers of both RTLs on generic gates (``flow/eco1_generic.tcl``,
+   ``flow/eco1_diff.py``), where a small change leaves the rest of the chip alone. Four registers
+   change, one is added and four cells are removed. The cones of the changed registers are taken from
+   the copy's synthesis netlist and written as the patch for the ECO stage.
+4. Run the ECO stage (``flow/eco1.tcl``) on release 1.0's final database. It writes its own database,
+   DEF, netlist and parasitics under ``build/eco1`` and leaves 1.0's in place.
+5. Write the GDS with seal ring and fill, and the hand-off views, with release 1.0's rules run on the
+   ECO's database.
+
+The ECO stage does the following:
+
+* It removes the four cells (the source toggle, the two flops of ``u_rst_sync_tap`` and its bypass
+  mux) and then sweeps the nine gates and buffers left driving nothing: the old toggle's gates, its
+  clock gate and clock branch, two hold buffers on the removed flops' scan outputs and a reset buffer.
+* It adds the new gate (an AND-NOT) and the new tck flop with its output inverter, and rewires the four
+  registers. A rewired clear pin takes the net of the core reset tree nearest to its flop whose
+  driver is within the fanout limit.
+* It closes the scan chain round the two removed scan flops and rebalances the four chains to 1,598
+  flops each. Two flops move into the shortened chain, each into a link whose two flops share its
+  clock net, so no lockup latch is needed, and each gets a hold delay cell on its new link.
+* It places only the new cells, with every start cell locked, and stops if any start cell has moved.
+* It routes again only the nets whose pins changed, repairs antennas and fills the empty sites.
+
+Pins, pin order, outline and LEF are those of release 1.0. Release 1.1 has its own sign-off
+configuration, ``signoff/dfe_chip_eco1.toml``, with the same locked limits. Its ``[frozen]`` table holds
+ports, pins, pin order, outline and placement to release 1.0's database, apart from the cells that the
+ECO removes or adds, and its goals bound the cells added, removed, resized and moved and the nets
+routed again. It reads the kit's standard-cell Liberty (revision 0.1.4), as the flow and the hand-off
+views do. ``make signoff`` rebuilds release 1.0, applies the ECO, runs both sign-off configurations side
+by side and runs the project's checks on the ECO's database.
 
 Verification status
 -------------------

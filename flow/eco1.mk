@@ -39,7 +39,7 @@ eco-src: $(ECO_ROOT)/design.json
 # SYNTHESIS
 # The same synthesis script and settings as 1.0, run in the copy.
 eco-synth: $(ECO_ROOT)/design.json
-	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) build/$(DESIGN)/1_synth.v
+	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) ECO_COPY=1 build/$(DESIGN)/1_synth.v
 
 # FUNCTIONAL PATCH
 # Registers are compared on generic gates of both RTLs; the cones of those that changed come from the
@@ -87,10 +87,13 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco1.sha
 # GDS AND VIEWS
 # Release 1.0's rules, run in the copy on the ECO's database, which they take as built.
 eco: $(ECO_BUILD)/6_final.odb
-	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.gds views
+	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) ECO_COPY=1 -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.gds views
 
-# The hand-off views are the ECO's; make views builds release 1.0's on the way.
+# The hand-off views are the ECO's; make views builds release 1.0's on the way. In the copy, where the
+# same Makefile builds the ECO's views, views are only its own.
+ifndef ECO_COPY
 views: eco
+endif
 
 eco-picture: $(ECO_BUILD)/6_final.odb
-	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.png
+	unset RTL_FILES; $(MAKE) -C $(ECO_ROOT) ECO_COPY=1 -o build/$(DESIGN)/6_final.odb build/$(DESIGN)/6_final.png

@@ -50,6 +50,22 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Cells and nets that the ECO removes are cut off at once but destroyed only after routing and antenna
+# repair: the global router keeps its own view of the nets, and an antenna repair that met a destroyed
+# cell there stopped with a segmentation fault.
+set retired_insts {}
+set retired_nets {}
+proc retire_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            touch $net
+            $iterm disconnect
+        }
+    }
+    lappend ::retired_insts $inst
+}
+
 # START STATE
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -62,7 +78,10 @@ proc touch {net} {
     }
 }
 
-# The global router follows every edit from here on, so that it routes exactly the nets they touch.
+# Fill leaves the rows until the end, so that new cells find free sites beside the removed ones, which
+# stay in place until routing is done. The global router follows every edit from here on, so that it
+# routes exactly the nets they touch.
+remove_fillers
 global_route -start_incremental
 
 # REMOVED CELLS
@@ -114,14 +133,8 @@ foreach name $eco_removed {
             puts "ECO chain: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes [$chain_net getName], the scan input of $name"
         }
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            touch [$iterm getNet]
-            $iterm disconnect
-        }
-    }
     lappend removed $name
-    odb::dbInst_destroy $inst
+    retire_inst $inst
 }
 
 # CHANGED REGISTER PINS
@@ -209,8 +222,14 @@ foreach {gate master_name terms} $eco_cells {
     if {$master eq "NULL"} {
         error "ECO: no master $master_name"
     }
-    incr cell_index
-    set inst [odb::dbInst_create $block $master eco1_cell_$cell_index]
+    # added registers keep their names, which equivalence matches; gates get names of the ECO's own
+    if {[string index $gate 0] eq "_"} {
+        incr cell_index
+        set inst [odb::dbInst_create $block $master eco1_cell_$cell_index]
+    } else {
+        set inst [odb::dbInst_create $block $master $gate]
+        puts "ECO add register $gate ([$master getName])"
+    }
     dict set new_cells $gate $inst
 }
 proc token_net {token sink} {
@@ -252,6 +271,7 @@ foreach {gate master_name terms} $eco_cells {
         set net [token_net $token $inst]
         [$inst findITerm $pin] connect $net
         touch $net
+        puts "ECO connect [$inst getName]/$pin to [$net getName]"
     }
 }
 foreach {name pin token} $eco_connections {
@@ -424,7 +444,7 @@ while {[llength $sweep] > 0} {
     set next {}
     foreach name $sweep {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || $net in $retired_nets} {
             continue
         }
         set driver NULL
@@ -462,18 +482,21 @@ while {[llength $sweep] > 0} {
             }
             puts "ECO dead [$driver getName] ([$master getName])"
             lappend removed [$driver getName]
-            odb::dbInst_destroy $driver
+            retire_inst $driver
             incr dead
         }
         foreach iterm [$net getITerms] {
             set diode [$iterm getInst]
             puts "ECO dead [$diode getName] (diode)"
             lappend removed [$diode getName]
-            odb::dbInst_destroy $diode
+            retire_inst $diode
             incr dead
         }
         dict unset touched $name
-        odb::dbNet_destroy $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend retired_nets $net
     }
     set sweep $next
 }
@@ -557,7 +580,13 @@ foreach net $routed {
 puts "ECO: [llength $routed] nets routed again"
 
 # FILL AND SUPPLIES
-# New fill goes only into the sites that removed cells left empty.
+# The removed cells go now, and fill goes back into every empty site.
+foreach inst $retired_insts {
+    odb::dbInst_destroy $inst
+}
+foreach net $retired_nets {
+    odb::dbNet_destroy $net
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set kept {}
 foreach inst [$block getInsts] {
@@ -628,6 +657,11 @@ read_spef $eco_build/views/$design.spef
 set endpoints {}
 foreach {name pin token} $eco_connections {
     lappend endpoints [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+}
+foreach name $eco_added {
+    foreach pin {D RESET_B} {
+        lappend endpoints [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+    }
 }
 set channel [open $eco_build/reports/6_eco1_timing.txt w]
 foreach pin [concat {*}$endpoints] {

@@ -164,13 +164,31 @@ def main():
             fail(f"{name} changes type from {old_kind} to {kind}")
         if set(pins_differ) & GENERIC_CLOCK_PINS:
             fail(f"the clock of {name} changes, which this stage does not patch")
-    if added:
-        fail(f"registers added ({', '.join(added)}): this stage has no scan insertion for new flops")
+    for name in added:
+        if not re.search(r'\$_DFF', name) and not name.startswith('u_core.u_tap.'):
+            fail(f"{name} is added but is not a register")
 
     # CONES FROM THE PATCHED NETLIST
+    # An added register is created under its own name with every pin, and its input cones come along.
     cells, drivers = parse(eco_netlist, outputs)
     new_gates = {}
     connections = []
+    for name in added:
+        if name not in cells:
+            fail(f"{name} is in the generic netlist but not in {eco_netlist}")
+        kind, pins, out = cells[name]
+        new_gates[name] = (kind, pins)
+    stack = [net for name in added for pin, net in cells[name][1].items() if pin not in cells[name][2]]
+    while stack:
+        net = stack.pop()
+        if net not in drivers:
+            continue
+        driver, _ = drivers[net]
+        driver_kind, driver_pins, driver_out = cells[driver]
+        if not generated(driver) or driver in new_gates:
+            continue
+        new_gates[driver] = (driver_kind, driver_pins)
+        stack.extend(n for p, n in driver_pins.items() if p not in driver_out)
     for name, _, _, pins_differ in changed:
         if name not in cells:
             fail(f"{name} is in the generic netlist but not in {eco_netlist}")
@@ -219,6 +237,9 @@ def main():
         channel.write('}\nset eco_removed {\n')
         for name in removed:
             channel.write(f'    {{{name}}}\n')
+        channel.write('}\nset eco_added {\n')
+        for name in added:
+            channel.write(f'    {{{name}}}\n')
         channel.write('}\nset eco_cells {\n')
         for gate, (kind, pins) in sorted(new_gates.items()):
             terms = ' '.join(f'{p} {{{token(n)}}}' for p, n in sorted(pins.items()))
@@ -227,10 +248,12 @@ def main():
         for name, pin, net in connections:
             channel.write(f'    {{{name}}} {pin} {{{token(net)}}}\n')
         channel.write('}\n')
-    print(f"eco1_diff: {len(changed)} registers changed, {len(removed)} cells removed, "
+    print(f"eco1_diff: {len(changed)} registers changed, {len(added)} added, {len(removed)} cells removed, "
           f"{len(new_gates)} gates in their cones, {len(connections)} register pins connected")
     for name, kind, _, pins_differ in changed:
         print(f"  changed {name} ({kind}): {' '.join(pins_differ)}")
+    for name in added:
+        print(f"  added {name} ({cells[name][0]})")
     for name in removed:
         print(f"  removed {name}")
 

@@ -26,15 +26,19 @@ except = [
     # hold buffers on the removed flops' scan outputs and a trst_n reset buffer
     "hold21795", "hold21842", "fanout22711",
 ]
-reason = "cells of the old MBIST start crossing that the new RTL removes, and the gates and buffers that the ECO stage swept because they then drove nothing; the ECO adds no flop"
+reason = "cells of the old MBIST start crossing that the new RTL removes, and the gates and buffers that the ECO stage swept because they then drove nothing"
+# The one flop that the ECO adds (u_core.tap_mbist_start_n, the TAP's start strobe retimed onto the rising
+# TCK edge, on tck like the TAP, which no scan chain holds) needs no entry: placement judges start cells,
+# and the clock tree and netlist, which an added flop changes, are not kept.
 
 # ECO SIZE
-# The change rewires four registers and adds one gate, the new start edge. The patch removes four cells
-# and the stage sweeps nine that are left driving nothing. Eighteen nets change pins; the detailed router
-# may rip up about as many neighbours again. Fill and diodes are not counted.
+# The new RTL rewires four registers and adds one gate (the start edge), one flop on tck and its output
+# inverter; balancing the scan chains adds a hold delay cell on each of the two links it makes. The patch
+# removes four cells and the stage sweeps nine that are left driving nothing. Fill and diodes are not
+# counted. 31 nets change pins, and the detailed router may rip up and reroute about as many neighbours.
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 5
 
 [[goal]]
 figure = "cells_removed"
@@ -50,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 62
 
 # CORNERS
 # Sign-off reads the kit's standard-cell Liberty, the revision that the flow and the hand-off views read.
@@ -124,7 +128,7 @@ reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TM
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.tap_mbist_start", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
+from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.tap_mbist_start_n", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
 reason = "two-flop synchronisers: static control bits, Gray-coded FIFO pointers and toggle events"
 
 [[crossing]]

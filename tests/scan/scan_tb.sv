@@ -145,7 +145,7 @@ module scan_tb;
     end
 
     // MBIST START AFTER THE LOAD
-    // The load leaves a start at MBIST's input and the strobe's level behind it, with the core reset
+    // The load leaves a start at MBIST's input and the strobe's falling edge behind it, with the core reset
     // synchronizer released and MBIST idle, so that a run follows unless the exit clears them. A start
     // already cleared by the load itself would leave the exit untested.
     $display("SCAN LOAD meta %b dst_toggle %b dst_toggle_q %b tap_mbist_start_core %b",
@@ -160,7 +160,7 @@ module scan_tb;
     $display("SCAN LOAD mbist_busy %b mbist_done %b mbist_fail %b reg_mbist_start %b eq_idle %b",
              dut.\u_core.mbist_busy , dut.\u_core.mbist_done[0] , mbist_fail, dut.\u_core.reg_mbist_start ,
              eq_idle);
-    if (dut.\u_core.u_mbist_start_sync.dst_toggle !== 1'b1 || dut.\u_core.u_mbist_start_sync.dst_toggle_q !== 1'b0
+    if (dut.\u_core.u_mbist_start_sync.dst_toggle !== 1'b0 || dut.\u_core.u_mbist_start_sync.dst_toggle_q !== 1'b1
         || dut.\u_core.tap_mbist_start_core !== 1'b1) begin
       $display("SCAN FAIL: the load leaves no MBIST start pending on core_clk, so the exit is not tested");
       $finish;
@@ -169,8 +169,10 @@ module scan_tb;
       $display("SCAN FAIL: the load leaves the core reset synchronizer asserting, so the exit is not tested");
       $finish;
     end
-    if (dut.\u_core.tap_mbist_start !== 1'b0) begin
-      $display("SCAN FAIL: tap_mbist_start is %b after leaving SCAN, expected 0", dut.\u_core.tap_mbist_start );
+    // The retimed strobe's flop resets to 1 and is mapped with inverters round it, so Q = 0 is inactive.
+    if (dut.\u_core.tap_mbist_start !== 1'b0 || dut.\u_core.tap_mbist_start_n$_DFF_PN1_ .Q !== 1'b0) begin
+      $display("SCAN FAIL: the TAP's strobe is %b and its retimed copy's flop %b after leaving SCAN, expected 0 and 0",
+               dut.\u_core.tap_mbist_start , dut.\u_core.tap_mbist_start_n$_DFF_PN1_ .Q);
       $finish;
     end
     if (dut.\u_core.mbist_busy !== 1'b0 || dut.\u_core.mbist_done[0] !== 1'b0 || mbist_fail !== 8'h00
