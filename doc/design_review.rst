@@ -10,9 +10,9 @@ what has run since.
 Bench runs are named by their case: workload, idle, quarter, resets, spi_weights, links, framing,
 jtag, mbist, and lanes2 (a latency run of the RTL built at LANES = 2 by a project script).
 
-========  ========  ===========================================  ===========================================  =============================================
+========  ========  ===========================================  ===========================================  ===============================================
 finding   severity  failing case                                 fix                                          covered by               
-========  ========  ===========================================  ===========================================  =============================================
+========  ========  ===========================================  ===========================================  ===============================================
 DR-01     high      In back-to-back passes both weight ports     A weight memory is busy until its            spi_weights, with the weight-memory wrapper's
                     are busy every cycle, so an SPI access       write-back pipeline is empty. SPI uses       assertion that ports A and B never address one
                     never finds a slot, and in a gap it can      port B only when idle or in passes 0 and 1   word in one cycle
@@ -47,7 +47,7 @@ DR-11     medium    Two 2P macros and a central gap exceed the   Macros abutted 
 DR-12     medium    Decision data and dec_clk leave on one       At least 0.5 ns of fixed delay at fast on    signoff output hold in func at slow and fast
                     edge, so output hold is about -0.4 ns at     dec_data and dec_valid.
                     fast.
-========  ========  ===========================================  ===========================================  =============================================
+========  ========  ===========================================  ===========================================  ===============================================
 
 Second review of the plan
 -------------------------
@@ -139,9 +139,9 @@ had only the requirements, the change and the kit's views. Each case was worked 
 Liberty figures and no flow was run for it. The disposition column gives what the flow runs since have
 shown (runs/ names the runs).
 
-=====  =========  ===========================================  ===========================================
+=====  =========  ===========================================  ============================================
 case   verdict    failing case                                 disposition
-=====  =========  ===========================================  ===========================================
+=====  =========  ===========================================  ============================================
 FP-1   fault      The centre gap (215 to 223 um) holds about   Taken as a risk to measure. The gap built
                   540 derated Metal2 and Metal4 tracks,        is the whole spare width, 222.6 um; the
                   fewer than the two end gaps that             120 um figure is the floor that the
@@ -183,7 +183,7 @@ FP-8   none       Pin access at the flush edge.                Outermost pin 2.2
 FP-9   none       Grid reach of flush macros.                  Metal5 straps meet the core ring directly.
 FP-10  none       Stranded cells in pockets.                   No sliver under 0.48 um is left.
 FP-11  none       Blockage against utilization.                29,500 um2, 1.1% of the core.
-=====  =========  ===========================================  ===========================================
+=====  =========  ===========================================  ============================================
 
 Second floorplan change
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,8 +418,8 @@ after it and R the release of ``rst_n``.
 
 RG2-1 changed the fix before any layout was built. A new tck flop, ``tap_mbist_start_n``, cleared to 1 by ``trst_n``, now holds the
 strobe inverted and retimed onto E. The synchronizer and the edge flop clear to 0, the strobe's active
-level, and the falling edge of the synchronized level starts MBIST. A second review of the revised fix
-follows.
+level, and the falling edge of the synchronized level starts MBIST. The second review, of the revised
+fix, is the subsection that follows the table below.
 
 =======  ========  ===========================================  ===========================================
 finding  severity  case                                         outcome
@@ -499,6 +499,111 @@ RG2-15   low       strobe_sync must also state a minimum        Its port comment
                    inactive time between strobes, and           dst_clk cycles high between strobes. The
                    dst_toggle now holds a level, not a toggle.  names are kept for the ECO's one-to-one
                                                                 register mapping.
+=======  ========  ===========================================  ===========================================
+
+Second review of the revised fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second reader, given only the requirements and the change as it stands in ``eco/rtl.patch``, worked
+cases through the revised fix. The probes were zero-delay Icarus runs of the whole chip (patched RTL
+with the kit's cell, pad and SRAM models) that counted the pulses of ``tap_mbist_start_core``, the runs
+of MBIST, and any change of MBIST's start input off a ``core_clk`` edge. Metastability was forced in the
+reset synchronizer (first stage held at 0 at an edge 0.05 ns after R) and in the strobe synchronizer
+(the ``core_clk`` phase moved in fine steps). Delays were read by OpenSTA from release 1.0's hand-off
+netlist and SPEF, and the patched crossing was mapped by Yosys onto the kit's slow Liberty. Tc is the
+``core_clk`` period, 7.14 ns.
+
+The review found no functional fault. RG3-1 to RG3-3, RG3-5 and RG3-7 to RG3-11 rest on probes.
+RG3-4 rests on the Yosys mapping and reasoning, RG3-6 on the probes' worst case combined with release 1.0's delays
+by hand, and RG3-12 on reasoning from release 1.0's timing, constraints and scan flow. The
+specification, the interface and the integration notes now state the bounds and rules that RG3-1,
+RG3-2, RG3-3, RG3-5, RG3-6 and RG3-8 call for.
+
+=======  ========  ===========================================  ===========================================
+finding  severity  case                                         outcome
+=======  ========  ===========================================  ===========================================
+RG3-1    low       E swept from R - 300 ns to R + 100 ns in     Specification only: lost from the fall of
+                   1 ns steps against a 200 ns rst_n, at        rst_n to R + 10 ns, a start 40 ns or more
+                   10 MHz, 1 MHz and TCK stopped in Update-DR   before the fall runs and rst_n stops it,
+                   or Run-Test/Idle. With E 22 to 28 ns or      and one run or none in between, never two.
+                   more before rst_n falls (by clock phase)
+                   the run starts and rst_n stops it, so the
+                   rule "60 ns or more before the release is
+                   lost" was false as worded. Lost from 19 ns
+                   before the fall to R + 14 to 21 ns, one run
+                   from R + 15 to 22 ns, the same at every TCK
+                   rate.
+RG3-2    low       core_clk stopped from E - 500 ns to          Specification only: a start needs core_clk
+                   E + 200 ns at 10 MHz gives no run, where     running during the TCK period after E. The
+                   release 1.0 ran once. core_clk held from     integration notes list the change from
+                   power-up to 1.55 us after E loses the        release 1.0.
+                   start. With TCK stopped in Run-Test/Idle,
+                   the strobe still active when core_clk
+                   starts, one run.
+RG3-3    low       F to E stretched to 4 us with a rst_n pulse  The patch comment was corrected, and so
+                   inside: the run starts at E, as it should,   was the specification: only Run-Test/Idle
+                   but the RTL comment and the specification    after E. A start held in Update-DR across
+                   said "however long TCK stays in Update-DR".  rst_n runs at E.
+RG3-4    low       The new tck flop maps to sg13g2_dfrbpq_1     The ECO's goals count five cells added:
+                   with an inverter on its output, which        the gate, the flop, its inverter and two
+                   drives u_sync.meta's D, and the start edge   scan hold delay cells. The inverter has one
+                   to sg13g2_nor2b_1.                           foreign input, so it cannot glitch.
+RG3-5    medium    Also in release 1.0 (RG2-10). After a        Not fixed (capture 0 into bit 0 in a later
+                   finished run, Capture-DR loads done[0] = 1   release). Rule for the tester: every scan
+                   into the start bit, and TMS 1, 0, 1, 1, 0    of the MBIST register shifts all 16 bits,
+                   under the MBIST instruction starts a second  with bit 0 set only to start a run.
+                   run (at E + 46.1 us). Shifting fewer than
+                   16 bits, or shifting the captured status
+                   back in, does the same.
+RG3-6    note      Margin of the 22 ns bound. The worst-case    None. The specification states the margin
+                   boundary is 3 Tc (21.42 ns) in RTL with a    with the bound. No constraint holds it,
+                   clean release and 21.47 ns with              since the SDC allows 7.14 ns on the rst_n
+                   metastability at an edge 0.05 ns after R.    path.
+                   With release 1.0's delays it is about
+                   20.4 ns at slow and 21.0 ns at fast.
+RG3-7    none      rst_n low 200 ns at every point of a start,  None needed. The second run of RG2-1 does
+                   R - E from -4,500 to +6,000 ns in 10 ns      not occur.
+                   steps, at 10 MHz, 1 MHz and TCK stopped
+                   4 us in Update-DR or Run-Test/Idle: one run
+                   up to R - E = -20 ns, none from -10 to
+                   +220 ns, and from +230 ns one run that
+                   rst_n stops.
+RG3-8    none      trst_n low 100 ns, falling from E - 10 to    The specification states the trst_n
+                   E + 30 ns in 0.25 ns steps and from          bounds, with margin over these figures.
+                   E - 700 to E + 1,295 ns in 5 ns steps, at
+                   10 MHz, 1 MHz and TCK stopped in
+                   Run-Test/Idle: no run up to E + 6.5 ns, one
+                   run from E + 6.75 ns. trst_n never stopped
+                   a run, and MBIST's start input never
+                   changed off a core_clk edge.
+RG3-9    none      rst_n (200 ns) against trst_n (100 ns),      None needed.
+                   each from -600 to +600 ns in 25 ns steps
+                   (2,401 cases per setting), with and without
+                   the start bit: never two runs, and no run
+                   without a start. Power-up with both resets
+                   low and core_clk held until 350 ns, 4 us or
+                   6 us: no run.
+RG3-10   none      Scan exits with a pending start loaded and   The exit rule stays: rst_n falls before
+                   the reset synchronizer released: no run for  trst_n or with it.
+                   rst_n first, both together, either first
+                   with core_clk stopped, a rst_n pulse before
+                   trst_n, or rst_n then Test-Logic-Reset by
+                   TMS. trst_n 50 ns before rst_n with
+                   core_clk running gives a run.
+RG3-11   none      A second start 3.9 us after the first,       None needed.
+                   during the run: two pulses, one run. The
+                   strobe is inactive for at least three TCK
+                   periods between strobes, above the two
+                   cycles that strobe_sync needs.
+RG3-12   low       The strobe's path to the first stage is      None in release 1.1. The SDC stays as
+                   bounded by the 7.14 ns between tck and       frozen (RG2-13), and the names wait for a
+                   core_clk (0.29 ns in 1.0, about 0.1 ns more  full release.
+                   with the inverter). The SDC's reason for
+                   the trst_n bound still names rst_sync. The
+                   new flop is left out of the chains by its
+                   tck clock and is an X source for ATPG, as
+                   src_toggle was. The dst_toggle names now
+                   hold a level.
 =======  ========  ===========================================  ===========================================
 
 Known weaknesses

@@ -116,9 +116,9 @@ tables' range instead. A board load above 10 pF must be checked against the port
 Clocks
 ------
 
-==========  ==============  ===============  ==================================================
+==========  ==============  ===============  ===================================================
 clock       pin             frequency        board source and relationship
-==========  ==============  ===============  ==================================================
+==========  ==============  ===============  ===================================================
 core_clk    core_clk        140 MHz          the board, asynchronous to every other clock
 smp_clk     smp_clk         50 MHz           forwarded by the FPGA with the samples,
                                              asynchronous to core_clk and tck
@@ -127,7 +127,7 @@ dec_clk     dec_clk, out    50 MHz           smp_clk returned from the branch th
 tck         tck             at most 10 MHz   JTAG probe or tester, asynchronous to the others
 spi_sclk    spi_sclk        at most 10 MHz   host, oversampled on core_clk and clocking no flop
 scan_clk    core_clk        25 MHz           tester, in the scan modes only, asynchronous to tck
-==========  ==============  ===============  ==================================================
+==========  ==============  ===============  ===================================================
 
 The constraints take every clock with a 50% duty cycle. They allow 0.2 ns of setup uncertainty on
 core_clk and scan_clk, 0.4 ns on smp_clk, dec_clk and tck, and 50 ps of hold uncertainty on all
@@ -168,9 +168,9 @@ launched it. A probe that samples TDO on the rising edge does not meet the budge
 
 The SPI, reset and interrupt pins have no clock on the board:
 
-==================  ===========================================================================
+==================  ============================================================================
 pin                 requirement
-==================  ===========================================================================
+==================  ============================================================================
 spi_sclk            mode 0 (CPOL 0, CPHA 0), at most 10 MHz, high and low for 50 ns or more
 spi_cs_n            low 50 ns or more before the first rising edge of spi_sclk and after the
                     last falling edge, high 100 ns or more between frames
@@ -179,7 +179,7 @@ spi_miso            valid at most 35 ns after a falling edge of spi_sclk, which 
                     the board and the host's setup at 10 MHz
 irq                 level, active high, from a flop and free of glitches
 rst_n, trst_n       asynchronous, active low (section on resets)
-==================  ===========================================================================
+==================  ============================================================================
 
 A high time of ``spi_cs_n`` under 100 ns lies outside the interface, because a high level that lasts
 one ``core_clk`` period can already end a frame.
@@ -250,16 +250,18 @@ before the release is ignored whole, with ``spi_miso`` undriven, and one whose `
 or more after the release is accepted. A frame between the two is accepted whole or ignored whole. A
 pending weight access is lost, the sample receiver waits for a start pattern, and the decision word
 being sent is cut. An MBIST run stops with done and fail cleared, also with ``core_clk`` stopped. A start
-from the TAP whose TCK edge E (the rising edge that leaves Update-DR) comes 22 ns or more after the
-release runs once. A start whose strobe ended before the release, or was still active at it, is lost,
-however long TCK stays in Update-DR or Run-Test/Idle, so a start with E 60 ns or more before the release
-is lost at any TCK rate. The TAP is not affected.
+from the TAP runs once, is lost, or starts a run that ``rst_n`` stops, by the time of its TCK edge E (the
+rising edge that leaves Update-DR) against the reset, and it never runs twice (specification, resets).
+A start whose strobe is still active at the release is lost, however long TCK then stays in
+Run-Test/Idle, and a start held in Update-DR across the reset is taken at its E. A tester that needs
+the run takes E past the specification's bound after the release, with ``core_clk`` running. The TAP
+is not affected.
 
 ``trst_n`` alone abandons a TAP shift and puts the TAP in Test-Logic-Reset with IDCODE in the
-instruction register. EXTEST and SCAN end, and the pads return to the core. It may fall at any time. An
-MBIST run continues. A start whose E came before ``trst_n`` fell runs once or not at all, never twice,
-and no other run starts. After power-up ``trst_n`` may stay high if the probe resets the TAP through
-TMS.
+instruction register. EXTEST and SCAN end, and the pads return to the core. It may fall at any time,
+and it never starts or stops an MBIST run. A ``trst_n`` that falls at or before E cancels the start, and
+a start whose E came earlier runs once or not at all by the specification's bound, never twice. After
+power-up ``trst_n`` may stay high if the probe resets the TAP through TMS.
 
 ``dp_reset`` alone keeps SPI working and serves a pending weight access. Sample frames are dropped and
 the first one taken afterwards carries the loss tag. Words already in the decision FIFO are still sent.
@@ -283,16 +285,16 @@ The TAP follows IEEE 1149.1 with a 5-bit instruction register. TMS and TDI are s
 edge of TCK, and TDO changes on the falling edge. Capture-IR loads 5'b00001. Bit 0 of a code is the
 first bit shifted in, and codes not listed select BYPASS.
 
-==============  ==========  ==================  ======  =======================================
+==============  ==========  ==================  ======  ========================================
 instruction     code        data register       length  effect
-==============  ==========  ==================  ======  =======================================
+==============  ==========  ==================  ======  ========================================
 EXTEST          5'b00000    boundary scan       32      output pads driven from the cells
 SAMPLE/PRELOAD  5'b00001    boundary scan       32      none on the pads
 IDCODE          5'b00010    IDCODE              32      none, selected after reset
 SCAN            5'b01000    BYPASS              1       test_mode = 1 from Update-IR
 MBIST           5'b01001    MBIST               16      a run starts on Update-DR with bit 0 = 1
 BYPASS          5'b11111    BYPASS              1       none
-==============  ==========  ==================  ======  =======================================
+==============  ==========  ==================  ======  ========================================
 
 IDCODE is 32'h1D5E10FB, with version 0x1, part number 0xD5E1 and manufacturer 0x07D. The boundary-scan
 register covers every signal pad but the five JTAG pads, with one control cell for ``spi_miso``. Its
@@ -364,9 +366,9 @@ RG-1       The scan load leaves the core_clk end of the       End each scan sess
                                                               simulation of the final netlist checks this
                                                               exit.
 RG2-10     Under the MBIST instruction, a DR pass with no     Every DR pass of the MBIST instruction shifts
-           Shift-DR after a completed run starts a run, and   all 16 bits. Release 1.0 has the same fault,
-           a pass shorter than 16 bits puts fail[0] in bit    and release 1.1 does not fix it.
-           0.
+           Shift-DR after a completed run starts a run, and   all 16 bits, with bit 0 set only to start a
+           so can a pass shorter than 16 bits or one that     run. Release 1.0 has the same fault, and
+           shifts the captured status back in (RG3-5).        release 1.1 does not fix it.
 CR-1       Latency is met (14 core cycles against 26) when    If the window's newest sample is meant, keep
            counted from the frame that carries the symbol's   OFFSET at 0 or 1. Which reading holds is open
            decision. For the window's newest sample it is     with the customer.
@@ -396,6 +398,8 @@ At the ports this changes only the MBIST start and the resets:
   stopped. Release 1.0 needed both low together with ``core_clk`` running.
 * The timing of a TAP start against the release of ``rst_n`` counts from the rising TCK edge that
   leaves Update-DR (section on resets).
+* A TAP start needs ``core_clk`` running during the TCK period after that edge, and is lost without
+  it. Release 1.0 kept such a start and ran it once ``core_clk`` started.
 
 =====================  ============================================================================
 item                   change
@@ -474,9 +478,9 @@ reads the LEF, the timing models and the LVS netlist, and KLayout reads the GDS.
 them too. The table gives release 1.0's views. Release 1.1 has the same files, and its LEF is the same
 as 1.0's.
 
-====================  =================================================================  ======  ======
+====================  =================================================================  ======  =======
 file                  contents                                                           run     commit
-====================  =================================================================  ======  ======
+====================  =================================================================  ======  =======
 dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill        R19     7ffe1c5
 dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of the  R19     7ffe1c5
                       bond pads, with blockages on Metal1 to TopMetal2
@@ -494,7 +498,7 @@ dfe_chip_capture.sdc  scan capture constraints, likewise                        
 dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C                      R19     7ffe1c5
 dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C                        R19     7ffe1c5
 dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C                      R19     7ffe1c5
-====================  =================================================================  ======  ======
+====================  =================================================================  ======  =======
 
 The timing models leave out the board's driver on the clock pins, because the integrator's timing adds
 its own. They carry no arc into ``dec_clk``, which is a generated clock on an output.

@@ -74,9 +74,9 @@ Counting the frame's first ``smp_clk`` cycle as cycle 0, ``smp_rx`` admits or dr
 An admitted frame writes word 0 at the end of cycle 6 and word 1 at the end of cycle 7, even if
 ``sp_reset`` or a datapath reset follows the admission. A back-to-back frame is captured meanwhile.
 
-==========================================================  ========================================================
+==========================================================  =========================================================
 case                                                        outcome
-==========================================================  ========================================================
+==========================================================  =========================================================
 a 1 on a rising beat in cycles 1 to 4 of a frame            framing error: the frame is dropped, STATUS[1] set, and
                                                             that cycle is taken as cycle 0 of a new frame
 fewer than two free words in smp_fifo at the frame's end    the whole frame is dropped and STATUS[0] (overflow) set
@@ -87,7 +87,7 @@ a frame cut short and a new frame within its five cycles    framing error at the
 a frame cut short and followed by a gap                     not detectable by the strobe: the frame is taken with the
                                                             gap's beats, the missing strobe bits read as 0, and no
                                                             status bit or L is set (source rules below)
-==========================================================  ========================================================
+==========================================================  =========================================================
 
 The source must keep to these rules:
 
@@ -290,8 +290,9 @@ for every memory, fail[i] for every memory that failed, and STATUS[2] is set. Th
 in the cycle before and the cycle after BIST_EN changes, and the design keeps both cycles free.
 
 A start from the TAP is taken on the rising TCK edge that leaves Update-DR (E). Its strobe is active
-from E until the next rising TCK edge, one TCK period or longer if TCK stops. The start reaches MBIST
-three to five ``core_clk`` cycles after E.
+from E until the next rising TCK edge, one TCK period or longer if TCK stops. A start needs ``core_clk``
+running while its strobe is active. Its latency from E, and its outcome around each reset, are in the
+specification (section on resets).
 
 Resets at the ports
 -------------------
@@ -308,18 +309,18 @@ rst_n       An SPI frame whose spi_cs_n fell 5 ns or more before the release is 
             A pending weight access is lost and WCMD.busy reads 0. A sample frame is lost, and
             smp_rx waits for a start pattern. A symbol being sent is cut. An MBIST run stops with
             done and fail cleared, also with core_clk stopped, and starts no new run. A start
-            from the TAP whose edge E (section on MBIST) comes 22 ns or more after the release
-            runs once. A start whose strobe ended before the release is lost, and so is one whose
-            strobe was still active at the release, however long TCK stays in Update-DR or
-            Run-Test/Idle. A start with E 60 ns or more before the release is therefore lost at
-            any TCK rate. Between the two a start runs once or not at all. The TAP is not
-            affected.
+            from the TAP runs once, is lost, or starts a run that rst_n stops, by the time of its
+            edge E (section on MBIST) against the reset, and it never runs twice. The bounds are
+            in the specification (section on resets). A start whose strobe is still active at the
+            release is lost, however long TCK then stays in Run-Test/Idle. A start held in
+            Update-DR across the reset is taken at its E like any other. The TAP is not affected.
 trst_n      A TAP shift is lost, the TAP enters Test-Logic-Reset, and the IR holds IDCODE. EXTEST
-            and SCAN end. trst_n may fall at any time. An MBIST run continues. A start whose E
-            came before trst_n fell runs once or not at all, depending on whether its strobe was
-            taken at a core_clk edge, and never twice. MBIST's start never changes off a core_clk
-            edge. Neither trst_n alone nor trst_n with rst_n, in either order, starts a run that
-            was not requested.
+            and SCAN end. trst_n may fall at any time, and it never starts or stops an MBIST run.
+            trst_n falling at or before E cancels the start. A start whose E came earlier runs
+            exactly once if it leads the fall by the specification's bound, and otherwise once or
+            not at all, never twice. MBIST's start never changes off a core_clk edge. Neither
+            trst_n alone nor trst_n with rst_n, in either order, starts a run that was not
+            requested.
 dp_reset    SPI keeps working. A pending weight access is served during the reset. Sample frames
             are dropped and the first one written afterwards carries L. Symbols already in
             dec_fifo are still sent.
@@ -391,9 +392,11 @@ boundary scan   32      order and cell types below
 MBIST           16      captures {fail[7:0], done[7:0]}; Update-DR with bit 0 = 1 starts a run
 ==============  ======  ======================================================================
 
-Every DR pass under the MBIST instruction must shift all 16 bits. A pass with no Shift-DR (Capture-DR,
-Exit1-DR, Update-DR) after a completed run leaves done[0] = 1 in bit 0 and so starts a run, and a pass
-that shifts fewer than 16 bits puts fail[0] in bit 0.
+Every DR pass under the MBIST instruction must shift all 16 bits, with bit 0 set only to start a run.
+A pass with no Shift-DR (Capture-DR, Exit1-DR, Update-DR) after a completed run leaves done[0] = 1 in
+bit 0 and so starts a run. A pass that shifts fewer than 16 bits, or shifts the captured status back
+in, leaves a status bit in bit 0 and can start a run in the same way. Release 1.0 behaves the same
+(design review, RG2-10 and RG3-5).
 
 SCAN sets ``test_mode`` from Update-IR until another instruction is loaded. In test mode ``smp_frame``
 is scan_en, ``smp_data[3:0]`` are the scan inputs, ``dec_data[3:0]`` carry the scan outputs, the core

@@ -41,9 +41,9 @@ values that round to nearest, with ties away from zero (section on LMS). The wei
 intermediate value must be carried wide enough never to overflow (table below). Wider carries give
 identical results.
 
-=====================  ==============================================================================
+=====================  ===================================================================================
 quantity               format
-=====================  ==============================================================================
+=====================  ===================================================================================
 sample component       10-bit two's complement
 sample word            80 bits, antenna a (0 to 3) at [20a+19:20a], I at [20a+19:20a+10], Q at [20a+9:20a]
 weight accumulator     16-bit two's complement per component, saturating to [-32768, 32767]
@@ -53,7 +53,7 @@ LMS step               rnd(v, mu), v / 2^mu rounded to nearest, ties away from z
 decision level         odd integer from -7 to 7 per component
 decision code          6 bits {idxI[2:0], idxQ[2:0]}, idx in two's complement, level = 2 idx + 1
 error sign             +1 when the error is zero or positive, -1 otherwise, per component
-=====================  ==============================================================================
+=====================  ===================================================================================
 
 =======================================  =============
 value                                    minimum width
@@ -509,18 +509,35 @@ the strobe's active level. No ``core_clk`` flop takes ``trst_n``.
 
 * ``rst_n`` clears the ``core_clk`` end of the start together with MBIST, also with ``core_clk``
   stopped. A strobe that is already low at the release gives no falling edge, so it starts no run,
-  however long TCK stays in Update-DR or Run-Test/Idle.
-* ``trst_n`` clears only the TAP and the retimed strobe, and it may fall at any time. A run in progress
-  continues. A start whose E came before ``trst_n`` fell runs once if the synchronizer took its strobe
-  at a ``core_clk`` edge, and otherwise not at all, never twice. MBIST's start input never changes off
-  a ``core_clk`` edge.
+  however long TCK then stays in Run-Test/Idle. A start held in Update-DR across ``rst_n`` has no
+  strobe until E, so it runs at E and the bounds below count from that edge.
+* ``trst_n`` clears only the TAP and the retimed strobe. It may fall at any time, and it never starts
+  or stops a run. MBIST's start input never changes off a ``core_clk`` edge.
 * Neither reset can make the synchronized level fall, so ``rst_n`` alone, ``trst_n`` alone, or both in
   either order start no run that the TAP did not request.
 
-The start reaches MBIST three to five ``core_clk`` cycles after E. Around the release of ``rst_n``, a
-start whose E comes 22 ns or more after the release runs once. A start whose strobe ended before the
-release, or was still low at it, is lost, so a start with E 60 ns or more before the release is lost at
-any TCK rate. Between the two a start runs once or not at all. ``trst_n`` must be low at power-up, with
+MBIST's start input rises two to three ``core_clk`` periods after E (14.3 to 21.4 ns), and MBIST goes
+busy one period later (at most 28.6 ns). Metastability in the synchronizer can add one period, and the
+pad and clock tree delays add about 1 ns. A start needs ``core_clk`` running during the TCK period after
+E, while its strobe is active, and is lost without it.
+
+The outcome of a start around a reset depends on the time of E, with R the release of ``rst_n``. The
+``rst_n`` rows hold at any TCK rate and with TCK stopped in Update-DR or in Run-Test/Idle.
+
+======  ==============================================  ======================================
+reset   time of E                                       outcome of the start
+======  ==============================================  ======================================
+rst_n   40 ns or more before rst_n falls                a run starts, and rst_n stops it
+rst_n   after rst_n falls, up to 10 ns after R          lost
+rst_n   22 ns or more after R, core_clk running         exactly one run
+rst_n   between these bounds                            one run or none, never two
+trst_n  at or after the fall of trst_n                  lost
+trst_n  15 ns or more before trst_n falls               exactly one run
+trst_n  less than 15 ns before trst_n falls             one run or none, never two
+======  ==============================================  ======================================
+
+The 22 ns bound leaves 0.6 to 1.6 ns of margin by the design review's estimate on release 1.0's delays
+(RG3-6), and no timing constraint holds that margin. ``trst_n`` must be low at power-up, with
 ``rst_n``, so that the TAP and the retimed strobe start known.
 
 Resets together follow from these. ``rst_n`` clears CTRL, so it ends both software resets. ``dp_reset``
@@ -613,9 +630,9 @@ and placed beside the gate. The gating check is timed at every corner.
 Each SRAM is clocked from its unit's root gate ahead of the register subtree, at most 0.3 ns before its
 registers, and its DOUT is registered beside its pins with no logic between.
 
-========================================================  ======================================================
+========================================================  =======================================================
 path at the slow corner                                   budget
-========================================================  ======================================================
+========================================================  =======================================================
 insertion delay, pad to sink                              pad 0.8 + trunk 0.7 + root gate 0.3 + subtree 1.2 =
                                                           3.0 ns, limit 3.5 ns
 skew over all sinks, SRAM clock pins included             0.6 ns
@@ -631,7 +648,7 @@ decision output                                           20 - 8 ns outside = 12
                                                           at least 0.5 ns of fixed delay at fast against -0.4 ns
 TDO                                                       100 ns to the probe's next falling edge - 50 ns outside
                                                           leaves about 44 ns after pad and flop
-========================================================  ======================================================
+========================================================  =======================================================
 
 ``smp_clk`` enters at the south-west corner. The capture flops sit beside their pads and capture each
 beat on the following edge, and hold is repaired with delay on the data. The output FIFO's read side

@@ -185,7 +185,20 @@ proc net_loads {net} {
     return $loads
 }
 
-proc boundary_net {token sink} {
+# A clock pin takes a leaf of its tree, a net that already clocks registers, so that the new register's
+# clock arrives with theirs and the skew stays as the tree built it.
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]
+                && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc boundary_net {token sink {leaf 0}} {
     global tie_fanout
     lassign [split [string range $token 4 end] /] name pin
     set iterm [[find_inst $name] findITerm $pin]
@@ -197,7 +210,7 @@ proc boundary_net {token sink} {
     set best_distance inf
     foreach net [buffered_nets [$iterm getNet]] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [net_loads $net] >= $tie_fanout} {
+        if {$driver eq "NULL" || [net_loads $net] >= $tie_fanout || ($leaf && ![clocks_registers $net])} {
             continue
         }
         lassign [inst_center $driver] dx dy
@@ -232,7 +245,7 @@ foreach {gate master_name terms} $eco_cells {
     }
     dict set new_cells $gate $inst
 }
-proc token_net {token sink} {
+proc token_net {token sink {leaf 0}} {
     global new_nets block
     switch -glob -- $token {
         new:* {
@@ -243,7 +256,7 @@ proc token_net {token sink} {
             return [dict get $new_nets $token]
         }
         pin:* {
-            return [boundary_net $token $sink]
+            return [boundary_net $token $sink $leaf]
         }
         default {
             error "ECO: token $token is not a cell pin or a new net"
@@ -256,19 +269,24 @@ foreach {name pin token} $eco_connections {
         dict set sink_of $token [find_inst $name]
     }
 }
+# An added register starts beside the register that drives its data, which shares its clock tree.
 foreach {gate master_name terms} $eco_cells {
     set inst [dict get $new_cells $gate]
+    set sequential [[$inst getMaster] isSequential]
     set sink [lindex [dict values $sink_of] 0]
     foreach {pin token} $terms {
         if {[dict exists $sink_of $token]} {
             set sink [dict get $sink_of $token]
+        }
+        if {$sequential && $pin eq "D" && [string match pin:* $token]} {
+            set sink [find_inst [lindex [split [string range $token 4 end] /] 0]]
         }
     }
     lassign [inst_center $sink] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach {pin token} $terms {
-        set net [token_net $token $inst]
+        set net [token_net $token $inst [expr {$sequential && $pin in {CLK GATE GATE_N}}]]
         [$inst findITerm $pin] connect $net
         touch $net
         puts "ECO connect [$inst getName]/$pin to [$net getName]"
