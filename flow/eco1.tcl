@@ -15,6 +15,8 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$desig
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
+# Release 1.0's parasitics time the clock trees when a new register picks its leaf.
+read_spef $build_dir/views/$design.spef
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -185,17 +187,84 @@ proc net_loads {net} {
     return $loads
 }
 
-# A clock pin takes a leaf of its tree, a net that already clocks registers, so that the new register's
-# clock arrives with theirs and the skew stays as the tree built it.
-proc clocks_registers {net} {
+# A clock pin takes a leaf of its tree, a net that already clocks registers: the leaf whose arrival at
+# the slow corner lies nearest the middle of the tree's arrivals, so that the skew stays as the tree built
+# it.
+proc clock_pin_of {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]
                 && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
-            return 1
+            return $iterm
         }
     }
-    return 0
+    return NULL
+}
+
+# Latest clock latency at the leaf's first register at the slow corner, in ns: the arrival less the time
+# of the clock edge that it comes from, so that registers on either edge compare.
+proc leaf_arrival {net} {
+    set iterm [clock_pin_of $net]
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest ""
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ slow \S+ (\S+) ([\^v]) \(clock prop} [$path tag] -> clock edge]} {
+                    continue
+                }
+                set edge_time [expr {$edge eq "v" ? [get_property [get_clocks $clock] period] / 2.0 : 0.0}]
+                set time [expr {[$path arrival] * 1e9 - $edge_time}]
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+            }
+            $paths finish
+        }
+    }
+    return $latest
+}
+
+proc clock_leaf {nets sink} {
+    global tie_fanout
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach net $nets {
+        if {[clock_pin_of $net] ne "NULL"} {
+            set time [leaf_arrival $net]
+            if {$time ne ""} {
+                dict set arrivals $net $time
+            }
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        error "ECO: no leaf of the clock tree has a timed arrival"
+    }
+    set times [lsort -real [dict values $arrivals]]
+    set middle [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
+    lassign [inst_center $sink] x y
+    set best NULL
+    set best_key {}
+    dict for {net time} $arrivals {
+        if {[net_loads $net] >= $tie_fanout} {
+            continue
+        }
+        lassign [inst_center [[clock_pin_of $net] getInst]] dx dy
+        set key [list [format %.3f [expr {abs($time - $middle)}]] [expr {abs($dx - $x) + abs($dy - $y)}]]
+        if {$best eq "NULL" || [lindex $key 0] < [lindex $best_key 0]
+                || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $net
+            set best_key $key
+        }
+    }
+    if {$best eq "NULL"} {
+        error "ECO: every leaf of the clock tree is at the fanout limit"
+    }
+    puts [format "ECO clock leaf %s: latency %.3f ns at slow, tree from %.3f to %.3f ns" [$best getName] \
+        [dict get $arrivals $best] [lindex $times 0] [lindex $times end]]
+    return $best
 }
 
 proc boundary_net {token sink {leaf 0}} {
@@ -205,12 +274,15 @@ proc boundary_net {token sink {leaf 0}} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "ECO: boundary $name/$pin has no net"
     }
+    if {$leaf} {
+        return [clock_leaf [buffered_nets [$iterm getNet]] $sink]
+    }
     lassign [inst_center $sink] x y
     set best NULL
     set best_distance inf
     foreach net [buffered_nets [$iterm getNet]] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [net_loads $net] >= $tie_fanout || ($leaf && ![clocks_registers $net])} {
+        if {$driver eq "NULL" || [net_loads $net] >= $tie_fanout} {
             continue
         }
         lassign [inst_center $driver] dx dy
@@ -269,7 +341,8 @@ foreach {name pin token} $eco_connections {
         dict set sink_of $token [find_inst $name]
     }
 }
-# An added register starts beside the register that drives its data, which shares its clock tree.
+# An added register starts beside the register that drives its data, which shares its clock tree, and
+# moves beside its clock leaf once that is chosen.
 foreach {gate master_name terms} $eco_cells {
     set inst [dict get $new_cells $gate]
     set sequential [[$inst getMaster] isSequential]
@@ -290,6 +363,11 @@ foreach {gate master_name terms} $eco_cells {
         [$inst findITerm $pin] connect $net
         touch $net
         puts "ECO connect [$inst getName]/$pin to [$net getName]"
+    }
+    # an added register goes beside the leaf that clocks it, to keep its clock wire short
+    if {$sequential && [$inst findITerm CLK] ne "NULL"} {
+        lassign [inst_center [[clock_pin_of [[$inst findITerm CLK] getNet]] getInst]] x y
+        $inst setLocation $x $y
     }
 }
 foreach {name pin token} $eco_connections {
