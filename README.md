@@ -14,6 +14,18 @@ The picture is the finished chip of run R19, release 1.0 (`make readme-picture`)
 macros on the north and south core edges, the feedback and delay-line macros turned into columns on the
 west and east edges with their pins facing the logic, the power mesh and the pad ring.
 
+## Release 1.1, in progress
+
+Release 1.1 is a functional ECO on release 1.0's final database. It removes the reset-domain crossing of
+the TAP's MBIST start (RG-2 in doc/design_review.rst): the start strobe is retimed onto the rising TCK
+edge and crosses into `core_clk` as a level on the core reset, so no `core_clk` flop takes `trst_n` and
+the integration notes' rule against `trst_n` within 1 us of a start goes. The RTL and bench changes are
+patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
+rewires four registers, removes 13 cells, adds 5 and reroutes only the nets whose pins changed, with
+every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`. The stage was
+built and checked on R19's database (runs/signoff_r20.rst); its release run has not ended, so the
+figures below are still release 1.0's.
+
 ## Release 1.0
 
 Release 1.0 is commit 7ffe1c5 (tag `v1.0`). Its release run R19 was `make signoff RUN=R19 THREADS=8` in
@@ -36,8 +48,8 @@ Open in release 1.0:
 - `signoff run signoff/dfe_chip.toml --release` on R19's files ends SIGNOFF FAIL with 28 checks passed:
   under the release bars an open item fails, and its two failures are the two rows above.
 - A reset-domain crossing into MBIST when trst_n falls within a start from the TAP (RG-2 in
-  doc/design_review.rst). It is not fixed in the frozen RTL; the integration notes bar trst_n within
-  1 us of such a start.
+  doc/design_review.rst). It is not fixed in release 1.0's frozen RTL, whose integration notes bar
+  trst_n within 1 us of such a start; release 1.1 fixes it.
 - A stricter copy of the kit's antenna deck, which does not count a driver that only a higher metal
   joins, flags 8 gates inside the west-column SRAMs above a ratio of 220 (largest 237.2 against 200) on
   R18's GDS and the same on R19's (18 gates, 8 above 220). signoff's antenna check and the kit's deck pass. No diode is placed beside the SRAM
@@ -94,8 +106,9 @@ its verdict SIGNOFF PASS counts as signed off.
 
     make ci              # the CI test command: model tests, signoff's lock, design, bench, mutants and coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
-    make gds views       # clock tree, routing, ECO, finish, GDS and hand-off views in build/dfe_chip/handoff/
-    make signoff         # everything to the GDS, then the whole signoff run (recorded in runs/signoff.csv) with the project's own checks beside it
+    make gds views       # clock tree, routing, ECO stages, finish, GDS; hand-off views of 1.0 and of the 1.1 ECO
+    make eco             # release 1.1: the patched copy, its synthesis, the ECO stage on 1.0's database, GDS and views in build/eco1/build/dfe_chip/
+    make signoff         # release 1.0 to its GDS, the ECO, both signoff runs (1.1's recorded in runs/signoff.csv) and the project's checks on the ECO
     make checks          # the project's own scripts on the current databases
     make reports RUN=R19 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
     make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
@@ -113,6 +126,7 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | constraints/ | the SDC for the func, shift and capture modes |
 | flow/ | one Tcl script per stage, and the GDS scripts |
 | scripts/ | the project's own checks and the CI and sign-off sequences |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of releases 1.0 and 1.1, the locked limits and the pending list |
+| eco/ | release 1.1's RTL and bench changes, as patches that make applies to a copy |
 | doc/ | specification, interface, constraints, design review, integration notes |
 | runs/ | the run table and run records; runs/r19/ holds the release run's report excerpts |
