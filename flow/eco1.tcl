@@ -187,9 +187,8 @@ proc net_loads {net} {
     return $loads
 }
 
-# A clock pin takes a leaf of its tree, a net that already clocks registers: the leaf whose arrival at
-# the slow corner lies nearest the middle of the tree's arrivals, so that the skew stays as the tree built
-# it.
+# A clock pin takes a leaf of its tree that already clocks registers or clock gates, ahead of any gate:
+# the leaf whose latency at the slow corner lies nearest the middle of the tree's leaves.
 proc clock_pin_of {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -201,10 +200,9 @@ proc clock_pin_of {net} {
     return NULL
 }
 
-# Latest clock latency at the leaf's first register at the slow corner, in ns: the arrival less the time
-# of the clock edge that it comes from, so that registers on either edge compare.
-proc leaf_arrival {net} {
-    set iterm [clock_pin_of $net]
+# Latest clock latency at a clock pin at the slow corner, in ns: the arrival less the time of the clock
+# edge that it comes from, so that registers on either edge compare.
+proc pin_latency {iterm} {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set latest ""
     foreach vertex [$pin vertices] {
@@ -225,6 +223,43 @@ proc leaf_arrival {net} {
         }
     }
     return $latest
+}
+
+proc leaf_arrival {net} {
+    return [pin_latency [clock_pin_of $net]]
+}
+
+# Clock pins of the flops and latches that a clock net reaches through buffers, inverters, delay cells,
+# clock gates and clock muxes.
+proc tree_registers {net} {
+    set pins {}
+    set nets [list $net]
+    set seen [dict create [$net getName] 1]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set out NULL
+            if {[string match *lgcp* $master]} {
+                set out [$inst findITerm GCLK]
+            } elseif {[[$inst getMaster] isSequential]} {
+                if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
+                    lappend pins $iterm
+                }
+                continue
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2)_} $master]} {
+                set out [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
+            }
+            if {$out ne "NULL" && $out ne "" && [$out getNet] ne "NULL" && ![dict exists $seen [[$out getNet] getName]]} {
+                dict set seen [[$out getNet] getName] 1
+                lappend nets [$out getNet]
+            }
+        }
+    }
+    return $pins
 }
 
 proc clock_leaf {nets sink} {
@@ -341,6 +376,7 @@ foreach {name pin token} $eco_connections {
         dict set sink_of $token [find_inst $name]
     }
 }
+set clock_roots {}
 # An added register starts beside the register that drives its data, which shares its clock tree, and
 # moves beside its clock leaf once that is chosen.
 foreach {gate master_name terms} $eco_cells {
@@ -368,8 +404,69 @@ foreach {gate master_name terms} $eco_cells {
     if {$sequential && [$inst findITerm CLK] ne "NULL"} {
         lassign [inst_center [[clock_pin_of [[$inst findITerm CLK] getNet]] getInst]] x y
         $inst setLocation $x $y
+        foreach {pin token} $terms {
+            if {$pin eq "CLK"} {
+                lassign [split [string range $token 4 end] /] root_name root_pin
+                dict set clock_roots $gate [[[find_inst $root_name] findITerm $root_pin] getNet]
+            }
+        }
     }
 }
+
+# CLOCK LATENCY OF ADDED REGISTERS
+# A leaf ahead of the clock gates reaches an added register earlier than the registers behind the gates,
+# by the gates' delay. Clock delay cells, the tree builder's own kind, go on its clock pin one at a time
+# until its latency at the slow corner reaches the middle of the latencies of the tree's registers, timed
+# on placement parasitics.
+set clock_delays 0
+dict for {gate root} $clock_roots {
+    set inst [dict get $new_cells $gate]
+    set clock_pin [$inst findITerm CLK]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach iterm [tree_registers $root] {
+        if {[$iterm getInst] ne $inst} {
+            set time [pin_latency $iterm]
+            if {$time ne ""} {
+                lappend latencies $time
+            }
+        }
+    }
+    if {[llength $latencies] == 0} {
+        error "ECO: no timed register on the clock tree of $gate"
+    }
+    set latencies [lsort -real $latencies]
+    set target [expr {([lindex $latencies 0] + [lindex $latencies end]) / 2.0}]
+    set latency [pin_latency $clock_pin]
+    puts [format "ECO clock of %s: latency %.3f ns, tree's registers %.3f to %.3f ns" $gate $latency \
+        [lindex $latencies 0] [lindex $latencies end]]
+    while {$latency < $target - 0.05} {
+        if {$clock_delays >= 8} {
+            error "ECO: $gate is still early after $clock_delays clock delay cells"
+        }
+        incr clock_delays
+        set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] eco1_clock_delay_$clock_delays]
+        set delay_net [odb::dbNet_create $block eco1_clock_delay_net_$clock_delays]
+        set clock_net [$clock_pin getNet]
+        $clock_pin disconnect
+        [$delay findITerm A] connect $clock_net
+        [$delay findITerm X] connect $delay_net
+        $clock_pin connect $delay_net
+        lassign [$inst getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        dict set new_cells eco1_clock_delay_$clock_delays $delay
+        touch $clock_net
+        touch $delay_net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set latency [pin_latency $clock_pin]
+        puts [format "ECO clock of %s: %d delay cells, latency %.3f ns against %.3f ns" $gate $clock_delays \
+            $latency $target]
+    }
+}
+
 foreach {name pin token} $eco_connections {
     set inst [find_inst $name]
     set net [token_net $token $inst]
