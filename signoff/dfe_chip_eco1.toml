@@ -33,12 +33,13 @@ reason = "cells of the old MBIST start crossing that the new RTL removes, and th
 
 # ECO SIZE
 # The new RTL rewires four registers and adds one gate (the start edge), one flop on tck and its output
-# inverter; balancing the scan chains adds a hold delay cell on each of the two links it makes. The patch
-# removes four cells and the stage sweeps nine that are left driving nothing. Fill and diodes are not
-# counted. 31 nets change pins, and the detailed router may rip up and reroute about as many neighbours.
+# inverter, and one clock delay cell brings the flop's clock latency into its tree's range; balancing the
+# scan chains adds a hold delay cell on each of the two links it makes. The patch removes four cells and
+# the stage sweeps nine that are left driving nothing. Fill and diodes are not counted. 32 nets change
+# pins, and the detailed router may rip up and reroute about as many neighbours.
 [[goal]]
 figure = "cells_added"
-max = 5
+max = 6
 
 [[goal]]
 figure = "cells_removed"
@@ -54,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 64
 
 # CORNERS
 # Sign-off reads the kit's standard-cell Liberty, the revision that the flow and the hand-off views read.
