@@ -544,10 +544,11 @@ RG3-3    low       F to E stretched to 4 us with a rst_n pulse  The patch commen
                    inside: the run starts at E, as it should,   was the specification: only Run-Test/Idle
                    but the RTL comment and the specification    after E. A start held in Update-DR across
                    said "however long TCK stays in Update-DR".  rst_n runs at E.
-RG3-4    low       The new tck flop maps to sg13g2_dfrbpq_1     The ECO's goals count five cells added:
-                   with an inverter on its output, which        the gate, the flop, its inverter and two
-                   drives u_sync.meta's D, and the start edge   scan hold delay cells. The inverter has one
-                   to sg13g2_nor2b_1.                           foreign input, so it cannot glitch.
+RG3-4    low       The new tck flop maps to sg13g2_dfrbpq_1     The ECO's goals count six cells added:
+                   with an inverter on its output, which        the gate, the flop, its inverter, a clock
+                   drives u_sync.meta's D, and the start edge   delay cell on the flop and two scan hold
+                   to sg13g2_nor2b_1.                           delay cells. The inverter has one foreign
+                                                                input, so it cannot glitch.
 RG3-5    medium    Also in release 1.0 (RG2-10). After a        Not fixed (capture 0 into bit 0 in a later
                    finished run, Capture-DR loads done[0] = 1   release). Rule for the tester: every scan
                    into the start bit, and TMS 1, 0, 1, 1, 0    of the MBIST register shifts all 16 bits,

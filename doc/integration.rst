@@ -412,7 +412,8 @@ cells removed          the source toggle, both flops of ``u_rst_sync_tap`` and i
                        clock branch, two hold buffers on the removed flops' scan outputs and a
                        reset buffer
 cells added            one AND-NOT gate (the start pulse), the new tck flop with its output
-                       inverter, and two hold delay cells on moved scan links
+                       inverter, a clock delay cell that brings the flop's clock latency into the
+                       range of tck's other registers, and two hold delay cells on moved scan links
 registers rewired      the three flops of the MBIST start's synchronizer and edge detector and
                        ``tap_mbist_start_core``, now cleared by the core reset
 scan chains            repaired round the two removed scan flops, then rebalanced to 1,598 flops

@@ -727,6 +727,10 @@ The ECO stage does the following:
 * It adds the new gate (an AND-NOT) and the new tck flop with its output inverter, and rewires the four
   registers. A rewired clear pin takes the net of the core reset tree nearest to its flop whose
   driver is within the fanout limit.
+* The new flop takes the leaf of tck's tree, ahead of its clock gates, whose latency lies nearest the
+  middle of the tree's leaves, and sits beside it. The registers behind the gates see their delay too,
+  so clock delay cells go on the flop's clock pin until its latency at the slow corner reaches the
+  middle of theirs, timed on placement parasitics (one cell on R19's database).
 * It closes the scan chain round the two removed scan flops and rebalances the four chains to 1,598
   flops each. Two flops move into the shortened chain, each into a link whose two flops share its
   clock net, so no lockup latch is needed, and each gets a hold delay cell on its new link.

@@ -21,7 +21,7 @@ the TAP's MBIST start (RG-2 in doc/design_review.rst): the start strobe is retim
 edge and crosses into `core_clk` as a level on the core reset, so no `core_clk` flop takes `trst_n` and
 the integration notes' rule against `trst_n` within 1 us of a start goes. The RTL and bench changes are
 patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
-rewires four registers, removes 13 cells, adds 5 and reroutes only the nets whose pins changed, with
+rewires four registers, removes 13 cells, adds 6 and reroutes only the nets whose pins changed, with
 every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`. The stage was
 built and checked on R19's database (runs/signoff_r20.rst); its release run has not ended, so the
 figures below are still release 1.0's.
