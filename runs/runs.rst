@@ -37,7 +37,7 @@ R17    7a73fe9     detailed route        -0.324  -8.55     -0.01  0         0   
 R18    c97daa7     hold ECO, GDS         -0.051  -0.35     0.042  0         0      870,986 um2  signoff_r18.rst
 R19    7ffe1c5     hold ECO, GDS         0.000   0.00      0.042  0         0      871,090 um2  signoff_r19.rst
 R20    25dd081+    1.1 ECO, GDS          0.000   0.00      0.042  0         0      870,727 um2  signoff_r20.rst
-R22    944c308+    1.1 ECO, GDS          0.000   0.00      0.022  0         \-     \-           signoff_r20.rst
+R22    375e109     1.1 ECO, GDS          0.000   0.00      0.024  0         0      870,829 um2  signoff_r20.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the

@@ -23,7 +23,10 @@ the integration notes' rule against `trst_n` within 1 us of a start goes. The RT
 patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
 rewires four registers, removes 13 cells, adds 6 and reroutes only the nets whose pins changed, with
 every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`. The stage was
-built and checked on R19's database (runs/signoff_r20.rst); its release run has not ended, so the
+built and checked on R19's database: run R22, `make signoff` on a copy of R19's build, passed every
+project check on the ECO, and signoff of release 1.1 passed every check but its two pending rows (the
+same as release 1.0's) and one goal whose bound the run predated, which a later run of that check
+passed (runs/signoff_r20.rst). Release 1.1's release run from an empty build has not been made, so the
 figures below are still release 1.0's.
 
 ## Release 1.0
