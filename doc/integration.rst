@@ -418,15 +418,17 @@ registers rewired      the three flops of the MBIST start's synchronizer and edg
                        ``tap_mbist_start_core``, now cleared by the core reset
 scan chains            repaired round the two removed scan flops, then rebalanced to 1,598 flops
                        each by moving two flops into the shortened chain
-routing                only the nets whose pins changed are routed again, and every other wire
-                       stays as in release 1.0
+routing                only the 32 nets whose pins changed lose their wires and are routed again;
+                       signoff counts 49 nets whose wires differ from release 1.0's (run R22),
+                       since the detailed router moves some neighbours
 placement              every cell of release 1.0 stays where it was, and new cells take free sites
 pins and LEF           unchanged
 sign-off Liberty       the kit's standard-cell Liberty, revision 0.1.4 (release 1.0 signed off
                        with the platform's revision 0.1.3)
 =====================  ============================================================================
 
-Figures in these notes that name run R19 are release 1.0's.
+Figures in these notes that name run R19 are release 1.0's. Run R22 built the ECO on a copy of R19's
+build (runs/signoff_r20.rst); release 1.1's own release run is still to come.
 
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
