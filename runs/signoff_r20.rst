@@ -79,7 +79,9 @@ Every leaf that buffers alone reach from the tck pad feeds clock gates, and tck'
 them, so a new flop on such a leaf sees its clock about 0.45 ns before theirs. The stage now adds clock
 delay cells on an added register's clock pin until its latency, timed on placement parasitics, reaches
 the middle of the tree's registers: one ``sg13g2_dlygate4sd1_1`` here. Release 1.0 read 0.158 ns of
-tck skew (R19).
+tck skew (R19). A release run of commit 944c308, started from an empty build before this result, was
+stopped in its global route once the skew miss showed that commit's ECO stage short; it reached no
+database of its own.
 
 R22: ``make signoff`` on R19's database
 ---------------------------------------
