@@ -97,7 +97,7 @@ The scan simulation of the final netlist also checks the scan session's exit (RG
 commit, `make check-survivors` proves the four surviving mutants harmless at the pins; it reads the RTL,
 unchanged since the freeze.
 
-Open: the items of release 1.0 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (24 min at four threads beside an ECO run).
+Open: the items of release 1.0 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
