@@ -80,8 +80,12 @@ them, so a new flop on such a leaf sees its clock about 0.45 ns before theirs. T
 delay cells on an added register's clock pin until its latency, timed on placement parasitics, reaches
 the middle of the tree's registers: one ``sg13g2_dlygate4sd1_1`` here. Release 1.0 read 0.158 ns of
 tck skew (R19). A release run of commit 944c308, started from an empty build before this result, was
-stopped in its global route once the skew miss showed that commit's ECO stage short; it reached no
-database of its own.
+meant to stop once the skew miss showed that commit's ECO stage short, but only its parent shell was
+stopped: its make rebuilt release 1.0 beside R22, slowing both, and was stopped at 14:31 as it began
+the ECO. Its release 1.0 database and DEF are bit for bit R19's (6_final.odb sha256 ec82bc41...,
+6_final.def 03afa27c...), so the cell names that ``[frozen] except`` lists hold for a rebuild from an
+empty build. Its GDS differs from R19's only in its bytes, as a GDS carries its write date; it was not
+compared shape by shape.
 
 R22: ``make signoff`` on R19's database
 ---------------------------------------
