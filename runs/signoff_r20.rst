@@ -84,7 +84,7 @@ meant to stop once the skew miss showed that commit's ECO stage short, but only 
 stopped: its make rebuilt release 1.0 beside R22, slowing both, and was stopped at 14:31 as it began
 the ECO. Its release 1.0 database and DEF are bit for bit R19's (6_final.odb sha256 ec82bc41...,
 6_final.def 03afa27c...), so the cell names that ``[frozen] except`` lists hold for a rebuild from an
-empty build. Its GDS differs from R19's only in its bytes, as a GDS carries its write date; it was not
+empty build. Its GDS bytes differ from R19's; a GDS carries its write date, and the two were not
 compared shape by shape.
 
 R22: ``make signoff`` on R19's database
