@@ -419,7 +419,8 @@ registers rewired      the three flops of the MBIST start's synchronizer and edg
 scan chains            repaired round the two removed scan flops, then rebalanced to 1,598 flops
                        each by moving two flops into the shortened chain
 routing                only the 32 nets whose pins changed lose their wires and are routed again;
-                       signoff counts 49 nets whose wires differ from release 1.0's (run R22),
+                       signoff counts 49 nets whose wires differ from release 1.0's (runs R22
+                       and R23),
                        since the detailed router moves some neighbours
 placement              every cell of release 1.0 stays where it was, and new cells take free sites
 pins and LEF           unchanged
@@ -427,8 +428,9 @@ sign-off Liberty       the kit's standard-cell Liberty, revision 0.1.4 (release 
                        with the platform's revision 0.1.3)
 =====================  ============================================================================
 
-Figures in these notes that name run R19 are release 1.0's. Run R22 built the ECO on a copy of R19's
-build (runs/signoff_r20.rst); release 1.1's own release run is still to come.
+Figures in these notes that name run R19 are release 1.0's, and those that name R23 are release 1.1's.
+R23 is release 1.1's release run from an empty build (runs/signoff_r23.rst); R22 built the same ECO on a
+copy of R19's build, and its ECO database is bit for bit R23's.
 
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -441,10 +443,32 @@ views of both releases (section on hand-off views). ``make signoff`` runs the si
 (``signoff/dfe_chip.toml`` and ``signoff/dfe_chip_eco1.toml``) and the project's checks on the ECO's
 database.
 
+Sign-off status of release 1.1 (run R23)
+----------------------------------------
+
+Release 1.1's release run R23 was ``make signoff RUN=R23 THREADS=8`` in a fresh clone of commit 289a925
+with an empty build folder. Its signoff run of ``signoff/dfe_chip_eco1.toml`` ended SIGNOFF OPEN
+with 28 checks passed, open only on the two items below, the same as release 1.0's. The design is
+not signed off, since only SIGNOFF PASS is.
+
+* Passed: setup and hold in func, shift and capture at slow, typical and fast on the kit's Liberty (worst
+  hold +0.024 ns at fast), slew, capacitance and fanout apart from the two tri-state pads, static IR (VDD
+  0.498% at full load), DRC, LVS, antennas, the power grid, crossings, equivalence with the patched RTL,
+  gate-level simulation of the patched bench, the testbench, coverage, mutants, and the frozen check with
+  its goals (6 cells added, 13 removed, 0 resized, 0 moved, 49 nets rerouted).
+* Passed among the project's own checks on the ECO: clock insertion 3.096 ns and skew 0.367 ns at slow
+  on core_clk and 0.379 ns on tck, scan shift through four chains of 1,598 flops with the session exit,
+  MBIST on the final netlist, no control output unknown after reset, the reset-domain crossings out of
+  ``trst_n`` (7,654, one synchronized and the rest held), no signal wire above Metal5, static IR at 1.25
+  times full load, and the power ratios (idle 14.3%, one in four 36.5%).
+* Open: the same two rows as release 1.0's, keyed for ``dfe_chip_eco1`` in ``signoff/pending``.
+
 Sign-off status of release 1.0 (run R19)
 ----------------------------------------
 
-Release 1.1 has not yet been through ``make signoff``, and this section gives release 1.0's status.
+R23 rebuilt release 1.0's final database bit for bit as R19 built it, and its signoff run of
+``signoff/dfe_chip.toml`` ended SIGNOFF OPEN with 28 checks passed, open on the same two rows as in R19; its
+record check passes against R19's committed figures.
 
 Release 1.0 is commit 7ffe1c5. Its release run R19 built the RTL frozen at commit 83571b4 on the
 2,370 um die from a fresh clone with an empty build folder, and ``make signoff`` ended SIGNOFF OPEN with
@@ -513,4 +537,6 @@ input pins carry a range of capacitance that OpenSTA applies at the upper end on
 constraints time slightly worse with the hand-off views than in sign-off. On run R15 the worst
 slow func setup was -0.150 ns at ``u_core.fb_a_first`` with the kit's file and +0.073 ns in sign-off, and
 with the platform's file the hand-off check reproduced sign-off's figure exactly. On run R19 the hand-off
-check meets setup and hold in every mode (hold +0.096 ns at slow and +0.024 ns at fast).
+check meets setup and hold in every mode (hold +0.096 ns at slow and +0.024 ns at fast). On run R23 release 1.1's
+hand-off check, on the same Liberty as its sign-off, meets setup and hold in every mode (setup 0.000 ns on
+the lockup latches, hold +0.095 ns at slow and +0.024 ns at fast).

@@ -126,7 +126,8 @@ one in four     23.51     0.490     6.922     16.10     36.6%
 idle            12.56     0.001     6.205     6.357     14.4%
 ==============  ========  ========  ========  ========  =======
 
-The IR maps at 1.25 times full load are doc/images/ir_vdd.png and doc/images/ir_vss.png; the worst VDD
+The IR maps at 1.25 times full load were doc/images/ir_vdd.png and doc/images/ir_vss.png at commit
+7ffe1c5 (since R23 those files are release 1.1's maps); the worst VDD
 drop is at a clock buffer near the core centre (1185.8, 986.1 um) and the worst VSS drop at (1146,
 1255.4) um, both on Metal1.
 

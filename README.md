@@ -10,24 +10,57 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is the finished chip of run R19, release 1.0 (`make readme-picture`): the feed-forward weight
-macros on the north and south core edges, the feedback and delay-line macros turned into columns on the
-west and east edges with their pins facing the logic, the power mesh and the pad ring.
+The picture is the finished chip of release 1.1, from its release run R23 (`make readme-picture`): the
+feed-forward weight macros on the north and south core edges, the feedback and delay-line macros turned
+into columns on the west and east edges with their pins facing the logic, the power mesh and the pad
+ring. Release 1.1 changes 19 cells of release 1.0's 49,786 and keeps every other cell where it was, so the
+two releases look the same at this scale.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 is a functional ECO on release 1.0's final database. It removes the reset-domain crossing of
+Release 1.1 is commit 289a925 (tag `v1.1`), a functional ECO on release 1.0's final database. It removes the reset-domain crossing of
 the TAP's MBIST start (RG-2 in doc/design_review.rst): the start strobe is retimed onto the rising TCK
 edge and crosses into `core_clk` as a level on the core reset, so no `core_clk` flop takes `trst_n` and
 the integration notes' rule against `trst_n` within 1 us of a start goes. The RTL and bench changes are
 patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
 rewires four registers, removes 13 cells, adds 6 and reroutes only the nets whose pins changed, with
-every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`. The stage was
-built and checked on R19's database: run R22, `make signoff` on a copy of R19's build, passed every
-project check on the ECO, and signoff of release 1.1 passed every check but its two pending rows (the
-same as release 1.0's) and one goal whose bound the run predated, which a later run of that check
-passed (runs/signoff_r20.rst). Release 1.1's release run from an empty build has not been made, so the
-figures below are still release 1.0's.
+every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`.
+
+Its release run R23 was `make signoff RUN=R23 THREADS=8` in a fresh clone of commit 289a925 with an
+empty build folder, in 4 h 59 min 47 s at eight threads (runs/signoff_r23.rst). It rebuilt release 1.0 bit for
+bit as R19 built it, applied the ECO, built the GDS and hand-off views of both releases and ran both
+sign-off configurations and the project's checks on the ECO:
+
+- Release 1.1 (`signoff/dfe_chip_eco1.toml`): SIGNOFF OPEN with 28 checks passed; the two
+  open checks fail only on the two pending rows, the same items as release 1.0's. Its frozen check
+  passes (ports, pins, pin order, outline and placement kept) and its goals pass: 6 cells added, 13
+  removed, none resized or moved, 49 nets rerouted.
+- Release 1.0 (`signoff/dfe_chip.toml`), on the rebuilt files: SIGNOFF OPEN with 28 checks
+  passed, open on the same two rows as in R19; its record check passes against R19's committed figures.
+- Every project check passes on the ECO's database, among them the reset-crossing check, which fails on
+  release 1.0's netlist (18 crossings) and passes on 1.1's. Of make signoff's 17 steps 16 pass; the one
+  that fails asks release 1.1's signoff run for SIGNOFF PASS.
+- `signoff run signoff/dfe_chip_eco1.toml --release` on the same files ended SIGNOFF FAIL with 28 checks
+  passed: under the release bars the two pending rows fail, and its record check found no release 1.1
+  row in runs/signoff.csv, since the clone predates the figures that R23 recorded.
+
+The design is not signed off, since only SIGNOFF PASS is.
+
+What changed from 1.0 to 1.1 (doc/integration.rst):
+
+- The TAP's MBIST start: new tck flop `u_core.tap_mbist_start_n`, new synchronizer `strobe_sync` on the
+  core reset, `u_rst_sync_tap` removed; `trst_n` may fall at any time.
+- Cells: 13 removed (four of the old crossing, nine left driving nothing), 6 added (the start gate,
+  the tck flop and its inverter, a clock delay cell, two hold delay cells on rebalanced scan links);
+  scan chains of 1,598 flops each; pins and LEF unchanged.
+- Sign-off reads the kit's standard-cell Liberty (0.1.4), the revision that the flow and views read;
+  release 1.0's configuration stays on the platform's copy (0.1.3).
+
+Open in release 1.1: the tri-state pad load and the routing check's tool row (both as in release 1.0
+below), the strict antenna probe's finding at the SRAM inputs (not rerun on 1.1's GDS), the TAP hazard
+of RG2-10 and RG3-5 (a DR pass that does not shift all 16 bits after a run starts another), which stays
+an integration rule, and the 22 ns bound of a start against the release of `rst_n`, which holds with 0.6
+to 1.6 ns of margin that no constraint holds (RG3-6).
 
 ## Release 1.0
 
@@ -46,7 +79,7 @@ Open in release 1.0:
   the board load rests on extrapolation (doc/integration.rst).
 - signoff's routing check counts the 36 bond-pad ports on TopMetal2 as signal routing above Metal5, a
   fault of the check (pending row `dfe_chip:routing:top_layer`, reason starting with 'tool:'; retried
-  with signoff 1.6d, still counted). scripts/signal_layers stands in and finds no signal or clock wire
+  with signoff 1.6d, still counted, as in R23). scripts/signal_layers stands in and finds no signal or clock wire
   above Metal5.
 - `signoff run signoff/dfe_chip.toml --release` on R19's files ends SIGNOFF FAIL with 28 checks passed:
   under the release bars an open item fails, and its two failures are the two rows above.
@@ -62,25 +95,27 @@ Open in release 1.0:
 
 ## Targets and results
 
-Figures come from release run R19 (commit 7ffe1c5, runs/signoff_r19.rst). Slack is at the slow corner,
-1.08 V and 125 C, with signoff's own extraction.
+Figures come from release 1.1's release run R23 (commit 289a925, runs/signoff_r23.rst), release 1.0's
+from R19 where they differ. Slack is at the slow corner, 1.08 V and 125 C, with signoff's own extraction,
+on the kit's standard-cell Liberty (R19: the platform's copy).
 
-| target | specification | measured (R19) | source |
+| target | specification | measured (R23, release 1.1) | source |
 |---|---|---|---|
-| core clock | 140 MHz (7.14 ns) | met: signoff slack passes in func, shift and capture at slow, typical and fast; 0.000 ns on two scan lockup latches that borrow, +0.140 ns on the worst flop or SRAM path | signoff slack |
-| hold, every mode | met at slow, typical and fast | met in every mode and corner, worst +0.042 ns at fast | signoff slack |
-| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; 37,032 cells without buffers and ties, signoff size passes | signoff size, runs/cell_count.rst |
+| core clock | 140 MHz (7.14 ns) | met: signoff slack passes in func, shift and capture at slow, typical and fast; 0.000 ns on scan lockup latches that borrow; +0.049 ns on the worst flop or SRAM path in OpenSTA on the hand-off views (R19: +0.140 ns on the platform's Liberty) | signoff slack |
+| hold, every mode | met at slow, typical and fast | met in every mode and corner, worst +0.024 ns at fast in shift and capture, +0.029 ns in func (R19: +0.042 ns) | signoff slack |
+| lanes, cell count | 2 to 4 lanes, about 31,000 cells | 2 lanes; 37,238 logic cells by signoff (R19: 37,032 cells without buffers and ties), signoff size passes | signoff size, runs/cell_count.rst |
 | symbol rate per stream | 140 MHz x lanes / 64, at most 32 cycles at two lanes | 32 core cycles per symbol (4.375 Msym/s) | signoff bench |
 | latency, last sample to decision | at most 26 core cycles | 14 at window offsets 0, 1, 5, 40 and 63 | signoff bench, scripts/lanes2 |
 | clock insertion | at most 3.5 ns | 3.096 ns at slow | scripts/clock_check |
-| clock skew | at most 0.6 ns | 0.367 ns at slow in func and in the scan modes, SRAM clock pins included; signoff's unjudged clock_skew_ns reads 0.692 ns, the spread over every scan_clk sink including the five scan lockup latches | scripts/clock_check, signoff report |
+| clock skew | at most 0.6 ns | core_clk 0.367 ns at slow in func and in the scan modes, SRAM clock pins included; tck 0.379 ns (R19: 0.158 ns); signoff's unjudged clock_skew_ns reads 0.694 ns, the spread over every scan_clk sink including the scan lockup latches | scripts/clock_check, signoff report |
 | gating share | at least 90% of flops | passes, root gates as planned | scripts/gating |
-| idle and one-in-four power | 15% and 40% of full load | idle 14.4%, one in four 36.6% | scripts/power_ratio |
-| static IR drop | under 2% at 1.25 x full load, signoff's 1.6% at full load | VDD 0.614%, VSS 0.570% at 1.25 x; signoff ir VDD 0.491% at full load | scripts/ir_check, signoff ir |
+| idle and one-in-four power | 15% and 40% of full load | idle 14.3%, one in four 36.5% | scripts/power_ratio |
+| static IR drop | under 2% at 1.25 x full load, signoff's 1.6% at full load | VDD 0.623%, VSS 0.578% at 1.25 x; signoff ir VDD 0.498%, VSS 0.462% at full load | scripts/ir_check, signoff ir |
 | die | square, 52 pads, 53% starting utilization, at most 5,630,000 um2 | 2370 x 2370 um (5,616,900 um2), core 1629.60 x 1629.18 um at 53.0% | runs/floorplan_53.rst |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 (scripts/signal_layers); signoff's routing check counts the bond pads' port shapes | signoff routing |
 | DRC, LVS, antennas | clean with fill and seal ring | DRC (3 of 3 items), LVS (26 of 26) and antennas pass | signoff drc, lvs, antenna |
-| bench, coverage, mutants | every run, 90% lines and branches | 14 of 14 bench items; lines 99.8%, branches 99.1%; mutants 93.3% (control 90.0%), four survivors with block proofs | signoff bench, coverage, mutants |
+| bench, coverage, mutants | every run, 90% lines and branches | 14 of 14 bench items; lines 99.84%, branches 99.06%; mutants 96.7% (control 95.0%), two survivors, the same mutations as release 1.0's with block proofs | signoff bench, coverage, mutants |
+| ECO size | only the change | 6 cells added, 13 removed, 0 resized, 0 moved, 49 nets rerouted; ports, pins, pin order, outline and placement frozen | signoff frozen, goals |
 
 ## Closed and open
 
@@ -97,7 +132,12 @@ The scan simulation of the final netlist also checks the scan session's exit (RG
 commit, `make check-survivors` proves the four surviving mutants harmless at the pins; it reads the RTL,
 unchanged since the freeze.
 
-Open: the items of release 1.0 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads).
+Closed in release 1.1: the reset-domain crossing of the TAP's MBIST start (RG-2), by the ECO on release
+1.0's database, with the reset-crossing check (`make check-reset-crossing`), which fails on release 1.0's
+netlist and passes on 1.1's, the patched bench's reset runs on the RTL and the ECO netlist, and R23's
+sign-off of the ECO.
+
+Open: the items of release 1.1 above, which are release 1.0's open items less RG-2. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
@@ -132,4 +172,4 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | signoff/ | the sign-off configurations of releases 1.0 and 1.1, the locked limits and the pending list |
 | eco/ | release 1.1's RTL and bench changes, as patches that make applies to a copy |
 | doc/ | specification, interface, constraints, design review, integration notes |
-| runs/ | the run table and run records; runs/r19/ holds the release run's report excerpts |
+| runs/ | the run table and run records; runs/r19/ and runs/r23/ hold the report excerpts of the release runs of 1.0 and 1.1 |
