@@ -107,6 +107,12 @@ with an error: ``runs/signoff.csv has no row for dfe_chip_eco1``, since the clon
 before this run's ``--record`` wrote them. Its other figures equal those of the run in ``make
 signoff``.
 
+A second ``signoff run signoff/dfe_chip_eco1.toml --release -j 8`` on the same files, from a clone of
+commit 908a70e (which commits R23's figures in runs/signoff.csv), ran from 20:05 to 20:33 UTC beside CI
+and ended SIGNOFF FAIL with 29 checks passed: record passed (19 of 19), and routing and electrical
+failed, each only on the item that its pending row names. Under the release bars nothing may be open, so
+release 1.1 cannot pass them until those two items are closed.
+
 Project checks
 --------------
 

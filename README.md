@@ -42,7 +42,9 @@ sign-off configurations and the project's checks on the ECO:
   that fails asks release 1.1's signoff run for SIGNOFF PASS.
 - `signoff run signoff/dfe_chip_eco1.toml --release` on the same files ended SIGNOFF FAIL with 28 checks
   passed: under the release bars the two pending rows fail, and its record check found no release 1.1
-  row in runs/signoff.csv, since the clone predates the figures that R23 recorded.
+  row in runs/signoff.csv, since the clone predates the figures that R23 recorded. Run again on the same
+  files from commit 908a70e, which holds those figures, it ended SIGNOFF FAIL with 29 checks passed,
+  failing only routing and electrical on the pending rows' items.
 
 The design is not signed off, since only SIGNOFF PASS is.
 
@@ -137,7 +139,7 @@ Closed in release 1.1: the reset-domain crossing of the TAP's MBIST start (RG-2)
 netlist and passes on 1.1's, the patched bench's reset runs on the RTL and the ECO netlist, and R23's
 sign-off of the ECO.
 
-Open: the items of release 1.1 above, which are release 1.0's open items less RG-2. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads).
+Open: the items of release 1.1 above, which are release 1.0's open items less RG-2. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
