@@ -13,7 +13,7 @@ eight SRAMs.
 The picture is the finished chip of release 1.1, from its release run R23 (`make readme-picture`): the
 feed-forward weight macros on the north and south core edges, the feedback and delay-line macros turned
 into columns on the west and east edges with their pins facing the logic, the power mesh and the pad
-ring. Release 1.1 changes 19 cells of release 1.0's 49,786 and keeps every other cell where it was, so the
+ring. Release 1.1 removes 13 of release 1.0's 49,796 placed cells and adds 6 (fill and diodes aside), and keeps every other cell where it was, so the
 two releases look the same at this scale.
 
 ## Release 1.1
