@@ -140,25 +140,23 @@ $(BUILD)/stamps/picture.sha: $(BUILD)/4_place.odb flow/picture.tcl flow/config.t
 $(BUILD)/4_place.png: $(BUILD)/stamps/picture.sha
 	$(call run_stage,4_3_picture,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
-# The README's picture is the small image of the finished chip, release 1.1's since the ECO.
+# The README's picture is the small image of the finished chip.
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/picture.tcl
 	$(call run_stage,6_9_picture,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
-readme-picture: eco-picture
+readme-picture: $(BUILD)/6_final.png
 	mkdir -p doc/images
-	cp $(ECO_BUILD)/6_final_small.png doc/images/dfe_chip_routed.png
+	cp $(BUILD)/6_final_small.png doc/images/dfe_chip_routed.png
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/1_synth.v $(BUILD)/logs
 
 include scripts/checks.mk
 include flow/backend.mk
-include flow/eco1.mk
 
 # SIGN-OFF
-# Builds release 1.0 to its GDS, applies the ECO of release 1.1 and builds its GDS and hand-off views,
-# then runs the signoff command on both and the project's own checks on the ECO
+# Builds the chip to its GDS and hand-off views, then runs the signoff command and the project's own checks
 # (scripts/signoff_steps.sh).
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds eco views
+signoff: $(BUILD)/6_final.gds views
 	RUN=$(RUN) scripts/signoff_steps.sh

@@ -1,7 +1,7 @@
 {
   "top": "dfe_chip",
   "files": [
-    "rtl/sync_2ff.sv", "rtl/sync_2ff_noreset.sv", "rtl/pulse_sync.sv", "rtl/rst_sync.sv", "rtl/clk_gate.sv", "rtl/clk_mux.sv",
+    "rtl/sync_2ff.sv", "rtl/sync_2ff_noreset.sv", "rtl/pulse_sync.sv", "rtl/strobe_sync.sv", "rtl/rst_sync.sv", "rtl/clk_gate.sv", "rtl/clk_mux.sv",
     "rtl/test_mux.sv", "rtl/dly_fixed.sv",
     "rtl/sram_sp_256x48.sv", "rtl/sram_sp_256x32.sv", "rtl/sram_dp_256x32.sv",
     "rtl/smp_rx.sv", "rtl/smp_fifo.sv", "rtl/dec_fifo.sv", "rtl/dec_tx.sv",

@@ -168,8 +168,8 @@ if {$timing_mode eq "func"} {
     set_input_delay 0.0 -clock scan_clk $spi_inputs
 }
 
-# trst_n resets the TAP, released with TMS high, and through rst_sync the core_clk end of the TAP's MBIST
-# start, whose release is resynchronised; so half a TCK period bounds it.
+# trst_n resets the TAP, the boundary register and the retimed MBIST start, and is released with TMS high,
+# so half a TCK period bounds it.
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

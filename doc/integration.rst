@@ -435,8 +435,9 @@ copy of R19's build, and its ECO database is bit for bit R23's.
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0's RTL and scripts are unchanged, and the RTL and bench changes of 1.1 are the patches
-``eco/rtl.patch`` and ``eco/tb.patch``. ``make eco`` rebuilds release 1.0's final database when needed,
+This section describes commit 289a925, which builds release 1.1. There, release 1.0's RTL and scripts
+are unchanged, and the RTL and bench changes of 1.1 are the patches ``eco/rtl.patch`` and
+``eco/tb.patch``. ``make eco`` rebuilds release 1.0's final database when needed,
 builds the patched copy under ``build/eco1``, runs the ECO stage on the 1.0 database and writes release
 1.1's database, GDS and hand-off views under ``build/eco1/build/dfe_chip/``. ``make views`` builds the
 views of both releases (section on hand-off views). ``make signoff`` runs the sign-off configurations of both releases side by side

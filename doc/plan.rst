@@ -705,7 +705,9 @@ the TAP's MBIST start, a toggle whose ``core_clk`` end was cleared by ``trst_n``
 ``core_clk`` (``u_rst_sync_tap``), by the level crossing described under resets. In 1.0 ``trst_n``
 cleared the start pulse register asynchronously to MBIST, a reset-domain crossing (design review, RG-2).
 
-The RTL and bench changes are patches in ``eco/``. make builds release 1.1 in these steps:
+At commit 289a925 the RTL and bench changes are patches in ``eco/``, and make builds release 1.1 in
+these steps. From release 1.2 on, the changes are folded into ``rtl/`` and ``tb/``, and ``eco/``, the ECO
+stage and its configuration are no longer in the head of main.
 
 1. Copy ``rtl/``, ``tb/`` and ``design.json`` into ``build/eco1`` and apply ``eco/rtl.patch`` and
    ``eco/tb.patch``. A patch that needs an offset or fuzz fails.

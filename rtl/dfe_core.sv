@@ -377,31 +377,32 @@ module dfe_core #(
   logic [5:0][31:0] wgt_b_dout;
   logic         eq_idle;
 
-  // The TAP's MBIST start crosses into core_clk on the TAP reset at both ends: trst_n clears the
-  // source toggle, and trst_n synchronised into core_clk clears the destination and the registered
-  // pulse, so rst_n or trst_n alone, or both in either order, leave the two ends equal and start no run.
-  // The pulse register holds back the edge detector's glitch while trst_n clears its two flops.
-  logic tap_rst_core_n;
+  // The TAP's MBIST start crosses into core_clk as a level. The strobe is retimed onto the rising TCK
+  // edge that leaves Update-DR and inverted, so it is low for one TCK period, at least 14 core_clk cycles,
+  // and the falling edge of its synchronized copy starts a run. No core_clk flop takes trst_n: trst_n
+  // cutting the strobe short gives one start or none. rst_n clears the synchronizer to the strobe's active
+  // level, so a retimed strobe that is already low at the release of rst_n starts no run, however long
+  // TCK then stays in Run-Test/Idle; a start held in Update-DR across rst_n runs at its rising edge.
+  logic tap_mbist_start_n;
   logic tap_mbist_start_sync;
 
-  rst_sync u_rst_sync_tap (
-    .clk       (core_clk),
-    .rst_n_in  (trst_n),
-    .test_mode (test_mode),
-    .rst_n_out (tap_rst_core_n)
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_mbist_start_n <= 1'b1;
+    end else begin
+      tap_mbist_start_n <= !tap_mbist_start;
+    end
+  end
+
+  strobe_sync u_mbist_start_sync (
+    .dst_clk      (core_clk),
+    .dst_rst_n    (core_rst_n),
+    .src_strobe_n (tap_mbist_start_n),
+    .dst_pulse    (tap_mbist_start_sync)
   );
 
-  pulse_sync u_mbist_start_sync (
-    .src_clk   (tck),
-    .src_rst_n (trst_n),
-    .src_pulse (tap_mbist_start),
-    .dst_clk   (core_clk),
-    .dst_rst_n (tap_rst_core_n),
-    .dst_pulse (tap_mbist_start_sync)
-  );
-
-  always_ff @(posedge core_clk or negedge tap_rst_core_n) begin
-    if (!tap_rst_core_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tap_mbist_start_core <= 1'b0;
     end else begin
       tap_mbist_start_core <= tap_mbist_start_sync;

@@ -14,7 +14,7 @@ module jtag_tap (
   output logic       bsr_select,
   output logic       bsr_tdi,
   input  logic       bsr_tdo,
-  output logic       mbist_start_tck,  // one TCK period high from the falling edge in Update-DR; cross with pulse_sync
+  output logic       mbist_start_tck,  // one TCK period high from the falling edge in Update-DR; retimed and crossed in dfe_core
   input  logic [7:0] mbist_done,
   input  logic [7:0] mbist_fail
 );

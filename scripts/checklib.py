@@ -41,7 +41,7 @@ def need_file(check, path, what="file"):
 
 
 # DESIGN LIST
-# CHECK_DESIGN names another design list, such as the ECO's patched copy (build/eco1/signoff_design.json).
+# CHECK_DESIGN names another design list.
 # Its paths, and the paths inside it, are relative to the repository root.
 def design_list():
     return os.path.join(ROOT, os.environ.get("CHECK_DESIGN") or "design.json")

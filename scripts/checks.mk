@@ -3,7 +3,6 @@
 # Deliberately bad inputs: --selftest of xcheck, lanes2 and mbist_netlist, tests/cases/gating_bad.v for
 # gating, and for scan_shift the unstitched synthesis netlist and a session exit that breaks the rule.
 XCHECK_NETLIST ?= $(BUILD)/1_synth.v
-# The ECO's checks read its patched copy: CHECK_DESIGN=build/eco1/signoff_design.json.
 CHECK_DESIGN ?= design.json
 GATING_NETLIST ?= $(BUILD)/1_synth.v
 MBIST_NETLIST ?= $(BUILD)/1_synth.v

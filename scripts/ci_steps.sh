@@ -32,16 +32,9 @@ signoff_step() {
     grep -qE "^SIGNOFF (PARTIAL|OPEN|PASS)" "$log"
 }
 
-eco_function() {
-    make eco-src && signoff_step signoff/dfe_chip_eco1.toml build/ci/eco_function.log --only lock,design,bench \
-        -j "$threads" --out build/signoff/ci_eco_function
-}
-
 mkdir -p build/ci
 step model python3 -m unittest discover -s model -q
 step function signoff_step signoff/dfe_chip.toml build/ci/function.log --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_function
-# Release 1.1's configuration on the patched copy of the RTL and bench that make builds from eco/.
-step eco-function eco_function
 step check-tests make test-check-power test-check-ir test-check-tm2 test-check-signal-layers test-check-reset-crossing
 step placement make ci-place THREADS=4
 step floorplan-tests make test-check-floorplan THREADS=4

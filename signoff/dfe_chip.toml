@@ -8,20 +8,24 @@ odb = "build/dfe_chip/6_final.odb"
 gds = "build/dfe_chip/6_final.gds"
 
 # CORNERS
+# Sign-off reads the kit's standard-cell Liberty, the revision that the flow and the hand-off views read.
 # The pad cells' Liberty comes from the IO library at the matching core voltage.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MODES
@@ -71,11 +75,11 @@ reason = "TDI is sampled on tck's rising edge; the SDC gives it 50 ns of outside
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; in core_clk it clears the MBIST start's destination through rst_sync"
+reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears only the TAP and boundary register"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.u_mbist_start_sync.src_toggle", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
+from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.tap_mbist_start_n", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
 reason = "two-flop synchronisers: static control bits, Gray-coded FIFO pointers and toggle events"
 
 [[crossing]]

@@ -16,13 +16,29 @@ into columns on the west and east edges with their pins facing the logic, the po
 ring. Release 1.1 removes 13 of release 1.0's 49,796 placed cells and adds 6 (fill and diodes aside), and keeps every other cell where it was, so the
 two releases look the same at this scale.
 
+## Release 1.2, under way
+
+The head of main builds release 1.2, which recovers idle power by changes to the RTL, the clock tree and
+the flow, rebuilt from RTL within release 1.1's outline and pad ring. Its RTL starts from release 1.1's:
+the ECO's RTL and bench changes are folded into `rtl/` and `tb/`, and `signoff/dfe_chip.toml` signs the
+chip off on the kit's standard-cell Liberty, as release 1.1's configuration did. The bench is release
+1.1's and stays as it is, so every power figure of 1.2 is taken on the same three workloads as R23's.
+Nothing of release 1.2 has been built to GDS yet, so the figures below are still release 1.1's.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
+
+| release | commit | rebuild and sign-off |
+|---|---|---|
+| 1.0 | 7ffe1c5 (tag `v1.0`) | `git checkout 7ffe1c5 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
+| 1.1 | 289a925 (tag `v1.1`) | `git checkout 289a925 && make signoff RUN=name`: release 1.0 to GDS, the ECO (`make eco`), both signoff runs, `signoff/dfe_chip_eco1.toml` for 1.1, and the project's checks on the ECO |
+
 ## Release 1.1
 
 Release 1.1 is commit 289a925 (tag `v1.1`), a functional ECO on release 1.0's final database. It removes the reset-domain crossing of
 the TAP's MBIST start (RG-2 in doc/design_review.rst): the start strobe is retimed onto the rising TCK
 edge and crosses into `core_clk` as a level on the core reset, so no `core_clk` flop takes `trst_n` and
-the integration notes' rule against `trst_n` within 1 us of a start goes. The RTL and bench changes are
-patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
+the integration notes' rule against `trst_n` within 1 us of a start goes. At that commit the RTL and bench
+changes are patches in `eco/`; make applies them to a copy under `build/eco1`, and the ECO stage (`flow/eco1.tcl`)
 rewires four registers, removes 13 cells, adds 6 and reroutes only the nets whose pins changed, with
 every start cell in place. Its sign-off configuration is `signoff/dfe_chip_eco1.toml`.
 
@@ -121,8 +137,8 @@ on the kit's standard-cell Liberty (R19: the platform's copy).
 
 ## Closed and open
 
-Closed: the specification and reference model, the RTL at two lanes (frozen as of commit 83571b4, rtl/
-unchanged since), the bench with coverage in CI, the constraints in func, shift and capture, and the
+Closed: the specification and reference model, the RTL at two lanes (release 1.0's frozen as of commit
+83571b4, and release 1.1's ECO change folded into rtl/ since), the bench with coverage in CI, the constraints in func, shift and capture, and the
 flow from RTL to a filled and sealed GDS with three ECO stages, the last of which keeps the slow corner's
 slew, capacitance and fanout limits and repairs setup at sign-off's capacitance. The floorplan meets the
 53% starting utilization and the die goal with the SRAM columns (runs/floorplan_53.rst, design review
@@ -131,8 +147,7 @@ R18). On R19 every signoff check passes but electrical and routing, each only on
 every project check passes. `make views` builds and reads back the hand-off views (GDS, LEF, Liberty at three
 corners, netlists, SPEF per corner, SDC per mode), which the release run built from its clean checkout.
 The scan simulation of the final netlist also checks the scan session's exit (RG-1). After the release
-commit, `make check-survivors` proves the four surviving mutants harmless at the pins; it reads the RTL,
-unchanged since the freeze.
+commit, `make check-survivors` proves the four surviving mutants harmless at the pins; it reads the RTL.
 
 Closed in release 1.1: the reset-domain crossing of the TAP's MBIST start (RG-2), by the ECO on release
 1.0's database, with the reset-crossing check (`make check-reset-crossing`), which fails on release 1.0's
@@ -151,9 +166,8 @@ its verdict SIGNOFF PASS counts as signed off.
 
     make ci              # the CI test command: model tests, signoff's lock, design, bench, mutants and coverage, check tests, flow to global placement, early sign-off
     make place           # synthesis to detailed placement, databases in build/dfe_chip/
-    make gds views       # clock tree, routing, ECO stages, finish, GDS; hand-off views of 1.0 and of the 1.1 ECO
-    make eco             # release 1.1: the patched copy, its synthesis, the ECO stage on 1.0's database, GDS and views in build/eco1/build/dfe_chip/
-    make signoff         # release 1.0 to its GDS, the ECO, both signoff runs (1.1's recorded in runs/signoff.csv) and the project's checks on the ECO
+    make gds views       # clock tree, routing, ECO stages, finish, GDS and the hand-off views
+    make signoff         # the chip to its GDS and views, the signoff run (recorded in runs/signoff.csv) and the project's checks
     make checks          # the project's own scripts on the current databases
     make reports RUN=R19 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
     make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
@@ -171,7 +185,6 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | constraints/ | the SDC for the func, shift and capture modes |
 | flow/ | one Tcl script per stage, and the GDS scripts |
 | scripts/ | the project's own checks and the CI and sign-off sequences |
-| signoff/ | the sign-off configurations of releases 1.0 and 1.1, the locked limits and the pending list |
-| eco/ | release 1.1's RTL and bench changes, as patches that make applies to a copy |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, design review, integration notes |
 | runs/ | the run table and run records; runs/r19/ and runs/r23/ hold the report excerpts of the release runs of 1.0 and 1.1 |
