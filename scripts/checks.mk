@@ -204,6 +204,26 @@ test-reports:
 check-survivors:
 	scripts/survivor_proofs
 
+# POWER BREAKDOWN
+# Standard-cell power by group, clock and unit from the power checks that check-power leaves in
+# POWER_DIR. The bad input is a folder of signoff reports without the power check's tables.
+POWER_DIR ?= build/checks/power
+BREAKDOWN_DIR ?= build/checks/power_breakdown
+BREAKDOWN_TEST_DIR = build/checks/power_breakdown_test
+
+.PHONY: power-breakdown test-power-breakdown
+
+power-breakdown:
+	scripts/power_breakdown --power $(POWER_DIR) --out $(BREAKDOWN_DIR)
+
+test-power-breakdown:
+	mkdir -p $(BREAKDOWN_TEST_DIR)
+	if scripts/power_breakdown --power tests/cases/power/good --out $(BREAKDOWN_TEST_DIR)/out \
+	    > $(BREAKDOWN_TEST_DIR)/no_tables.log 2>&1; then \
+	    echo "test-power-breakdown: FAIL: the breakdown ran on reports without the power tables"; exit 1; fi
+	grep -F "POWER BREAKDOWN FAIL: no script file for the workload" $(BREAKDOWN_TEST_DIR)/no_tables.log
+	@echo "test-power-breakdown: PASS"
+
 # RESET-DOMAIN CROSSINGS
 # Paths out of trst_n's domain in the final netlist. The bad input has the TAP's MBIST start reaching a
 # core-reset flop through an AND gate. A netlist given as RESET_FROZEN_NETLIST must fail on crossings too.
