@@ -607,6 +607,98 @@ RG3-12   low       The strobe's path to the first stage is      None in release 
                    hold a level.
 =======  ========  ===========================================  ===========================================
 
+Review of the sequencer clock gate
+----------------------------------
+
+Release 1.2 recovers idle power (runs/power_breakdown_r23.rst). A reader given only the requirements,
+the interface specification and the RTL change worked cases through its first cut, with probes on
+copies of the RTL: the locked bench under Verilator with a checker bound into ``dfe_core`` that failed
+whenever the new gate was closed while a gated register read by free-running logic was not at rest
+(nine runs at 7.14 ns and 15 at periods from 7.00 to 7.30 ns, 6,600 closures), six mutants of the new
+logic against the nine bench runs, and Yosys equivalence of the edited SPI slave and register file
+against release 1.1's. No clock tree, timing, gate-level, scan or signoff run was part of the review.
+
+In the first cut a gate ``u_cg_core`` sat ahead of the root gates, clocking them, the sequencer and
+MBIST. Its enable was a flop set by a wake term (a word in the sample FIFO, a pass in flight, a datapath
+hold, a pending weight access, an SPI frame or an MBIST start from the TAP) and held for seven cycles
+after. After the review the gate (``u_cg_seq``) clocks the sequencer alone, beside the root gates, the
+weight-access term is gone and the gate is held three cycles. The first clock tree of that version put
+MBIST's capture registers latest, 3.55 ns after the pad at the slow corner, so MBIST returned to the
+free-running clock, and the TAP's start keeps its wake term so that the sequencer opens the SRAMs' root
+gates in the same cycle of a run as in release 1.1.
+
+The SPI slave now clears its frame state once at the end of a frame, and the register file gives each
+weight data register one enable, so that both sit behind clock gates between accesses. Their ports
+behave as before, cycle by cycle.
+
+=======  ========  ==========================================  ==================================================
+finding  severity  case                                        outcome
+=======  ========  ==========================================  ==================================================
+RG4-1    medium    Insertion delay. In the first cut every     Fixed: the gate clocks the sequencer only, and the
+                   gated branch passed three gates (core,      root gates and MBIST stay on the free-running
+                   root, leaf) and at least one more buffer    clock. The clock tree stage of the fixed RTL reads
+                   level. With 0.40 ns of margin in release    3.413 ns at the slow corner on placement
+                   1.1 (3.096 ns), about 0.55 ns more would    parasitics (release 1.1: 3.280 ns at the same
+                   break the specification's 3.5 ns.           stage). The project's clock check measures the
+                                                               final layout at sign-off.
+RG4-2    medium    Mutants of the gate logic. The bench        The weight-access term is gone and the hold is two
+                   passes with the enable held at 1, reset     bits. A mutant that only keeps the gate open longer
+                   to 0, the hold cut to one cycle, or the     changes power alone, which the bench cannot see, so
+                   weight-access term dropped. Dropping the    survivors of this kind are expected. The signoff
+                   hold (0 cycles) or the SPI term fails the   mutant run of the fixed RTL caught 93.3% (control
+                   mbist run.                                  90.0%). Its one new survivor takes the SPI term
+                                                               from select_q alone, which opens the gate one
+                                                               cycle later in a frame, long before a write
+                                                               lands. It is listed as a survivor, since the
+                                                               bench is locked.
+RG4-3    low       MBIST started over SPI with the gate        Moot since MBIST and the register file run free.
+                   closed. The start pulse reaches MBIST       The comment gives the hold's reasons: a register
+                   three cycles after the frame ends, which    write lands two cycles after its frame ends, and
+                   only the hold covers.                       the hold registers need two edges after a hold.
+RG4-4    note      SPI traffic, weight access and datapath     No functional fault. The weight-access term never
+                   reset with the gate closed. The probe       opened a closed gate, since the access keeps the
+                   logged every opening and its cause.         sequencer busy until it completes, and it is gone.
+                                                               Power only: each SPI frame holds the gate open for
+                                                               about 340 cycles, and a held datapath reset keeps
+                                                               it open. The bench's idle window has no SPI
+                                                               traffic.
+RG4-5    none      Equivalence of the SPI slave and register   Proven by Yosys (79 of 79 and 205 of 205 points,
+                   file edits.                                 five steps of induction). The proof fails on a bad
+                                                               input (transmit loaded outside a frame): 16
+                                                               unproven points.
+RG4-6    none      Gated registers read by free-running        No fault in 6,600 closures. The gate closes only
+                   logic while the gate is closed: the FIFO    with the sequencer idle, the FIFO empty and no
+                   pop, decision write, weight ack, latency    hold, so every schedule output is 0 and every
+                   strobe, idle flag, root enables, hold       one-cycle pulse has fallen. The latency counter
+                   registers and every SRAM enable.            freezes, and the pop of each pass reloads it.
+RG4-7    none      A frame whose first word arrives in the     No fault by cycle analysis. A word seen in the last
+                   cycle the gate closes or the one after.     open cycle keeps the gate open. Seen in the first
+                                                               closed cycle it opens the gate two edges later, and
+                                                               the first pass starts one edge later than in
+                                                               release 1.1. The latency counts from the pop. The
+                                                               bench's earliest wake came four cycles after a
+                                                               close; the first two closed cycles were not
+                                                               simulated.
+RG4-8    none      MBIST started from the TAP with the gate    No fault in 39 wakes from a closed gate in the
+                   closed.                                     first cut. In the fixed RTL the start opens the
+                                                               gate two cycles ahead of MBIST, as in RG4-7.
+RG4-9    none      rst_n and trst_n in idle, rst_n released    No fault. Reset sets the enable to 1, so the
+                   in idle, a start held across rst_n.         sequencer is clocked through reset and for the hold
+                                                               after it. trst_n reaches no core_clk register.
+RG4-10   none      Scan shift and capture.                     Shift passes the clock through every gate's test
+                                                               enable. In capture the gate follows its enable
+                                                               register, which the chains load. Not simulated in
+                                                               the review; the scan check runs on the final
+                                                               netlist.
+RG4-11   none      Enable timing of the new root gate.         About 3.5 ns of slack by estimate. The enable
+                                                               changes while the gate's clock is high, so its
+                                                               latch is closed and cannot glitch.
+RG4-12   none      Latency, throughput, window offset at 0     Every bench run passes, with 32 cycles a symbol and
+                   and 63.                                     a latency of 14. The gate never closes with a pass
+                                                               in flight. Offsets 0 and 63 were not worked
+                                                               separately.
+=======  ========  ==========================================  ==================================================
+
 Known weaknesses
 ----------------
 

@@ -76,24 +76,6 @@ if {$cts_step ne "repair"} {
         list $x $y
     }
 
-    # Splits {iterm x y} items along the longer side of their box until each group has at most size items
-    # and spans at most span database units.
-    proc split_groups {items size span} {
-        set count [llength $items]
-        set xs [lmap item $items {lindex $item 1}]
-        set ys [lmap item $items {lindex $item 2}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$count <= 1 || ($count <= $size && max($width, $height) <= $span)} {
-            return [list $items]
-        }
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set sorted [lsort -integer -index $axis $items]
-        set left [expr {$count > $size ? $size * int(ceil($count / double($size) / 2)) : $count / 2}]
-        concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $size $span] \
-            [split_groups [lrange $sorted $left end] $size $span]
-    }
-
     # One level of buffers over the loads, each at its group's centre; returns the buffers' input iterms.
     proc buffer_level {net loads cell span} {
         global tree_count
@@ -663,9 +645,22 @@ hold_test_mode
 
 # Setup repair is bounded in passes: the slowest paths miss by about 1 ns before the tree, which
 # only the logic can recover, and an open-ended repair ran for over ten minutes without gain.
+# The pad script leaves the supply nets dont_touch, which stops repair from removing a buffer, so
+# they are released here and every supply pin is connected again after.
+set supply_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+        lappend supply_nets $net
+        $net setDoNotTouch 0
+    }
+}
 repair_timing -setup -setup_margin 0.0 -repair_tns 5 -max_passes 20
 repair_hold_by_mode 0.05 20
 detailed_placement
+global_connect
+foreach net $supply_nets {
+    $net setDoNotTouch 1
+}
 optimize_mirroring
 check_placement -verbose
 

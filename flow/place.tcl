@@ -88,6 +88,65 @@ if {$step eq "global"} {
     }
     close $channel
 
+    # WIDE DATA NETS
+    # MBIST's write data is one register for the data pins of every SRAM port, 464 pins along the macro
+    # edges all round the core. Timing-driven placement splits such a net into a chain over 30 buffers
+    # deep, about 7 ns at the slow corner, so a net with more than 64 macro pins gets a tree of fanout 8
+    # first, each buffer at the centre of its group. The macros are placed, so their pins give the groups.
+    set wide_count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        set macro_pins 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    incr macro_pins
+                }
+            }
+        }
+        if {$macro_pins <= 64} {
+            continue
+        }
+        set wide_level 0
+        while {[llength $loads] > 8} {
+            set items {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    set box [[$iterm getInst] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+                lappend items [list $iterm $x $y]
+            }
+            # Leaf groups keep within 150 um of wire; the levels above group by count alone, so each
+            # level has an eighth of the buffers of the one below.
+            set span [expr {$wide_level == 0 ? 150 : 100000}]
+            incr wide_level
+            set next {}
+            set dbu [$block getDbUnitsPerMicron]
+            foreach group [split_groups $items 8 [expr {round($span * $dbu)}]] {
+                set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+                set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+                set pins [lmap item $group {get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+                incr wide_count
+                set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                    -location [list $x $y] -buffer_name wide_tree_$wide_count -net_name wide_tree_net_$wide_count]]
+                lappend next [$buffer findITerm A]
+            }
+            if {[llength $next] >= [llength $loads]} {
+                error "the tree of [$net getName] does not narrow: [llength $next] buffers for [llength $loads] loads"
+            }
+            set loads $next
+        }
+        puts "WIDE NET [$net getName]: $macro_pins macro pins"
+    }
+    puts "WIDE TREE $wide_count buffers"
+
     # GLOBAL PLACEMENT
     free_test_mode
     global_placement -timing_driven -density $place_density

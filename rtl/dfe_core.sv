@@ -157,6 +157,7 @@ module dfe_core #(
   logic [5:0]  lat_cycles;
   logic        dec_wr;
   logic        irq_core;
+  logic        spi_busy;
 
   spi_slave u_spi (
     .clk         (core_clk),
@@ -166,6 +167,7 @@ module dfe_core #(
     .spi_mosi    (mosi_in),
     .spi_miso    (miso_core),
     .spi_miso_oe (miso_oe_core),
+    .busy        (spi_busy),
     .reg_wr      (reg_wr),
     .reg_rd      (reg_rd),
     .reg_addr    (reg_addr),
@@ -409,8 +411,45 @@ module dfe_core #(
     end
   end
 
+  // SEQUENCER CLOCK GATE
+  // The sequencer and MBIST run from a root gate of their own, which stops them while nothing is pending.
+  // A word in the sample FIFO, a pass in flight, an SPI frame, a datapath hold (MBIST's included) and an
+  // MBIST start from the TAP open it. The gate stays open for three more cycles: a register write lands
+  // two cycles after its SPI frame ends and an MBIST start one cycle later, and the sequencer's hold
+  // registers need two edges after a hold ends. A weight access that the write starts keeps the
+  // sequencer busy, and so the gate open, until it completes. The datapath's root gates take their
+  // enables from the sequencer, which holds them low while stopped. The SPI slave, the registers, the
+  // FIFO ends on core_clk and the synchronizers stay on the free-running clock.
+  logic       seq_wake;
+  logic [1:0] seq_linger;
+  logic       en_seq;
+  logic       gclk_seq;
+
+  assign seq_wake = (fifo_count != 5'd0) || !eq_idle || dp_hold || spi_busy || tap_mbist_start_sync;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seq_linger <= 2'd3;
+      en_seq <= 1'b1;
+    end else begin
+      if (seq_wake) begin
+        seq_linger <= 2'd3;
+      end else if (seq_linger != 2'd0) begin
+        seq_linger <= seq_linger - 2'd1;
+      end
+      en_seq <= seq_wake || (seq_linger != 2'd0);
+    end
+  end
+
+  clk_gate u_cg_seq (
+    .clk     (core_clk),
+    .en      (en_seq),
+    .test_en (scan_en),
+    .gclk    (gclk_seq)
+  );
+
   mbist u_mbist (
-    .clk        (core_clk),
+    .clk        (gclk_seq),
     .rst_n      (core_rst_n),
     .start      (reg_mbist_start || tap_mbist_start_core),
     .eq_idle    (eq_idle),
@@ -500,7 +539,7 @@ module dfe_core #(
   seq #(
     .LANES (LANES)
   ) u_seq (
-    .clk          (core_clk),
+    .clk          (gclk_seq),
     .rst_n        (core_rst_n),
     .dp_hold      (dp_hold),
     .mbist_busy   (mbist_busy),

@@ -110,9 +110,11 @@ module regs #(
   logic        wcmd_read;
   logic        wcmd_write;
   logic        wacc_done;
+  logic        load_rdata;
 
   assign wcmd_read  = write_wcmd && (reg_wdata[1:0] == 2'd1);
   assign wcmd_write = write_wcmd && (reg_wdata[1:0] == 2'd2);
+  assign load_rdata = wacc_req && wacc_ack && !wacc_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,11 +129,12 @@ module regs #(
       if (write_waddr) begin
         waddr <= reg_wdata[10:0];
       end
-      if (write_wdata_lo) begin
-        wdata_lo <= reg_wdata;
+      // One enable for each data register, so that its clock gate stays closed between accesses
+      if (write_wdata_lo || load_rdata) begin
+        wdata_lo <= load_rdata ? wacc_rdata[15:0] : reg_wdata;
       end
-      if (write_wdata_hi) begin
-        wdata_hi <= reg_wdata;
+      if (write_wdata_hi || load_rdata) begin
+        wdata_hi <= load_rdata ? wacc_rdata[31:16] : reg_wdata;
       end
       if (wcmd_read || wcmd_write) begin
         wacc_write <= wcmd_write;
@@ -144,10 +147,6 @@ module regs #(
       if (wacc_req && wacc_ack) begin
         wacc_req  <= 1'b0;
         wacc_done <= 1'b1;
-        if (!wacc_write) begin
-          wdata_lo <= wacc_rdata[15:0];
-          wdata_hi <= wacc_rdata[31:16];
-        end
       end
     end
   end

@@ -7,6 +7,7 @@ module spi_slave (
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        spi_miso_oe,
+  output logic        busy,
   output logic        reg_wr,
   output logic        reg_rd,
   output logic [6:0]  reg_addr,
@@ -69,8 +70,11 @@ module spi_slave (
   assign sclk_rise = select_sync && sclk_sync && !sclk_q;
   assign sclk_fall = select_sync && !sclk_sync && sclk_q;
   assign frame_end = !select_sync && select_q;
+  assign busy = select_sync || select_q;
 
   // RECEIVE
+  // Frame state is cleared once, at the end of a frame, so that between frames the registers hold
+  // still and their clock gates stay closed.
   logic [4:0]  bit_count;        // saturates at 31, so long frames are ignored
   logic [7:0]  command;          // read flag and address
 
@@ -79,7 +83,7 @@ module spi_slave (
       bit_count <= 5'd0;
       command   <= 8'd0;
       reg_wdata <= 16'd0;
-    end else if (!select_sync) begin
+    end else if (frame_end) begin
       bit_count <= 5'd0;
     end else if (sclk_rise) begin
       if (bit_count != 5'd31) begin
@@ -118,10 +122,10 @@ module spi_slave (
       spi_miso <= 1'b0;
     end else begin
       load_q <= reg_rd;
-      if (!select_sync) begin
+      if (frame_end) begin
         transmit <= 16'd0;
         spi_miso <= 1'b0;
-      end else if (load_q) begin
+      end else if (load_q && select_sync) begin
         transmit <= reg_rdata;
       end else if (sclk_fall && (bit_count >= 5'd8)) begin
         spi_miso <= transmit[15];

@@ -224,6 +224,35 @@ test-power-breakdown:
 	grep -F "POWER BREAKDOWN FAIL: no script file for the workload" $(BREAKDOWN_TEST_DIR)/no_tables.log
 	@echo "test-power-breakdown: PASS"
 
+# POWER ESTIMATE
+# Standard-cell power of a placed or clock-tree database on placement parasitics, for judging a change
+# before routing. ESTIMATE_ACTIVITY_DIR holds workload/, quarter/ and idle/ as power_ratio writes them for
+# the same database (scripts/power_ratio --odb DB --out DIR). signoff's power check writes the activity of
+# its gate-level run there before its extraction stops on the unrouted database. The bad input is a
+# folder without the activity.
+ESTIMATE_DB ?= $(BUILD)/5_cts.odb
+ESTIMATE_ACTIVITY_DIR ?= build/checks/power_estimate
+ESTIMATE_TEST_DIR = build/checks/power_estimate_test
+
+.PHONY: power-estimate test-power-estimate
+
+power-estimate:
+	for workload in workload quarter idle; do \
+	    ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY_DIR)/$$workload/activity/activity.tcl \
+	    ESTIMATE_TABLE=$(ESTIMATE_ACTIVITY_DIR)/$$workload.estimate.tsv \
+	    $(OPENROAD) flow/power_estimate.tcl > $(ESTIMATE_ACTIVITY_DIR)/$$workload.estimate.log 2>&1 || \
+	    { tail -3 $(ESTIMATE_ACTIVITY_DIR)/$$workload.estimate.log; exit 1; }; \
+	    grep "^ESTIMATE standard-cell" $(ESTIMATE_ACTIVITY_DIR)/$$workload.estimate.log | sed "s/^/$$workload: /"; \
+	done
+
+test-power-estimate:
+	mkdir -p $(ESTIMATE_TEST_DIR)
+	if ESTIMATE_DB=tests/cases/power/good ESTIMATE_ACTIVITY=$(ESTIMATE_TEST_DIR)/none.tcl \
+	    ESTIMATE_TABLE=$(ESTIMATE_TEST_DIR)/none.tsv $(OPENROAD) flow/power_estimate.tcl > $(ESTIMATE_TEST_DIR)/none.log 2>&1; then \
+	    echo "test-power-estimate: FAIL: the estimate ran without a database and an activity"; exit 1; fi
+	grep -F "POWER ESTIMATE FAIL: missing" $(ESTIMATE_TEST_DIR)/none.log
+	@echo "test-power-estimate: PASS"
+
 # RESET-DOMAIN CROSSINGS
 # Paths out of trst_n's domain in the final netlist. The bad input has the TAP's MBIST start reaching a
 # core-reset flop through an AND gate. A netlist given as RESET_FROZEN_NETLIST must fail on crossings too.
