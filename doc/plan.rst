@@ -627,6 +627,15 @@ A root gate sees the clock early while the flops that would compute its enable s
 gate's enable is therefore a flop output with no logic after it, computed one cycle ahead in ``seq``
 and placed beside the gate. The gating check is timed at every corner.
 
+From release 1.2 a seventh root gate, ``u_cg_seq``, clocks ``seq`` and ``mbist``. Its enable is a flop on
+the free-running clock, set while a word waits in the sample FIFO, a pass is in flight, an SPI frame is
+in progress, the datapath is held (software reset or MBIST) or a start comes from the TAP, and held for
+three cycles after the last of them. With the gate closed, ``seq`` holds the other root gates' enables
+low. In idle only the SPI slave, the register file, the FIFO ends on ``core_clk``, the synchronizers and
+the trunk to the root gates keep a running ``core_clk``. A frame that arrives with the gate closed opens it two
+edges later, so the first pass of a burst after idle starts one or two cycles later than it would with
+a free-running sequencer. Latency counts from the pop and is not changed.
+
 Each SRAM is clocked from its unit's root gate ahead of the register subtree, at most 0.3 ns before its
 registers, and its DOUT is registered beside its pins with no logic between.
 
@@ -746,6 +755,28 @@ ECO removes or adds, and its goals bound the cells added, removed, resized and m
 routed again. It reads the kit's standard-cell Liberty (revision 0.1.4), as the flow and the hand-off
 views do. ``make signoff`` rebuilds release 1.0, applies the ECO, runs both sign-off configurations side
 by side and runs the project's checks on the ECO's database.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers idle power and is built from RTL within release 1.1's outline and pad ring. A
+breakdown of release 1.1's idle power (runs/power_breakdown_r23.rst) found all of it in the clocks:
+3.18 mW in the ``core_clk`` tree buffers and 2.10 mW in the clock pins of 353 ``core_clk`` flops that
+hold their value, the sequencer's 1.01 mW the largest. The changes are:
+
+* the sequencer clock gate described under clocking;
+* the SPI slave clears its frame state once at the end of a frame, and the register file loads each
+  weight data register under one enable, so synthesis puts both behind leaf gates (their ports behave
+  as before, cycle by cycle);
+* placement builds a tree of fanout 8 for a net with more than 64 macro pins before timing-driven
+  placement. MBIST's write data drives 464 SRAM data pins, and the placer's own buffering made a
+  chain over 30 buffers deep of it.
+
+The bench is release 1.1's, locked, and every power figure is taken on its three workloads. Before
+routing, power is judged on the clock-tree database with ``make power-estimate``, which times the
+database on placement parasitics with the gate-level activity of each workload. On release 1.1's final
+database this estimate read 6.380 mW idle and 44.343 mW at full load, against signoff's 6.398 mW and
+44.812 mW.
 
 Verification status
 -------------------

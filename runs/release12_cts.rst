@@ -1,0 +1,74 @@
+Clock tree trials of release 1.2
+================================
+
+Release 1.2 adds a root clock gate for the sequencer and MBIST (specification, clocking) to recover
+idle power. We judged each cut of it at the clock tree stage, where the flow's own tree and balancing
+set the insertion delay, and estimated its power there with ``make power-estimate`` before routing.
+Each trial ran from synthesis to ``5_cts.odb`` with ``make cts`` at eight threads (P1 and P2 at four).
+Insertion and skew are the flow's own report at the slow corner on placement parasitics, over every
+``core_clk`` register and SRAM clock pin.
+
+The estimate times the database on placement parasitics at the typical corner with the gate-level
+activity of each bench workload, which signoff's power check writes for the same database before its
+extraction stops on an unrouted design. On release 1.1's final database it read 6.380 mW idle and
+44.343 mW at full load, where signoff's power check reads 6.398 mW and 44.812 mW, so it runs about
+0.3% low in idle and 1% low at full load.
+
+Trials
+------
+
+P1 is the first cut, where the gate sat ahead of the root gates and clocked them, the sequencer and
+MBIST. Its tree put 4.52 ns of insertion on the latest register before balancing and 4.36 ns after:
+
+.. code-block:: text
+
+   CLOCK after tree slow core_clk: 4713 registers 1.073 to 4.523 ns, 28 SRAM pins, insertion 4.523 ns
+   CLOCK after balancing slow core_clk: 4713 registers 4.080 to 4.360 ns, 28 SRAM pins, insertion 4.360 ns
+
+The flow places every root gate at the centre of its loads, so the clock ran from the north pad to the
+centre, through the new gate, out to each root gate and out again to the registers. Repair then
+stopped on the supply nets that the pad script leaves dont_touch:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm place17308/VSS of dont_touch net VSS
+
+The clock tree stage now releases the supply nets around repair, as the ECO stages already did, and
+the gate moved beside the root gates (design review, RG4-1). P2 to P5 have it there.
+
+In P4 MBIST ran on the free-running clock, because P2 and P3 had MBIST's capture registers as the latest
+sinks of the tree (3.55 ns after the tree in P2). The idle estimate rose from 3.28 mW to 5.07 mW, since
+those registers' leaf gates lie beside every SRAM and the free-running tree reached all of them again,
+so MBIST went back behind the gate. P4 also showed the MBIST write data, one register driving 464 SRAM
+data pins, as a chain of 33 buffer levels that timing-driven placement had built, 0.57 ns short of
+setup. In P5 placement builds a tree of fanout 8 for such a net first (76 buffers, three levels), and
+the path is 0.08 ns short at the clock tree stage.
+
+A trial of looser branch balancing on P3's placement (thresholds of 0.20 and 0.16 ns in place of 0.12
+and 0.08) placed 570 clock delay cells against 566, so the thresholds are not what sets their number,
+and it was stopped before repair.
+
+==========  ===============================  =========  =====  ======  ======  =====  =====  =====  ======  ====
+trial       change                           insertion  skew   setup   TNS     hold   idle   1/4    full    idle
+                                             ns         ns     ns      ns      ns     mW     mW     mW      %
+==========  ===============================  =========  =====  ======  ======  =====  =====  =====  ======  ====
+P1          gate ahead of the root gates     4.360      0.296  \-      \-      \-     \-     \-     \-      \-
+P2          gate beside the root gates       3.437      0.259  \-      \-      \-     3.279  14.05  44.673  7.3
+P3          hold of two bits, no weight      3.511      0.285  -0.009  -0.02   0.039  \-     \-     \-      \-
+            access term
+P4          MBIST on the free clock          3.465      0.304  -0.572  -7.90   0.035  5.074  15.29  44.343  11.4
+P5          P3 with the wide-net tree        3.413      0.328  -0.175  -1.31   0.006  3.185  14.03  44.893  7.1
+==========  ===============================  =========  =====  ======  ======  =====  =====  =====  ======  ====
+
+Hold is the worse of slow and fast. P1's timing after repair does not exist, and P2's clock tree log was
+overwritten by P3 before its timing lines were read. P3 was not estimated, since P5 differs from it only
+in the MBIST write data tree. Release 1.1's clock tree stage read 3.280 ns of insertion and -0.062 ns of
+setup, and release 1.1's final database 3.096 ns (the project's clock check).
+
+P5 is commit cd21a19, which run R24 takes on to the GDS. Its idle estimate meets the specification's
+4.80 mW goal for release 1.2 with room, and its one-in-four share (31.3%) the 36.5% goal. Its full-load
+estimate of 44.89 mW lies above release 1.1's 44.81 mW, and the estimate runs about 1% low at full
+load. The clock tree is the difference: its buffers draw 12.26 mW at full load against 11.0 mW on
+release 1.1's final database (estimated the same way, after that release's clock sizing in the ECO
+stages), and its delay cells 1.94 mW against 1.56 mW, because the tree is balanced to the MBIST capture
+registers behind the new gate.

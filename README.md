@@ -23,7 +23,25 @@ the flow, rebuilt from RTL within release 1.1's outline and pad ring. Its RTL st
 the ECO's RTL and bench changes are folded into `rtl/` and `tb/`, and `signoff/dfe_chip.toml` signs the
 chip off on the kit's standard-cell Liberty, as release 1.1's configuration did. The bench is release
 1.1's and stays as it is, so every power figure of 1.2 is taken on the same three workloads as R23's.
-Nothing of release 1.2 has been built to GDS yet, so the figures below are still release 1.1's.
+
+A breakdown of release 1.1's power (runs/power_breakdown_r23.rst, `make power-breakdown`) found its
+6.398 mW of idle power all in the clocks, 5.50 mW of it on `core_clk`. Release 1.2 adds a root clock gate
+for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP start is pending, puts
+the SPI slave's and the register file's idle registers behind leaf gates, and builds a fanout-8 tree
+for MBIST's write data at placement (specification, release 1.2; design review RG4-1 to RG4-12).
+
+| target (release 1.2) | goal | clock tree stage, commit cd21a19 (trial P5, runs/release12_cts.rst) |
+|---|---|---|
+| idle standard-cell power | at most 4.80 mW and 12% of full load | 3.185 mW, 7.1% (estimate on placement parasitics) |
+| one in four | at most 36.5% of full load | 31.3% (estimate) |
+| full load | at most 44.81 mW | 44.893 mW (estimate, which read 1% low on release 1.1's final database) |
+| clock insertion | at most 3.5 ns | 3.413 ns at slow on placement parasitics (release 1.1: 3.280 ns at that stage, 3.096 ns final) |
+| bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) |
+| mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port |
+
+These are estimates before routing, not sign-off figures. Run R24 takes commit cd21a19 to the GDS and
+signoff. The full-load estimate lies above release 1.1's figure, so full-load power is the open target
+of release 1.2 until R24's signoff power check reads it.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
