@@ -44,6 +44,14 @@ data pins, as a chain of 33 buffer levels that timing-driven placement had built
 setup. In P5 placement builds a tree of fanout 8 for such a net first (76 buffers, three levels), and
 the path is 0.08 ns short at the clock tree stage.
 
+P6 tested whether MBIST's capture registers set the tree's depth. It clocked each of them from its
+SRAM's root gate (the delay line's, the lane's LMS gate or the feedback gate), beside the SRAM, and left
+the rest of MBIST on the new gate. Its bench passed, and a reader's probe of the mbist run found every
+capture edge inside the open gate at two and four lanes. But the tree came out no shallower (3.536 ns
+after the tree against P5's 3.506 ns, 3.488 ns after repair with 582 delay cells), so the registers were
+not what set the depth, and the change was dropped. The same reader showed that the locked bench cannot
+tell which root gate clocks a capture register, since MBIST opens all of them together.
+
 A trial of looser branch balancing on P3's placement (thresholds of 0.20 and 0.16 ns in place of 0.12
 and 0.08) placed 570 clock delay cells against 566, so the thresholds are not what sets their number,
 and it was stopped before repair.
@@ -58,6 +66,7 @@ P3          hold of two bits, no weight      3.511      0.285  -0.009  -0.02   0
             access term
 P4          MBIST on the free clock          3.465      0.304  -0.572  -7.90   0.035  5.074  15.29  44.343  11.4
 P5          P3 with the wide-net tree        3.413      0.328  -0.175  -1.31   0.006  3.185  14.03  44.893  7.1
+P6          MBIST capture on the SRAM gates  3.488      0.285  -0.093  -0.20   0.033  \-     \-     \-      \-
 ==========  ===============================  =========  =====  ======  ======  =====  =====  =====  ======  ====
 
 Hold is the worse of slow and fast. P1's timing after repair does not exist, and P2's clock tree log was
