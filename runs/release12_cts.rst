@@ -81,3 +81,31 @@ load. The clock tree is the difference: its buffers draw 12.26 mW at full load a
 release 1.1's final database (estimated the same way, after that release's clock sizing in the ECO
 stages), and its delay cells 1.94 mW against 1.56 mW, because the tree is balanced to the MBIST capture
 registers behind the new gate.
+
+Full-load power and clock buffer sizing
+---------------------------------------
+
+Signoff's power check on R24's routed database, before its ECO stages, read 45.43 mW at full load,
+14.16 mW one in four (31.2%) and 3.133 mW idle (6.9%). By the breakdown script, the ``core_clk`` tree
+buffers draw 14.42 mW at full load there, against 13.01 mW on release 1.1's final database. Release 1.1's
+second ECO stage sizes down only the clock buffers that no gate stops (flow/clock_sizing.tcl), for idle
+power, and since the sequencer's gate most of them are gated: the stage sized 136 buffers in R24 against
+229 in R23.
+
+We tried two ways of sizing every tree buffer. Neither is in the flow.
+
+* P7, the second ECO stage's rule applied to every buffer of R24's routed database, on placement
+  parasitics: 1,681 of 1,688 buffers shrank, most to buf_2, and the power estimate at full load fell
+  from 44.93 mW to 37.44 mW. The rule bounds a sink's lateness only, and the skew at the slow corner
+  rose from 0.316 ns to 0.705 ns, over the specification's 0.6 ns, because a smaller buffer unloads its
+  driver and brings its siblings' sinks earlier. A bound on earliness as well (0.02 ns) still left
+  0.682 ns. The clock reports after sizing were read without estimating the parasitics again.
+* P8, the same sizing in the clock tree stage between building the tree and balancing it, so that
+  balancing evens out the skew. Sizing every buffer down to the slew limit alone took the latest sink
+  from 3.51 ns to 4.66 ns and 4.50 ns after balancing. With the lateness bound, the parasitics estimated
+  again after sizing showed 5.99 ns, so the bound did not hold. Our reading, not yet confirmed, is that
+  the checks ran on timing whose placement parasitics the cell swaps had dropped and not renewed.
+
+The saving is there, and the tree can hold it only if the sizing keeps the insertion delay and balancing
+repairs the skew. That needs the lateness bound checked on parasitics that follow each swap, which is
+the next change to the clock tree stage.
