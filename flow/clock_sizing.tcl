@@ -1,12 +1,12 @@
-# ALWAYS-ON CLOCK BUFFER SIZING
-# A clock buffer that no clock gate stops keeps toggling in idle, and its internal power follows its size,
-# not its load: a buf_16 takes 0.077 pJ a transition against 0.010 pJ for a buf_2 at typical. The tree
-# builder sized these buffers for reach, and most drive under 60 fF. Each one, deepest first, takes the
-# smallest size that keeps the slew at its loads within sizing_slew at the slow corner and puts no sink
-# below it later than the latest sink of its clock did before, so the insertion delay stays as built.
-# Gated buffers keep their size, since a full-load saving raises the idle share, and so do the buffers
-# ahead of the sample clock mux's test input, which func does not time. Sourced by the second ECO stage
-# on extracted parasitics, ahead of its routing and hold repair.
+# CLOCK BUFFER SIZING
+# The tree builder sized the clock buffers for reach, and most drive under 60 fF, while a buffer's internal
+# power follows its size, not its load: a buf_16 takes 0.077 pJ a transition against 0.010 pJ for a buf_2
+# at typical. Each one, deepest first, takes the smallest size that keeps the slew at its loads within
+# sizing_slew at the slow corner and puts no sink below it later than the latest sink of its clock did
+# before, so the insertion delay stays as built. Gated buffers are sized too: since the sequencer's gate
+# they draw most of the tree's full-load power. The buffers ahead of the sample clock mux's test input,
+# which func does not time, keep their size. Sourced by the second ECO stage on extracted parasitics,
+# which stay valid through a cell swap, ahead of its routing and hold repair.
 set sizing_slew 0.25
 set sizing_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -21,28 +21,6 @@ proc sizing_driver {iterm} {
         }
     }
     return NULL
-}
-
-# 1 when a clock gate lies above the buffer, walking up through buffers, inverters and delay cells.
-proc sizing_gated {inst} {
-    while 1 {
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set driver [sizing_driver $input]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_*gcp* $master]} {
-            return 1
-        }
-        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-            return 0
-        }
-        set inst $driver
-    }
 }
 
 proc sizing_depth {inst} {
@@ -123,7 +101,7 @@ foreach net [clock_network_nets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]]
-                && ![dict exists $sizing_test_branch [$inst getName]] && ![sizing_gated $inst]} {
+                && ![dict exists $sizing_test_branch [$inst getName]]} {
             lappend sizing_candidates [list [sizing_depth $inst] $inst]
         }
     }
@@ -166,7 +144,7 @@ foreach item [lsort -integer -decreasing -index 0 $sizing_candidates] {
         replace_cell [get_cells $name] $original
     }
 }
-puts "CLOCK SIZING [llength $sizing_candidates] always-on buffers, $sizing_count resized"
+puts "CLOCK SIZING [llength $sizing_candidates] buffers, $sizing_count resized"
 dict for {kind count} $sizing_kinds {
     puts "CLOCK SIZING $kind: $count"
 }

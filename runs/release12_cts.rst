@@ -92,7 +92,7 @@ second ECO stage sizes down only the clock buffers that no gate stops (flow/cloc
 power, and since the sequencer's gate most of them are gated: the stage sized 136 buffers in R24 against
 229 in R23.
 
-We tried two ways of sizing every tree buffer. Neither is in the flow.
+We tried three ways of sizing every tree buffer. The third is now in the flow.
 
 * P7, the second ECO stage's rule applied to every buffer of R24's routed database, on placement
   parasitics: 1,681 of 1,688 buffers shrank, most to buf_2, and the power estimate at full load fell
@@ -106,6 +106,14 @@ We tried two ways of sizing every tree buffer. Neither is in the flow.
   again after sizing showed 5.99 ns, so the bound did not hold. Our reading, not yet confirmed, is that
   the checks ran on timing whose placement parasitics the cell swaps had dropped and not renewed.
 
-The saving is there, and the tree can hold it only if the sizing keeps the insertion delay and balancing
-repairs the skew. That needs the lateness bound checked on parasitics that follow each swap, which is
-the next change to the clock tree stage.
+* P9, the second ECO stage's rule applied to every buffer on R24's own ECO start, R24's first ECO
+  database with its extracted SPEF, as the stage runs it. Extracted parasitics belong to the nets and
+  stay valid through a cell swap. 1,403 of 1,688 buffers shrank; the insertion delay stayed at
+  3.255 ns at the slow corner and the skew went from 0.365 ns to 0.336 ns. Setup read -0.199 ns and
+  hold at the slow corner -0.274 ns after sizing, before the stage's own routing and repair. The power
+  estimate fell from 45.53 mW to 39.87 mW at full load and from 3.63 mW to 3.12 mW in idle. (Both
+  estimates are high, since the ECO's new cells have no activity from the routed database's gate-level
+  run; the clock buffers alone went from 12.08 mW to 7.44 mW.)
+
+P7's skew was most likely an artifact of the stale placement parasitics that P8 showed, since P9 on
+extracted parasitics kept the skew. The second ECO stage now sizes every clock buffer, gated or not.
