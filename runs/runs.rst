@@ -45,7 +45,7 @@ P3     8d1c7fb+    clock tree            -0.009  -0.02     0.039  \-        \-  
 P4     8d1c7fb+    clock tree            -0.572  -7.90     0.035  \-        \-     \-           release12_cts.rst
 P5     cd21a19     clock tree            -0.175  -1.31     0.006  \-        \-     \-           release12_cts.rst
 P6     0f6d796+    clock tree            -0.093  -0.20     0.033  \-        \-     \-           release12_cts.rst
-R24    cd21a19     second ECO            -0.360  -0.36     -0.027 0         0      \-           release12_runs.rst
+R24    cd21a19     second ECO            -0.360  -0.36     -0.03  0         0      \-           release12_runs.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
