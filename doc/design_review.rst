@@ -627,6 +627,8 @@ MBIST's capture registers latest, 3.55 ns after the pad at the slow corner, so M
 free-running clock, and the TAP's start keeps its wake term so that the sequencer opens the SRAMs' root
 gates in the same cycle of a run as in release 1.1.
 
+Release 1.2 also corrects the SDC's reason for the trst_n bound, which RG3-12 left for a full release.
+
 The SPI slave now clears its frame state once at the end of a frame, and the register file gives each
 weight data register one enable, so that both sit behind clock gates between accesses. Their ports
 behave as before, cycle by cycle.
