@@ -46,3 +46,29 @@ R25
 R25 is commit 66569e0, ``make signoff RUN=R25 THREADS=14`` in a clone of the commit whose build folder
 is a copy of R24's. Every stage up to the first ECO has the same inputs as R24's, so make starts R25 at
 the second ECO stage.
+
+The second ECO stage sized 1,403 of the tree's 1,688 buffers, as in trial P9, then routed and repaired:
+
+========================================  ======  ======  ======
+step                                      setup   TNS     hold
+========================================  ======  ======  ======
+second ECO start, extracted               -0.113  -0.34   0.043
+after clock sizing                        -0.199  -1.12   -0.274
+second ECO, global route after repair     -1.074  -10.12  0.094
+second ECO, extracted                     -0.522  -0.61   -0.101
+========================================  ======  ======  ======
+
+signoff's power check on its database (``scripts/power_ratio --odb 6_eco_timing.odb``), before the hold
+ECO stage:
+
+.. code-block:: text
+
+   workload       total mW   macro mW     pad mW   cells mW    share   limit
+   full load         61.54      12.28      8.984      40.27   100.0%
+   one in four       19.87     0.4906       6.93      12.45    30.9%     40% ok
+   idle              8.828   0.001204      6.214      2.612     6.5%     15% ok
+
+Every power goal of release 1.2 holds on this database: idle 2.612 mW (at most 4.80 mW and 12%), one in
+four 30.9% (at most 36.5%) and full load 40.27 mW (at most 44.81 mW). The hold ECO stage, which repairs
+the remaining setup and hold misses, adds cells and will move these figures a little.
+

@@ -30,23 +30,24 @@ for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP
 the SPI slave's and the register file's idle registers behind leaf gates, and builds a fanout-8 tree
 for MBIST's write data at placement (specification, release 1.2; design review RG4-1 to RG4-12).
 
-| target (release 1.2) | goal | clock tree stage, commit cd21a19 (trial P5, runs/release12_cts.rst) | routed, before the ECO stages (run R24) |
+| target (release 1.2) | goal | R24, routed, before the ECO stages (commit cd21a19) | R25, after the second ECO stage (commit 66569e0) |
 |---|---|---|---|
-| idle standard-cell power | at most 4.80 mW and 12% of full load | 3.185 mW, 7.1% (estimate on placement parasitics) | 3.133 mW, 6.9% (signoff power check) |
-| one in four | at most 36.5% of full load | 31.3% (estimate) | 14.16 mW, 31.2% (signoff power check) |
-| full load | at most 44.81 mW | 44.893 mW (estimate, which read 1% low on release 1.1's final database) | 45.43 mW (signoff power check): missed |
-| clock insertion | at most 3.5 ns | 3.413 ns at slow on placement parasitics (release 1.1: 3.280 ns at that stage, 3.096 ns final) | not measured yet |
-| bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) | \- |
-| mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port | \- |
+| idle standard-cell power | at most 4.80 mW and 12% of full load | 3.133 mW, 6.9% | 2.612 mW, 6.5% |
+| one in four | at most 36.5% of full load | 14.16 mW, 31.2% | 12.45 mW, 30.9% |
+| full load | at most 44.81 mW | 45.43 mW, missed | 40.27 mW |
+| setup, hold at slow (extracted) | met | \- | -0.522 ns (two endpoints), -0.101 ns, before the hold ECO stage |
+| bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) | same RTL |
+| mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port | same RTL |
 
-None of these is a sign-off figure of a finished database. Run R24 takes commit cd21a19 through the ECO
-stages to the GDS and signoff (`make signoff RUN=R24 THREADS=10`, on a copy of the clock tree build). Its
-power check on the routed database, before the ECO stages, meets the idle and one-in-four goals and
-misses the full-load goal by 0.62 mW: the `core_clk` tree draws 1.4 mW more than release 1.1's, because
-the ECO stage's clock sizing touches only ungated buffers, and since the sequencer's gate most buffers
-are gated. Sizing every tree buffer cuts the full-load estimate by 7.5 mW, but the two ways tried so far
-broke the skew or the insertion delay (runs/release12_cts.rst, P7 and P8), so full-load power stays open
-with that as its next attempt. CI passes at commit e931f30 (7 steps, 17 min at four threads).
+The power figures are signoff's power check (`scripts/power_ratio --odb`) on the named databases, which
+are not finished ones (runs/release12_runs.rst). The clock tree trials before them are in
+runs/release12_cts.rst. R24's full-load miss came from the `core_clk` tree: the second ECO stage had sized
+only the buffers that no gate stops, and since the sequencer's gate most buffers are gated. The stage now
+sizes every clock buffer within its slew and latency bounds (trial P9), which took full load to
+40.27 mW in R25. R25 (`make signoff RUN=R25 THREADS=14`, on a copy of R24's build, from the second ECO
+stage) is still running its hold ECO stage, so no release 1.2 database has been finished or signed off
+yet. CI passes at commit e931f30 (7 steps, 17 min at four threads); later commits change the back end,
+documents and records, none of which CI runs.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
