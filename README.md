@@ -35,7 +35,7 @@ for MBIST's write data at placement (specification, release 1.2; design review R
 | idle standard-cell power | at most 4.80 mW and 12% of full load | 3.133 mW, 6.9% | 2.612 mW, 6.5% |
 | one in four | at most 36.5% of full load | 14.16 mW, 31.2% | 12.45 mW, 30.9% |
 | full load | at most 44.81 mW | 45.43 mW, missed | 40.27 mW |
-| setup, hold at slow (extracted) | met | \- | -0.522 ns (two endpoints), -0.101 ns, before the hold ECO stage |
+| setup, hold at slow (extracted) | met | \- | -0.522 ns (three endpoints), -0.101 ns, before the hold ECO stage |
 | bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) | same RTL |
 | mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port | same RTL |
 
