@@ -72,3 +72,26 @@ Every power goal of release 1.2 holds on this database: idle 2.612 mW (at most 4
 four 30.9% (at most 36.5%) and full load 40.27 mW (at most 44.81 mW). The hold ECO stage, which repairs
 the remaining setup and hold misses, adds cells and will move these figures a little.
 
+R25 then stopped in the hold ECO stage (4,128 s). Its hold repair passed, and its repair of the slow
+corner closed shift and capture but not func, where it stops after its fourth check:
+
+.. code-block:: text
+
+   HOLD ECO slow check 1 in func: setup WNS -0.760 ns, 0 pins over a limit
+   HOLD ECO slow check 2 in func: setup WNS -0.479 ns, 0 pins over a limit
+   HOLD ECO slow check 3 in func: setup WNS -0.430 ns, 0 pins over a limit
+   HOLD ECO slow check 4 in func: setup WNS -0.400 ns, 0 pins over a limit
+   Error: eco_hold.tcl, 248 1 misses at the slow corner, the first setup func 0 -0.40046899130175007
+
+In R23 the same repair met setup in func at its second check. The sizing of every clock buffer moved
+clock arrivals by up to the latest sink of each clock, and the second ECO stage read -1.074 ns after its
+repair on global routes against R23's -0.054 ns. The sizing bounds a sink's lateness but not the setup
+slack of the paths that it launches or captures, and a smaller buffer also brings its siblings' sinks
+earlier. The worst endpoint after the second ECO stage was ``u_core.u_fbf.prod_qi[22]`` in R24 and R25
+alike; the endpoint of R25's last miss was not read out. No GDS, hand-off view or signoff run of release
+1.2 exists yet.
+
+The next attempt keeps the sizing and holds timing: a buffer keeps its size where a sink below it, or
+below its driver, ends or starts a path with less slack than the change would cost, and the remaining
+misses get a scripted ECO on the routed database.
+

@@ -35,7 +35,7 @@ for MBIST's write data at placement (specification, release 1.2; design review R
 | idle standard-cell power | at most 4.80 mW and 12% of full load | 3.133 mW, 6.9% | 2.612 mW, 6.5% |
 | one in four | at most 36.5% of full load | 14.16 mW, 31.2% | 12.45 mW, 30.9% |
 | full load | at most 44.81 mW | 45.43 mW, missed | 40.27 mW |
-| setup, hold at slow (extracted) | met | \- | -0.522 ns (three endpoints), -0.101 ns, before the hold ECO stage |
+| setup, hold at slow (extracted) | met | \- | -0.522 ns (three endpoints), -0.101 ns, before the hold ECO stage; the hold ECO stage then stopped on one setup miss of -0.400 ns in func |
 | bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) | same RTL |
 | mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port | same RTL |
 
@@ -44,10 +44,15 @@ are not finished ones (runs/release12_runs.rst). The clock tree trials before th
 runs/release12_cts.rst. R24's full-load miss came from the `core_clk` tree: the second ECO stage had sized
 only the buffers that no gate stops, and since the sequencer's gate most buffers are gated. The stage now
 sizes every clock buffer within its slew and latency bounds (trial P9), which took full load to
-40.27 mW in R25. R25 (`make signoff RUN=R25 THREADS=14`, on a copy of R24's build, from the second ECO
-stage) is still running its hold ECO stage, so no release 1.2 database has been finished or signed off
-yet. CI passes at commit e931f30 (7 steps, 17 min at four threads); later commits change the back end,
-documents and records, none of which CI runs.
+40.27 mW in R25, with every power goal of release 1.2 met on that database.
+
+Open in release 1.2: R25 (`make signoff RUN=R25 THREADS=14`, on a copy of R24's build, from the second ECO
+stage) stopped in its hold ECO stage, whose slow-corner repair left one setup miss of -0.400 ns in func
+after four rounds. The sizing moves clock arrivals without regard to the setup slack of the paths they
+time, so no release 1.2 database has reached the GDS, the hand-off views or signoff. The next attempt keeps
+the sizing away from sinks on paths short of slack and closes the rest by a scripted ECO. Release 1.1's
+other open items (below) stand. CI passes at commit e931f30 (7 steps, 17 min at four threads); later
+commits change the back end, documents and records, none of which CI runs.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
