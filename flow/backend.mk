@@ -37,7 +37,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco.sha
 	$(call run_stage,6_eco,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco.tcl)
 
 # A second round routes first and repairs slew, capacitance and setup on those global routes.
-$(BUILD)/stamps/eco_timing.sha: $(BUILD)/6_eco.odb $(SDC) flow/eco_timing.tcl flow/clock_sizing.tcl flow/rc.tcl $(BACKEND_SCRIPTS) FORCE
+$(BUILD)/stamps/eco_timing.sha: $(BUILD)/6_eco.odb $(SDC) flow/eco_timing.tcl flow/clock_sizing.tcl flow/rebuffer_chains.tcl flow/rc.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)
 $(BUILD)/6_eco_timing.odb: $(BUILD)/stamps/eco_timing.sha
 	$(call run_stage,6_eco_timing,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_timing.tcl)

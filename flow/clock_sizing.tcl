@@ -2,12 +2,25 @@
 # The tree builder sized the clock buffers for reach, and most drive under 60 fF, while a buffer's internal
 # power follows its size, not its load: a buf_16 takes 0.077 pJ a transition against 0.010 pJ for a buf_2
 # at typical. Each one, deepest first, takes the smallest size that keeps the slew at its loads within
-# sizing_slew at the slow corner and puts no sink below it later than the latest sink of its clock did
-# before, so the insertion delay stays as built. Gated buffers are sized too: since the sequencer's gate
-# they draw most of the tree's full-load power. The buffers ahead of the sample clock mux's test input,
-# which func does not time, keep their size. Sourced by the second ECO stage on extracted parasitics,
-# which stay valid through a cell swap, ahead of its routing and hold repair.
+# sizing_slew at the slow corner and keeps every sink below its driver within its window. Gated buffers are
+# sized too: since the sequencer's gate they draw most of the tree's full-load power. The buffers ahead of
+# the sample clock mux's test input, which func does not time, keep their size. Sourced by the second ECO
+# stage on extracted parasitics, which stay valid through a cell swap, ahead of its routing and repair.
+#
+# WINDOWS
+# A smaller buffer makes the sinks below it later and, through its smaller input load, the sinks below its
+# siblings earlier. Run R25 bounded only the lateness, by the latest sink of the clock, and lost setup: an
+# SRAM clocked 0.5 ns later launched its read data late (u_core.u_mbist.dp_q[156]), and a multiplier's
+# launching register moved against its capturing one (u_core.u_fbf.prod_qi[22]). So each sink gets a window
+# from the setup slack that it had before sizing: it may come later by half the slack of the paths that it
+# launches (slack_max of its clock pin) and earlier by half the slack of the paths that it captures (its
+# data inputs), less sizing_margin each, and never later than the latest sink of its clocks. Halves, since
+# both ends of one path may move. Every sink below the buffer's driver is checked after each trial size.
 set sizing_slew 0.25
+# setup slack kept back from each window, ns
+set sizing_margin 0.10
+# movement allowed beyond a closed window, ns
+set sizing_tolerance 0.002
 set sizing_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc sizing_driver {iterm} {
@@ -60,10 +73,19 @@ proc sizing_group {pin} {
 }
 
 # BOUNDS
-# Every sink's clocks and latest arrival before sizing; the bound of a sink is the latest arrival of its
-# clocks' group. A sink behind an inverted clock arrives half a period later and forms a group of its own.
+# Every sink's clocks and arrival before sizing. A sink behind an inverted clock arrives half a period later
+# and forms a group of its own.
+proc sizing_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e6} {
+        return 1e6
+    }
+    return $slack
+}
 set sizing_bound {}
 set sizing_key {}
+set sizing_window {}
+set sizing_closed 0
 lassign [clock_sinks] sizing_registers sizing_srams
 foreach pin [concat $sizing_registers $sizing_srams] {
     set arrival [get_property $pin arrival_max_rise]
@@ -76,11 +98,27 @@ foreach pin [concat $sizing_registers $sizing_srams] {
     }
     set period [get_property [get_clocks [lindex $clocks 0]] period]
     set key [list $clocks [expr {$arrival > 0.5 * $period}]]
-    dict set sizing_key [get_full_name $pin] $key
+    set name [get_full_name $pin]
+    dict set sizing_key $name $key
     if {![dict exists $sizing_bound $key] || $arrival > [dict get $sizing_bound $key]} {
         dict set sizing_bound $key $arrival
     }
+    set launch [sizing_slack $pin]
+    set capture 1e6
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {[get_full_name $input] ne $name} {
+            set capture [expr {min($capture, [sizing_slack $input])}]
+        }
+    }
+    set late [expr {max(0.0, ($launch - $sizing_margin) / 2.0)}]
+    set early [expr {max(0.0, ($capture - $sizing_margin) / 2.0)}]
+    if {$late == 0.0 || $early == 0.0} {
+        incr sizing_closed
+    }
+    dict set sizing_window $name [list [expr {$arrival - $early - $sizing_tolerance}] \
+        [expr {$arrival + $late + $sizing_tolerance}]]
 }
+puts "CLOCK SIZING [dict size $sizing_window] sinks, $sizing_closed with a closed side"
 
 # CANDIDATES
 set sizing_mux_pin NULL
@@ -115,7 +153,9 @@ foreach item [lsort -integer -decreasing -index 0 $sizing_candidates] {
     set name [$inst getName]
     set original [[$inst getMaster] getName]
     set output [get_pins $name/X]
-    set sinks [sizing_sinks [[$inst findITerm X] getNet]]
+    # the sinks below the buffer's driver: its own and its siblings'
+    set parent [[$inst findITerm A] getNet]
+    set sinks [sizing_sinks [expr {$parent ne "NULL" ? $parent : [[$inst findITerm X] getNet]}]]
     foreach cell [lrange $sizing_cells 0 [expr {[lsearch $sizing_cells $original] - 1}]] {
         replace_cell [get_cells $name] $cell
         set fits [expr {[get_property $output slew_max] <= $sizing_slew}]
@@ -128,11 +168,14 @@ foreach item [lsort -integer -decreasing -index 0 $sizing_candidates] {
             if {!$fits} {
                 break
             }
-            if {![dict exists $sizing_key [get_full_name $pin]]} {
+            set sink [get_full_name $pin]
+            if {![dict exists $sizing_key $sink]} {
                 continue
             }
-            set key [dict get $sizing_key [get_full_name $pin]]
-            if {[get_property $pin arrival_max_rise] > [dict get $sizing_bound $key] + 0.0005} {
+            set arrival [get_property $pin arrival_max_rise]
+            lassign [dict get $sizing_window $sink] earliest latest
+            if {$arrival > min($latest, [dict get $sizing_bound [dict get $sizing_key $sink]] + 0.0005)
+                    || $arrival < $earliest} {
                 set fits 0
             }
         }

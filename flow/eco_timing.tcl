@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
+source flow/rebuffer_chains.tcl
 set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
 load_stage $stage_dir/6_eco.odb
 set block [ord::get_db_block]
@@ -74,8 +75,27 @@ foreach inst [$block getInsts] {
 puts "ECO nets into fixed cells held: [llength $held_nets]"
 set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
 hold_test_mode
+# Every stage's rebuffers count as the repair's, so that chains from the route and first ECO stages come
+# out too (67 buffers on R25's first ECO database).
+set before_repair {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        dict set before_repair [$inst getName] 1
+    }
+}
 repair_design -slew_margin 25 -cap_margin 35
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
+# The buffer chains come out (flow/rebuffer_chains.tcl); the design repair mends any wire that a chain
+# had repeated, and a second pass sizes and swaps without buffering, so that it builds no chain again.
+set chain_members [rebuffer_chain_members $before_repair]
+puts "ECO rebuffer chains: [llength $chain_members] buffers removed"
+if {[llength $chain_members] > 0} {
+    remove_buffers {*}$chain_members
+    estimate_parasitics -global_routing
+    report_corner_slack "second ECO, global route, chains removed"
+    repair_design -slew_margin 25 -cap_margin 35
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -skip_buffering
+}
 repair_hold_by_mode 0.05 5
 
 # Shift hold at the chain heads, as in the first ECO: delay cells ahead of a head's scan data pin that

@@ -94,6 +94,7 @@ if {$step eq "global"} {
     # deep, about 7 ns at the slow corner, so a net with more than 64 macro pins gets a tree of fanout 8
     # first, each buffer at the centre of its group. The macros are placed, so their pins give the groups.
     set wide_count 0
+    set wide_held {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL"} {
             continue
@@ -136,6 +137,7 @@ if {$step eq "global"} {
                 incr wide_count
                 set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
                     -location [list $x $y] -buffer_name wide_tree_$wide_count -net_name wide_tree_net_$wide_count]]
+                lappend wide_held $buffer
                 lappend next [$buffer findITerm A]
             }
             if {[llength $next] >= [llength $loads]} {
@@ -146,11 +148,29 @@ if {$step eq "global"} {
         puts "WIDE NET [$net getName]: $macro_pins macro pins"
     }
     puts "WIDE TREE $wide_count buffers"
+    # Timing-driven placement's own repair takes existing buffers out before it buffers afresh, and in run
+    # R25 it took the tree out and chained the net again (33 buffers of fanout 8 on the MBIST write data,
+    # u_core.u_mbist.access_data, 6.9 ns at the slow corner). The tree's buffers are held through global
+    # placement and released after it.
+    foreach buffer $wide_held {
+        $buffer setDoNotTouch 1
+    }
 
     # GLOBAL PLACEMENT
     free_test_mode
     global_placement -timing_driven -density $place_density
     hold_test_mode
+    set wide_found 0
+    foreach inst [$block getInsts] {
+        if {[string match wide_tree_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            incr wide_found
+        }
+    }
+    puts "WIDE TREE $wide_found of $wide_count buffers after global placement"
+    if {$wide_found != $wide_count} {
+        error "global placement removed [expr {$wide_count - $wide_found}] of the wide nets' tree buffers"
+    }
     estimate_parasitics -placement
     puts "TIMING after global placement (setup, slow corner binds)"
     report_worst_slack -max
