@@ -151,19 +151,29 @@ if {$step eq "global"} {
     # Timing-driven placement's own repair takes existing buffers out before it buffers afresh, and in run
     # R25 it took the tree out and chained the net again (33 buffers of fanout 8 on the MBIST write data,
     # u_core.u_mbist.access_data, 6.9 ns at the slow corner). The tree's buffers are held through global
-    # placement and released after it.
+    # placement and released after it: their nets are held, since the placer's repair cannot buffer ahead of
+    # a held buffer (RSZ-3006) but leaves a held net alone.
+    set wide_nets {}
     foreach buffer $wide_held {
-        $buffer setDoNotTouch 1
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend wide_nets $net
+            }
+        }
     }
 
     # GLOBAL PLACEMENT
     free_test_mode
     global_placement -timing_driven -density $place_density
     hold_test_mode
+    foreach net $wide_nets {
+        $net setDoNotTouch 0
+    }
     set wide_found 0
     foreach inst [$block getInsts] {
         if {[string match wide_tree_* [$inst getName]]} {
-            $inst setDoNotTouch 0
             incr wide_found
         }
     }
