@@ -157,7 +157,7 @@ if {$step eq "global"} {
     foreach buffer $wide_held {
         foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
-            if {[$iterm isSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && ![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
                 lappend wide_nets $net
             }
