@@ -32,6 +32,33 @@ source flow/clock_sizing.tcl
 report_corner_slack "after clock sizing"
 report_clock_tree "after clock sizing"
 
+# EARLIER CHAINS
+# The route and first ECO stages' repairs left rebuffer chains too (67 buffers on R25's first ECO
+# database). They come out here, before global routing: removed after it, the global router's net
+# callback crashed (signal 11 in grt::GlobalRouter::removeNet, on a trial of this stage on R25's first ECO
+# database).
+set earlier_names {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        dict set earlier_names [$inst getName] 1
+    }
+}
+set earlier_chains [rebuffer_chain_members $earlier_names]
+puts "ECO earlier rebuffer chains: [llength $earlier_chains] buffers removed"
+if {[llength $earlier_chains] > 0} {
+    set released {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+            lappend released $net
+            $net setDoNotTouch 0
+        }
+    }
+    remove_buffers {*}$earlier_chains
+    foreach net $released {
+        $net setDoNotTouch 1
+    }
+}
+
 # WIRES
 # The first ECO judged its new cells without wires (EST-0027) and routed afterwards, so a buffer left at
 # buf_1 drove 0.24 pF, and nets that cross a macro row took detours it had not seen. This round routes
@@ -75,13 +102,9 @@ foreach inst [$block getInsts] {
 puts "ECO nets into fixed cells held: [llength $held_nets]"
 set_false_path -hold -to [get_ports {dec_data[*] dec_valid}]
 hold_test_mode
-# Every stage's rebuffers count as the repair's, so that chains from the route and first ECO stages come
-# out too (67 buffers on R25's first ECO database).
 set before_repair {}
 foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        dict set before_repair [$inst getName] 1
-    }
+    dict set before_repair [$inst getName] 1
 }
 repair_design -slew_margin 25 -cap_margin 35
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
