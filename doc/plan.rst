@@ -769,8 +769,13 @@ hold their value, the sequencer's 1.01 mW the largest. The changes are:
   weight data register under one enable, so synthesis puts both behind leaf gates (their ports behave
   as before, cycle by cycle);
 * placement builds a tree of fanout 8 for a net with more than 64 macro pins before timing-driven
-  placement. MBIST's write data drives 464 SRAM data pins, and the placer's own buffering made a
-  chain over 30 buffers deep of it.
+  placement, and holds the tree's nets through it. MBIST's write data drives 464 SRAM data pins, and
+  the placer's own buffering made a chain over 30 buffers deep of it; before the nets were held, that
+  buffering also took the tree out again;
+* the clock buffers are sized down at the second ECO stage, each sink kept within a window set by the
+  setup slack of the paths it launches and captures;
+* the second ECO stage takes out the chains of single-load buffers that timing repair strings on a
+  path (28 in series on one multiplier path of run R25) and repairs again without buffering.
 
 The bench is release 1.1's, locked, and every power figure is taken on its three workloads. Before
 routing, power is judged on the clock-tree database with ``make power-estimate``, which times the

@@ -42,7 +42,12 @@ those registers' leaf gates lie beside every SRAM and the free-running tree reac
 so MBIST went back behind the gate. P4 also showed the MBIST write data, one register driving 464 SRAM
 data pins, as a chain of 33 buffer levels that timing-driven placement had built, 0.57 ns short of
 setup. In P5 placement builds a tree of fanout 8 for such a net first (76 buffers, three levels), and
-the path is 0.08 ns short at the clock tree stage.
+the path is 0.08 ns short at the clock tree stage. Run R26 later found that the tree had not survived:
+timing-driven placement's own repair took its buffers out and chained the net again, so P5's, R24's and
+R25's databases hold no buffer of it (R25's MBIST write data ran through 31 buffers, 6.9 ns at the slow
+corner). What made P5's setup better than P4's was not traced. Since commit 48da547 global placement
+holds the tree's nets, and the stage fails if a buffer of the tree is missing after it
+(runs/release12_runs.rst, R26).
 
 P6 tested whether MBIST's capture registers set the tree's depth. It clocked each of them from its
 SRAM's root gate (the delay line's, the lane's LMS gate or the feedback gate), beside the SRAM, and left
@@ -65,7 +70,7 @@ P2          gate beside the root gates       3.437      0.259  \-      \-      \
 P3          hold of two bits, no weight      3.511      0.285  -0.009  -0.02   0.039  \-     \-     \-      \-
             access term
 P4          MBIST on the free clock          3.465      0.304  -0.572  -7.90   0.035  5.074  15.29  44.343  11.4
-P5          P3 with the wide-net tree        3.413      0.328  -0.175  -1.31   0.006  3.185  14.03  44.893  7.1
+P5          P3, wide-net tree (lost)         3.413      0.328  -0.175  -1.31   0.006  3.185  14.03  44.893  7.1
 P6          MBIST capture on the SRAM gates  3.488      0.285  -0.093  -0.20   0.033  \-     \-     \-      \-
 ==========  ===============================  =========  =====  ======  ======  =====  =====  =====  ======  ====
 

@@ -95,3 +95,57 @@ The next attempt keeps the sizing and holds timing: a buffer keeps its size wher
 below its driver, ends or starts a path with less slack than the change would cost, and the remaining
 misses get a scripted ECO on the routed database.
 
+
+Trial P10: the second ECO stage with sizing windows and without buffer chains
+------------------------------------------------------------------------------
+
+R25's worst path after its second ECO stage, read on its database with signoff's slow Liberty and the
+stage's own extraction, ran from ``u_core.u_fbf.dd_u[6]`` to ``u_core.u_fbf.prod_qi[22]``: 28
+``sg13g2_buf_1`` cells that the stage's setup repair had strung in series (each named ``rebuffer*`` and
+driving only the next) took 3.4 ns of its 10.16 ns arrival, and the clock sizing had made its launching
+register 0.39 ns later than its capturing one. Taking the chains out (103 buffers) on the same database
+moved the placement estimate from -0.436 ns to -0.227 ns. The next paths were an SRAM's read data into
+``u_core.u_mbist.dp_q[156]``, whose SRAM clock the sizing had made 0.5 ns later, and MBIST's write data
+into every SRAM, a chain of 31 buffers that placement had built (next section).
+
+Three changes followed (commits 3443ca1 and 8be9b62):
+
+* the clock sizing keeps each sink within a window from its setup slack before sizing: later by half
+  the slack of the paths it launches, earlier by half that of the paths it captures, less 0.10 ns each,
+  and never later than its clocks' latest sink; every sink below the buffer's driver is checked;
+* the second ECO stage takes out the rebuffer chains of earlier stages before its global route, and its
+  own repair's chains after its setup repair, then repairs again by sizing and swapping alone
+  (flow/rebuffer_chains.tcl);
+* global placement holds the wide nets' tree (next section).
+
+P10 ran the second ECO stage of commit 8be9b62 (``openroad flow/eco_timing.tcl`` at six threads, with
+``BACKEND_DIR`` at a copy of R25's first ECO database and its extraction). Two earlier attempts did not
+finish: the first read its script while it was being edited and stopped on STA-0341, and the second
+removed all 90 chain buffers after global routing and crashed (signal 11 in
+``grt::GlobalRouter::removeNet``), which is why the earlier stages' chains now come out before it.
+
+========================================  ==========  ========  ==========  ========
+step, slow corner                         R25 setup   R25 hold  P10 setup   P10 hold
+========================================  ==========  ========  ==========  ========
+second ECO start, extracted               -0.113      0.043     -0.113      0.043
+after clock sizing                        -0.199      -0.274    -0.095      -0.080
+global route, before repair               -0.889      -0.285    -0.718      -0.030
+global route after repair                 -1.074      0.094     -0.029      0.069
+after the second ECO, extracted           -0.522      -0.101    0.000       -0.100
+========================================  ==========  ========  ==========  ========
+
+The sizing window closed one side for 17 of 6,546 sinks and resized 1,382 of 1,688 buffers (R25:
+1,403). 67 earlier chain buffers and 12 of the repair's own came out. After the stage, ``core_clk``
+reached its registers at 2.928 to 3.307 ns at slow (insertion 3.307 ns, skew 0.380 ns, by the stage's
+clock report). signoff's power check on P10's database (``scripts/power_ratio --odb
+6_eco_timing.odb``), before the hold ECO stage:
+
+.. code-block:: text
+
+   workload       total mW   macro mW     pad mW   cells mW    share   limit
+   full load         61.63      12.28      8.987      40.36   100.0%
+   one in four       19.91     0.4898      6.933      12.49    31.0%     40% ok
+   idle              8.861   0.001204      6.217      2.643     6.5%     15% ok
+
+The windows cost 0.09 mW at full load and 0.03 mW idle against R25's database, and every power goal of
+release 1.2 holds.
