@@ -44,7 +44,7 @@ $(BUILD)/6_eco_timing.odb: $(BUILD)/stamps/eco_timing.sha
 
 # A last hold round in shift mode with the fast corner alone, where signoff sees misses that a session
 # with both corners hides. A session with the slow corner alone judges its routed result.
-$(BUILD)/stamps/eco_hold.sha: $(BUILD)/6_eco_timing.odb $(SDC) flow/eco_hold.tcl flow/eco_slow.tcl $(BACKEND_SCRIPTS) FORCE
+$(BUILD)/stamps/eco_hold.sha: $(BUILD)/6_eco_timing.odb $(SDC) flow/eco_hold.tcl flow/eco_slow.tcl flow/eco_fast.tcl $(BACKEND_SCRIPTS) FORCE
 	$(stamp)
 $(BUILD)/6_eco_hold.odb: $(BUILD)/stamps/eco_hold.sha
 	$(call run_stage,6_eco_hold,SDC=$(SDC) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco_hold.tcl)

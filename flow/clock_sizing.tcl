@@ -16,7 +16,9 @@
 # launches (slack_max of its clock pin) and earlier by half the slack of the paths that it captures (its
 # data inputs), less sizing_margin each, and never later than the latest sink of its clocks. Halves, since
 # both ends of one path may move. Every sink below the buffer's driver is checked after each trial size.
-set sizing_slew 0.25
+# slew at the slow corner, ns: signoff holds registers' clock pins to 150 ps at typical, where the slew is
+# about 0.65 times the slow one; at 0.25 run R26 had 80 clock pins over (167 ps at typical)
+set sizing_slew 0.20
 # setup slack kept back from each window, ns
 set sizing_margin 0.10
 # movement allowed beyond a closed window, ns

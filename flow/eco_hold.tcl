@@ -52,6 +52,19 @@ set start_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "HOLD ECO start, shift at fast: worst hold %.3f ns" $start_hold]
 report_checks -path_delay min -group_path_count 10 -format end > $stage_dir/reports/6_eco_hold_before.rpt
 
+# FUNC HOLD AT FAST
+# A session of its own times func at the fast corner alone (flow/eco_fast.tcl) on the routed database
+# and lists the endpoints under the stage's hold margin; this session, in shift mode, pads them below.
+file mkdir $stage_dir/logs
+set fast_margin 0.05
+set ::env(FAST_DB) $stage_dir/6_eco_timing.odb
+set ::env(FAST_REPAIRS) $stage_dir/6_eco_hold_fast_func.tcl
+set ::env(FAST_MARGIN) $fast_margin
+exec openroad -no_splash -exit -threads $threads flow/eco_fast.tcl >& $stage_dir/logs/6_eco_hold_fast_func.log
+source $::env(FAST_REPAIRS)
+puts [format "HOLD ECO func at fast: worst hold %.3f ns, %d endpoints under %.3f ns" $fast_hold_wns \
+    [llength $fast_ends] $fast_margin]
+
 # REPAIR
 set supply_nets {}
 foreach net [$block getNets] {
@@ -80,9 +93,27 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+# The margin is twice the stage's first one: in run R26 routing took the repaired shift paths from 0.05 ns
+# to +0.021 ns by this stage's extraction, and signoff read -0.006 ns on the same SRAM address pin.
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 1
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+# Func endpoints under the margin at fast get a delay cell (about 0.1 ns at fast) for each 0.1 ns short.
+set func_delays 0
+foreach item $fast_ends {
+    lassign $item name slack
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        error "func hold at fast: endpoint $name ($slack ns) is not a cell pin"
+    }
+    set count [expr {int(ceil(($fast_margin - $slack) / 0.10))}]
+    for {set added 0} {$added < $count} {incr added} {
+        incr func_delays
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+            -buffer_name func_hold_eco_$func_delays -net_name func_hold_eco_net_$func_delays
+    }
+    puts [format "HOLD ECO func at fast: %s at %.3f ns, %d delay cells" $name $slack $count]
 }
 set changed_nets {}
 foreach inst [$block getInsts] {

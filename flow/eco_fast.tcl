@@ -1,0 +1,58 @@
+source flow/config.tcl
+
+# FUNC HOLD AT THE FAST CORNER
+# The hold ECO stage repairs hold in shift mode, whose case analysis holds smp_frame, so the sample
+# port's own inputs in func go unrepaired there; the second ECO stage repairs func with both corners
+# loaded, where the sample clock mux's test input takes the slow corner's latency at the fast one too.
+# In run R26 signoff then read -0.021 ns at fast in func from smp_frame to u_core.u_smp_rx.fall_frame.
+# This session loads the fast corner alone in func mode, as signoff times it, on the routed database that
+# FAST_DB names, and writes to FAST_REPAIRS each sample clock endpoint whose hold slack is under FAST_MARGIN
+# (ns), with its slack, for the hold ECO stage to pad.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $io_lef
+read_lef $bondpad_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+define_corners fast
+foreach lib $libs(fast) {
+    read_liberty -corner fast $lib
+}
+set_thread_count $threads
+read_db $::env(FAST_DB)
+
+set ::SIGNOFF_MODE func
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Sign-off extracts its fast corner at 0.88 times the nominal capacitance.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+set spef [file rootname $::env(FAST_REPAIRS)].spef
+write_spef $spef
+read_spef $spef
+
+set margin $::env(FAST_MARGIN)
+set worst [expr {[sta::worst_slack_cmd min] * 1e9}]
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set clock [get_property $path endpoint_clock]
+    # Only the sample clock's endpoints: the shift repair times the core clock's SRAM and data paths as
+    # func does, and the second ECO stage's func repair is off only where the sample clock mux mixes corners.
+    if {$clock eq "" || [get_name $clock] ne "smp_clk"} {
+        continue
+    }
+    lappend ends [list [get_full_name $pin] $slack]
+}
+puts [format "FAST FUNC hold WNS %.3f ns, %d sample clock endpoints under %.3f ns" $worst [llength $ends] $margin]
+foreach item $ends {
+    puts "  [join $item {  }]"
+}
+set out [open $::env(FAST_REPAIRS) w]
+puts $out [list set fast_ends $ends]
+puts $out [list set fast_hold_wns $worst]
+close $out
