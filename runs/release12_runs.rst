@@ -149,3 +149,93 @@ clock report). signoff's power check on P10's database (``scripts/power_ratio --
 
 The windows cost 0.09 mW at full load and 0.03 mW idle against R25's database, and every power goal of
 release 1.2 holds.
+
+R26
+---
+
+R26 is ``make signoff RUN=R26`` in a fresh clone with an empty build folder, started at commit 3443ca1 at
+eight threads. Its placement stopped twice on the new hold of the wide nets' tree, first on RSZ-3006
+(the placer's repair cannot buffer ahead of a held buffer) and then on a wrong odb method; the fixes,
+commits 48da547 and 41d4fce, changed only flow/place.tcl, and make resumed from the placement stage.
+Commit 8be9b62, which changed only flow/eco_timing.tcl, was pulled into the clone before that stage
+began, so every stage ran the files of commit 8be9b62. The hold ECO stage was stopped once by mistake
+53 minutes in, while its first slow-corner round was routing, and make ran it again at 14 threads;
+later stages ran at 14 threads too.
+
+Global placement kept all 76 buffers of the MBIST write data tree, and read -0.42 ns at slow against
+R25's -2.29 ns.
+
+========================================  ======  ======  ======
+step, slow corner                         setup   TNS     hold
+========================================  ======  ======  ======
+global placement                          -0.42   \-      \-
+detailed placement                        -0.04   -0.04   \-
+clock tree, after repair                  -0.007  -0.01   0.029
+global route, after repair                -0.385  -8.21   0.020
+routed, extracted                         0.000   0.00    -0.048
+first ECO, extracted                      0.000   0.00    0.035
+after clock sizing                        0.000   0.00    -0.027
+second ECO, global route after repair     -0.176  -1.18   0.044
+second ECO, extracted                     0.000   0.00    -0.069
+========================================  ======  ======  ======
+
+The clock sizing resized 1,352 of 1,660 buffers, with 12 of 6,546 sinks' windows closed on one side;
+5 earlier chain buffers and 8 of the repair's came out. After the second ECO stage ``core_clk`` reached
+its registers at 3.024 to 3.425 ns at slow by the stage's report (skew 0.400 ns).
+
+The hold ECO stage started at -0.209 ns of hold in shift at fast, touched 128 nets, routed the chip again,
+and its first slow-corner check found setup met in all three modes and one slew miss (an SRAM data input
+of ``u_core.g_wff[2]`` at 0.5968 ns against 0.5952 ns), which one resize mended; the second check passed
+in all three modes, and the stage ended at +0.021 ns of hold in shift at fast. The stage times, from the
+build folder's ``stage_times.txt``, in seconds:
+
+.. code-block:: text
+
+   1_synth 59  2_1_scan 12  2_2_floorplan 2  2_3_pads 3  2_4_macros 2  3_pdn 10
+   4_1_global 263  4_2_detail 67  5_cts 323  6_1_global_route 622  6_2_detail_route 1272
+   6_eco 2540  6_eco_timing 3290  6_eco_hold 3241  6_3_final 83  6_5_merge 19  6_6_sealring 11
+   6_7_fill 11  6_7_fill_metal 80  6_8_fill_front 52  hand-off views (the 18 7_* stages) 396
+
+12,358 s (3 h 26 min) from synthesis to the hand-off views, the two placement attempts that stopped and
+the stopped hold ECO stage aside. The routing stages and the three ECO stages take 89% of it.
+
+make signoff's steps on R26's database: xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST,
+reset crossing, clock, tm2, signal layers and power pass. The project's clock check reads ``core_clk``
+at 3.426 ns of insertion and 0.406 ns of skew at slow (at most 3.5 and 0.6 ns). signoff's power check
+(the power step, ``scripts/power_ratio``):
+
+.. code-block:: text
+
+   workload       total mW   macro mW     pad mW   cells mW    share   limit
+   full load         61.09      12.28      8.988      39.82   100.0%
+   one in four       19.69     0.4907       6.93      12.27    30.8%     40% ok
+   idle              8.747   0.001204      6.213      2.532     6.4%     15% ok
+
+Every power target of release 1.2 is met on R26's final database: idle 2.532 mW (60% below R23's
+6.398 mW, and 6.4% of full load), one in four 30.8% and full load 39.82 mW. ``scripts/power_breakdown``
+on the same checks (``scripts/power_breakdown --power build/checks/power --out`` a scratch folder in
+R26's clone, 2 min 9 s) puts 1.97 mW of the idle figure in the clock network (1.20 mW in
+``core_clk``'s buffers) and 0.55 mW in flop clock pins, of which the FIFO read sides take 0.165 mW and
+the register file and SPI slave 0.114 mW. Its tables are in runs/r26/.
+
+The signoff run's checks that had ended when this record was written: lock, design, size, structure,
+equiv, crossings, bench (14 of 14), placement, parasitics, corners, coverage, antenna, constrained, sdc,
+exceptions and lvs pass; electrical and routing are open on the two pending rows alone; two fail:
+
+* slack, hold at fast: -0.021 ns in func from ``smp_frame`` to ``u_core.u_smp_rx.fall_frame`` (3
+  endpoints), and -0.006 ns in shift and capture into ``u_core.g_wff[3]``'s ``A_BIST_ADDR[0]`` (2
+  endpoints), where the hold ECO stage had read +0.021 ns in shift at fast after routing. Setup is
+  0.000 ns on the scan lockup latches, as in R23, and the next reported path +0.133 ns. Hold at slow
+  and typical is +0.038 ns.
+* clocks, slew at typical: 80 register clock pins over 150 ps, at most 167 ps
+  (``u_core.u_smp_fifo.mem[6][6]``), 64 of them on ``smp_clk`` and 16 on ``core_clk``. The clock
+  sizing had kept the slow-corner slew at 0.25 ns, about 0.163 ns at typical.
+
+The func miss is at the sample port, which the hold ECO stage does not repair in func (shift mode's case
+analysis holds ``smp_frame``), and which the second ECO stage repairs with both corners loaded, where the
+sample clock mux mixes them. Commit aeb1138 adds a session of the fast corner alone in func mode
+(flow/eco_fast.tcl) to the hold ECO stage, which pads each sample clock endpoint under 0.05 ns with a
+delay cell for each 0.1 ns short; on R26's second ECO database it lists ``fall_frame`` at -0.003 ns and
+``rise_frame_n`` at +0.033 ns. The same commit raises the shift repair's margin to 0.10 ns and the clock
+sizing's slew bound to 0.20 ns at slow. Trial P11 runs commit aeb1138 from R26's first ECO database in a
+copy of its build folder (``make build/dfe_chip/6_final.gds THREADS=8``).

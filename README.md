@@ -10,11 +10,11 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is the finished chip of release 1.1, from its release run R23 (`make readme-picture`): the
+The picture is release 1.2's finished chip from run R26 (`make readme-picture` in its clone): the
 feed-forward weight macros on the north and south core edges, the feedback and delay-line macros turned
 into columns on the west and east edges with their pins facing the logic, the power mesh and the pad
-ring. Release 1.1 removes 13 of release 1.0's 49,796 placed cells and adds 6 (fill and diodes aside), and keeps every other cell where it was, so the
-two releases look the same at this scale.
+ring. Release 1.2 keeps release 1.1's outline, floorplan and pad ring, so the two look alike at this
+scale.
 
 ## Release 1.2, under way
 
@@ -26,33 +26,62 @@ chip off on the kit's standard-cell Liberty, as release 1.1's configuration did.
 
 A breakdown of release 1.1's power (runs/power_breakdown_r23.rst, `make power-breakdown`) found its
 6.398 mW of idle power all in the clocks, 5.50 mW of it on `core_clk`. Release 1.2 adds a root clock gate
-for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP start is pending, puts
-the SPI slave's and the register file's idle registers behind leaf gates, and builds a fanout-8 tree
-for MBIST's write data at placement (specification, release 1.2; design review RG4-1 to RG4-12).
+for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP start is pending, and puts
+the SPI slave's and the register file's idle registers behind leaf gates (specification, release 1.2;
+design review RG4-1 to RG4-12). The flow sizes the clock buffers down within setup windows, takes out the
+buffer chains that timing repair strings on a path, and builds a fanout-8 tree for MBIST's write data
+at placement (doc/plan.rst, release 1.2).
 
-| target (release 1.2) | goal | R24, routed, before the ECO stages (commit cd21a19) | R25, after the second ECO stage (commit 66569e0) |
+R26 is `make signoff RUN=R26` in a fresh clone with an empty build folder on the files of commit
+8be9b62 (runs/release12_runs.rst says how its start and restarts went): synthesis to the filled and
+sealed GDS and the hand-off views in 3 h 26 min of stage time, then make signoff's steps. Its figures
+against release 1.1's release run R23:
+
+| target (release 1.2) | goal | R23, release 1.1 | R26 (commit 8be9b62) |
 |---|---|---|---|
-| idle standard-cell power | at most 4.80 mW and 12% of full load | 3.133 mW, 6.9% | 2.612 mW, 6.5% |
-| one in four | at most 36.5% of full load | 14.16 mW, 31.2% | 12.45 mW, 30.9% |
-| full load | at most 44.81 mW | 45.43 mW, missed | 40.27 mW |
-| setup, hold at slow (extracted) | met | \- | -0.522 ns (three endpoints), -0.101 ns, before the hold ECO stage; the hold ECO stage then stopped on one setup miss of -0.400 ns in func |
-| bench | 14 of 14, 32 cycles a symbol, latency at most 26 | 14 of 14, 32 cycles, latency 14 (RTL) | same RTL |
-| mutants | survivors proved or listed | 93.3%, control 90.0%; survivors 1, 14 and 107 are the mutations of release 1.1 that `make check-survivors` proves harmless, and survivor 111, new, takes the SPI slave's busy flag from `select_q` alone, which opens the sequencer's gate one cycle later in a frame and changes no port | same RTL |
+| idle standard-cell power | at most 4.80 mW and 12% of full load | 6.398 mW, 14.3% | 2.532 mW, 6.4% |
+| one in four | at most 36.5% of full load | 16.34 mW, 36.5% | 12.27 mW, 30.8% |
+| full load | at most 44.81 mW | 44.81 mW | 39.82 mW |
+| whole chip in idle (pads and SRAMs too) | reported | 12.60 mW | 8.747 mW |
+| setup, every mode and corner (signoff) | met | 0.000 ns (lockup latches) | 0.000 ns on the scan lockup latches, as in R23; the next path +0.133 ns |
+| hold, every mode and corner (signoff) | met | +0.024 ns (shift, capture at fast) | -0.021 ns in func at fast (smp_frame into `u_core.u_smp_rx.fall_frame`, 3 endpoints); -0.006 ns in shift and capture at fast (`u_core.g_wff[3]` SRAM address, 2 endpoints): missed |
+| clock slew at the registers (signoff, 150 ps at typical) | met | met | 167 ps, 80 pins over (64 on `smp_clk`, 16 on `core_clk`): missed |
+| clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns | 3.426 ns, 0.406 ns (`core_clk`, slow) |
+| bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 |
+| project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power) | pass | pass | pass |
+| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | not final when this table was written: slack and clocks fail, electrical and routing are open on the two pending rows, 17 further checks pass; drc, the remaining checks and the record were still running |
 
-The power figures are signoff's power check (`scripts/power_ratio --odb`) on the named databases, which
-are not finished ones (runs/release12_runs.rst). The clock tree trials before them are in
-runs/release12_cts.rst. R24's full-load miss came from the `core_clk` tree: the second ECO stage had sized
-only the buffers that no gate stops, and since the sequencer's gate most buffers are gated. The stage now
-sizes every clock buffer within its slew and latency bounds (trial P9), which took full load to
-40.27 mW in R25, with every power goal of release 1.2 met on that database.
+The power figures are signoff's power check on R26's final database (`make check-power`, the power
+step of make signoff). By group (mW, `scripts/power_breakdown` on the same checks; R23's from
+runs/power_breakdown_r23.rst):
 
-Open in release 1.2: R25 (`make signoff RUN=R25 THREADS=14`, on a copy of R24's build, from the second ECO
-stage) stopped in its hold ECO stage, whose slow-corner repair left one setup miss of -0.400 ns in func
-after four rounds. The sizing moves clock arrivals without regard to the setup slack of the paths they
-time, so no release 1.2 database has reached the GDS, the hand-off views or signoff. The next attempt keeps
-the sizing away from sinks on paths short of slack and closes the rest by a scripted ECO. Release 1.1's
-other open items (below) stand. CI passes at commit e931f30 (7 steps, 17 min at four threads); later
-commits change the back end, documents and records, none of which CI runs.
+| group | idle 1.1 | idle 1.2 | one in four 1.1 | one in four 1.2 | full 1.1 | full 1.2 |
+|---|---|---|---|---|---|---|
+| clock buffers and inverters, `core_clk` | 3.184 | 1.201 | 5.704 | 3.205 | 13.013 | 8.961 |
+| clock buffers and inverters, `smp_clk` | 0.561 | 0.567 | 0.579 | 0.577 | 0.634 | 0.606 |
+| clock buffers and inverters, `tck` | 0.038 | 0.045 | 0.038 | 0.045 | 0.038 | 0.045 |
+| clock gates | 0.307 | 0.161 | 0.561 | 0.372 | 1.275 | 0.955 |
+| flop clock pins | 2.297 | 0.547 | 3.608 | 2.275 | 7.462 | 7.070 |
+| sequential, other than clock pins | 0.000 | 0.000 | 2.359 | 2.355 | 8.681 | 8.646 |
+| combinational | 0.000 | 0.000 | 3.310 | 3.279 | 13.063 | 12.936 |
+| hold and delay cells | 0.000 | 0.000 | 0.163 | 0.151 | 0.636 | 0.585 |
+| leakage | 0.012 | 0.011 | 0.012 | 0.011 | 0.012 | 0.011 |
+| standard cells | 6.398 | 2.532 | 16.335 | 12.270 | 44.812 | 39.816 |
+
+Open in release 1.2:
+
+- R26 misses hold at fast by up to 0.021 ns (five endpoints) and signoff's clock slew limit at typical
+  (80 pins at up to 167 ps), so its signoff run cannot pass. Commit aeb1138 changes the flow for both: the
+  clock sizing keeps the slow-corner slew at 0.20 ns in place of 0.25 ns, and the hold ECO stage repairs
+  shift hold with a 0.10 ns margin and pads the sample clock's func endpoints that a fast-corner func
+  session finds short. Trial P11 runs that commit from R26's first ECO database; its result is not in
+  yet. No release run of 1.2 exists, and no tag v1.2.
+- The power targets are met on R26's database; a rebuild with the changes above adds hold cells and
+  keeps some clock buffers larger, so its power figures will move a little.
+- Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
+  on R23's database and still counts the 36 bond-pad ports.
+- CI passes at commit e931f30 (7 steps, 17 min at four threads); later commits change the back end,
+  documents and records, none of which CI runs.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
