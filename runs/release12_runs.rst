@@ -239,3 +239,9 @@ delay cell for each 0.1 ns short; on R26's second ECO database it lists ``fall_f
 ``rise_frame_n`` at +0.033 ns. The same commit raises the shift repair's margin to 0.10 ns and the clock
 sizing's slew bound to 0.20 ns at slow. Trial P11 runs commit aeb1138 from R26's first ECO database in a
 copy of its build folder (``make build/dfe_chip/6_final.gds THREADS=8``).
+
+The strict copy of the kit's antenna deck (the one that does not count a driver that only a higher metal
+joins, described under release 1.0's open items in the README) ran on R26's ``6_final.gds`` with topcell
+``dfe_chip`` in 49 min: it flags 10 gates above a ratio of 200, two of them above 220, the largest 233.3
+at (443.6, 832.5) um; on R18's and R19's GDS it had flagged 18, eight above 220, the largest 237.2.
+signoff's antenna check and the kit's deck pass. No diode was added for them.
