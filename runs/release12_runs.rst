@@ -245,3 +245,15 @@ joins, described under release 1.0's open items in the README) ran on R26's ``6_
 ``dfe_chip`` in 49 min: it flags 10 gates above a ratio of 200, two of them above 220, the largest 233.3
 at (443.6, 832.5) um; on R18's and R19's GDS it had flagged 18, eight above 220, the largest 237.2.
 signoff's antenna check and the kit's deck pass. No diode was added for them.
+
+signoff's run ended SIGNOFF FAIL with 25 checks passed (drc in 6,290 s was the last), failing slack
+and clocks as above and open on the two pending rows; its record check wrote 17 figures to
+runs/signoff.csv (in place of release 1.0's R19 figures under the same design name) without comparing
+them. make signoff ended with 14 of its 15 steps passed, the signoff step failing; the report
+excerpts (power, IR, scan, MBIST, xcheck) are in runs/r26/. IR at 1.25 times full load: VDD 0.578%,
+VSS 0.524%.
+
+The record also shows R26's die at 2,372 um square (5,626,384 um2), against release 1.1's 2,370 um:
+the floorplan sizes the core for 53% utilization from the synthesized cell area, which came out
+711,952 um2 against R23's 709,396 um2, and the side grew by 1.44 um. Commit 5766d53 holds the die at
+2,370 um; its floorplan stage on R26's synthesis gave release 1.1's core of 1,629.60 by 1,629.18 um.

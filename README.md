@@ -49,7 +49,9 @@ against release 1.1's release run R23:
 | clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns | 3.426 ns, 0.406 ns (`core_clk`, slow) |
 | bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 |
 | project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power) | pass | pass | pass |
-| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | not final when this table was written: slack and clocks fail, electrical and routing are open on the two pending rows, 17 further checks pass; drc, the remaining checks and the record were still running |
+| die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,372 um: missed (below) |
+| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.614% (R19) | VDD 0.578%, VSS 0.524% |
+| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | SIGNOFF FAIL: 25 checks pass (drc, lvs, antenna, ir, power, bench, gatesim, equiv, coverage and mutants among them); slack and clocks fail as above; electrical and routing are open on the two pending rows alone |
 
 The power figures are signoff's power check on R26's final database (`make check-power`, the power
 step of make signoff). By group (mW, `scripts/power_breakdown` on the same checks; R23's from
@@ -70,8 +72,14 @@ runs/power_breakdown_r23.rst):
 
 Open in release 1.2:
 
-- R26 misses hold at fast by up to 0.021 ns (five endpoints) and signoff's clock slew limit at typical
-  (80 pins at up to 167 ps), so its signoff run cannot pass. Commit aeb1138 changes the flow for both: the
+- R26's signoff run ended SIGNOFF FAIL: it misses hold at fast by up to 0.021 ns (five endpoints) and
+  signoff's clock slew limit at typical (80 pins at up to 167 ps). Of make signoff's 15 steps 14 pass;
+  the one that fails asks for SIGNOFF PASS. Its figures are in runs/signoff.csv and its report excerpts
+  in runs/r26/.
+- R26's die is 2,372 um square, not release 1.1's 2,370 um: its synthesis came out 2,556 um2 larger and
+  the floorplan sized the core for 53% utilization. Commit 5766d53 holds the die at the 2,370 um outline
+  (the core then has release 1.1's exact sites and rows, and starting utilization is a little above
+  53%); a floorplan run of it on R26's synthesis gave a 2,370 um die and release 1.1's core. Commit aeb1138 changes the flow for both: the
   clock sizing keeps the slow-corner slew at 0.20 ns in place of 0.25 ns, and the hold ECO stage repairs
   shift hold with a 0.10 ns margin and pads the sample clock's func endpoints that a fast-corner func
   session finds short. Trial P11 runs that commit from R26's first ECO database; its result is not in
@@ -79,7 +87,9 @@ Open in release 1.2:
 - The power targets are met on R26's database; a rebuild with the changes above adds hold cells and
   keeps some clock buffers larger, so its power figures will move a little.
 - Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
-  on R23's database and still counts the 36 bond-pad ports.
+  on R23's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
+  10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
+  1.0's; no diode was added.
 - CI passes at commit e931f30 (7 steps, 17 min at four threads); later commits change the back end,
   documents and records, none of which CI runs.
 
