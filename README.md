@@ -50,7 +50,7 @@ against release 1.1's release run R23:
 | bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 |
 | project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power) | pass | pass | pass |
 | die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,372 um: missed (below) |
-| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.614% (R19) | VDD 0.578%, VSS 0.524% |
+| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.623%, VSS 0.578% | VDD 0.578%, VSS 0.524% |
 | signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | SIGNOFF FAIL: 25 checks pass (drc, lvs, antenna, ir, power, bench, gatesim, equiv, coverage and mutants among them); slack and clocks fail as above; electrical and routing are open on the two pending rows alone |
 
 The power figures are signoff's power check on R26's final database (`make check-power`, the power
