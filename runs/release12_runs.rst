@@ -257,3 +257,9 @@ The record also shows R26's die at 2,372 um square (5,626,384 um2), against rele
 the floorplan sizes the core for 53% utilization from the synthesized cell area, which came out
 711,952 um2 against R23's 709,396 um2, and the side grew by 1.44 um. Commit 5766d53 holds the die at
 2,370 um; its floorplan stage on R26's synthesis gave release 1.1's core of 1,629.60 by 1,629.18 um.
+
+Trial P12 ran ``make place`` and ``make check-floorplan`` of commit 5766d53 at four threads in a copy of
+R26's build folder (synthesis and scan reused): the floorplan stage held the die at 2,370 um with the
+core at 1,629.60 by 1,629.18 um, global placement kept the wide nets' 76 tree buffers and read -0.19 ns
+at slow, detailed placement -0.04 ns, and the floorplan check passed, with starting utilization 53.10%
+(at least 52.86%), 55.3% after placement and a die of 5,616,900 um2.
