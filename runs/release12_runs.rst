@@ -263,3 +263,15 @@ R26's build folder (synthesis and scan reused): the floorplan stage held the die
 core at 1,629.60 by 1,629.18 um, global placement kept the wide nets' 76 tree buffers and read -0.19 ns
 at slow, detailed placement -0.04 ns, and the floorplan check passed, with starting utilization 53.10%
 (at least 52.86%), 55.3% after placement and a die of 5,616,900 um2.
+
+Trial P11 ran commit aeb1138 from R26's first ECO database in a copy of R26's build folder
+(``make build/dfe_chip/6_final.gds THREADS=8``; its floorplan predates the held outline, so its die is
+R26's). The second ECO stage with the 0.20 ns slew bound resized 1,359 of 1,660 clock buffers and ended
+at setup 0.000 ns and hold -0.053 ns at slow, extracted. In the hold ECO stage the func session at fast
+found ``u_core.u_smp_rx.fall_frame`` at +0.021 ns and the stage padded it with one delay cell; the shift
+repair reached +0.100 ns before routing; the first slow-corner check passed in all three modes with no
+pin over a limit; and the stage ended at +0.005 ns of hold in shift at fast, at the sample port's
+``u_core.u_smp_rx.fall_data[2]`` (R26: +0.021 ns), while ``u_core.g_wff[3]``'s ``A_BIST_ADDR[0]``,
+R26's shift miss, read +0.07 ns. Routing the chip again after the repair took the sample port's shift
+path from at least +0.100 ns to +0.005 ns, so the larger margin alone does not hold the sample port's
+inputs. P11 was not signed off: the session ended with it in its GDS stages.

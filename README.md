@@ -82,16 +82,20 @@ Open in release 1.2:
   53%); a floorplan run of it on R26's synthesis gave a 2,370 um die and release 1.1's core. Commit aeb1138 changes the flow for both: the
   clock sizing keeps the slow-corner slew at 0.20 ns in place of 0.25 ns, and the hold ECO stage repairs
   shift hold with a 0.10 ns margin and pads the sample clock's func endpoints that a fast-corner func
-  session finds short. Trial P11 runs that commit from R26's first ECO database; its result is not in
-  yet. No release run of 1.2 exists, and no tag v1.2.
+  session finds short. Trial P11 ran that commit's ECO stages from R26's first ECO database: the func
+  pad and the shift margin worked before routing, but after the hold ECO stage routed the chip again
+  the sample port's shift input `u_core.u_smp_rx.fall_data[2]` read +0.005 ns of hold at fast by the
+  stage's own extraction, too little to trust at signoff; P11 was not signed off. The hold ECO stage
+  needs a fast-corner hold check of every mode after its routing, with delay cells for what it finds, as
+  its slow-corner check has for setup. No release run of 1.2 exists, and no tag v1.2.
 - The power targets are met on R26's database; a rebuild with the changes above adds hold cells and
   keeps some clock buffers larger, so its power figures will move a little.
 - Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
   on R23's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
   10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
   1.0's; no diode was added.
-- CI passes at commit e931f30 (7 steps, 17 min at four threads); later commits change the back end,
-  documents and records, none of which CI runs.
+- CI passes at commit e25f42d (7 steps, 30 min at four threads beside other runs); the commits after it
+  change records only.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
