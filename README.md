@@ -75,19 +75,20 @@ Open in release 1.2:
 - R26's signoff run ended SIGNOFF FAIL: it misses hold at fast by up to 0.021 ns (five endpoints) and
   signoff's clock slew limit at typical (80 pins at up to 167 ps). Of make signoff's 15 steps 14 pass;
   the one that fails asks for SIGNOFF PASS. Its figures are in runs/signoff.csv and its report excerpts
-  in runs/r26/.
+  in runs/r26/. Commit aeb1138 changes the flow for both: the clock sizing keeps the slow-corner slew at
+  0.20 ns in place of 0.25 ns, and the hold ECO stage repairs shift hold with a 0.10 ns margin and pads
+  the sample clock's func endpoints that a fast-corner func session finds short. Trial P11 ran that
+  commit's ECO stages from R26's first ECO database: the func pad and the shift margin worked before
+  routing, but after the hold ECO stage routed the chip again the sample port's shift input
+  `u_core.u_smp_rx.fall_data[2]` read +0.005 ns of hold at fast by the stage's own extraction, too little
+  to trust at signoff; P11 was not signed off. The hold ECO stage needs a fast-corner hold check of
+  every mode after its routing, with delay cells for what it finds, as its slow-corner check has for
+  setup. No release run of 1.2 exists, and no tag v1.2.
 - R26's die is 2,372 um square, not release 1.1's 2,370 um: its synthesis came out 2,556 um2 larger and
   the floorplan sized the core for 53% utilization. Commit 5766d53 holds the die at the 2,370 um outline
   (the core then has release 1.1's exact sites and rows, and starting utilization is a little above
-  53%); a floorplan run of it on R26's synthesis gave a 2,370 um die and release 1.1's core. Commit aeb1138 changes the flow for both: the
-  clock sizing keeps the slow-corner slew at 0.20 ns in place of 0.25 ns, and the hold ECO stage repairs
-  shift hold with a 0.10 ns margin and pads the sample clock's func endpoints that a fast-corner func
-  session finds short. Trial P11 ran that commit's ECO stages from R26's first ECO database: the func
-  pad and the shift margin worked before routing, but after the hold ECO stage routed the chip again
-  the sample port's shift input `u_core.u_smp_rx.fall_data[2]` read +0.005 ns of hold at fast by the
-  stage's own extraction, too little to trust at signoff; P11 was not signed off. The hold ECO stage
-  needs a fast-corner hold check of every mode after its routing, with delay cells for what it finds, as
-  its slow-corner check has for setup. No release run of 1.2 exists, and no tag v1.2.
+  53%); its floorplan and placement on R26's synthesis (trial P12) gave a 2,370 um die and release
+  1.1's core, and the floorplan check passed.
 - The power targets are met on R26's database; a rebuild with the changes above adds hold cells and
   keeps some clock buffers larger, so its power figures will move a little.
 - Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
