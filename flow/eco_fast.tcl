@@ -1,13 +1,18 @@
 source flow/config.tcl
 
-# FUNC HOLD AT THE FAST CORNER
-# The hold ECO stage repairs hold in shift mode, whose case analysis holds smp_frame, so the sample
-# port's own inputs in func go unrepaired there; the second ECO stage repairs func with both corners
-# loaded, where the sample clock mux's test input takes the slow corner's latency at the fast one too.
-# In run R26 signoff then read -0.021 ns at fast in func from smp_frame to u_core.u_smp_rx.fall_frame.
-# This session loads the fast corner alone in func mode, as signoff times it, on the routed database that
-# FAST_DB names, and writes to FAST_REPAIRS each sample clock endpoint whose hold slack is under FAST_MARGIN
-# (ns), with its slack, for the hold ECO stage to pad.
+# HOLD AT THE FAST CORNER, ONE MODE A SESSION
+# This session loads the fast corner alone, as signoff times it, in the mode that FAST_MODE names (func
+# when unset), on the routed database that FAST_DB names, and writes to FAST_REPAIRS each endpoint whose
+# hold slack is under FAST_MARGIN (ns), with its slack, for the hold ECO stage to pad. FAST_CLOCKS names
+# the endpoint clocks that count (smp_clk when unset; "all" for every clock).
+# Two uses in the hold ECO stage:
+# - before its repair, func with smp_clk alone: the hold ECO stage repairs in shift mode, whose case
+#   analysis holds smp_frame, so the sample port's own inputs in func go unrepaired there; the second ECO
+#   stage repairs func with both corners loaded, where the sample clock mux's test input takes the slow
+#   corner's latency at the fast one too. In run R26 signoff then read -0.021 ns at fast in func from
+#   smp_frame to u_core.u_smp_rx.fall_frame.
+# - after its routing, every mode and every clock: in trial P11 the stage's full reroute took the sample
+#   port's shift input u_core.u_smp_rx.fall_data[2] from the repair's 0.10 ns margin to +0.005 ns.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $io_lef
@@ -22,7 +27,8 @@ foreach lib $libs(fast) {
 set_thread_count $threads
 read_db $::env(FAST_DB)
 
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE [expr {[info exists ::env(FAST_MODE)] ? $::env(FAST_MODE) : "func"}]
+set clocks [expr {[info exists ::env(FAST_CLOCKS)] ? $::env(FAST_CLOCKS) : "smp_clk"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$design.sdc"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -41,14 +47,16 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     set pin [get_property $path endpoint]
     set slack [get_property $path slack]
     set clock [get_property $path endpoint_clock]
-    # Only the sample clock's endpoints: the shift repair times the core clock's SRAM and data paths as
-    # func does, and the second ECO stage's func repair is off only where the sample clock mux mixes corners.
-    if {$clock eq "" || [get_name $clock] ne "smp_clk"} {
+    # Before the repair only the sample clock's endpoints count: the shift repair times the core clock's
+    # SRAM and data paths as func does, and the second ECO stage's func repair is off only where the
+    # sample clock mux mixes corners.
+    if {$clocks ne "all" && ($clock eq "" || [lsearch -exact $clocks [get_name $clock]] < 0)} {
         continue
     }
     lappend ends [list [get_full_name $pin] $slack]
 }
-puts [format "FAST FUNC hold WNS %.3f ns, %d sample clock endpoints under %.3f ns" $worst [llength $ends] $margin]
+puts [format "FAST %s hold WNS %.3f ns, %d endpoints of clocks %s under %.3f ns" $::SIGNOFF_MODE $worst \
+    [llength $ends] $clocks $margin]
 foreach item $ends {
     puts "  [join $item {  }]"
 }

@@ -168,16 +168,19 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $stage_dir/reports/6_eco_hold_drc.rpt -verbose 1
 }
 
-# SLOW CORNER LIMITS
+# SLOW CORNER LIMITS AND FAST CORNER HOLD
 # This session sees neither the slow corner's slew, capacitance and fanout limits nor what the new
 # routes and diodes do to them (run R15: u_core.u_fbf.dd_u[4] at 2.658 ns against 2.507 ns). A session
 # with the slow corner alone judges each routed result in each mode and lists repairs, which are routed
 # here: read back into a new session, the router's wires at the SRAM pins fail (DRT-1010). The same
 # session sizes up drivers on paths that miss setup at sign-off's capacitance, and a miss left after
-# three rounds stops the stage.
+# three rounds stops the stage. Hold at the fast corner is judged the same way after each round's
+# routing (flow/eco_fast.tcl, one mode a session), and endpoints under the margin are padded here.
 file mkdir $stage_dir/logs
 set ::env(SLOW_DB) $stage_dir/6_eco_hold_routed.odb
 set slow_buffers 0
+set routed_delays 0
+set routed_fast_margin 0.05
 for {set round 1} {1} {incr round} {
     write_db $::env(SLOW_DB)
     set over {}
@@ -203,11 +206,42 @@ for {set round 1} {1} {incr round} {
         }
     }
     unset ::env(SIGNOFF_MODE)
+    # Hold at the fast corner alone, in each mode and for every clock, on the same routed result: the
+    # repair above meets its margin before routing, and routing moves it (trial P11: +0.005 ns at the
+    # sample port's shift input after the reroute). Each endpoint under the margin gets delay cells at
+    # its pin, routed below, and the next round judges the result at both corners again.
+    set short {}
+    foreach mode {func shift capture} {
+        set ::env(FAST_DB) $::env(SLOW_DB)
+        set ::env(FAST_MODE) $mode
+        set ::env(FAST_CLOCKS) all
+        set ::env(FAST_MARGIN) $routed_fast_margin
+        set ::env(FAST_REPAIRS) $stage_dir/6_eco_hold_routed_fast_$mode.tcl
+        exec openroad -no_splash -exit -threads $threads flow/eco_fast.tcl >& $stage_dir/logs/6_eco_hold_fast_${round}_$mode.log
+        source $::env(FAST_REPAIRS)
+        puts [format "HOLD ECO fast check %d in %s: hold WNS %.3f ns, %d endpoints under %.3f ns" $round $mode \
+            $fast_hold_wns [llength $fast_ends] $routed_fast_margin]
+        foreach item $fast_ends {
+            lassign $item name slack
+            puts "  $mode  $name  $slack"
+            if {![dict exists $short $name] || $slack < [dict get $short $name]} {
+                dict set short $name $slack
+            }
+        }
+    }
+    foreach name {FAST_MODE FAST_CLOCKS} {
+        unset ::env($name)
+    }
+    dict for {name slack} $short {
+        lappend over [list hold $name $routed_fast_margin $slack]
+        # A delay cell (sg13g2_dlygate4sd1_1) adds about 0.1 ns at the fast corner.
+        dict set repairs $name [list delay $name [expr {int(ceil(($routed_fast_margin - $slack) / 0.10))}]]
+    }
     if {[llength $over] == 0} {
         break
     }
     if {$round > 3 || [dict size $repairs] == 0} {
-        error "[llength $over] misses at the slow corner, the first [lindex $over 0]"
+        error "[llength $over] misses at the slow or fast corner, the first [lindex $over 0]"
     }
 
     set before {}
@@ -223,6 +257,16 @@ for {set round 1} {1} {incr round} {
         puts "HOLD ECO slow repair $kind $name $cell"
         if {$kind eq "resize"} {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+        } elseif {$kind eq "delay"} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                error "hold at fast: endpoint $name is not a cell pin"
+            }
+            for {set added 0} {$added < $cell} {incr added} {
+                incr routed_delays
+                insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+                    -buffer_name routed_hold_eco_$routed_delays -net_name routed_hold_eco_net_$routed_delays
+            }
         } else {
             incr slow_buffers
             insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
