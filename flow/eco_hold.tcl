@@ -181,6 +181,7 @@ set ::env(SLOW_DB) $stage_dir/6_eco_hold_routed.odb
 set slow_buffers 0
 set routed_delays 0
 set routed_fast_margin 0.05
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 for {set round 1} {1} {incr round} {
     write_db $::env(SLOW_DB)
     set over {}
@@ -254,18 +255,35 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
     foreach repair [dict values $repairs] {
         lassign $repair kind name cell x y
-        puts "HOLD ECO slow repair $kind $name $cell"
+        puts "HOLD ECO repair $kind $name $cell"
         if {$kind eq "resize"} {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
         } elseif {$kind eq "delay"} {
-            set pin [get_pins -quiet $name]
-            if {[llength $pin] == 0} {
+            # The delay cells go in by odb, each at the endpoint's pin for legalisation below: insert_buffer
+            # stopped here on EST-0104 (inconsistent parasitics state) in trial P13, after the routing
+            # and diodes, where the slow-corner resizes need no estimator.
+            set pin [sta::find_pin $name]
+            set iterm NULL
+            if {$pin ne "NULL" && $pin ne ""} {
+                set iterm [sta::sta_to_db_pin $pin]
+            }
+            if {$iterm eq "NULL" || $iterm eq ""} {
                 error "hold at fast: endpoint $name is not a cell pin"
             }
+            set net [$iterm getNet]
+            lassign [$iterm getAvgXY] found x y
             for {set added 0} {$added < $cell} {incr added} {
                 incr routed_delays
-                insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
-                    -buffer_name routed_hold_eco_$routed_delays -net_name routed_hold_eco_net_$routed_delays
+                set delay [odb::dbInst_create $block $delay_master routed_hold_eco_$routed_delays]
+                set delay_net [odb::dbNet_create $block routed_hold_eco_net_$routed_delays]
+                $delay_net setSigType SIGNAL
+                $iterm disconnect
+                [$delay findITerm A] connect $net
+                [$delay findITerm X] connect $delay_net
+                $iterm connect $delay_net
+                $delay setLocation $x $y
+                $delay setPlacementStatus PLACED
+                set net $delay_net
             }
         } else {
             incr slow_buffers
