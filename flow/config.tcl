@@ -69,6 +69,8 @@ set scan_out_pins {
     u_core.g_scan_mux[3].u_scan_mux.u_cell/A1
 }
 set scan_sync_first_stages {*.meta *.meta\[*\] *.stage1}   ;# a chain never ends on one
+# The registers that the scan input ports (smp_data[3:0]) feed in func: a chain never starts on one.
+set scan_head_excluded {{u_core.u_smp_rx.rise_data_n\[[0-3]\]} {u_core.u_smp_rx.fall_data\[[0-3]\]}}
 set keep_masters {sg13g2_dlygate4sd3_1}
 
 # FLOORPLAN

@@ -55,7 +55,7 @@ proc scan_clock_source {iterm} {
 }
 
 proc stitch_scan_chains {} {
-    global scan_chains scan_exclude_clocks scan_in_ports scan_out_pins scan_sync_first_stages row_height
+    global scan_chains scan_exclude_clocks scan_in_ports scan_out_pins scan_sync_first_stages scan_head_excluded row_height
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
@@ -200,6 +200,30 @@ proc stitch_scan_chains {} {
         }
         set end_flop [lindex $segment $index]
         dict set segment_flops [lindex $order end] [concat [lreplace $segment $index $index] [list $end_flop]]
+
+        # A chain never starts on a register that the scan input ports feed in func: the SDC's maximum
+        # delay into each head's scan data pin frees the port at that register, and signoff's crossings
+        # check then reads the port's own data path into it as asynchronous (run R27: smp_data[3] into
+        # u_core.u_smp_rx.rise_data_n[3]). The first flop of the first segment that is not one takes
+        # the head.
+        set segment [dict get $segment_flops [lindex $order 0]]
+        for {set index 0} {$index < [llength $segment]} {incr index} {
+            set name [regsub {\$.*$} [string map {\\ {}} [[lindex $segment $index] getName]] {}]
+            set excluded 0
+            foreach pattern $scan_head_excluded {
+                if {[string match $pattern $name]} {
+                    set excluded 1
+                }
+            }
+            if {!$excluded} {
+                break
+            }
+        }
+        if {$index == [llength $segment] || ([llength $order] == 1 && $index == [llength $segment] - 1)} {
+            error "chain $chain: no flop of its first segment may take the head"
+        }
+        set head_flop [lindex $segment $index]
+        dict set segment_flops [lindex $order 0] [concat [list $head_flop] [lreplace $segment $index $index]]
 
         # STITCH
         set previous_net [[lindex $heads $chain] getNet]
