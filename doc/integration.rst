@@ -86,13 +86,13 @@ standard cells, 12.3 mW the SRAMs and 9.0 mW the pads. Idle standard-cell power 
 and with one burst slot in four it is 36.6%.
 
 Release 1.2, which is under way and not released, changes the power figures and nothing else that the
-board sees: no port, pad, register, register field or integration rule changes. Its run R26 (not a
-release run, and its signoff run fails on hold at fast and clock slew, so these figures will move a
-little) reads, on the bench's workloads at the typical corner: full load 61.1 mW, of which 39.8 mW is
-standard cells, 12.3 mW the SRAMs and 9.0 mW the pads; idle 8.7 mW for the whole chip, of which 2.5 mW
-(6.4% of full load) is standard cells and 6.2 mW the pads; one burst slot in four 19.7 mW, with
-standard cells at 30.8% of full load. Release 1.1's run R23 read 66.1 mW at full load and 12.6 mW in
-idle.
+board sees: no port, pad, register, register field or integration rule changes. Its first release run
+R27 (whose signoff run fails on one crossings finding at a scan chain head, which a rebuild with the
+changed scan stitching may move a little) reads, on the bench's workloads at the typical corner: full
+load 61.7 mW, of which 40.4 mW is standard cells, 12.3 mW the SRAMs and 9.0 mW the pads; idle 8.8 mW for
+the whole chip, of which 2.6 mW (6.5% of full load) is standard cells and 6.2 mW the pads; one burst
+slot in four 19.9 mW, with standard cells at 30.9% of full load. Run R26 had read 61.1 mW and 8.7 mW.
+Release 1.1's run R23 read 66.1 mW at full load and 12.6 mW in idle.
 
 Board loads and the pad tables
 ------------------------------

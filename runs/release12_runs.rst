@@ -275,3 +275,124 @@ pin over a limit; and the stage ended at +0.005 ns of hold in shift at fast, at 
 R26's shift miss, read +0.07 ns. Routing the chip again after the repair took the sample port's shift
 path from at least +0.100 ns to +0.005 ns, so the larger margin alone does not hold the sample port's
 inputs. P11 was not signed off: the session ended with it in its GDS stages.
+
+Trial P13 and the hold ECO stage's fast check
+---------------------------------------------
+
+Commit ebb9c7d adds a fast-corner hold check of every mode to the hold ECO stage's loop after its
+routing: flow/eco_fast.tcl, given the mode and every clock, loads the fast corner alone, extracts at
+signoff's 0.88 times the nominal capacitance, and lists each endpoint under 0.05 ns; the stage pads
+each with a delay cell for each 0.1 ns short, routes the changed nets, and judges the result at both
+corners in the next round, as its slow-corner check does for setup. On P11's final database the three
+sessions (4 threads each, side by side, 2 min each) listed 8 endpoints: in func 6 (worst -0.000 ns,
+``u_core.g_wff[1]``'s SRAM data input ``B_DIN[20]``), in shift and capture 7 each (worst -0.002 ns, the
+sample port's ``u_core.u_smp_rx.fall_data[2]``).
+
+Trial P13 runs the hold ECO stage of that commit on P11's files (commit aeb1138 with flow/eco_hold.tcl
+and flow/eco_fast.tcl of the new commit) in a copy of P11's build folder, ``make
+build/dfe_chip/6_final.gds``. Its first attempt (4 threads) ran as P11's stage did, bit for bit as far as
+the logs show, up to the first fast check, which listed the same 8 endpoints, and then stopped at the
+first delay cell on EST-0104 (inconsistent parasitics state) inside insert_buffer. Commit 22e516a puts
+the routed pads in by odb (a delay cell and a net at the endpoint's pin, legalised with the other new
+cells), which needs no estimator. A replay of the stage's loop from P13's routed database, in a
+session of its own with that commit's code (4 threads), inserted the 8 delay cells, routed 14 nets
+again with no violation left, repaired two antenna violations, and its second round passed: setup
+0.000 ns and no pin over a limit at slow in all three modes, and hold at fast +0.055 ns in func, shift
+and capture, with no endpoint under the margin. P13's second attempt runs the stage of commit 22e516a
+(3 threads).
+That attempt ran as the replay did: the first fast check listed the same 8 endpoints, the stage
+inserted 8 delay cells and routed 14 nets again, and the second round passed with hold at fast
++0.055 ns in all three modes; after filler placement the stage's own end report read +0.047 ns in shift
+at fast. ``signoff run signoff/dfe_chip.toml --only slack,clocks`` on P13's final database and GDS
+(its own output folder, 3 threads) passed both: hold at fast +0.0548 ns in func, shift and capture
+(the flow's loop read +0.055 ns), hold at slow +0.225 ns and at typical +0.118 ns, setup 0.000 ns on
+the scan lockup latches as before, and clock slew at most 148.2 ps at typical against 150 ps. P11's
++0.005 ns at the sample port and R26's -0.021 and -0.006 ns misses are gone on this database. P13 is a
+trial on R26's floorplan (2,372 um die) and was not signed off as a whole.
+
+R27, the first release run of release 1.2
+-----------------------------------------
+
+R27 is ``make signoff RUN=R27 THREADS=8`` in a fresh clone with an empty build folder, started at
+commit ebb9c7d at 10:57:22 UTC and ended at 16:06:09 UTC (5 h 08 min 47 s). Commit 22e516a, which
+changes only flow/eco_hold.tcl (the routed pads by odb, after P13's first attempt stopped on EST-0104),
+was pulled into the clone at 13:12, during the second ECO stage and before the hold ECO stage began; no
+earlier stage reads that file, so every stage ran the files of commit 22e516a. No stage was restarted.
+
+The floorplan held the 2,370 um die (core 1,629.60 by 1,629.18 um). Global placement kept the 76
+buffers of the MBIST write data tree. Slow-corner figures from the stage logs:
+
+========================================  ======  ======  ======
+step, slow corner                         setup   TNS     hold
+========================================  ======  ======  ======
+global placement                          -0.19   -0.83   \-
+clock tree, after repair                  -0.042  -0.08   0.040
+global route, after repair                -0.298  -6.44   0.057
+routed, extracted                         0.000   0.00    -0.052
+first ECO, extracted                      0.000   0.00    0.029
+after clock sizing                        0.000   0.00    -0.086
+second ECO, extracted                     0.000   0.00    0.050
+========================================  ======  ======  ======
+
+The clock sizing resized 1,229 of 1,672 buffers at the 0.20 ns slew bound, with 12 of 6,546 sinks'
+windows closed on one side; 7 earlier chain buffers and 36 of the repair's came out. After the second
+ECO stage ``core_clk`` reached its registers at 2.820 to 3.177 ns at slow (skew 0.358 ns). The hold
+ECO stage started at -0.080 ns in shift at fast; the func session at fast found no sample clock
+endpoint under 0.05 ns (worst -0.009 ns on another clock, which the shift repair covers); the stage
+touched 919 nets and routed the chip again; its first round passed at both corners with no repair: setup
+0.000 ns and no pin over a limit at slow, hold at fast +0.054 ns in func, shift and capture. It ended at
++0.064 ns in shift at fast. Stage times in seconds (``stage_times.txt``):
+
+.. code-block:: text
+
+   1_synth 89  2_1_scan 19  2_2_floorplan 3  2_3_pads 3  2_4_macros 4  3_pdn 14
+   4_1_global 289  4_2_detail 85  5_cts 404  6_1_global_route 667  6_2_detail_route 1546
+   6_eco 2530  6_eco_timing 2978  6_eco_hold 2799  6_3_final 94  6_5_merge 24  6_6_sealring 15
+   6_7_fill 20  6_7_fill_metal 94  6_8_fill_front 53  hand-off views (the 18 7_* stages) 407
+
+12,171 s (3 h 23 min) from synthesis to the hand-off views; the routing stages and the three ECO
+stages take 86% of it. make signoff's steps then took 1 h 45 min, the signoff run's drc (6,147 s) last.
+Trial P13 and CI ran beside it at three and four threads from 11:02 on.
+
+Every project check passes on R27's database: xcheck, lanes2, gating, scan, scan exit, scan enable,
+MBIST, reset crossing, clock, tm2, signal layers, power and IR. The clock check reads ``core_clk`` at
+3.177 ns of insertion and 0.339 ns of skew at slow in func, and ``scan_clk`` 0.472 ns in shift and
+capture (at most 3.5 and 0.6 ns). IR at 1.25 times full load: VDD 0.569%, VSS 0.524%. The power step
+(``scripts/power_ratio``):
+
+.. code-block:: text
+
+   workload       total mW   macro mW     pad mW   cells mW    share   limit
+   full load         61.69      12.28      8.993      40.42   100.0%
+   one in four       19.91     0.4905      6.935      12.48    30.9%     40% ok
+   idle               8.83   0.001204      6.218      2.611     6.5%     15% ok
+
+Every power target of release 1.2 is met on R27's final database: idle 2.611 mW (59% below R23's
+6.398 mW, 6.5% of full load), one in four 30.9% and full load 40.42 mW. ``scripts/power_breakdown``
+on the same checks (1 min 50 s, outside the clone's runs folder) puts 2.05 mW of the idle figure in
+the clock network, 1.283 mW of it in ``core_clk``'s buffers, and 0.550 mW in flop clock pins; its
+tables are in runs/r27/ with make signoff's excerpts.
+
+signoff's run ended SIGNOFF FAIL with 26 checks passed; it failed crossings alone, and electrical and
+routing are open on the two pending rows alone. slack passes in every mode and corner (hold at fast
++0.054 ns in func, shift and capture, at typical +0.076 ns, at slow +0.094 ns; setup 0.000 ns on the
+scan lockup latches as before), and clocks passes (clock slew at most 145.9 ps at typical, against 150
+ps), so R26's two misses are gone. lvs, drc, antenna, bench (14 of 14), coverage, mutants, gatesim,
+equiv, power and ir pass. Its record check wrote 17 figures to runs/signoff.csv without comparing them.
+Of make signoff's 15 steps 14 pass; the signoff step fails.
+
+The crossings check found one crossing with no entry in func: ``smp_data[3]`` (asynchronous) to
+``u_core.u_smp_rx.rise_data_n[3]`` (``smp_clk``). The scan stitching had started chain 1 on that
+register, which the same port feeds in func; the SDC's 20 ns maximum delay from the scan input ports
+into the chain heads' scan data pins frees ``smp_data[3]`` at that register, and the check, which
+applies a port's exception to the whole register, then read the port's own data path into it as
+asynchronous. R26's heads were other registers. A [[crossing]] entry naming the ports was tried on
+R27's files in a scratch clone (``signoff run --only crossings``, its own output folder): an entry that
+names an input makes it asynchronous at every register of its own domain, and three more crossings
+failed, so it was not kept. Commit c181d23 changes the stitching instead: no chain starts on a register
+that the scan input ports feed in func (``rise_data_n[3:0]``, ``fall_data[3:0]``). Its placement from
+an empty build (``make build/dfe_chip/4_place.odb`` in a scratch clone) moved chain 1's head to
+``rise_data_n[4]`` and left the other heads, the chains' lengths and the global placement as R27's.
+No run of that commit has reached signoff yet.
+
+``signoff run --release`` was not run on R27's files, since the crossings check fails under any bar.

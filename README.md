@@ -10,7 +10,7 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is release 1.2's finished chip from run R26 (`make readme-picture` in its clone): the
+The picture is release 1.2's finished chip from run R27 (`make readme-picture` in its clone): the
 feed-forward weight macros on the north and south core edges, the feedback and delay-line macros turned
 into columns on the west and east edges with their pins facing the logic, the power mesh and the pad
 ring. Release 1.2 keeps release 1.1's outline, floorplan and pad ring, so the two look alike at this
@@ -32,71 +32,71 @@ design review RG4-1 to RG4-12). The flow sizes the clock buffers down within set
 buffer chains that timing repair strings on a path, and builds a fanout-8 tree for MBIST's write data
 at placement (doc/plan.rst, release 1.2).
 
-R26 is `make signoff RUN=R26` in a fresh clone with an empty build folder on the files of commit
-8be9b62 (runs/release12_runs.rst says how its start and restarts went): synthesis to the filled and
-sealed GDS and the hand-off views in 3 h 26 min of stage time, then make signoff's steps. Its figures
-against release 1.1's release run R23:
+R27 is the first release run of 1.2: `make signoff RUN=R27 THREADS=8` in a fresh clone with an empty
+build folder, on the files of commit 22e516a (cloned at ebb9c7d; 22e516a, which changes only the hold
+ECO stage's script, was pulled in before that stage began), in 5 h 08 min 47 s: synthesis to the filled
+and sealed GDS and the hand-off views in 3 h 23 min of stage time, then make signoff's steps
+(runs/release12_runs.rst). Its figures against release 1.1's release run R23 and the earlier 1.2 run
+R26 (commit 8be9b62):
 
-| target (release 1.2) | goal | R23, release 1.1 | R26 (commit 8be9b62) |
-|---|---|---|---|
-| idle standard-cell power | at most 4.80 mW and 12% of full load | 6.398 mW, 14.3% | 2.532 mW, 6.4% |
-| one in four | at most 36.5% of full load | 16.34 mW, 36.5% | 12.27 mW, 30.8% |
-| full load | at most 44.81 mW | 44.81 mW | 39.82 mW |
-| whole chip in idle (pads and SRAMs too) | reported | 12.60 mW | 8.747 mW |
-| setup, every mode and corner (signoff) | met | 0.000 ns (lockup latches) | 0.000 ns on the scan lockup latches, as in R23; the next path +0.133 ns |
-| hold, every mode and corner (signoff) | met | +0.024 ns (shift, capture at fast) | -0.021 ns in func at fast (smp_frame into `u_core.u_smp_rx.fall_frame`, 3 endpoints); -0.006 ns in shift and capture at fast (`u_core.g_wff[3]` SRAM address, 2 endpoints): missed |
-| clock slew at the registers (signoff, 150 ps at typical) | met | met | 167 ps, 80 pins over (64 on `smp_clk`, 16 on `core_clk`): missed |
-| clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns | 3.426 ns, 0.406 ns (`core_clk`, slow) |
-| bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 |
-| project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power) | pass | pass | pass |
-| die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,372 um: missed (below) |
-| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.623%, VSS 0.578% | VDD 0.578%, VSS 0.524% |
-| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | SIGNOFF FAIL: 25 checks pass (drc, lvs, antenna, ir, power, bench, gatesim, equiv, coverage and mutants among them); slack and clocks fail as above; electrical and routing are open on the two pending rows alone |
+| target (release 1.2) | goal | R23, release 1.1 | R26 (8be9b62) | R27 (22e516a), release run |
+|---|---|---|---|---|
+| idle standard-cell power | at most 4.80 mW and 12% of full load | 6.398 mW, 14.3% | 2.532 mW, 6.4% | 2.611 mW, 6.5% |
+| one in four | at most 36.5% of full load | 16.34 mW, 36.5% | 12.27 mW, 30.8% | 12.48 mW, 30.9% |
+| full load | at most 44.81 mW | 44.81 mW | 39.82 mW | 40.42 mW |
+| whole chip in idle (pads and SRAMs too) | reported | 12.60 mW | 8.747 mW | 8.83 mW |
+| setup, every mode and corner (signoff) | met | 0.000 ns (lockup latches) | 0.000 ns (lockup latches) | 0.000 ns on the scan lockup latches, as in R23 |
+| hold, every mode and corner (signoff) | met; R23's worst +0.024 ns | +0.024 ns (shift, capture at fast) | -0.021 ns (func at fast): missed | +0.054 ns at fast in func, shift and capture; +0.076 ns at typical, +0.094 ns at slow |
+| clock slew at the registers (signoff, 150 ps at typical) | met | met | 167 ps: missed | 145.9 ps |
+| clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns | 3.426 ns, 0.406 ns | 3.177 ns; skew 0.339 ns (`core_clk`, func), 0.472 ns (`scan_clk`), slow |
+| bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 | 14 of 14 |
+| project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power, IR) | pass | pass | pass | pass |
+| die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,372 um: missed | 2,370 um, core 1,629.60 x 1,629.18 um |
+| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.623%, VSS 0.578% | VDD 0.578%, VSS 0.524% | VDD 0.569%, VSS 0.524% |
+| DRC, LVS, antennas, coverage, mutants, gate-level runs (signoff) | pass | pass | pass | pass |
+| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | FAIL, 25 passed (slack, clocks) | SIGNOFF FAIL, 26 passed: crossings fails (below); electrical and routing are open on the two pending rows alone |
 
-The power figures are signoff's power check on R26's final database (`make check-power`, the power
+The power figures are signoff's power check on R27's final database (`make check-power`, the power
 step of make signoff). By group (mW, `scripts/power_breakdown` on the same checks; R23's from
-runs/power_breakdown_r23.rst):
+runs/power_breakdown_r23.rst, R27's in runs/r27/):
 
 | group | idle 1.1 | idle 1.2 | one in four 1.1 | one in four 1.2 | full 1.1 | full 1.2 |
 |---|---|---|---|---|---|---|
-| clock buffers and inverters, `core_clk` | 3.184 | 1.201 | 5.704 | 3.205 | 13.013 | 8.961 |
-| clock buffers and inverters, `smp_clk` | 0.561 | 0.567 | 0.579 | 0.577 | 0.634 | 0.606 |
-| clock buffers and inverters, `tck` | 0.038 | 0.045 | 0.038 | 0.045 | 0.038 | 0.045 |
-| clock gates | 0.307 | 0.161 | 0.561 | 0.372 | 1.275 | 0.955 |
-| flop clock pins | 2.297 | 0.547 | 3.608 | 2.275 | 7.462 | 7.070 |
-| sequential, other than clock pins | 0.000 | 0.000 | 2.359 | 2.355 | 8.681 | 8.646 |
-| combinational | 0.000 | 0.000 | 3.310 | 3.279 | 13.063 | 12.936 |
-| hold and delay cells | 0.000 | 0.000 | 0.163 | 0.151 | 0.636 | 0.585 |
-| leakage | 0.012 | 0.011 | 0.012 | 0.011 | 0.012 | 0.011 |
-| standard cells | 6.398 | 2.532 | 16.335 | 12.270 | 44.812 | 39.816 |
+| clock buffers and inverters, `core_clk` | 3.184 | 1.283 | 5.704 | 3.407 | 13.013 | 9.509 |
+| clock buffers and inverters, `smp_clk` | 0.561 | 0.560 | 0.579 | 0.572 | 0.634 | 0.604 |
+| clock buffers and inverters, `tck` | 0.038 | 0.041 | 0.038 | 0.041 | 0.038 | 0.041 |
+| clock gates | 0.307 | 0.166 | 0.561 | 0.382 | 1.275 | 0.979 |
+| flop clock pins | 2.297 | 0.550 | 3.608 | 2.282 | 7.462 | 7.086 |
+| sequential, other than clock pins | 0.000 | 0.000 | 2.359 | 2.354 | 8.681 | 8.637 |
+| combinational | 0.000 | 0.000 | 3.310 | 3.256 | 13.063 | 12.845 |
+| hold and delay cells | 0.000 | 0.000 | 0.163 | 0.180 | 0.636 | 0.702 |
+| leakage | 0.012 | 0.011 | 0.012 | 0.012 | 0.012 | 0.012 |
+| standard cells | 6.398 | 2.611 | 16.335 | 12.483 | 44.812 | 40.415 |
 
 Open in release 1.2:
 
-- R26's signoff run ended SIGNOFF FAIL: it misses hold at fast by up to 0.021 ns (five endpoints) and
-  signoff's clock slew limit at typical (80 pins at up to 167 ps). Of make signoff's 15 steps 14 pass;
-  the one that fails asks for SIGNOFF PASS. Its figures are in runs/signoff.csv and its report excerpts
-  in runs/r26/. Commit aeb1138 changes the flow for both: the clock sizing keeps the slow-corner slew at
-  0.20 ns in place of 0.25 ns, and the hold ECO stage repairs shift hold with a 0.10 ns margin and pads
-  the sample clock's func endpoints that a fast-corner func session finds short. Trial P11 ran that
-  commit's ECO stages from R26's first ECO database: the func pad and the shift margin worked before
-  routing, but after the hold ECO stage routed the chip again the sample port's shift input
-  `u_core.u_smp_rx.fall_data[2]` read +0.005 ns of hold at fast by the stage's own extraction, too little
-  to trust at signoff; P11 was not signed off. The hold ECO stage needs a fast-corner hold check of
-  every mode after its routing, with delay cells for what it finds, as its slow-corner check has for
-  setup. No release run of 1.2 exists, and no tag v1.2.
-- R26's die is 2,372 um square, not release 1.1's 2,370 um: its synthesis came out 2,556 um2 larger and
-  the floorplan sized the core for 53% utilization. Commit 5766d53 holds the die at the 2,370 um outline
-  (the core then has release 1.1's exact sites and rows, and starting utilization is a little above
-  53%); its floorplan and placement on R26's synthesis (trial P12) gave a 2,370 um die and release
-  1.1's core, and the floorplan check passed.
-- The power targets are met on R26's database; a rebuild with the changes above adds hold cells and
-  keeps some clock buffers larger, so its power figures will move a little.
+- R27's signoff run ended SIGNOFF FAIL on one check, crossings: in func it reads `smp_data[3]` into
+  `u_core.u_smp_rx.rise_data_n[3]` as an asynchronous input with no entry. The scan stitching had
+  started chain 1 on that register, which the same port feeds in func; the SDC's maximum delay into the
+  chain heads' scan data pins frees the port there, and the check applies that to the whole register.
+  Commit c181d23 keeps chain heads off the registers that the scan input ports feed (on R27's placement
+  chain 1 then starts on `rise_data_n[4]`); no run of it has reached signoff. An entry in the signoff
+  configuration for the ports was tried and not kept: naming an input there makes it asynchronous at its
+  own domain's registers, and three more crossings failed. Of make signoff's 15 steps 14 pass; the one
+  that fails asks for SIGNOFF PASS.
+- The next release run, `make signoff` of the head from an empty build, has to show crossings passing
+  with everything that R27 passed; then `signoff run --release`, the release notes and the tag v1.2.
+  No release of 1.2 exists yet, and no tag v1.2.
+- R26's misses are closed on R27: hold at fast (the hold ECO stage now checks hold at the fast corner
+  in every mode after its routing and pads what it finds; trial P13 showed the padding path, 8 endpoints
+  padded and +0.0548 ns at signoff) and clock slew (the sizing's 0.20 ns bound at slow, 145.9 ps at
+  typical), and the die is back on the 2,370 um outline.
 - Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
-  on R23's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
+  on R26's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
   10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
-  1.0's; no diode was added.
-- CI passes at commit e25f42d (7 steps, 30 min at four threads beside other runs); the commits after it
-  change records only.
+  1.0's; it was not run on R27's GDS, and no diode was added.
+- CI passes at commit 22e516a (7 steps, 30 min at four threads beside other runs); the commits after it
+  change the scan stitching and records.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
