@@ -393,6 +393,10 @@ failed, so it was not kept. Commit c181d23 changes the stitching instead: no cha
 that the scan input ports feed in func (``rise_data_n[3:0]``, ``fall_data[3:0]``). Its placement from
 an empty build (``make build/dfe_chip/4_place.odb`` in a scratch clone) moved chain 1's head to
 ``rise_data_n[4]`` and left the other heads, the chains' lengths and the global placement as R27's.
-No run of that commit has reached signoff yet.
+signoff's crossings check, run alone (``--only crossings``, own output folders, 2 threads) with a scratch
+copy of the signoff configuration whose database is the detailed placement, passed (15 of 15 items) on
+that placement of commit c181d23 and failed on R27's own placement with R27's finding, so the check
+reads the chain heads the same way before routing. No run of that commit has reached the routed
+database or the whole signoff run yet.
 
 ``signoff run --release`` was not run on R27's files, since the crossings check fails under any bar.

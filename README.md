@@ -80,7 +80,9 @@ Open in release 1.2:
   started chain 1 on that register, which the same port feeds in func; the SDC's maximum delay into the
   chain heads' scan data pins frees the port there, and the check applies that to the whole register.
   Commit c181d23 keeps chain heads off the registers that the scan input ports feed (on R27's placement
-  chain 1 then starts on `rise_data_n[4]`); no run of it has reached signoff. An entry in the signoff
+  chain 1 then starts on `rise_data_n[4]`). signoff's crossings check alone, on a scratch copy of the
+  configuration that reads the detailed placement, passes on that placement and fails on R27's with
+  R27's finding; no run of the commit has reached the routed database or the whole signoff run. An entry in the signoff
   configuration for the ports was tried and not kept: naming an input there makes it asynchronous at its
   own domain's registers, and three more crossings failed. Of make signoff's 15 steps 14 pass; the one
   that fails asks for SIGNOFF PASS.
