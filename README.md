@@ -97,8 +97,8 @@ Open in release 1.2:
   on R26's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
   10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
   1.0's; it was not run on R27's GDS, and no diode was added.
-- CI passes at commit 22e516a (7 steps, 30 min at four threads beside other runs); the commits after it
-  change the scan stitching and records.
+- CI passes at commit 0fa7b16, which carries the scan stitching change (7 steps, 19 min at four threads
+  beside other runs), and at 22e516a (30 min); the commits after 0fa7b16 change records only.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
 
