@@ -400,3 +400,10 @@ reads the chain heads the same way before routing. No run of that commit has rea
 database or the whole signoff run yet.
 
 ``signoff run --release`` was not run on R27's files, since the crossings check fails under any bar.
+
+The strict copy of the kit's antenna deck ran on R27's ``6_final.gds`` with topcell ``dfe_chip`` in
+1,904 s, beside CI. Its report flags 16 gate polygons, in 8 pairs 1.6 to 2.0 um apart that each share
+one ratio, all above 200: three pairs above 220, at 259.5 (447.4, 832.5 um), 234.6 (443.2, 809.5 um)
+and 233.3 (831.7, 453.3 um), and five from 200.6 to 215.1. Counted as pairs, that is 8 above 200 and 3
+above 220, against R26's 10 and 2 (largest 233.3 at 443.6, 832.5 um) as recorded above, where the
+counting was not written down. signoff's antenna check and the kit's deck pass; no diode was added.

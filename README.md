@@ -96,7 +96,9 @@ Open in release 1.2:
 - Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
   on R26's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
   10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
-  1.0's; it was not run on R27's GDS, and no diode was added.
+  1.0's; on R27's GDS it flags 8 pairs of gate polygons above 200, three above 220 (largest 259.5, at
+  447.4, 832.5 um). signoff's antenna check and the kit's deck pass; no diode was added beside
+  the SRAM inputs.
 - CI passes at commit 0fa7b16, which carries the scan stitching change (7 steps, 19 min at four threads
   beside other runs), and at 22e516a (30 min); the commits after 0fa7b16 change records only.
 
