@@ -85,14 +85,15 @@ Power in run R19, on the full-load workload at the typical corner, is 65.3 mW, o
 standard cells, 12.3 mW the SRAMs and 9.0 mW the pads. Idle standard-cell power is 14.4% of full load,
 and with one burst slot in four it is 36.6%.
 
-Release 1.2, which is under way and not released, changes the power figures and nothing else that the
-board sees: no port, pad, register, register field or integration rule changes. Its first release run
-R27 (whose signoff run fails on one crossings finding at a scan chain head, which a rebuild with the
-changed scan stitching may move a little) reads, on the bench's workloads at the typical corner: full
-load 61.7 mW, of which 40.4 mW is standard cells, 12.3 mW the SRAMs and 9.0 mW the pads; idle 8.8 mW for
-the whole chip, of which 2.6 mW (6.5% of full load) is standard cells and 6.2 mW the pads; one burst
-slot in four 19.9 mW, with standard cells at 30.9% of full load. Run R26 had read 61.1 mW and 8.7 mW.
-Release 1.1's run R23 read 66.1 mW at full load and 12.6 mW in idle.
+Release 1.2 (commit a4fe0f9, release run R28) changes the power figures and nothing else that the
+board sees: no port, pad, register, register field or integration rule changes, and its LEF's pins and
+pad ring are release 1.1's. R28 reads, on the bench's workloads at the typical corner: full load 61.6 mW,
+of which 40.4 mW is standard cells, 12.3 mW the SRAMs and 9.0 mW the pads; idle 8.8 mW for the whole
+chip, of which 2.6 mW (6.4% of full load) is standard cells and 6.2 mW the pads; one burst slot in
+four 19.9 mW, with standard cells at 30.8% of full load. Release 1.1's run R23 read 66.1 mW at full
+load and 12.6 mW in idle. An SPI frame keeps the sequencer's root clock gate open for about 340 core
+cycles, so a host that polls over SPI in idle adds clock power for those cycles; the idle figure has no
+SPI traffic. Static IR in R28 at 1.25 times full load: VDD 0.567%, VSS 0.522%.
 
 Board loads and the pad tables
 ------------------------------
@@ -452,6 +453,28 @@ builds the patched copy under ``build/eco1``, runs the ECO stage on the 1.0 data
 views of both releases (section on hand-off views). ``make signoff`` runs the sign-off configurations of both releases side by side
 (``signoff/dfe_chip.toml`` and ``signoff/dfe_chip_eco1.toml``) and the project's checks on the ECO's
 database.
+
+Sign-off status of release 1.2 (run R28)
+----------------------------------------
+
+Release 1.2's release run R28 was ``make signoff RUN=R28 THREADS=8`` in a fresh clone of commit a4fe0f9
+with an empty build folder, in 3 h 48 min 36 s. Its signoff run of ``signoff/dfe_chip.toml`` ended
+SIGNOFF OPEN with 27 checks passed, open only on the two items of releases 1.0 and 1.1. The design is
+not signed off, since only SIGNOFF PASS is.
+
+* Passed: setup and hold in func, shift and capture at slow, typical and fast on the kit's Liberty
+  (worst hold +0.059 ns at fast), clock slew at the registers (139.8 ps at typical), slew, capacitance
+  and fanout apart from the two tri-state pads, static IR (VDD 0.454% at full load), DRC, LVS, antennas,
+  the power grid, crossings, equivalence, gate-level simulation, the testbench, coverage and mutants.
+* Passed among the project's own checks: clock insertion 3.200 ns and skew 0.364 ns at slow on
+  core_clk (scan_clk 0.466 ns), scan shift through four chains with the session exit, MBIST on the final
+  netlist, no control output unknown after reset, the reset-domain crossings out of ``trst_n``, no
+  signal wire above Metal5, static IR at 1.25 times full load, and the power ratios (idle 6.4%, one in
+  four 30.8%).
+* Open: the same two rows as release 1.0's, in ``signoff/pending``.
+
+The hand-off views of release 1.2 are the same files as release 1.0's, written by ``make views`` from
+R28's final database; the LEF's 40 pins (names, directions, uses and shapes) equal release 1.0's.
 
 Sign-off status of release 1.1 (run R23)
 ----------------------------------------

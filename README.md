@@ -10,104 +10,119 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is release 1.2's finished chip from run R27 (`make readme-picture` in its clone): the
-feed-forward weight macros on the north and south core edges, the feedback and delay-line macros turned
-into columns on the west and east edges with their pins facing the logic, the power mesh and the pad
-ring. Release 1.2 keeps release 1.1's outline, floorplan and pad ring, so the two look alike at this
-scale.
+The picture is release 1.2's finished chip from its release run R28 (`make -o build/dfe_chip/6_final.odb
+readme-picture` in R28's clone): the feed-forward weight macros on the north and south core edges, the
+feedback and delay-line macros turned into columns on the west and east edges with their pins facing
+the logic, the power mesh and the pad ring. Release 1.2 keeps release 1.1's outline, floorplan and pad
+ring, so the two look alike at this scale.
 
-## Release 1.2, under way
+## Release 1.2
 
-The head of main builds release 1.2, which recovers idle power by changes to the RTL, the clock tree and
-the flow, rebuilt from RTL within release 1.1's outline and pad ring. Its RTL starts from release 1.1's:
-the ECO's RTL and bench changes are folded into `rtl/` and `tb/`, and `signoff/dfe_chip.toml` signs the
-chip off on the kit's standard-cell Liberty, as release 1.1's configuration did. The bench is release
-1.1's and stays as it is, so every power figure of 1.2 is taken on the same three workloads as R23's.
+Release 1.2 is commit a4fe0f9, built by its release run R28; commit 2ba3fa1 adds R28's figures to
+runs/signoff.csv and carries the tag `v1.2` (its design, constraint and flow files are a4fe0f9's). It
+recovers idle power by changes to the RTL, the clock tree and the flow, rebuilt from RTL within release
+1.1's outline and pad ring. Its sign-off configuration, `signoff/dfe_chip.toml`, reads the kit's
+standard-cell Liberty. The bench is release 1.1's and stays as it is, so every power figure of 1.2 is
+taken on the same three workloads as R23's.
 
-A breakdown of release 1.1's power (runs/power_breakdown_r23.rst, `make power-breakdown`) found its
-6.398 mW of idle power all in the clocks, 5.50 mW of it on `core_clk`. Release 1.2 adds a root clock gate
-for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP start is pending, and puts
-the SPI slave's and the register file's idle registers behind leaf gates (specification, release 1.2;
-design review RG4-1 to RG4-12). The flow sizes the clock buffers down within setup windows, takes out the
-buffer chains that timing repair strings on a path, and builds a fanout-8 tree for MBIST's write data
-at placement (doc/plan.rst, release 1.2).
+R28 was `make signoff RUN=R28 THREADS=8` in a fresh clone of commit a4fe0f9 with an empty build
+folder, in 3 h 48 min 36 s: synthesis to the filled and sealed GDS and the hand-off views in 2 h 18 min
+of stage time, then the whole signoff run and the project's checks (runs/release12_runs.rst, excerpts in
+runs/r28/). signoff's verdict is SIGNOFF OPEN with 27 checks passed: routing and electrical are open,
+each on its pending row alone, the same two items as in releases 1.0 and 1.1. Every project check
+passes. The design is not signed off, since only SIGNOFF PASS is.
 
-R27 is the first release run of 1.2: `make signoff RUN=R27 THREADS=8` in a fresh clone with an empty
-build folder, on the files of commit 22e516a (cloned at ebb9c7d; 22e516a, which changes only the hold
-ECO stage's script, was pulled in before that stage began), in 5 h 08 min 47 s: synthesis to the filled
-and sealed GDS and the hand-off views in 3 h 23 min of stage time, then make signoff's steps
-(runs/release12_runs.rst). Its figures against release 1.1's release run R23 and the earlier 1.2 run
-R26 (commit 8be9b62):
-
-| target (release 1.2) | goal | R23, release 1.1 | R26 (8be9b62) | R27 (22e516a), release run |
+| target (release 1.2) | goal | R23, release 1.1 | R27 (22e516a) | R28 (a4fe0f9), release run |
 |---|---|---|---|---|
-| idle standard-cell power | at most 4.80 mW and 12% of full load | 6.398 mW, 14.3% | 2.532 mW, 6.4% | 2.611 mW, 6.5% |
-| one in four | at most 36.5% of full load | 16.34 mW, 36.5% | 12.27 mW, 30.8% | 12.48 mW, 30.9% |
-| full load | at most 44.81 mW | 44.81 mW | 39.82 mW | 40.42 mW |
-| whole chip in idle (pads and SRAMs too) | reported | 12.60 mW | 8.747 mW | 8.83 mW |
+| idle standard-cell power | at most 4.80 mW and 12% of full load | 6.398 mW, 14.3% | 2.611 mW, 6.5% | 2.573 mW, 6.4% |
+| one in four | at most 36.5% of full load | 16.34 mW, 36.5% | 12.48 mW, 30.9% | 12.44 mW, 30.8% |
+| full load | at most 44.81 mW | 44.81 mW | 40.42 mW | 40.36 mW |
+| whole chip in idle (pads and SRAMs too) | reported | 12.60 mW | 8.83 mW | 8.79 mW |
 | setup, every mode and corner (signoff) | met | 0.000 ns (lockup latches) | 0.000 ns (lockup latches) | 0.000 ns on the scan lockup latches, as in R23 |
-| hold, every mode and corner (signoff) | met; R23's worst +0.024 ns | +0.024 ns (shift, capture at fast) | -0.021 ns (func at fast): missed | +0.054 ns at fast in func, shift and capture; +0.076 ns at typical, +0.094 ns at slow |
-| clock slew at the registers (signoff, 150 ps at typical) | met | met | 167 ps: missed | 145.9 ps |
-| clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns | 3.426 ns, 0.406 ns | 3.177 ns; skew 0.339 ns (`core_clk`, func), 0.472 ns (`scan_clk`), slow |
-| bench (signoff) | 14 of 14 | 14 of 14 | 14 of 14 | 14 of 14 |
+| worst flop or SRAM setup path, slow, func (OpenSTA on the hand-off views) | reported | +0.049 ns | not read | +0.067 ns, SRAM `g_wfb[1]` output into `u_mbist.dp_q[184]` |
+| hold, every mode and corner (signoff) | met; R23's worst +0.024 ns | +0.024 ns (shift, capture at fast) | +0.054 ns at fast | +0.059 ns at fast in func, shift and capture; +0.106 ns at typical, +0.147 ns at slow |
+| clock slew at the registers (signoff, 150 ps at typical) | met | met | 145.9 ps | 139.8 ps |
+| clock insertion, skew (`scripts/clock_check`) | at most 3.5 ns, 0.6 ns | 3.096 ns, 0.367 ns | 3.177 ns, 0.339 ns | 3.200 ns; skew 0.364 ns (`core_clk`, func), 0.466 ns (`scan_clk`), slow |
+| bench (signoff) | 14 of 14; 32 cycles a symbol, latency at most 26 | 14 of 14; 32, 14 | 14 of 14; 32, 14 | 14 of 14; 32 cycles, latency 14 |
 | project checks (xcheck, lanes2, gating, scan, scan exit, scan enable, MBIST, reset crossing, clock, tm2, signal layers, power, IR) | pass | pass | pass | pass |
-| die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,372 um: missed | 2,370 um, core 1,629.60 x 1,629.18 um |
-| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.623%, VSS 0.578% | VDD 0.578%, VSS 0.524% | VDD 0.569%, VSS 0.524% |
-| DRC, LVS, antennas, coverage, mutants, gate-level runs (signoff) | pass | pass | pass | pass |
-| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | FAIL, 25 passed (slack, clocks) | SIGNOFF FAIL, 26 passed: crossings fails (below); electrical and routing are open on the two pending rows alone |
+| die | release 1.1's 2,370 um outline and pad ring | 2,370 um | 2,370 um | 2,370 um, core 1,629.60 x 1,629.18 um |
+| cells (signoff size) | at most 93,000 | 37,238 | 37,234 | 37,234 logic cells |
+| IR at 1.25 times full load (`scripts/ir_check`) | under 2% | VDD 0.623%, VSS 0.578% | VDD 0.569%, VSS 0.524% | VDD 0.567%, VSS 0.522% |
+| crossings (signoff) | pass | pass | fail (a scan chain head) | pass, 15 of 15 |
+| DRC, LVS, antennas, coverage, mutants, gate-level runs (signoff) | pass | pass | pass | pass; lines 99.84%, branches 99.07%; mutants 93.3% (control 90.0%) |
+| signoff verdict | SIGNOFF OPEN on the two pending rows at most | OPEN, 28 passed | FAIL, 26 passed | SIGNOFF OPEN, 27 passed: routing and electrical open on the two pending rows alone |
 
-The power figures are signoff's power check on R27's final database (`make check-power`, the power
+The power figures are signoff's power check on R28's final database (`make check-power`, the power
 step of make signoff). By group (mW, `scripts/power_breakdown` on the same checks; R23's from
-runs/power_breakdown_r23.rst, R27's in runs/r27/):
+runs/power_breakdown_r23.rst, R28's in runs/r28/):
 
 | group | idle 1.1 | idle 1.2 | one in four 1.1 | one in four 1.2 | full 1.1 | full 1.2 |
 |---|---|---|---|---|---|---|
-| clock buffers and inverters, `core_clk` | 3.184 | 1.283 | 5.704 | 3.407 | 13.013 | 9.509 |
-| clock buffers and inverters, `smp_clk` | 0.561 | 0.560 | 0.579 | 0.572 | 0.634 | 0.604 |
-| clock buffers and inverters, `tck` | 0.038 | 0.041 | 0.038 | 0.041 | 0.038 | 0.041 |
-| clock gates | 0.307 | 0.166 | 0.561 | 0.382 | 1.275 | 0.979 |
-| flop clock pins | 2.297 | 0.550 | 3.608 | 2.282 | 7.462 | 7.086 |
-| sequential, other than clock pins | 0.000 | 0.000 | 2.359 | 2.354 | 8.681 | 8.637 |
-| combinational | 0.000 | 0.000 | 3.310 | 3.256 | 13.063 | 12.845 |
-| hold and delay cells | 0.000 | 0.000 | 0.163 | 0.180 | 0.636 | 0.702 |
+| clock buffers and inverters, `core_clk` | 3.184 | 1.228 | 5.704 | 3.340 | 13.013 | 9.407 |
+| clock buffers and inverters, `smp_clk` | 0.561 | 0.578 | 0.579 | 0.589 | 0.634 | 0.620 |
+| clock buffers and inverters, `tck` | 0.038 | 0.040 | 0.038 | 0.040 | 0.038 | 0.040 |
+| clock gates | 0.307 | 0.166 | 0.561 | 0.381 | 1.275 | 0.977 |
+| flop clock pins | 2.297 | 0.551 | 3.608 | 2.282 | 7.462 | 7.086 |
+| sequential, other than clock pins | 0.000 | 0.000 | 2.359 | 2.357 | 8.681 | 8.651 |
+| combinational | 0.000 | 0.000 | 3.310 | 3.266 | 13.063 | 12.885 |
+| hold and delay cells | 0.000 | 0.000 | 0.163 | 0.176 | 0.636 | 0.684 |
 | leakage | 0.012 | 0.011 | 0.012 | 0.012 | 0.012 | 0.012 |
-| standard cells | 6.398 | 2.611 | 16.335 | 12.483 | 44.812 | 40.415 |
+| standard cells | 6.398 | 2.573 | 16.335 | 12.442 | 44.812 | 40.362 |
+
+Release notes of 1.2, against 1.1:
+
+- RTL: a breakdown of release 1.1's power (runs/power_breakdown_r23.rst, `make power-breakdown`) found
+  its 6.398 mW of idle power all in the clocks, 5.50 mW of it on `core_clk`. Release 1.2 adds a root
+  clock gate for the sequencer and MBIST, closed while no frame, pass, SPI frame, hold or TAP start is
+  pending, and puts the SPI slave's and the register file's idle registers behind leaf gates
+  (specification, release 1.2; design review RG4-1 to RG4-12). Release 1.1's ECO change (the TAP's
+  MBIST start) is folded into `rtl/` and its bench change into `tb/`; `eco/` and the 1.1 configuration
+  left the head.
+- Flow: the clock buffers are sized down within their setup windows, the buffer chains that timing
+  repair strings on a path come out, MBIST's write data gets a fanout-8 tree at placement (doc/plan.rst,
+  release 1.2), the hold ECO stage checks hold at the fast corner in every mode after its routing and
+  pads what it finds, and no scan chain starts on a register that the scan input ports feed in func.
+- For the board: the power figures (doc/integration.rst). No port, pad, register, register field or
+  integration rule changes; the LEF's pins and the pad ring are release 1.1's.
+- Release runs: `make signoff` from the empty build (R28) ended SIGNOFF OPEN as above; `signoff run
+  signoff/dfe_chip.toml --release` on R28's files, from a second clone at commit 2ba3fa1 (24 min), ended SIGNOFF FAIL
+  with 28 checks passed: its record check passes against R28's figures, and under the release bars
+  routing and electrical fail on the two pending rows' items alone. A first `--release` run, from a
+  clone of a4fe0f9 against R27's recorded figures, had failed record too, on `excepted_endpoints`
+  (3,094 against 2,986).
+- CI passes in a fresh clone with an empty HOME at commit 2ba3fa1 (7 steps, 17 min at four threads);
+  the commits after it change records only.
+- Releases 1.0, 1.1 and 1.2 are rebuilt from their commits as the table below says.
 
 Open in release 1.2:
 
-- R27's signoff run ended SIGNOFF FAIL on one check, crossings: in func it reads `smp_data[3]` into
-  `u_core.u_smp_rx.rise_data_n[3]` as an asynchronous input with no entry. The scan stitching had
-  started chain 1 on that register, which the same port feeds in func; the SDC's maximum delay into the
-  chain heads' scan data pins frees the port there, and the check applies that to the whole register.
-  Commit c181d23 keeps chain heads off the registers that the scan input ports feed (on R27's placement
-  chain 1 then starts on `rise_data_n[4]`). signoff's crossings check alone, on a scratch copy of the
-  configuration that reads the detailed placement, passes on that placement and fails on R27's with
-  R27's finding; no run of the commit has reached the routed database or the whole signoff run. An entry in the signoff
-  configuration for the ports was tried and not kept: naming an input there makes it asynchronous at its
-  own domain's registers, and three more crossings failed. Of make signoff's 15 steps 14 pass; the one
-  that fails asks for SIGNOFF PASS.
-- The next release run, `make signoff` of the head from an empty build, has to show crossings passing
-  with everything that R27 passed; then `signoff run --release`, the release notes and the tag v1.2.
-  No release of 1.2 exists yet, and no tag v1.2.
-- R26's misses are closed on R27: hold at fast (the hold ECO stage now checks hold at the fast corner
-  in every mode after its routing and pads what it finds; trial P13 showed the padding path, 8 endpoints
-  padded and +0.0548 ns at signoff) and clock slew (the sizing's 0.20 ns bound at slow, 145.9 ps at
-  typical), and the die is back on the 2,370 um outline.
-- Release 1.1's open items (below) stand; the routing check's tool row was tried again with signoff 1.6d
-  on R26's database and still counts the 36 bond-pad ports. The strict antenna probe on R26's GDS flags
-  10 gates above a ratio of 200, two above 220 (largest 233.3), against 18 and 8 (237.2) on release
-  1.0's; on R27's GDS it flags 8 pairs of gate polygons above 200, three above 220 (largest 259.5, at
-  447.4, 832.5 um). signoff's antenna check and the kit's deck pass; no diode was added beside
-  the SRAM inputs.
-- CI passes at commit 0fa7b16, which carries the scan stitching change (7 steps, 19 min at four threads
-  beside other runs), and at 22e516a (30 min); the commits after 0fa7b16 change records only.
+- The two pending rows of releases 1.0 and 1.1 stand: the tri-state pads of `tdo` and `spi_miso` carry
+  10.25 pF against their tables' 10 pF (`dfe_chip:electrical:capacitance/*`), and signoff's routing check
+  counts the 36 bond-pad ports on TopMetal2 as signal routing above Metal5 (`dfe_chip:routing:top_layer`,
+  a 'tool:' row; tried again with signoff 1.6d, still counted), where `scripts/signal_layers` stands in
+  and finds no signal or clock wire above Metal5. Under the release bars both fail, so `--release` ends
+  SIGNOFF FAIL.
+- The strict antenna probe on R27's GDS flags 8 pairs of gate polygons above a ratio of 200, three
+  above 220 (largest 259.5, at 447.4, 832.5 um), at the SRAM inputs; it was not rerun on R28's GDS.
+  signoff's antenna check and the kit's deck pass on R28; no diode was added beside the SRAM inputs.
+- The TAP hazard of RG2-10 and RG3-5 (a DR pass that does not shift all 16 bits after a run starts
+  another) stays an integration rule, and the 22 ns bound of a start against the release of `rst_n`
+  holds with margin that no constraint holds (RG3-6), as in release 1.1.
+- Four mutants survive the locked bench, as in R27: `u_mbist.pass` never reset, the lane 0 MAC gate's
+  enable stuck at 1, `frame_done` inverted in `u_smp_rx.hdr_loss` (these three with block proofs,
+  `make check-survivors`, which passes on commit a4fe0f9's RTL: 12 tasks, the three bad inputs failing
+  as expected), and the SPI term of the root gate's enable taken from `select_q` alone
+  (design review RG4-2), which changes power alone and is listed, since the bench is locked.
+- The one-in-four and full-load figures are the bench's workloads; an SPI frame holds the root gate open
+  for about 340 cycles (RG4-4), which the idle window does not contain.
 
-Releases 1.0 and 1.1 are rebuilt from their own commits, each with an empty build folder:
+Each release is rebuilt from its own commit, with an empty build folder:
 
 | release | commit | rebuild and sign-off |
 |---|---|---|
 | 1.0 | 7ffe1c5 (tag `v1.0`) | `git checkout 7ffe1c5 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
 | 1.1 | 289a925 (tag `v1.1`) | `git checkout 289a925 && make signoff RUN=name`: release 1.0 to GDS, the ECO (`make eco`), both signoff runs, `signoff/dfe_chip_eco1.toml` for 1.1, and the project's checks on the ECO |
+| 1.2 | a4fe0f9, with R28's figures at 2ba3fa1 (tag `v1.2`) | `git checkout 2ba3fa1 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks; then `signoff run signoff/dfe_chip.toml --release --out <folder>` |
 
 ## Release 1.1
 
@@ -188,9 +203,9 @@ Open in release 1.0:
 - The hand-off views are timed with the kit's standard-cell Liberty (0.1.4) and signoff with the
   OpenROAD platform's copy (0.1.3); on R19 both meet.
 
-## Targets and results
+## Targets and results of release 1.1
 
-Figures come from release 1.1's release run R23 (commit 289a925, runs/signoff_r23.rst), release 1.0's
+Release 1.2's targets and R28's figures are in its table above. Figures here come from release 1.1's release run R23 (commit 289a925, runs/signoff_r23.rst), release 1.0's
 from R19 where they differ. Slack is at the slow corner, 1.08 V and 125 C, with signoff's own extraction,
 on the kit's standard-cell Liberty (R19: the platform's copy).
 
@@ -231,7 +246,11 @@ Closed in release 1.1: the reset-domain crossing of the TAP's MBIST start (RG-2)
 netlist and passes on 1.1's, the patched bench's reset runs on the RTL and the ECO netlist, and R23's
 sign-off of the ECO.
 
-Open: the items of release 1.1 above, which are release 1.0's open items less RG-2. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
+Closed in release 1.2: idle standard-cell power 2.573 mW (6.4% of full load, against 4.80 mW and 12%),
+one in four 30.8%, full load 40.36 mW, on the locked bench's workloads, with every target of release
+1.1 held on 1.2's database and signoff's verdict OPEN on the same two rows (R28).
+
+Open: the items listed under release 1.2 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
@@ -264,4 +283,4 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | scripts/ | the project's own checks and the CI and sign-off sequences |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, design review, integration notes |
-| runs/ | the run table and run records; runs/r19/ and runs/r23/ hold the report excerpts of the release runs of 1.0 and 1.1 |
+| runs/ | the run table and run records; runs/r19/, runs/r23/ and runs/r28/ hold the report excerpts of the release runs of 1.0, 1.1 and 1.2 |
