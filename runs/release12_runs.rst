@@ -517,3 +517,12 @@ other check failed. Under the release bars an open item fails, so this is the be
 
 CI (``HOME=$(mktemp -d) THREADS=4 .ci/run`` in a fresh clone of commit 2ba3fa1) passed its 7 steps
 from 21:19:10 to 21:35:59 UTC (16 min 49 s), beside the second ``--release`` run.
+
+The strict copy of the kit's antenna deck ran on R28's ``6_final.gds`` with topcell ``dfe_chip`` at six
+threads in 1,584 s, beside the second ``--release`` run and CI. Its report flags 12 gate polygons in 6
+pairs, taking for each polygon the largest ratio that the report gives it: 241.9 (831.7, 453.3 um),
+236.4 (443.2, 809.5 um), 228.3 (447.4, 832.5 um), 225.6 (1,909.7, 1,366.9 um), 222.0 (1,913.9,
+1,389.3 um) and 200.3 (494.9, 1,805.6 um), so 6 pairs above 200 and 5 above 220. Counted the same way,
+R27's report gives 8 pairs, 3 above 220, the largest 259.5, and its five lower pairs from 201.0 to
+215.1 (recorded above as 200.6 to 215.1, where the counting was not written down). signoff's antenna
+check and the kit's deck pass; no diode was added.

@@ -102,9 +102,10 @@ Open in release 1.2:
   a 'tool:' row; tried again with signoff 1.6d, still counted), where `scripts/signal_layers` stands in
   and finds no signal or clock wire above Metal5. Under the release bars both fail, so `--release` ends
   SIGNOFF FAIL.
-- The strict antenna probe on R27's GDS flags 8 pairs of gate polygons above a ratio of 200, three
-  above 220 (largest 259.5, at 447.4, 832.5 um), at the SRAM inputs; it was not rerun on R28's GDS.
-  signoff's antenna check and the kit's deck pass on R28; no diode was added beside the SRAM inputs.
+- The strict antenna probe (a copy of the kit's antenna deck that does not count a driver that only a
+  higher metal joins) on R28's GDS flags 6 pairs of gate polygons above a ratio of 200, five of them
+  above 220 (largest 241.9, at 831.7, 453.3 um); on R27's it flagged 8 pairs, three above 220 (largest
+  259.5). signoff's antenna check and the kit's deck pass on R28; no diode was added.
 - The TAP hazard of RG2-10 and RG3-5 (a DR pass that does not shift all 16 bits after a run starts
   another) stays an integration rule, and the 22 ns bound of a start against the release of `rst_n`
   holds with margin that no constraint holds (RG3-6), as in release 1.1.
