@@ -90,8 +90,8 @@ Release notes of 1.2, against 1.1:
   routing and electrical fail on the two pending rows' items alone. A first `--release` run, from a
   clone of a4fe0f9 against R27's recorded figures, had failed record too, on `excepted_endpoints`
   (3,094 against 2,986).
-- CI passes in a fresh clone with an empty HOME at commit 2ba3fa1 (7 steps, 17 min at four threads);
-  the commits after it change records only.
+- CI passes in a fresh clone with an empty HOME at commit 2ba3fa1 (7 steps, 17 min at four threads)
+  and at 6175398 (7 steps, 12 min at eight threads); the commits after it change records only.
 - Releases 1.0, 1.1 and 1.2 are rebuilt from their commits as the table below says.
 
 Open in release 1.2:
