@@ -48,10 +48,12 @@ check-mbist: $(MBIST_NETLIST)
 
 # CLOCK TREE AND TOPMETAL2
 # Bad inputs: an SRAM clock pin behind four delay cells, which must fail on skew with that pin as the
-# latest sink, and two wide TopMetal2 lines 3 um apart. Databases are not prerequisites, so that make
+# latest sink, the tck tree behind eight, which must fail on insertion in every mode, a SPEF given
+# without its corner, and two wide TopMetal2 lines 3 um apart. Databases are not prerequisites, so that make
 # never rebuilds a stage for a check.
 CLOCK_DB ?= $(BUILD)/6_final.odb
-CLOCK_SPEF ?= $(patsubst %/6_final.odb,%/views/$(DESIGN).spef,$(filter %/6_final.odb,$(CLOCK_DB)))
+# A routed database is read with each corner's own extraction from the hand-off stage.
+CLOCK_SPEFS ?= $(foreach corner,slow typ fast,$(patsubst %/6_final.odb,$(corner)=%/handoff/$(DESIGN)_$(corner).spef,$(filter %/6_final.odb,$(CLOCK_DB))))
 CLOCK_TEST_DB ?= $(BUILD)/5_cts.odb
 CLOCK_TEST_DIR = build/checks/clock_test
 TM2_GDS ?= $(BUILD)/6_final.gds
@@ -62,7 +64,7 @@ TM2_TEST_DIR = build/checks/tm2_test
 checks: check-clock check-tm2
 
 check-clock:
-	scripts/clock_check $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
+	scripts/clock_check $(CLOCK_DB) $(foreach spef,$(CLOCK_SPEFS),--spef $(spef))
 
 check-tm2:
 	scripts/tm2_spacing $(TM2_GDS)
@@ -77,6 +79,17 @@ test-check-clock:
 	grep -F "core_clk at slow func skew" $(CLOCK_TEST_DIR)/check.log | \
 	    grep -F "to $$(cat $(CLOCK_TEST_DIR)/late_sram.odb.pin))" || \
 	    { echo "test-check-clock: FAIL: no skew miss ending at the delayed SRAM pin"; exit 1; }
+	CLOCK_TEST_DB=$(CLOCK_TEST_DB) CLOCK_TEST_OUT=$(CLOCK_TEST_DIR)/late_tck.odb \
+	    $(OPENROAD) tests/cases/late_tck.tcl > $(CLOCK_TEST_DIR)/late_tck.log
+	if scripts/clock_check $(CLOCK_TEST_DIR)/late_tck.odb > $(CLOCK_TEST_DIR)/check_tck.log; then \
+	    echo "test-check-clock: FAIL: the check passed a late tck tree"; exit 1; fi
+	tail -1 $(CLOCK_TEST_DIR)/check_tck.log
+	for mode in func shift capture; do \
+	    grep -E "^  tck at slow $$mode insertion [0-9.]+ ns over 3.5 ns" $(CLOCK_TEST_DIR)/check_tck.log || \
+	    { echo "test-check-clock: FAIL: no tck insertion miss in $$mode"; exit 1; }; done
+	if scripts/clock_check $(CLOCK_DB) --spef $(firstword $(HANDOFF_SPEF)) > $(CLOCK_TEST_DIR)/check_spef.log; then \
+	    echo "test-check-clock: FAIL: the check took a SPEF without its corner"; exit 1; fi
+	grep -F "needs CORNER=FILE" $(CLOCK_TEST_DIR)/check_spef.log
 	@echo "test-check-clock: PASS"
 
 test-check-tm2:
@@ -85,6 +98,33 @@ test-check-tm2:
 	if scripts/tm2_spacing $(TM2_TEST_DIR)/tm2_close.gds; then \
 	    echo "test-check-tm2: FAIL: the check passed wide lines 3 um apart"; exit 1; fi
 	@echo "test-check-tm2: PASS"
+
+# PENDING CAPACITANCE ROW
+# The row dfe_chip:electrical:capacitance/* stands for the pad pins of tdo and spi_miso alone. Bad inputs
+# are crafted signoff reports from tests/cases/capacitance_cases.py.
+CAPACITANCE_RUN ?= build/signoff/dfe_chip
+CAPACITANCE_TEST_DIR = build/checks/capacitance_test
+
+.PHONY: check-capacitance-row test-check-capacitance-row
+
+checks: check-capacitance-row
+
+check-capacitance-row:
+	scripts/capacitance_row $(CAPACITANCE_RUN)
+
+test-check-capacitance-row:
+	mkdir -p $(CAPACITANCE_TEST_DIR)
+	python3 tests/cases/capacitance_cases.py $(CAPACITANCE_TEST_DIR)
+	scripts/capacitance_row $(CAPACITANCE_TEST_DIR)/good
+	@for bad in third_pin other_pin missing unread; do \
+	    if scripts/capacitance_row $(CAPACITANCE_TEST_DIR)/$$bad > $(CAPACITANCE_TEST_DIR)/$$bad.log; then \
+	        echo "test-check-capacitance-row: FAIL: the check passed $$bad"; exit 1; fi; \
+	    tail -1 $(CAPACITANCE_TEST_DIR)/$$bad.log; done
+	grep -F "capacitance/func/fast_1p32V_m40C: 3 pins over" $(CAPACITANCE_TEST_DIR)/third_pin.log
+	grep -F "u_core.g_wff[1].u_wff.u_macro/A_DOUT[0] over its limit" $(CAPACITANCE_TEST_DIR)/other_pin.log
+	grep -F "capacitance/capture/typ_1p20V_25C: no such item" $(CAPACITANCE_TEST_DIR)/missing.log
+	grep -F "cannot read 'capacitance over on two pins'" $(CAPACITANCE_TEST_DIR)/unread.log
+	@echo "test-check-capacitance-row: PASS"
 
 # POWER RATIOS AND IR DROP
 # power_ratio runs signoff's power check once for each workload, and ir_check reads the ir check of the

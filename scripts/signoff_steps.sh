@@ -60,14 +60,20 @@ step scan-exit-test make test-check-scan-exit SCAN_NETLIST=$netlist
 step scan-enable make check-scan-enable SCAN_ENABLE_NETLIST=$netlist
 step mbist make check-mbist MBIST_NETLIST=$netlist
 step reset-crossing make check-reset-crossing RESET_NETLIST=$netlist
-step clock make check-clock THREADS=2 CLOCK_DB=$build/6_final.odb CLOCK_SPEF=$build/views/dfe_chip.spef
+# The clock check reads each corner's own extraction, as signoff's timing does (max RC at slow, min at fast).
+clock_spefs=""
+for corner in slow typ fast; do
+    clock_spefs="$clock_spefs $corner=$build/handoff/dfe_chip_$corner.spef"
+done
+step clock make check-clock THREADS=2 CLOCK_DB=$build/6_final.odb CLOCK_SPEFS="$clock_spefs"
 step tm2 make check-tm2 TM2_GDS=$build/6_final.gds
 step signal-layers make check-signal-layers SIGNAL_DEF=$build/6_final.def
 step power make check-power
 step signoff signoff_whole
 
-# ir_check reads the whole run's report, so it comes after it.
+# ir_check and the capacitance row check read the whole run's report, so they come after it.
 step ir make check-ir IR_RUN=$signoff_dir
+step capacitance-row make check-capacitance-row CAPACITANCE_RUN=$signoff_dir
 # Excerpts for the run record, of the same database, when make signoff is given RUN=name.
 if [ -n "${RUN:-}" ]; then
     step reports make reports RUN="$RUN" DELIVERABLES_BUILD=$build IR_RUN=$signoff_dir

@@ -75,7 +75,8 @@ reason = "TDI is sampled on tck's rising edge; the SDC gives it 50 ns of outside
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears only the TAP and boundary register"
+to = ["u_core.u_tap.*", "u_core.u_bsr.*", "u_core.tap_mbist_start_n"]
+reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears the TAP, the boundary register and the retimed MBIST start u_core.tap_mbist_start_n, which reaches core_clk only through the synchroniser u_mbist_start_sync"
 
 [[crossing]]
 scheme = "synchroniser"
