@@ -122,7 +122,9 @@ core_clk and smp_clk        7.14 ns   Gray pointer bits settle within one period
                                       the earliest, so 7.14 ns leaves one cycle to spare.
 core_clk and tck            7.14 ns   MBIST start (``pulse_sync`` in release 1.0, the retimed
                                       strobe into ``strobe_sync`` in 1.1) and the MBIST status
-                                      read in Capture-DR, which is static by then
+                                      read in Capture-DR, which is static once a run has ended
+                                      (a capture during a run may take either value of a bit
+                                      that changes)
 smp_clk and tck             20 ns     boundary cells on the sample pins and on the decision port in
                                       EXTEST, where the pad outputs also carry their 8 ns delay
 scan_clk and tck            40 ns     boundary cells and MBIST in the scan modes

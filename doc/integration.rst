@@ -126,18 +126,22 @@ tables' range instead. A board load above 10 pF must be checked against the port
 Clocks
 ------
 
-==========  ==============  ===============  ===================================================
-clock       pin             frequency        board source and relationship
-==========  ==============  ===============  ===================================================
-core_clk    core_clk        140 MHz          the board, asynchronous to every other clock
-smp_clk     smp_clk         50 MHz           forwarded by the FPGA with the samples,
-                                             asynchronous to core_clk and tck
-dec_clk     dec_clk, out    50 MHz           smp_clk returned from the branch that clocks the
-                                             decision port
-tck         tck             at most 10 MHz   JTAG probe or tester, asynchronous to the others
-spi_sclk    spi_sclk        at most 10 MHz   host, oversampled on core_clk and clocking no flop
-scan_clk    core_clk        25 MHz           tester, in the scan modes only, asynchronous to tck
-==========  ==============  ===============  ===================================================
+==========  ==============  ================  ===================================================
+clock       pin             frequency         board source and relationship
+==========  ==============  ================  ===================================================
+core_clk    core_clk        139.9 to 140 MHz  the board, asynchronous to every other clock
+smp_clk     smp_clk         17.5 to 50 MHz    forwarded by the FPGA with the samples,
+                                              asynchronous to core_clk and tck
+dec_clk     dec_clk, out    as smp_clk        smp_clk returned from the branch that clocks the
+                                              decision port
+tck         tck             at most 10 MHz    JTAG probe or tester, asynchronous to the others
+spi_sclk    spi_sclk        at most 10 MHz    host, oversampled on core_clk and clocking no flop
+scan_clk    core_clk        25 MHz            tester, in the scan modes only, asynchronous to tck
+==========  ==============  ================  ===================================================
+
+Below 139.9 MHz the ``spi_miso`` delay (four ``core_clk`` periods plus 6.4 ns) exceeds 35 ns, and below
+17.5 MHz the decision port (one word per four ``smp_clk`` cycles) falls behind the core (one word per 32
+core cycles).
 
 The constraints take every clock with a 50% duty cycle. They allow 0.2 ns of setup uncertainty on
 core_clk and scan_clk, 0.4 ns on smp_clk, dec_clk and tck, and 50 ps of hold uncertainty on all
@@ -199,12 +203,13 @@ Sample source and decision receiver
 
 The FPGA's frame logic keeps three rules that the chip cannot check:
 
-* Rate. In every interval of T core cycles it sends at most T x 2 / 64 + 6 frames. A back-to-back
-  stream (one frame per 100 ns) is faster than the core, and at most 10 back-to-back frames may follow
-  an empty input FIFO. Deriving both clocks from one reference and pacing bursts by count keeps the
-  contract, and so does pacing with margin for the worst frequency difference. A frame beyond the
-  contract may find the input FIFO full. It is then dropped whole and sets STATUS[0] (overflow), with
-  ``irq`` if enabled, and the next frame taken carries the loss tag.
+* Rate. In every interval of T core cycles it sends at most T x 2 / 64 + 6 frames, and a frame counts in
+  the interval when all five of its ``smp_clk`` cycles lie in it. A back-to-back stream (one frame per
+  100 ns) is faster than the core, and at most 10 back-to-back frames may follow an empty input FIFO.
+  Deriving both clocks from one reference and pacing bursts by count keeps the contract, and so does
+  pacing with margin for the worst frequency difference. A frame beyond the contract may find the input
+  FIFO full. It is then dropped whole and sets STATUS[0] (overflow), with ``irq`` if enabled, and the
+  next frame taken carries the loss tag.
 * Whole frames. A started frame is always sent whole, also across a reset of the FPGA's own frame
   logic. A frame cut short and followed by a gap is taken with the gap's beats as its missing bits,
   with no loss tag and no status bit. LMS then trains on it, and the receiver gets one decision word
@@ -343,16 +348,19 @@ destroy the weights. After the release of ``rst_n`` the chip starts as after pow
 MBIST
 ~~~~~
 
-MBIST runs March C- on both ports of all eight SRAMs in parallel at ``core_clk``, in about 5,200 core
-cycles (37 us). It is started from SPI by writing 1 to bit 0 of the ``MBIST`` register, or from the TAP
-by the MBIST instruction with bit 0 of its data register set at Update-DR. A start while the equalizer is
-not idle is refused, and nothing is tested. During a run the datapath is held reset, frames are dropped,
-and the weights and the delay line are overwritten.
+MBIST runs March C- on both ports of all eight SRAMs in parallel at ``core_clk``. It is started from SPI
+by writing 1 to bit 0 of the ``MBIST`` register, or from the TAP by the MBIST instruction with bit 0 of
+its data register set at Update-DR. A start while the equalizer is not idle is refused, and nothing is
+tested. During a run the datapath is held reset, frames are dropped, and the weights and the delay line
+are overwritten.
 
-At the end done[i] is set for each memory tested and fail[i] for each that failed, and STATUS[2] is
-set (with ``irq`` if enabled). SPI reads the result as {fail[7:0], done[7:0]} from the ``MBIST``
-register, and the TAP captures the same 16 bits in its MBIST data register. Bit i stands for memory
-index i of the register map.
+STATUS[2] is set 5,138 core cycles after ``spi_cs_n`` rises at the end of the starting SPI frame, or
+5,137 after the TAP's edge E (the rising TCK edge that leaves Update-DR). Metastability in the
+synchronizer can add one cycle, so the result is ready 5,139 core cycles (36.7 us) after either start.
+During a run done reads 0 and fail holds the failures found so far. At the end done[i] is set for each
+memory tested and fail[i] for each that failed, and STATUS[2] is set (with ``irq`` if enabled). SPI
+reads the result as {fail[7:0], done[7:0]} from the ``MBIST`` register, and the TAP captures the same
+16 bits in its MBIST data register. Bit i stands for memory index i of the register map.
 
 Registers
 ---------

@@ -14,17 +14,17 @@ Every output drives a 10 pF board load. Timing figures are at the pins.
 ==================  ===  ======================  ==========  ===============================================  ==========================
 port                dir  pad cell                side        timing                                           test-mode use
 ==================  ===  ======================  ==========  ===============================================  ==========================
-core_clk            in   sg13g2_IOPadIn          N           140 MHz                                          scan_clk (25 MHz shift)
+core_clk            in   sg13g2_IOPadIn          N           139.9 to 140 MHz                                 scan_clk (25 MHz shift)
 rst_n               in   sg13g2_IOPadIn          N           asynchronous, active low, at least 200 ns        drives every reset
 irq                 out  sg13g2_IOPadOut16mA     N           level, active high, asynchronous to the host
-tck                 in   sg13g2_IOPadIn          N           10 MHz                                           live
+tck                 in   sg13g2_IOPadIn          N           at most 10 MHz                                   live
 tms, tdi            in   sg13g2_IOPadIn          N           settled 50 ns after TCK rises, sampled on the    live
                                                              next rising edge
 tdo                 out  sg13g2_IOPadTriOut16mA  N           launched on TCK falling, 50 ns before the next   live
                                                              falling edge; Z outside Shift-IR and Shift-DR
 trst_n              in   sg13g2_IOPadIn          N           asynchronous, active low, at least 100 ns        live
-smp_clk             in   sg13g2_IOPadIn          W, south    50 MHz forwarded clock                           unused
-                                                 end
+smp_clk             in   sg13g2_IOPadIn          W, south    forwarded clock, 17.5 to 50 MHz (35 to 50 MHz    unused
+                                                 end         at four lanes)
 smp_frame           in   sg13g2_IOPadIn          W           DDR, 4.0 ns after each forwarded edge            scan_en
 smp_data[6:0]       in   sg13g2_IOPadIn          W           DDR, 4.0 ns after each forwarded edge            [3:0] are scan_in[3:0]
 smp_data[15:7]      in   sg13g2_IOPadIn          S           DDR, 4.0 ns after each forwarded edge
@@ -36,6 +36,9 @@ spi_cs_n, spi_mosi  in   sg13g2_IOPadIn          E           asynchronous, overs
 spi_miso            out  sg13g2_IOPadTriOut16mA  E           valid 35 ns after spi_sclk falls; Z while
                                                              spi_cs_n is high
 ==================  ===  ======================  ==========  ===============================================  ==========================
+
+The lower clock limits come from the ``spi_miso`` timing (section on SPI) and the decision port's
+rate (section on the decision port).
 
 In test mode (instruction SCAN) the resets follow ``rst_n`` and the sample-port logic is clocked from
 ``core_clk``. The four scan chains are balanced and shift at 25 MHz.
@@ -89,10 +92,15 @@ a frame cut short and followed by a gap                     not detectable by th
                                                             status bit or L is set (source rules below)
 ==========================================================  =========================================================
 
+An overflow sets STATUS[0] 2 ``smp_clk`` cycles plus 2 to 3 ``core_clk`` cycles after the start of the
+frame's cycle 5. A framing error sets STATUS[1] 3 ``smp_clk`` cycles plus 2 to 3 ``core_clk`` cycles after
+the start of the cycle whose rising beat carries the stray 1. Metastability in the synchronizer can add
+one ``core_clk`` cycle, and ``irq`` follows the bit one ``core_clk`` cycle later.
+
 The source must keep to these rules:
 
 * Rate. Every interval of T core cycles holds at most T x LANES / 64 + 6 frames (specification, rate
-  contract).
+  contract). A frame counts in the interval when all five of its ``smp_clk`` cycles lie in it.
 * Whole frames. A started frame is always sent whole, also across a reset of the source's own frame
   logic. The chip cannot detect a frame cut short and followed by a gap, because no strobe value is
   left that a gap cannot carry.
@@ -124,9 +132,11 @@ of ``smp_clk`` that clocks ``dec_tx``. The receiver captures on the next rising 
 At the pins the data changes no earlier than the ``dec_clk`` edge that launches it and is valid 8 ns
 before the next one.
 
-The port carries 12.5 Msym/s against at most 8.75 produced, so ``dec_fifo`` (8 words) cannot fill and
-no decision is dropped in normal operation. A symbol with fewer than four valid nibbles is cut by a
-reset and must be discarded by the receiver.
+The port carries one word per four ``smp_clk`` cycles (12.5 Msym/s at 50 MHz), and the core decides at
+most one symbol per 64 / LANES ``core_clk`` cycles (8.75 Msym/s at four lanes). Within the clock ranges
+of the ports table the port is never the slower, so ``dec_fifo`` (8 words) cannot fill and no decision
+is dropped in normal operation. A symbol with fewer than four valid nibbles is cut by a reset and must
+be discarded by the receiver.
 
 Latency counts core cycles from the pop of a frame's last sample (sample 1) out of ``smp_fifo`` to the
 write of the decision word of the pass that the frame starts into ``dec_fifo``. It is at most 26 at
@@ -165,9 +175,9 @@ spi_mosi stable around each rising edge                15 ns before to 15 ns aft
 spi_miso valid after a falling edge                    at most 35 ns
 =====================================================  ==============================
 
-The MISO figure is 4 core cycles for synchronizer, edge detection and output register, plus the pad
-into 10 pF. A host that samples MISO on the next rising edge at 10 MHz has 15 ns for the board and
-its own setup.
+The MISO figure is 4 core cycles for synchronizer, edge detection and output register, plus 6.4 ns from
+that register through the pad into 10 pF, so it holds for a ``core_clk`` of 139.9 MHz or more. A host
+that samples MISO on the next rising edge at 10 MHz has 15 ns for the board and its own setup.
 
 Registers
 ---------
@@ -187,7 +197,8 @@ addr   name      access        reset   fields
 0x05   WADDR     RW            0x0000  [10:8] memory, [7:0] word
 0x06   WDATA_LO  RW            0x0000  weight word [15:0] (Q accumulator)
 0x07   WDATA_HI  RW            0x0000  weight word [31:16] (I accumulator)
-0x08   WCMD      W, R          0x0000  write 1 reads the word, write 2 writes it; read [0] busy
+0x08   WCMD      W, R          0x0000  write [1:0]: 1 reads the word, 2 writes it, 0 and 3 do
+                                       nothing; read [0] busy
 0x09   MBIST     W, R          0x0000  write [0] = 1 starts a run; read {fail[7:0], done[7:0]}
 0x0A   LATMAX    R, any write  0x0000  [5:0] worst latency in core cycles, saturating at 63;
                  clears                any write clears it
@@ -231,9 +242,9 @@ u_wfb[s]     link x 16 + src x 6 + (k - 1)                tap k (1 to 6) on sour
                                                           link are unused
 ===========  ===========================================  ======================================
 
-A weight access is started by writing WCMD after WADDR (and WDATA for a write). A WCMD value other than
-1 or 2 does nothing. WCMD.busy reads 1 until the access is done, then STATUS[3] is set. After a read WDATA_LO and WDATA_HI hold the word. The
-access waits for a slot on port B of its memory:
+A weight access is started by writing WCMD after WADDR (and WDATA for a write). WCMD.busy reads 1 until
+the access is done, then STATUS[3] is set. After a read WDATA_LO and WDATA_HI hold the word. The access
+waits for a slot on port B of its memory:
 
 * any cycle while the equalizer is idle, meaning no pass running, no write-back pending and no frame
   waiting in ``smp_fifo``, or
@@ -261,7 +272,7 @@ SPI port B access and port A read of the same word             the access is hel
 WCMD written while busy                                        ignored
 WADDR or WDATA written while busy                              the write is ignored; the access uses the values it was started
                                                                with, and after a read the word read overwrites WDATA
-weight access while MBIST runs                                 waits (busy = 1) until the run ends, then is served no earlier
+weight access to memories 0 to 5 while MBIST runs              waits (busy = 1) until the run ends, then is served no earlier
                                                                than the second cycle after BIST_EN falls
 MBIST start while the equalizer is not idle                    refused: nothing is tested, done and fail keep their values,
                                                                STATUS[2] is not set
@@ -282,17 +293,23 @@ MBIST
 -----
 
 MBIST runs March C- on both ports of every SRAM through the BIST ports, all memories in parallel at
-``core_clk``. A run takes 10 operations per word and port, about 5,200 core cycles when the two ports
-of a 2P macro are tested in turn. It is started by SPI (MBIST register) or by the TAP (MBIST data
-register). While it runs the datapath is held in the ``dp_reset`` state, frames are dropped with loss,
-and the contents of the weight memories and the delay line are destroyed. At the end done[i] is set
-for every memory, fail[i] for every memory that failed, and STATUS[2] is set. The SRAMs allow no access
-in the cycle before and the cycle after BIST_EN changes, and the design keeps both cycles free.
+``core_clk``. A run takes 10 operations per word and port, and the two ports of a 2P macro are tested in
+turn. It is started by SPI (MBIST register) or by the TAP (MBIST data register). While it runs the
+datapath is held in the ``dp_reset`` state, frames are dropped with loss, and the contents of the weight
+memories and the delay line are destroyed. During a run done reads 0 and fail holds the failures found
+so far, in the MBIST register and in the TAP's capture. A TAP capture in the cycle in which a bit
+changes may take either value. At the end done[i] is set for every memory, fail[i] for every memory that
+failed, and STATUS[2] is set. The SRAMs allow no access in the cycle before and the cycle after BIST_EN
+changes, and the design keeps both cycles free.
 
 A start from the TAP is taken on the rising TCK edge that leaves Update-DR (E). Its strobe is active
 from E until the next rising TCK edge, one TCK period or longer if TCK stops. A start needs ``core_clk``
 running while its strobe is active. Its latency from E, and its outcome around each reset, are in the
 specification (section on resets).
+
+STATUS[2] is set 5,138 ``core_clk`` cycles after ``spi_cs_n`` rises at the end of the starting SPI
+frame, or 5,137 cycles after E. Metastability in the synchronizer can add one cycle, so the result is
+ready 5,139 cycles (36.7 us at 140 MHz) after either start.
 
 Resets at the ports
 -------------------

@@ -472,9 +472,11 @@ What each reset does in mid-traffic:
   clock. The host therefore rewrites the weights after a reset in traffic.
 * ``trst_n`` abandons a TAP shift. EXTEST and SCAN end, so the pads return to the core. An MBIST run
   continues.
-* ``dp_reset`` ends the pass in progress without a decision. Write-backs not yet presented are dropped,
-  so each weight word holds its value from before or after the interrupted update. The core side of ``smp_fifo`` discards words, ``dec_fifo``
-  is not written, and ``smp_rx`` drops frames.
+* ``dp_reset`` ends every pass in progress, two where a pass's tail overlaps the next, without a
+  decision. Only a decision word due in the first cycle of the reset is still written. Write-backs not
+  yet presented are dropped, so each weight word holds its value from before or after the interrupted
+  update. The core side of ``smp_fifo`` discards words, ``dec_fifo`` is not written, and ``smp_rx``
+  drops frames.
 * ``sp_reset`` lets a frame that is being written into ``smp_fifo`` complete and drops later frames.
   The word on the decision port is cut: ``dec_valid`` is low from the first ``smp_clk`` cycle in
   which ``dec_tx`` sees the reset, and its remaining nibbles are never sent. ``dec_fifo`` is drained
