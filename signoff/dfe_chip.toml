@@ -75,8 +75,8 @@ reason = "TDI is sampled on tck's rising edge; the SDC gives it 50 ns of outside
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_core.u_tap.*", "u_core.u_bsr.*", "u_core.tap_mbist_start_n"]
-reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears the TAP, the boundary register and the retimed MBIST start u_core.tap_mbist_start_n, which reaches core_clk only through the synchroniser u_mbist_start_sync"
+to = ["u_core.u_tap.*", "u_core.u_bsr.*", "tdo_core", "tdo_oe_core", "u_core.bsr_extest", "u_core.g_scan_mux[*].u_scan_mux.sel", "u_core.tap_mbist_start", "u_core.tap_mbist_start_n"]
+reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears the TAP (the registers in u_core.u_tap, some named here by their output nets: tdo_core, tdo_oe_core, u_core.bsr_extest, test_mode on the scan muxes' select, u_core.tap_mbist_start), the boundary register, and the retimed MBIST start u_core.tap_mbist_start_n, which reaches core_clk only through the synchroniser u_mbist_start_sync"
 
 [[crossing]]
 scheme = "synchroniser"
