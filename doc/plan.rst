@@ -30,8 +30,9 @@ and is then used and written back, so no extra memory pass is needed.
 The per-stream symbol rate is 140 MHz x LANES / 64, which is 4.375 Msym/s at the two lanes that we build
 and 8.75 Msym/s at four. We chose the lane count by the size rule of the plan: the first synthesis at four
 lanes gave 47,309 logic cells (buffers and ties aside) and the same flow at two lanes 34,975, the nearer
-to the estimate of 31,000. The run record of the cell count gives both. The host reads the lane count in
-the register ``CONFIG``.
+to the estimate of 31,000. The run record of the cell count gives both. The four-lane figure predates
+the 32-word input FIFO of four lanes, which adds 1,392 flip-flops. The host reads the lane count in the
+register ``CONFIG``.
 
 Number formats
 --------------
@@ -237,10 +238,20 @@ Rate contract
 
 The core takes one frame per 64/LANES core cycles (16 at four lanes, 32 at two). Back-to-back frames
 arrive every 100 ns, which is faster, so the source must keep to this bound: every interval of T core
-cycles holds at most T x LANES / 64 + 6 frames. From an empty FIFO this allows 48 back-to-back frames
-at four lanes and 10 at two. A cycle count of the FIFO handshake (two-flop synchronizers both ways, both words
-of a frame written in consecutive ``smp_clk`` cycles, reads in pass cycles 11 and 13) gives 52 and 13
-frames before the first drop, so the contract keeps a margin of four and three frames.
+cycles holds at most T x LANES / 64 + 6 frames, and a frame counts in the interval when all five of its
+``smp_clk`` cycles lie in it. From an empty FIFO this allows 48 back-to-back frames at four lanes and 10
+at two.
+
+``smp_fifo`` holds 16 words (eight frames) at two lanes and 32 words (16 frames) at four. Besides the
+contract's surplus of six frames, the write side still counts as used the words of the frame whose pass
+has started, which leave only in pass cycles 11 and 13, and the pops that have not yet come back through
+the read pointer's synchronizer. This lag of 20 to 30 core cycles is more than a frame period at four
+lanes (16 cycles) and less at two (32), so 16 words serve two lanes and are too few at four. The count
+that ``seq`` reads is five bits wide and saturates at 31 in the 32-word FIFO.
+
+From an empty FIFO at 140 MHz and 50 MHz, RTL simulation over 16 clock phases keeps 12 back-to-back frames
+at two lanes, the 13th being the first dropped, and 111 to 112 at four lanes, against the contract's 10
+and 48.
 
 The sector card keeps to the contract by deriving both clocks from one reference or by pacing its
 bursts. A frame that finds fewer than two free words is dropped whole (interface specification, full
@@ -792,6 +803,7 @@ The reference model implements the arithmetic, the LMS rounding, the warm-up pas
 taken at burst start, and its 16 unit tests run and pass. The pass schedule above is read from the RTL
 (``seq``, the lanes and ``fbf``), and the latency of 12 and 14 cycles was measured in RTL simulation
 against the model at both lane counts. The bench runs that cover the review findings are planned until
-they pass (design review). The rate-contract frame counts come from a hand count of the FIFO handshake
-and are checked by the bench's framing and workload runs. The floorplan figures use the instance
+they pass (design review). The rate-contract frame counts are measured by ``scripts/rate_contract`` (the
+RTL at four and two lanes, back-to-back frames from empty and paced bursts at the contract's limit, over
+16 clock phases and with ``smp_clk`` up to 1% slow), which make signoff and CI run. The floorplan figures use the instance
 estimate and will be replaced by the floorplan script's report.

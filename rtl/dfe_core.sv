@@ -263,7 +263,11 @@ module dfe_core #(
     .frm_err_pulse (frm_err_smp)
   );
 
-  smp_fifo u_smp_fifo (
+  // Four lanes take a frame every 16 core cycles, so a source on the rate contract runs further
+  // ahead of the passes than at two lanes and the FIFO needs 32 words.
+  smp_fifo #(
+    .AW (LANES == 4 ? 5 : 4)
+  ) u_smp_fifo (
     .wr_clk   (smp_clk_int),
     .wr_rst_n (smp_rst_n),
     .wr_en    (fifo_wr),

@@ -1,5 +1,7 @@
 // Asynchronous FIFO of sample words from smp_clk to core_clk.
-module smp_fifo (
+module smp_fifo #(
+  parameter int AW = 4
+) (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
@@ -12,7 +14,6 @@ module smp_fifo (
   output logic [4:0]  rd_count
 );
 
-  localparam int AW    = 4;
   localparam int DEPTH = 1 << AW;
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] bin);
@@ -73,7 +74,14 @@ module smp_fifo (
   logic [AW:0] rd_bin_next;
   logic [6:0]  rd_tag;                    // tags of the head word
 
-  assign rd_count = to_bin(wr_gray_sync) - rd_bin;
+  // The count into the sequencer is five bits wide. A deeper FIFO gives it saturated at 31, which
+  // keeps every comparison that the sequencer makes with it.
+  if (AW <= 4) begin : g_count
+    assign rd_count = to_bin(wr_gray_sync) - rd_bin;
+  end else begin : g_count_saturated
+    assign rd_count = ((to_bin(wr_gray_sync) - rd_bin) > (AW + 1)'(31)) ? 5'd31
+                                                                       : 5'(to_bin(wr_gray_sync) - rd_bin);
+  end
   assign rd_word  = {rd_tag, mem[rd_bin[AW-1:0]][79:0]};
   assign rd_pop   = rd_en && (rd_count != '0);
   assign rd_bin_next = rd_bin + (AW + 1)'(rd_pop);

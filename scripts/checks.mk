@@ -8,9 +8,9 @@ GATING_NETLIST ?= $(BUILD)/1_synth.v
 MBIST_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_NETLIST ?= $(BUILD)/views/$(DESIGN).v
 
-.PHONY: checks check-xcheck check-lanes2 check-gating check-scan check-mbist
+.PHONY: checks check-xcheck check-lanes2 check-gating check-scan check-mbist check-rate-contract test-check-rate-contract
 
-checks: check-xcheck check-lanes2 check-gating check-scan check-mbist
+checks: check-xcheck check-lanes2 check-gating check-scan check-mbist check-rate-contract
 
 check-xcheck: $(XCHECK_NETLIST)
 	CHECK_DESIGN=$(CHECK_DESIGN) scripts/xcheck rtl
@@ -45,6 +45,14 @@ test-check-scan-exit:
 
 check-mbist: $(MBIST_NETLIST)
 	scripts/mbist_netlist $(MBIST_NETLIST)
+
+# The sample source at the rate contract's limit, on the RTL at LANES = 4 and 2. The bad input is
+# LANES = 4 with a 16-word input FIFO, which must lose frames.
+check-rate-contract:
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/rate_contract
+
+test-check-rate-contract:
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/rate_contract --selftest
 
 # CLOCK TREE AND TOPMETAL2
 # Bad inputs: an SRAM clock pin behind four delay cells, which must fail on skew with that pin as the

@@ -36,6 +36,7 @@ mkdir -p build/ci
 step model python3 -m unittest discover -s model -q
 step function signoff_step signoff/dfe_chip.toml build/ci/function.log --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci_function
 step check-tests make test-check-power test-power-breakdown test-power-estimate test-check-ir test-check-tm2 test-check-signal-layers test-check-reset-crossing test-check-capacitance-row
+step rate-contract make check-rate-contract test-check-rate-contract
 step placement make ci-place THREADS=4
 step floorplan-tests make test-check-floorplan THREADS=4
 step scan-enable make test-check-scan-enable

@@ -54,6 +54,7 @@ signoff_pid=$!
 # PROJECT CHECKS
 step xcheck make check-xcheck CHECK_DESIGN=$design XCHECK_NETLIST=$netlist
 step lanes2 make check-lanes2 CHECK_DESIGN=$design
+step rate-contract make check-rate-contract CHECK_DESIGN=$design
 step gating make check-gating GATING_NETLIST=$netlist
 step scan make check-scan SCAN_NETLIST=$netlist
 step scan-exit-test make test-check-scan-exit SCAN_NETLIST=$netlist

@@ -21,19 +21,24 @@ module tag_check #(
   input logic [7:0] wacc_addr
 );
 
-  logic [4:0] count;
+  // Depth as in dfe_core, with the count saturated at 31 as the 32-word FIFO gives it
+  localparam int DEPTH = (LANES == 4) ? 32 : 16;
+
+  logic [5:0] count;
+  logic [4:0] seq_count;
   logic       popped_odd;
   logic       pop;
   logic [1:0] take;
 
-  assign take = (6'(count) - 6'(pop) + 6'(arrive) <= 6'd16) ? arrive : 2'd0;
+  assign take = (7'(count) - 7'(pop) + 7'(arrive) <= 7'(DEPTH)) ? arrive : 2'd0;
+  assign seq_count = (count > 6'd31) ? 5'd31 : count[4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 5'd0;
+      count <= 6'd0;
       popped_odd <= 1'b0;
     end else begin
-      count <= count - 5'(pop) + 5'(take);
+      count <= count - 6'(pop) + 6'(take);
       popped_odd <= popped_odd ^ pop;
     end
   end
@@ -44,7 +49,7 @@ module tag_check #(
     .clk (clk), .rst_n (rst_n), .dp_hold (dp_hold), .mbist_busy (mbist_busy), .lms_en (lms_en),
     .win_offset (win_offset),
     .fifo_tag   ({tag_loss, tag_first, popped_odd, tag_link}),
-    .fifo_count (count),
+    .fifo_count (seq_count),
     .fifo_pop   (pop),
     .dec_full (dec_full), .dec_wr (), .dec_link (), .eq_idle (), .lat_valid (), .lat_cycles (),
     .wacc_req (wacc_req), .wacc_write (wacc_write), .wacc_mem (wacc_mem), .wacc_addr (wacc_addr),
@@ -65,7 +70,7 @@ module tag_check #(
   always @* begin
     if (init) assume (!rst_n);
 `ifndef NO_POP_CHECK
-    assert (!pop || (count != 5'd0));
+    assert (!pop || (count != 6'd0));
 `endif
     assert (!(u_seq.live[0] && (u_seq.phase == 7'(u_seq.TAG)) && !dp_hold) || !popped_odd);
   end
