@@ -701,6 +701,85 @@ RG4-12   none      Latency, throughput, window offset at 0     Every bench run p
                                                                separately.
 =======  ========  ==========================================  ==================================================
 
+Review of the input FIFO depth
+------------------------------
+
+A sample source that kept the rate contract overflowed ``smp_fifo`` at four lanes: 16 words held the
+contract's surplus of six frames but not the words still counted as used at the write side (the frame of
+the pass in flight and the pops not yet carried back through the read pointer's synchronizer). The FIFO
+now has 32 words at four lanes, with the count into ``seq`` saturated at 31, and keeps 16 at two lanes,
+whose netlist is byte for byte the one synthesized before the change. A reader given only the
+requirements and the change worked cases on copies of the RTL: a harness of ``smp_rx``, ``smp_fifo`` and
+``seq`` in Icarus that checks every popped word and tag (about 2,300 runs: phase and clock sweeps and
+sources that keep the contract, paced as early as it allows or at random), with a copy of ``smp_fifo``
+whose synchronizers resolve one cycle late (19.9 ns on the read pointer, 7.0 ns on the write pointer),
+Yosys on ``smp_fifo`` alone, and the locked bench under Verilator at both lane counts. No signoff run,
+whole-chip synthesis or proof was part of the review.
+
+=======  ========  ==========================================  ==================================================
+finding  severity  case                                        outcome
+=======  ========  ==========================================  ==================================================
+RF-1     none      Four lanes, 32 words. Sources keeping the   No fault. The most words used at an admission were
+                   contract, with late synchronizers; the      16 at nominal timing and 18 with late
+                   surplus raised until frames drop.           synchronizers, against 30. A surplus of 12 frames
+                                                               dropped nothing in 100 runs and 13 dropped in 6, a
+                                                               margin of six frames. 112 back-to-back frames are
+                                                               kept from empty (110 with late synchronizers)
+                                                               against the contract's 48. At four lanes the old
+                                                               16 words dropped in 63 of 80 random sources.
+RF-2     medium    Two lanes, 16 words, with both              Open. Back-to-back from empty keeps 12 frames
+                   synchronizers late. Seed 23: starts at 40,  against 10, but 154 of 400 random sources reached
+                   70, 77, 93, 98 ns, then 105 to 140 back to  the last admitting count (14 words used), and with
+                   back and paced (surplus 5.999), phase       both synchronizers late frame 15 is dropped (14
+                   5.747 ns.                                   words and one pop not yet seen). It needs about
+                                                               23 ns of extra loop delay. RTL simulation cannot
+                                                               show it, so scripts/rate_contract passes at two
+                                                               lanes. Two fixes were checked in the harness: 32
+                                                               words at both lane counts (15 of 30 words at most,
+                                                               1,392 more flops and a new layout) or a two-lane
+                                                               surplus of four frames (11 of 14, an interface
+                                                               change). The built chip keeps 16 words.
+RF-3     none      The count saturated at 31 against every     No fault. Every use compares with at most nine
+                   use in ``seq`` and ``dfe_core`` (start,     words or with zero. An exhaustive check over counts
+                   stray, flush, idle, wake, pop).             0 to 32 found no difference. Unclamped, a full
+                                                               FIFO reads 0 and stalls until rst_n (2,511 errors
+                                                               in the harness).
+RF-4     none      Six-bit Gray pointers, the 63-to-0 wrap,    No fault: one bit changes a step, and data and
+                   room and push tests, the tag prefetch.      tags were right on every pop over six wraps.
+RF-5     medium    The bench's four-lane cases still assumed   Fixed: the generator's four-lane overflow cases
+                   16 words: the framing run's overflow        run past the 32-word FIFO's first drop (128
+                   steps found no drop and failed at LANES =   and 123 frames, drop patterns from frame 108),
+                   4.                                          and the four-lane framing case was regenerated;
+                                                               the two-lane cases are unchanged.
+RF-12    high      The regenerated four-lane framing case      Fixed at both lane counts: ``seq`` starts a pass
+                   stops smp_clk with ``smp_fifo`` full.       only while ``dec_fifo`` has room beside the words
+                   ``seq`` started a pass whenever             owed (almost full at one free word at two lanes,
+                   ``dec_fifo`` was not full, but a pass       two at four). The four-lane framing run lost two
+                   writes its word 64/LANES + 15 cycles after  words at each stop (SYMCNT 401 against 397
+                   it starts, so two earlier passes at four    delivered). At two lanes a stop with seven frames
+                   lanes and one at two may still owe a word;  waiting and two passes in flight loses one word
+                   two words went into a full FIFO and were    by the same count (worked by count, not
+                   lost.                                       simulated). This changes the two-lane netlist,
+                                                               so the chip is rebuilt.
+RF-6     medium    The specification gave 52 and 13 frames to  Fixed: the specification gives each depth, the
+                   the first drop and no FIFO depth.           reason for it and the measured 12 and 111 to 112
+                                                               frames.
+RF-7     low       The crossing list names the Gray pointer's  Open, four lanes only: synthesis merges the Gray
+                   top bit as ``rd_bin[4]``.                   top bit into the binary one, which is
+                                                               ``rd_bin[5]`` at 32 words. A four-lane sign-off
+                                                               configuration must name it.
+RF-8     low       Four-lane area and timing.                  Open, four lanes only: 1,392 more flops, the read
+                                                               pointer's fanout doubles and the saturation adds
+                                                               to the start logic's path. No four-lane layout
+                                                               exists.
+RF-9     none      dp_reset over a full FIFO at 63 start       No fault: 34 cycles empty it (33 with late
+                   times and three phases.                     synchronizers), inside the 64-cycle minimum.
+RF-10    none      The built chip.                             No fault: the two-lane netlist is unchanged and
+                                                               the nine bench runs pass at two lanes.
+RF-11    low       The count's branch tested AW == 4.          Fixed: it tests AW <= 4, and the long line is
+                                                               split.
+=======  ========  ==========================================  ==================================================
+
 Known weaknesses
 ----------------
 
@@ -708,3 +787,5 @@ Known weaknesses
   specification makes whole frames a source rule, and the integration notes repeat it.
 * The last o // 2 symbols of a burst depend on the source's padding frames. Without them they are
   never decided, and the chip cannot tell.
+* At two lanes the 16-word input FIFO has no margin for synchronizers that resolve a cycle late: a source
+  that keeps the rate contract can then lose a frame (RF-2).

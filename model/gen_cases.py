@@ -931,7 +931,7 @@ def run_framing():
     # overflow of single-frame bursts: whole frames are dropped, never half a frame
     s.mark(0x500)
     s.irq(monitor=False)
-    total = 64 if LANES == 4 else 24
+    total = 128 if LANES == 4 else 24
 
     def stopped_port():
         items = singles(s, [l3, l8], total, 0, paced=False, restart=False)
@@ -956,19 +956,22 @@ def run_framing():
     stopped_port()
 
     # overflow inside one burst with LMS on: after the first drop the next frame carries L and LMS
-    # stops. The first drop falls near frame 52 at four lanes and 13 at two (specification, rate
-    # contract). At two lanes the FIFO stays full after it, so the burst ends two frames later.
+    # stops. From an empty FIFO the first frame dropped is frame 111 or 112 at four lanes and frame 12
+    # at two, counting from 0 (specification, rate contract). At two lanes the FIFO stays full after it,
+    # so the burst ends two frames later.
     s.mark(0x600)
-    count = 60 if LANES == 4 else 15
+    count = 123 if LANES == 4 else 15
     items = []
     for k in range(count):
         s0, s1 = l3.samples()
         index = s.frame(l3.link, k == 0, s0, s1, paced=False, restart=False)
         items.append((index, l3.link, k == 0, 0, s0, s1))
-    # the contract lets 48 and 10 frames in from an empty FIFO, so no pattern drops an earlier one
+    # At two lanes the patterns start at the contract's 10 frames. At four lanes the contract's 48 would
+    # need more variants than the bench holds, so the first drop is looked for from frame 108 on. The
+    # burst is long enough for a second drop, about eight frames after the first.
     patterns = [()]
     if LANES == 4:
-        for d1 in range(48, count):
+        for d1 in range(108, count):
             patterns.append((d1,))
             for d2 in range(d1 + 5, min(d1 + 11, count)):
                 patterns.append((d1, d2))

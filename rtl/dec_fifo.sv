@@ -1,10 +1,13 @@
 // Asynchronous FIFO of decision words from core_clk to smp_clk.
-module dec_fifo (
+module dec_fifo #(
+  parameter int RESERVE = 1                 // words owed by passes already started
+) (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_en,
   input  logic [15:0] wr_word,
   output logic        wr_full,
+  output logic        wr_almost_full,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_en,
@@ -17,6 +20,15 @@ module dec_fifo (
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] bin);
     return bin ^ (bin >> 1);
+  endfunction
+
+  function automatic logic [AW:0] to_bin(input logic [AW:0] gray);
+    logic [AW:0] bin;
+    bin[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    return bin;
   endfunction
 
   logic [15:0] mem [0:DEPTH-1];
@@ -34,6 +46,10 @@ module dec_fifo (
   // Full when the Gray pointers differ in exactly their two top bits.
   assign wr_full = wr_gray == {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]};
   assign wr_push = wr_en && !wr_full;
+
+  // A pass may start only with room for its own word beside the words that earlier passes still owe,
+  // since a write into a full FIFO is lost.
+  assign wr_almost_full = (wr_bin - to_bin(rd_gray_sync)) >= (AW + 1)'(DEPTH - RESERVE);
 
   always_ff @(posedge wr_clk) begin
     if (wr_push) begin

@@ -301,7 +301,7 @@ module dfe_core #(
   // DECISION PORT
   logic [3:0]  dec_link;
   logic [1:0][5:0] code;
-  logic        dec_full;
+  logic        dec_almost_full;
   logic        dec_rd;
   logic [15:0] dec_word;
   logic        dec_empty;
@@ -312,17 +312,22 @@ module dfe_core #(
   logic [3:0]  dec_data_core;
   logic [3:0]  scan_out;
 
-  dec_fifo u_dec_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n),
-    .wr_en    (dec_wr),
-    .wr_word  ({dec_link, code[1], code[0]}),
-    .wr_full  (dec_full),
-    .rd_clk   (smp_clk_int),
-    .rd_rst_n (smp_rst_n),
-    .rd_en    (dec_rd),
-    .rd_word  (dec_word),
-    .rd_empty (dec_empty)
+  // A pass writes its word PL + 15 cycles after it starts, so one earlier pass at two lanes and two
+  // at four may still owe a word when the next one starts.
+  dec_fifo #(
+    .RESERVE (LANES == 4 ? 2 : 1)
+  ) u_dec_fifo (
+    .wr_clk         (core_clk),
+    .wr_rst_n       (core_rst_n),
+    .wr_en          (dec_wr),
+    .wr_word        ({dec_link, code[1], code[0]}),
+    .wr_full        (),
+    .wr_almost_full (dec_almost_full),
+    .rd_clk         (smp_clk_int),
+    .rd_rst_n       (smp_rst_n),
+    .rd_en          (dec_rd),
+    .rd_word        (dec_word),
+    .rd_empty       (dec_empty)
   );
 
   dec_tx u_dec_tx (
@@ -552,7 +557,7 @@ module dfe_core #(
     .fifo_tag     (fifo_word[86:80]),
     .fifo_count   (fifo_count),
     .fifo_pop     (fifo_pop),
-    .dec_full     (dec_full),
+    .dec_almost_full (dec_almost_full),
     .dec_wr       (dec_wr),
     .dec_link     (dec_link),
     .eq_idle      (eq_idle),

@@ -13,7 +13,7 @@ module seq #(
   input  logic [4:0]       fifo_count,
   output logic             fifo_pop,
   // dec_fifo write side
-  input  logic             dec_full,
+  input  logic             dec_almost_full,  // no room beside the words owed
   output logic             dec_wr,
   output logic [3:0]       dec_link,
   // status
@@ -385,7 +385,7 @@ module seq #(
   assign hold_entry = dp_hold && !hold_q2;
 
   // A lone second word at the head after a reset is dropped before any pass starts.
-  assign start = wrap && !dp_hold && !dec_full && !fifo_pop
+  assign start = wrap && !dp_hold && !dec_almost_full && !fifo_pop
               && ({2'b0, owed} + 5'd2 <= fifo_count)
               && !((owed == 3'd0) && fifo_tag[4]);
   assign stray = wrap && (live == 2'b00) && (owed == 3'd0) && !dp_hold && !fifo_pop

@@ -38,7 +38,7 @@ module gate_check #(
     .fifo_tag   (fifo_tag),
     .fifo_count (fifo_count),
     .fifo_pop   (),
-    .dec_full   (dec_full),
+    .dec_almost_full (dec_full),
     .dec_wr     (),
     .dec_link   (),
     .eq_idle    (),

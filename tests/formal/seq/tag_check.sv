@@ -51,7 +51,7 @@ module tag_check #(
     .fifo_tag   ({tag_loss, tag_first, popped_odd, tag_link}),
     .fifo_count (seq_count),
     .fifo_pop   (pop),
-    .dec_full (dec_full), .dec_wr (), .dec_link (), .eq_idle (), .lat_valid (), .lat_cycles (),
+    .dec_almost_full (dec_full), .dec_wr (), .dec_link (), .eq_idle (), .lat_valid (), .lat_cycles (),
     .wacc_req (wacc_req), .wacc_write (wacc_write), .wacc_mem (wacc_mem), .wacc_addr (wacc_addr),
     .wacc_ack (), .host_go (), .host_ld (),
     .dl_pop0 (), .dl_pop1 (), .dl_go (), .dl_we (), .dl_addr (), .dl_wsel (), .dl_dout_ld (),
