@@ -708,7 +708,7 @@ A sample source that kept the rate contract overflowed ``smp_fifo`` at four lane
 contract's surplus of six frames but not the words still counted as used at the write side (the frame of
 the pass in flight and the pops not yet carried back through the read pointer's synchronizer). The FIFO
 now has 32 words at four lanes, with the count into ``seq`` saturated at 31, and keeps 16 at two lanes,
-whose netlist is byte for byte the one synthesized before the change. A reader given only the
+where the change alone left the synthesized netlist byte for byte as it was. A reader given only the
 requirements and the change worked cases on copies of the RTL: a harness of ``smp_rx``, ``smp_fifo`` and
 ``seq`` in Icarus that checks every popped word and tag (about 2,300 runs: phase and clock sweeps and
 sources that keep the contract, paced as early as it allows or at random), with a copy of ``smp_fifo``
@@ -758,9 +758,12 @@ RF-12    high      The regenerated four-lane framing case      Fixed at both lan
                    writes its word 64/LANES + 15 cycles after  words at each stop (SYMCNT 401 against 397
                    it starts, so two earlier passes at four    delivered). At two lanes a stop with seven frames
                    lanes and one at two may still owe a word;  waiting and two passes in flight loses one word
-                   two words went into a full FIFO and were    by the same count (worked by count, not
-                   lost.                                       simulated). This changes the two-lane netlist,
-                                                               so the chip is rebuilt.
+                   two words went into a full FIFO and were    by the same count. In RTL simulation a source
+                   lost.                                       keeping the contract never reached it (1,461 stop
+                                                               runs, at most eight words due), and one frame
+                                                               beyond the contract did (27 of 162 runs). This
+                                                               changes the two-lane netlist, so the chip is
+                                                               rebuilt.
 RF-6     medium    The specification gave 52 and 13 frames to  Fixed: the specification gives each depth, the
                    the first drop and no FIFO depth.           reason for it and the measured 12 and 111 to 112
                                                                frames.
@@ -774,10 +777,70 @@ RF-8     low       Four-lane area and timing.                  Open, four lanes 
                                                                exists.
 RF-9     none      dp_reset over a full FIFO at 63 start       No fault: 34 cycles empty it (33 with late
                    times and three phases.                     synchronizers), inside the 64-cycle minimum.
-RF-10    none      The built chip.                             No fault: the two-lane netlist is unchanged and
+RF-10    none      The built chip.                             No fault: the depth change alone left the
+                                                               two-lane netlist unchanged (RF-12 changes it)
+                                                               and
                                                                the nine bench runs pass at two lanes.
 RF-11    low       The count's branch tested AW == 4.          Fixed: it tests AW <= 4, and the long line is
                                                                split.
+=======  ========  ==========================================  ==================================================
+
+Review of the pass start fix
+----------------------------
+
+RF-12's fix gates the start of a pass on an almost-full flag of ``dec_fifo`` with a reserve of one word
+at two lanes and two at four. A second reader, given the requirements and the change, worked the owed
+count through ``seq``'s schedule and ran a Verilator harness of ``seq``, ``dec_fifo`` and ``dec_tx``
+with a behavioural sample FIFO (steady traffic at 50 MHz and at the lowest ``smp_clk``, 40 random stops
+of 0.3 to 5.3 us, some followed by ``sp_reset`` or ``dp_hold``, a source held to the contract, and nine
+frames waiting with the port stopped), the locked bench's nine runs at both lane counts, and Yosys with
+OpenSTA on small wrappers at the slow corner. No signoff, crossing, mutant or proof run was part of the
+review.
+
+=======  ========  ==========================================  ==================================================
+finding  severity  case                                        outcome
+=======  ========  ==========================================  ==================================================
+RS-1     none      Words owed at a start. The start is         No fault: the reserve is exact. At four lanes a
+                   decided at the wrap and the schedule is     pass's word falls at start + 32, in the cycle in
+                   registered.                                 which the pass two periods later is decided, so
+                                                               two are owed; at two lanes one. The harness saw at
+                                                               most 1 and 2 over about 10,000 starts, and a
+                                                               reserve one lower loses a word at four lanes (the
+                                                               locked bench: SYMCNT 401 against 399).
+RS-2     none      The flag reads a synchronized read          No fault: an older pointer only makes the count
+                   pointer.                                    larger; 0 cycles in which the flag saw fewer words
+                                                               than were there.
+RS-3     none      Normal traffic at 50 MHz and at the lowest  No fault: no start held, at most one word in
+                   ``smp_clk``.                                ``dec_fifo``; 32 and 16 cycles a symbol, latency
+                                                               14 and 12 in the locked bench.
+RS-4     none      Hold-off after a stop, ``sp_reset``,        No fault: the first start came at most 38 core
+                   ``dp_reset``, ``rst_n``.                    cycles after the restart (48 with a reset); only
+                                                               a stopped ``smp_clk`` holds passes off.
+RS-5     low       Stopped decision port at four lanes with a  Fixed in the interface specification: no
+                   contract-keeping source.                    decision word is lost; frames wait, and later
+                                                               ones may be dropped with STATUS[0] (2 to 4 after
+                                                               restarts in 40 stops, no word lost). A reserve
+                                                               one lower dropped no frame but lost two words.
+RS-6     medium    No test covered the fix at two lanes: with  The project's rate-contract check gains a stop
+                   the old gate the locked bench's nine runs   case (48 stop moments at each lane count, 5 us,
+                   still pass. The harness lost word 8 with    with the source at the contract's limit). At four
+                   nine words due and the port stopped.        lanes the old gate loses a word in 22 of 48; at
+                                                               two lanes it loses none, since the contract
+                                                               leaves at most eight words due, and the two-lane
+                                                               fix rests on the count and the harness. The
+                                                               suggested assertion of no write into a full
+                                                               ``dec_fifo`` was not added to the RTL of this
+                                                               build.
+RS-7     low       The reserve is set in ``dfe_core`` apart    Open: it holds for the schedule as built. A change
+                   from ``seq``'s write time (PL + 15).        of the write time must change it too.
+RS-8     low       New path from the synchronized read         Open until the rebuild's timing: in a wrapper the
+                   pointer through the flag into ``start``     path arrived 0.9 ns later than before, with 1.33
+                   (5.58 ns at slow in a wrapper).             ns of slack. A registered flag would shorten it.
+RS-9     low       Documents.                                  Fixed: RF-10 and the FIFO review's opening no
+                                                               longer call the two-lane netlist unchanged, and
+                                                               the pass schedule says why four lanes owe two.
+RS-10    none      Clock gate, LATMAX, MBIST, flush, stray     No fault (reasoned).
+                   word, scan, crossings.
 =======  ========  ==========================================  ==================================================
 
 Known weaknesses

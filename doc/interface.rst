@@ -135,7 +135,10 @@ before the next one.
 The port carries one word per four ``smp_clk`` cycles (12.5 Msym/s at 50 MHz), and the core decides at
 most one symbol per 64 / LANES ``core_clk`` cycles (8.75 Msym/s at four lanes). Within the clock ranges
 of the ports table the port is never the slower, so ``dec_fifo`` (8 words) cannot fill and no decision
-is dropped in normal operation. A symbol with fewer than four valid nibbles is cut by a reset and must
+is dropped in normal operation. If ``smp_clk`` stops, no decision word of an admitted frame is lost
+either: the core starts a pass only while ``dec_fifo`` has room beside the words that passes in flight
+still owe, so frames wait in ``smp_fifo``. The rate contract does not count a stop, so frames sent after
+the restart may find the input FIFO full and be dropped with STATUS[0] and the loss tag. A symbol with fewer than four valid nibbles is cut by a reset and must
 be discarded by the receiver.
 
 Latency counts core cycles from the pop of a frame's last sample (sample 1) out of ``smp_fifo`` to the

@@ -262,8 +262,8 @@ Pass schedule
 
 ``seq`` starts a pass when the FIFO holds a whole frame beyond the words still owed to passes already
 started, ``dec_fifo`` has room for its word beside the words that passes in flight still owe (one at
-two lanes, two at four, since a pass writes its word 64/LANES + 15 cycles after it starts) and the
-datapath is not held. It decides in the last cycle of a pass
+two lanes, two at four, since a pass writes its word 64/LANES + 15 cycles after it starts, and a word
+written in the cycle of the decision still counts as owed) and the datapath is not held. It decides in the last cycle of a pass
 period, and while nothing runs it checks in every cycle. Back-to-back passes start every 64/LANES
 cycles, and each pass overlaps the next one with its tail (the last write-backs, the lane sum and the
 slice).

@@ -82,6 +82,9 @@ module rate_bench;
   bit    clocks_on = 0;
   bit    paced = 0;
   bit    limit_run = 0;
+  bit    stop_run = 0;
+  int    stop_at = 0;                    // smp_clk cycles from the first frame's start
+  real   stop_ns = 5000.0;
   bit    trace = 0;
   string misses [$];
 
@@ -97,7 +100,14 @@ module rate_bench;
   endtask
 
   // CLOCKS
-  // Every edge is placed from its own index, so the periods carry no rounding drift.
+  // Every edge is placed from its own index, so the periods carry no rounding drift. A stop holds smp_clk
+  // low after the falling edge of the cycle before stop_cycle and delays every later edge by stop_ns.
+  longint stop_cycle = -1;
+
+  function automatic real edge_time(input longint m);
+    return smp_origin + real'(m) * smp_ns + ((stop_cycle >= 0 && m >= stop_cycle) ? stop_ns : 0.0);
+  endfunction
+
   initial begin
     wait (clocks_on);
     for (longint n = 0; ; n++) begin
@@ -111,16 +121,18 @@ module rate_bench;
   initial begin
     wait (clocks_on);
     for (longint m = 0; ; m++) begin
-      #(smp_origin + real'(m) * smp_ns - $realtime);
+      #(edge_time(m) - $realtime);
       receive_beat();
       next_cycle(m);
       smp_clk = 1'b1;
       #(smp_ns / 4.0);
       drive_rising_beat();
-      #(smp_origin + (real'(m) + 0.5) * smp_ns - $realtime);
+      #(edge_time(m) + 0.5 * smp_ns - $realtime);
       smp_clk = 1'b0;
       #(smp_ns / 4.0);
       drive_falling_beat();
+      if (m + 1 == stop_cycle)
+        stop_begins();
     end
   end
 
@@ -214,14 +226,16 @@ module rate_bench;
   endfunction
 
   // A paced frame starts at the first smp_clk edge at which every window that ends with it keeps the
-  // contract, and no earlier than the pause before its burst allows.
+  // contract, and no earlier than the pause before its burst allows. No frame spans the stop.
   function automatic bit may_start(input longint m, input frame_t f);
     real start;
     real finish;
+    if (stop_cycle >= 0 && m < stop_cycle && m + 5 > stop_cycle)
+      return 0;
     if (!paced)
       return 1;
-    start = smp_origin + real'(m) * smp_ns;
-    finish = smp_origin + real'(m + 5) * smp_ns;
+    start = edge_time(m);
+    finish = edge_time(m + 4) + smp_ns;
     if (f.pause > 0 && start < last_end + real'(f.pause * 64 / lanes) * core_ns)
       return 0;
     return keeps_contract(frames_started, start, finish);
@@ -232,7 +246,7 @@ module rate_bench;
       frame_cycle++;
       if (frame_cycle == 5) begin
         in_frame = 0;
-        frame_ended(smp_origin + real'(m) * smp_ns);
+        frame_ended(edge_time(m - 1) + smp_ns);
       end
     end
     if (in_frame || !sending || frames_started >= frames_to_send)
@@ -245,7 +259,9 @@ module rate_bench;
     end
     in_frame = 1;
     frame_cycle = 0;
-    start_time.push_back(smp_origin + real'(m) * smp_ns);
+    if (stop_run && frames_started == 0)
+      stop_cycle = m + stop_at;
+    start_time.push_back(edge_time(m));
     if (!gap_seen)
       back_to_back++;
     frames_started++;
@@ -283,6 +299,24 @@ module rate_bench;
       smp_data = 16'h0000;
       smp_frame = 1'b0;
     end
+  endtask
+
+  // STOP RECORD
+  // No frame follows the stop. After the restart the rate contract does not count the frames left in
+  // smp_fifo while dec_fifo was full, nor a frame that ended at the stop and is admitted after it.
+  bit  stopped = 0;
+  int  stop_frames = 0;
+  int  stop_words = 0;
+  real stop_time = 0.0;
+
+  task automatic stop_begins();
+    stopped = 1;
+    stop_frames = frames_started;
+    stop_words = words;
+    stop_time = edge_time(stop_cycle - 1) + 0.5 * smp_ns;
+    if (frames_started >= frames_to_send)
+      miss($sformatf("all %0d frames were sent before the stop", frames_to_send));
+    frames_to_send = frames_started;
   endtask
 
   // DECISION PORT RECEIVER
@@ -402,10 +436,15 @@ module rate_bench;
     void'($value$plusargs("frames=%d", case_frames));
     void'($value$plusargs("file=%s", case_file));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("stop_at=%d", stop_at));
+    void'($value$plusargs("stop_ns=%f", stop_ns));
     limit_run = (case_name == "limit");
-    paced = (case_name == "b");
-    if (!limit_run && case_name != "a" && case_name != "b")
+    stop_run = (case_name == "stop");
+    paced = (case_name == "b") || stop_run;
+    if (!limit_run && !stop_run && case_name != "a" && case_name != "b")
       abort($sformatf("unknown case %s", case_name));
+    if (stop_run && (stop_at < 5 || stop_ns < 10.0 * smp_ns))
+      abort($sformatf("stop at cycle %0d for %0.1f ns", stop_at, stop_ns));
     smp_origin = core_origin + 20.0 + phase_ns;
     $display("RATE case %s core_ns %0.4f smp_ns %0.4f phase_ns %0.3f core_origin %0.3f", case_name, core_ns, smp_ns,
              phase_ns, core_origin);
@@ -432,7 +471,7 @@ module rate_bench;
       if (case_file == "")
         abort("no +file= given");
       read_frames();
-      frames_to_send = (case_name == "a") ? case_frames : frames.size();
+      frames_to_send = (case_name == "b") ? frames.size() : case_frames;
       if (frames_to_send < 1 || frames_to_send > frames.size())
         abort($sformatf("%0d frames asked, %s holds %0d", frames_to_send, case_file, frames.size()));
       load_weights();
@@ -450,7 +489,7 @@ module rate_bench;
     // traffic
     sending = 1;
     wait (frames_ended == frames_to_send && !in_frame);
-    drain_end = $realtime + 20000.0;
+    drain_end = $realtime + 20000.0 + (stop_run ? stop_ns : 0.0);
     while ($realtime < drain_end && (limit_run || words < frames_started))
       #(100.0);
     #(2000.0);
@@ -464,6 +503,13 @@ module rate_bench;
              frames_started, back_to_back, words, matched, status, irq_rose);
     if (irq_rose)
       $display("RATE irq rose at %0.1f ns after %0d frames ended", irq_time, irq_frames);
+    if (stop_run && !stopped)
+      miss("smp_clk never stopped");
+    else if (stop_run) begin
+      $display("RATE stop at %0.3f ns for %0.1f ns, %0d smp_clk cycles after the first frame", stop_time, stop_ns,
+               stop_at);
+      $display("RATE before the stop %0d frames sent and %0d words received", stop_frames, stop_words);
+    end
     if (nibble_count != 0)
       miss($sformatf("decision word cut after %0d nibbles at the end", nibble_count));
     if (limit_run) begin
