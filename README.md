@@ -10,11 +10,73 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is release 1.2's finished chip from its release run R28 (`make -o build/dfe_chip/6_final.odb
-readme-picture` in R28's clone): the feed-forward weight macros on the north and south core edges, the
+The picture is release 1.3's finished chip from its release run R30 (`make -o build/dfe_chip/6_final.odb
+readme-picture` in R30's clone): the feed-forward weight macros on the north and south core edges, the
 feedback and delay-line macros turned into columns on the west and east edges with their pins facing
-the logic, the power mesh and the pad ring. Release 1.2 keeps release 1.1's outline, floorplan and pad
-ring, so the two look alike at this scale.
+the logic, the power mesh and the pad ring, within release 1.1's outline and pad ring.
+
+## Release 1.3
+
+Release 1.3 is commit ea37a37 (records at affedab), built by its release run R30. It repairs the sample port's FIFOs and
+tightens the sign-off's own checks, with release 1.2's outline, floorplan, pad ring and flow:
+
+- RTL: the input FIFO `smp_fifo` has 32 words at four lanes (16 at two, as built), so a source that
+  keeps the rate contract loses no frame at either lane count, and the sequencer starts a pass only
+  while `dec_fifo` has room beside the words that passes in flight still owe (one at two lanes, two at
+  four), so a stopped `smp_clk` loses no decision word. The second change alters the two-lane netlist,
+  so the chip was rebuilt from synthesis (design review, RF-1 to RF-12 and RS-1 to RS-10).
+- Checks: `scripts/clock_check` holds every clock tree (`core_clk`, `smp_clk`, `tck`, `scan_clk`) to
+  3.5 ns of insertion and 0.6 ns of skew in every mode in which it runs, on the hand-off stage's slow,
+  typical and fast extractions; `scripts/capacitance_row` fails when a capacitance item of signoff's
+  electrical check counts or names a pin other than the pad pins of `tdo` and `spi_miso`, so that
+  pending row stands for those two pins alone; `scripts/rate_contract` runs the rate contract's limit
+  and `smp_clk` stops on the RTL at four and two lanes; the `trst_n` crossing entry lists its
+  destinations.
+- Documents: WCMD's decode, `dp_reset` across overlapping passes, rate-contract counting, the MBIST
+  register during a run and the run's length (5,138 core cycles from SPI, 5,137 from the TAP's edge E,
+  5,139 at most), weight commands to memories 6 and 7 during MBIST, the latency of sample-port events
+  to STATUS, clock frequency ranges, the FIFO depths and the measured back-to-back counts (12 frames at
+  two lanes, 111 to 112 at four, against the contract's 10 and 48).
+
+R30 was `make signoff RUN=R30 THREADS=8` in a fresh clone of commit ea37a37 with an empty build folder,
+07:02 to 10:27 UTC (3 h 24 min); during its first ECO stage the clone moved to commit 602b73a, which
+changes checks and documents only, so its signoff steps ran that commit's checks
+(runs/release13_runs.rst, excerpts in runs/r30/). signoff's verdict is SIGNOFF FAIL with 26 checks
+passed: clocks fails on clock slew at typical, 151.02 ps against 150 ps at 8 MBIST capture registers
+(`u_core.u_mbist.dp_q[107]` to `[114]`) on one leaf buffer that the clock sizing left at `sg13g2_buf_2`,
+and routing and electrical are open on their pending rows alone. Of make signoff's 17 steps 16 pass.
+The design is not signed off, since only SIGNOFF PASS is.
+
+| target (release 1.3) | goal | R28, release 1.2 | R30 (ea37a37), release run |
+|---|---|---|---|
+| clock insertion, every tree in every mode (`scripts/clock_check`, corner extractions) | at most 3.5 ns | 3.200 ns (core_clk only, nominal extraction); 3.285 ns at slow extraction on R29, its rebuild | core_clk 3.389 ns, scan_clk 3.389 ns, smp_clk 2.632 ns, tck 2.078 ns (slow) |
+| clock skew, same check | at most 0.6 ns | 0.364 / 0.466 ns (nominal); R29 0.373 / 0.485 ns | core_clk 0.466, scan_clk 0.570, smp_clk 0.318, tck 0.220 ns (slow) |
+| clock slew at the registers (signoff, typical) | at most 150 ps | 139.8 ps | **151.02 ps, missed at 8 pins** (open) |
+| setup, hold (signoff, every mode and corner) | met | 0.000 ns (lockup latches); hold +0.059 ns | 0.000 ns (lockup latches); hold +0.053 ns fast, +0.133 typical, +0.192 slow |
+| rate contract (`scripts/rate_contract`, RTL) | no frame within the contract lost, at four and two lanes | 47 to 48 kept from empty at four lanes (contract 48) | pass: 111 to 112 kept at four lanes, 12 at two; stop case passes |
+| capacitance row (`scripts/capacitance_row`) | only the two pad pins | not checked | pass, 2 pins in each of 9 items |
+| power, idle / one in four / full (standard cells) | release 1.2's targets | 2.573 mW, 6.4% / 30.8% / 40.36 mW | 2.553 mW, 6.4% / 30.9% / 39.76 mW |
+| IR at 1.25 times full load | under 2% | VDD 0.567%, VSS 0.522% | VDD 0.544%, VSS 0.516% |
+| crossings, DRC, LVS, antennas, bench, coverage, mutants, gate-level (signoff) | pass | pass | pass; lines 99.84%, branches 99.07%; mutants 93.3% (control 90.0%) |
+| cells (signoff size), die | at most 93,000; 2,370 um | 37,234; 2,370 um | 37,117; 2,370 um |
+| strict antenna probe | reported | 6 pairs above 200, 5 above 220 | 2 pairs above 200 (203.9), none above 220 |
+
+Open in release 1.3:
+
+- signoff's clocks check fails: 8 MBIST clock pins at 151.02 ps at typical. A what-if on R30's database
+  (`runs/r30/clock_slew_probe.tcl`) reads 86.5 ps with the leaf buffer as `sg13g2_buf_4`; no ECO ran.
+  The clock sizing's slow-corner bound (0.20 ns, taken as 0.65 of it at typical) does not hold on
+  every leaf.
+- The two pending rows stand: the tri-state pad load of `tdo` and `spi_miso` (now with its own check,
+  `scripts/capacitance_row`) and the routing check's tool row (retried with signoff 1.6d on R30, still
+  counting the 36 bond-pad ports; `scripts/signal_layers` stands in).
+- RF-2: at two lanes the 16-word input FIFO has no margin for synchronizers that resolve a cycle late;
+  RS-7 and RS-8 (design review) and the four-lane crossing entry (RF-7).
+- Clock margins are small: 0.111 ns of insertion on `core_clk` and 0.030 ns of skew on `scan_clk`.
+- The items of release 1.2 below that are not named here stay as they were (TAP hazard rules, four
+  mutant survivors, workloads).
+
+CI passes in a fresh clone with an empty HOME at commit 602b73a (8 steps, 21 min at four threads).
 
 ## Release 1.2
 
@@ -124,6 +186,7 @@ Each release is rebuilt from its own commit, with an empty build folder:
 | 1.0 | 7ffe1c5 (tag `v1.0`) | `git checkout 7ffe1c5 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
 | 1.1 | 289a925 (tag `v1.1`) | `git checkout 289a925 && make signoff RUN=name`: release 1.0 to GDS, the ECO (`make eco`), both signoff runs, `signoff/dfe_chip_eco1.toml` for 1.1, and the project's checks on the ECO |
 | 1.2 | a4fe0f9, with R28's figures at 2ba3fa1 (tag `v1.2`) | `git checkout 2ba3fa1 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks; then `signoff run signoff/dfe_chip.toml --release --out <folder>` |
+| 1.3 | ea37a37, with R30's figures at affedab | `git checkout affedab && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
 
 ## Release 1.1
 
@@ -251,7 +314,7 @@ Closed in release 1.2: idle standard-cell power 2.573 mW (6.4% of full load, aga
 one in four 30.8%, full load 40.36 mW, on the locked bench's workloads, with every target of release
 1.1 held on 1.2's database and signoff's verdict OPEN on the same two rows (R28).
 
-Open: the items listed under release 1.2 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
+Open: the items listed under releases 1.3 and 1.2 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
@@ -267,6 +330,7 @@ its verdict SIGNOFF PASS counts as signed off.
     make signoff         # the chip to its GDS and views, the signoff run (recorded in runs/signoff.csv) and the project's checks
     make checks          # the project's own scripts on the current databases
     make reports RUN=R19 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
+    make check-rate-contract # the rate contract and smp_clk stops on the RTL at four and two lanes
     make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
