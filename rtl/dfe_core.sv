@@ -263,10 +263,11 @@ module dfe_core #(
     .frm_err_pulse (frm_err_smp)
   );
 
-  // Four lanes take a frame every 16 core cycles, so a source on the rate contract runs further
-  // ahead of the passes than at two lanes and the FIFO needs 32 words.
+  // 32 words at either lane count: the rate contract's surplus of six frames (12 words), the frame of
+  // the pass in flight and the pops not yet carried back through the read pointer's synchronizer, which
+  // lag more at a slower smp_clk (specification, rate contract).
   smp_fifo #(
-    .AW (LANES == 4 ? 5 : 4)
+    .AW (5)
   ) u_smp_fifo (
     .wr_clk   (smp_clk_int),
     .wr_rst_n (smp_rst_n),
