@@ -2,10 +2,11 @@
 # The tree builder sized the clock buffers for reach, and most drive under 60 fF, while a buffer's internal
 # power follows its size, not its load: a buf_16 takes 0.077 pJ a transition against 0.010 pJ for a buf_2
 # at typical. Each one, deepest first, takes the smallest size that keeps the slew at its loads within
-# sizing_slew at the slow corner and keeps every sink below its driver within its window. Gated buffers are
-# sized too: since the sequencer's gate they draw most of the tree's full-load power. The buffers ahead of
-# the sample clock mux's test input, which func does not time, keep their size. Sourced by the second ECO
-# stage on extracted parasitics, which stay valid through a cell swap, ahead of its routing and repair.
+# sizing_slew at the typical corner, where signoff holds clock pins to 150 ps, and keeps every sink below
+# its driver within its window. Gated buffers are sized too: since the sequencer's gate they draw most of
+# the tree's full-load power. The buffers ahead of the sample clock mux's test input, which func does not
+# time, keep their size. Sourced by the second ECO stage on extracted parasitics, which stay valid through
+# a cell swap, ahead of its routing and repair; that stage loads the typical corner as a third scene.
 #
 # WINDOWS
 # A smaller buffer makes the sinks below it later and, through its smaller input load, the sinks below its
@@ -16,14 +17,34 @@
 # launches (slack_max of its clock pin) and earlier by half the slack of the paths that it captures (its
 # data inputs), less sizing_margin each, and never later than the latest sink of its clocks. Halves, since
 # both ends of one path may move. Every sink below the buffer's driver is checked after each trial size.
-# slew at the slow corner, ns: signoff holds registers' clock pins to 150 ps at typical, where the slew is
-# about 0.65 times the slow one; at 0.25 run R26 had 80 clock pins over (167 ps at typical)
-set sizing_slew 0.20
+# slew at the typical corner, ns. The bound held 0.20 ns at the slow corner until run R30, which took the
+# typical slew as 0.65 of the slow one: that held at sizing, but the wires grew afterwards, and a leaf left
+# at sg13g2_buf_2 reached 136 ps at typical on the stage's own extraction and 151 ps at the hand-off's
+# typical extraction (u_core.u_mbist.dp_q[114], run R30). The bound keeps back that growth and more.
+set sizing_slew 0.120
 # setup slack kept back from each window, ns
 set sizing_margin 0.10
 # movement allowed beyond a closed window, ns
 set sizing_tolerance 0.002
 set sizing_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Worst slew at a pin at the typical corner, ns: rise and fall, early and late, as report_slews reads them.
+proc sizing_typ_slew {pin} {
+    array set keys {-scenes typ}
+    set scenes [sta::parse_scenes_or_all keys]
+    set values {}
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                lappend values [$vertex slew_scenes_string $edge $scenes $side 0 4]
+            }
+        }
+    }
+    if {[llength $values] == 0 || [llength [lsearch -all -not -regexp $values {^[0-9]+\.[0-9]+$}]] > 0} {
+        error "clock sizing: no typical slew read at [get_full_name $pin]: '$values'"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
 
 proc sizing_driver {iterm} {
     set net [$iterm getNet]
@@ -160,9 +181,9 @@ foreach item [lsort -integer -decreasing -index 0 $sizing_candidates] {
     set sinks [sizing_sinks [expr {$parent ne "NULL" ? $parent : [[$inst findITerm X] getNet]}]]
     foreach cell [lrange $sizing_cells 0 [expr {[lsearch $sizing_cells $original] - 1}]] {
         replace_cell [get_cells $name] $cell
-        set fits [expr {[get_property $output slew_max] <= $sizing_slew}]
+        set fits [expr {[sizing_typ_slew $output] <= $sizing_slew}]
         foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-            if {[get_property $pin slew_max] > $sizing_slew} {
+            if {$fits && [sizing_typ_slew $pin] > $sizing_slew} {
                 set fits 0
             }
         }

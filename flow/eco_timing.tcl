@@ -1,4 +1,16 @@
 source flow/load.tcl
+# TYPICAL CORNER
+# A third scene with the typical views, defined ahead of the design so that parasitics reach it: the clock
+# sizing judges clock-pin slew there (flow/clock_sizing.tcl), and the repairs of this stage see it too.
+set typical_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+    lappend typical_libs $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+lappend typical_libs $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+define_scene typ -mode default -liberty $typical_libs
+foreach lib $typical_libs {
+    read_liberty -corner typ $lib
+}
 source flow/report.tcl
 source flow/clock_report.tcl
 source flow/rebuffer_chains.tcl
