@@ -46,8 +46,9 @@ test-check-scan-exit:
 check-mbist: $(MBIST_NETLIST)
 	scripts/mbist_netlist $(MBIST_NETLIST)
 
-# The sample source at the rate contract's limit, on the RTL at LANES = 4 and 2. The bad input is
-# LANES = 4 with a 16-word input FIFO, which must lose frames.
+# The sample source at the rate contract's limit, on the RTL at LANES = 4 and 2 over the smp_clk range, with
+# two- and three-flop pointer synchronizers. The bad inputs are a 16-word input FIFO at both lane counts,
+# which must lose frames or use the spare words, and dec_fifo without its reserve, which must lose words.
 check-rate-contract:
 	CHECK_DESIGN=$(CHECK_DESIGN) scripts/rate_contract
 

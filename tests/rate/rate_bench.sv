@@ -22,7 +22,7 @@ module rate_bench;
 
   localparam logic [15:0] CTRL_RUN = 16'h0463;   // run, lms_en, mu_ff 6, mu_fb 4
   localparam real         SPI_HALF_NS = 50.0;
-  localparam int          LIMIT_FRAMES = 400;
+  localparam int          LIMIT_FRAMES = 1000;
   localparam int          FRAMES_AFTER_IRQ = 8;
 
   // PINS
@@ -357,6 +357,16 @@ module rate_bench;
     words++;
   endtask
 
+  // INPUT FIFO FILL
+  // The write side's count of used words at each smp_clk edge. The peak tells how close a run came to a
+  // drop: smp_rx admits a frame with at most DEPTH - 2 words used.
+  int peak_used = 0;
+
+  always @(posedge smp_clk) begin
+    if (int'(dut.u_core.u_smp_fifo.wr_used) > peak_used)
+      peak_used = int'(dut.u_core.u_smp_fifo.wr_used);
+  end
+
   // IRQ MONITOR
   bit  irq_watch = 0;
   bit  irq_rose = 0;
@@ -501,6 +511,7 @@ module rate_bench;
                start_time[0] - core_origin - $floor((start_time[0] - core_origin) / core_ns) * core_ns);
     $display("RATE frames %0d back_to_back_from_empty %0d words %0d matched %0d status %04h irq %0d",
              frames_started, back_to_back, words, matched, status, irq_rose);
+    $display("FIGURE peak_used %0d of %0d", peak_used, dut.u_core.u_smp_fifo.DEPTH);
     if (irq_rose)
       $display("RATE irq rose at %0.1f ns after %0d frames ended", irq_time, irq_frames);
     if (stop_run && !stopped)
