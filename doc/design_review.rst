@@ -727,18 +727,20 @@ RF-1     none      Four lanes, 32 words. Sources keeping the   No fault. The mos
                                                                kept from empty (110 with late synchronizers)
                                                                against the contract's 48. At four lanes the old
                                                                16 words dropped in 63 of 80 random sources.
-RF-2     medium    Two lanes, 16 words, with both              Open. Back-to-back from empty keeps 12 frames
+RF-2     medium    Two lanes, 16 words, with both              Fixed later by 32 words at two lanes as well (see
+                                                               the review of the two-lane input FIFO depth). As
+                                                               reviewed: back-to-back from empty kept 12 frames
                    synchronizers late. Seed 23: starts at 40,  against 10, but 154 of 400 random sources reached
                    70, 77, 93, 98 ns, then 105 to 140 back to  the last admitting count (14 words used), and with
                    back and paced (surplus 5.999), phase       both synchronizers late frame 15 is dropped (14
                    5.747 ns.                                   words and one pop not yet seen). It needs about
-                                                               23 ns of extra loop delay. RTL simulation cannot
-                                                               show it, so scripts/rate_contract passes at two
-                                                               lanes. Two fixes were checked in the harness: 32
+                                                               23 ns of extra loop delay, which the RTL with
+                                                               two-flop synchronizers did not show. Two fixes
+                                                               were checked in the harness: 32
                                                                words at both lane counts (15 of 30 words at most,
                                                                1,392 more flops and a new layout) or a two-lane
                                                                surplus of four frames (11 of 14, an interface
-                                                               change). The built chip keeps 16 words.
+                                                               change).
 RF-3     none      The count saturated at 31 against every     No fault. Every use compares with at most nine
                    use in ``seq`` and ``dfe_core`` (start,     words or with zero. An exhaustive check over counts
                    stray, flush, idle, wake, pop).             0 to 32 found no difference. Unclamped, a full
@@ -850,5 +852,3 @@ Known weaknesses
   specification makes whole frames a source rule, and the integration notes repeat it.
 * The last o // 2 symbols of a burst depend on the source's padding frames. Without them they are
   never decided, and the chip cannot tell.
-* At two lanes the 16-word input FIFO has no margin for synchronizers that resolve a cycle late: a source
-  that keeps the rate contract can then lose a frame (RF-2).

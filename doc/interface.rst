@@ -253,7 +253,8 @@ waits for a slot on port B of its memory:
   waiting in ``smp_fifo``, or
 * a cycle in which no pass of burst index 2 or more can still write back to that memory, counting a
   pass whose tags are not yet read as one that can. In traffic these cycles come in passes 0 and 1 of
-  a burst, once the write-backs of the burst before have ended.
+  a burst, once the write-backs of the burst before have ended, and between two passes of a burst when
+  the second starts late, as it does when frames arrive more than a pass period apart.
 
 It then uses port B for one cycle. If port A addresses the same word in that cycle, it is held one
 more cycle. When idle, the access starts at once. In traffic it waits at most until the next burst
@@ -267,8 +268,8 @@ requests                                                       outcome
 =============================================================  =================================================================
 SPI weight write and LMS on the same word                      the write lands in a slot, so no update is lost or mixed. In
                                                                passes 0 and 1 of a burst of that link the decisions may use
-                                                               the old or the new value (order free). From pass 2 on the word
-                                                               used and updated is the written one
+                                                               the old or the new value (order free). Passes that start after
+                                                               the slot use and update the written word
 SPI weight read and LMS on the same word                       the read returns the stored word, which holds every update of
                                                                the passes completed before the slot
 SPI port B access and port A read of the same word             the access is held one cycle

@@ -30,8 +30,8 @@ and is then used and written back, so no extra memory pass is needed.
 The per-stream symbol rate is 140 MHz x LANES / 64, which is 4.375 Msym/s at the two lanes that we build
 and 8.75 Msym/s at four. We chose the lane count by the size rule of the plan: the first synthesis at four
 lanes gave 47,309 logic cells (buffers and ties aside) and the same flow at two lanes 34,975, the nearer
-to the estimate of 31,000. The run record of the cell count gives both. The four-lane figure predates
-the 32-word input FIFO of four lanes, which adds 1,392 flip-flops. The host reads the lane count in the
+to the estimate of 31,000. The run record of the cell count gives both. Both figures predate
+the 32-word input FIFO, which adds 1,392 flip-flops at either lane count. The host reads the lane count in the
 register ``CONFIG``.
 
 Number formats
@@ -237,21 +237,25 @@ Rate contract
 -------------
 
 The core takes one frame per 64/LANES core cycles (16 at four lanes, 32 at two). Back-to-back frames
-arrive every 100 ns, which is faster, so the source must keep to this bound: every interval of T core
-cycles holds at most T x LANES / 64 + 6 frames, and a frame counts in the interval when all five of its
-``smp_clk`` cycles lie in it. From an empty FIFO this allows 48 back-to-back frames at four lanes and 10
-at two.
+arrive every five ``smp_clk`` cycles, which at most periods is faster, so the source must keep to this
+bound: every interval of T core cycles holds at most T x LANES / 64 + 6 frames, and a frame counts in
+the interval when all five of its ``smp_clk`` cycles lie in it. From an empty FIFO at 50 MHz this allows
+48 back-to-back frames at four lanes and 10 at two. The count grows as ``smp_clk`` slows (28 at two lanes
+with a 36 ns period, 160 at 44 ns), and above 45.7 ns at two lanes and 22.9 ns at four the source cannot
+run ahead of the passes at all.
 
-``smp_fifo`` holds 16 words (eight frames) at two lanes and 32 words (16 frames) at four. Besides the
-contract's surplus of six frames, the write side still counts as used the words of the frame whose pass
-has started, which leave only in pass cycles 11 and 13, and the pops that have not yet come back through
-the read pointer's synchronizer. This lag of 20 to 30 core cycles is more than a frame period at four
-lanes (16 cycles) and less at two (32), so 16 words serve two lanes and are too few at four. The count
-that ``seq`` reads is five bits wide and saturates at 31 in the 32-word FIFO.
+``smp_fifo`` holds 32 words (16 frames) at either lane count. Besides the contract's surplus of six
+frames (12 words), the write side still counts as used the words of the frame whose pass has started,
+which leave only in pass cycles 11 and 13, and the pops that have not yet come back through the read
+pointer's two-flop synchronizer. That synchronizer takes 2 to 3 ``smp_clk`` cycles, so the lag grows
+with the ``smp_clk`` period and is largest near the slowest period at which the source can still run
+ahead. The count that ``seq`` reads is five bits wide and saturates at 31.
 
-From an empty FIFO at 140 MHz and 50 MHz, RTL simulation over 16 clock phases keeps 12 back-to-back frames
-at two lanes, the 13th being the first dropped, and 111 to 112 at four lanes, against the contract's 10
-and 48.
+``make check-rate-contract`` runs the contract's limit in RTL simulation at 140 MHz over the ``smp_clk``
+range at both lane counts, and again with three-flop pointer synchronizers as a stand-in for
+synchronizers that resolve a cycle late. No frame is dropped, and the write side's count peaks at 16 of
+the 32 words at either lane count with either synchronizer. From an empty FIFO at 50 MHz, 111 to 112
+back-to-back frames are kept at four lanes and 26 at two, against the contract's 48 and 10.
 
 The sector card keeps to the contract by deriving both clocks from one reference or by pacing its
 bursts. A frame that finds fewer than two free words is dropped whole (interface specification, full
@@ -579,11 +583,14 @@ standard cells (31,000 at 16 to 18)                         496,000 to 558,000
 hold repair on SRAM inputs                                  18,000
 ======================================  ==================  ==================
 
-With the synthesized netlist and its scan flops (709,396 um2 of cells) the 53% side is 1,629.5 um.
-The script rounds it to the nearest whole site and row, 3,395 sites and 431 rows, so the core is
-1,629.60 x 1,629.18 um at 53.0%. The widest macro row is two 2P macros, 1,405.66 um. A column holds one 2P
-and the 256x48 macro turned, 702.83 + 2 + 596.48 = 1,301.31 um, and with the two rows (2 x 136.97 um),
-20 um of clearance at each end and a row of rounding at each, it needs 1,622.8 um. Neither binds.
+With the synthesized netlist and its scan flops (815,364 um2 of cells, run R31) the 53% side is
+1,689.8 um, which with the 370 um a side below gives a 2,430 um die, over the die goal of 5,630,000 um2.
+The script therefore holds the 2,370 um outline of release 1.1 and fills it with whole sites and rows,
+3,395 sites and 431 rows, so the core is 1,629.60 x 1,629.18 um and starting utilization is 57.0%. The
+floorplan check lets repair and the tree add 5% to that. The widest macro row is two 2P macros,
+1,405.66 um. A column holds one 2P and the 256x48 macro turned, 702.83 + 2 + 596.48 = 1,301.31 um, and
+with the two rows (2 x 136.97 um), 20 um of clearance at each end and a row of rounding at each, it
+needs 1,622.8 um. Neither binds.
 
 The die adds 370 um a side: a 50 um margin for the core ring (two TopMetal rails of 10 um with the 5 um
 spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um bond pad and the seal-ring

@@ -59,10 +59,13 @@ foreach kind [dict keys $summary] {
         set used [expr {$used + [lindex [dict get $summary $kind] 1]}]
     }
 }
+# Where the die outline holds the core, utilization starts above the target, and repair and the tree
+# may add the margin to what it started at.
 set utilization [expr {$used / [core_area_um2]}]
-item [expr {$utilization <= $core_utilization + $utilization_margin}] \
-    [format "utilization %.1f%% now (at most %.0f%% after repair)" \
-        [expr {100 * $utilization}] [expr {100 * ($core_utilization + $utilization_margin)}]]
+set ceiling [expr {max($core_utilization, $starting) + $utilization_margin}]
+item [expr {$utilization <= $ceiling}] \
+    [format "utilization %.1f%% now (at most %.1f%% after repair, %.0f%% over the starting utilization)" \
+        [expr {100 * $utilization}] [expr {100 * $ceiling}] [expr {100 * $utilization_margin}]]
 
 # DIE
 # The die goal is the specification's, read from its limits file; the die is set at the floorplan stage.

@@ -57,7 +57,7 @@ R30, the release run of release 1.3
 -----------------------------------
 
 R30 is ``make signoff RUN=R30 THREADS=8`` in a fresh clone of commit ea37a37 with an empty build
-folder, started at 07:02:06 UTC and ended at «END» UTC («DURATION»). At 07:37, during the first ECO
+folder, started at 07:02:06 UTC. At 07:37, during the first ECO
 stage, the clone was moved to commit 602b73a, which adds the stop case to ``scripts/rate_contract``
 and changes documents, and no RTL, constraint or flow file; make signoff's checks therefore ran
 602b73a's scripts. R29's layout stages ran beside R30 until 07:29, and CI and helper simulations
