@@ -126,6 +126,9 @@ set chain_members [rebuffer_chain_members $before_repair]
 puts "ECO rebuffer chains: [llength $chain_members] buffers removed"
 if {[llength $chain_members] > 0} {
     remove_buffers {*}$chain_members
+    # The incremental update left a merged net in disconnected pieces and stopped the stage (GRT-0267 on
+    # _25124_, run R31), so the global route is made again.
+    global_route -allow_congestion
     estimate_parasitics -global_routing
     report_corner_slack "second ECO, global route, chains removed"
     repair_design -slew_margin 25 -cap_margin 35
