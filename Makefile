@@ -47,8 +47,9 @@ check-floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$(BUILD)/4_place.odb CHECK_LEGAL=1 $(OPENROAD) flow/check_floorplan.tcl
 picture: $(BUILD)/4_place.png
 
-# The check must fail on a placed database with one SRAM turned R180, and on a floorplan whose core and
-# die are 60 um wider (starting utilization and die goal).
+# The check must fail on a placed database with one SRAM turned R180, on a floorplan whose core and
+# die are 60 um wider (starting utilization and die goal), and on a floorplan with 6.1% of its area taken
+# out (utilization after repair).
 test-check-floorplan: $(BUILD)/4_1_global.odb
 	$(OPENROAD) tests/cases/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
 	@if CHECK_DB=$(BUILD)/rotated_macro.odb CHECK_LEGAL=0 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_rotated.log 2>&1; then \
@@ -62,6 +63,13 @@ test-check-floorplan: $(BUILD)/4_1_global.odb
 	@grep -E "^FAIL (starting utilization|die area)|FLOORPLAN CHECK" $(BUILD)/logs/check_wide_core.log
 	@grep -q "^FAIL starting utilization" $(BUILD)/logs/check_wide_core.log
 	@grep -q "^FAIL die area" $(BUILD)/logs/check_wide_core.log
+	$(OPENROAD) tests/cases/few_cells.tcl > $(BUILD)/logs/few_cells.log 2>&1
+	@if CHECK_DB=$(BUILD)/4_1_global.odb CHECK_FLOORPLAN_DB=$(BUILD)/few_cells.odb CHECK_LEGAL=0 \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_few_cells.log 2>&1; then \
+	    echo "floorplan check passed a design grown past its starting utilization"; exit 1; fi
+	@grep -E "^(PASS|FAIL) (starting utilization|utilization)|FLOORPLAN CHECK" $(BUILD)/logs/check_few_cells.log
+	@grep -q "^PASS starting utilization" $(BUILD)/logs/check_few_cells.log
+	@grep -q "^FAIL utilization" $(BUILD)/logs/check_few_cells.log
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never on dates alone: each stamp holds the
