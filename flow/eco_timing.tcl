@@ -125,9 +125,11 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100
 set chain_members [rebuffer_chain_members $before_repair]
 puts "ECO rebuffer chains: [llength $chain_members] buffers removed"
 if {[llength $chain_members] > 0} {
+    # The parasitics follow placement while the chains come out, and the global route is then made
+    # again: on run R31 the update from the global routes found a merged net in disconnected pieces
+    # during the removal and stopped the stage (GRT-0267 on _25124_).
+    estimate_parasitics -placement
     remove_buffers {*}$chain_members
-    # The incremental update left a merged net in disconnected pieces and stopped the stage (GRT-0267 on
-    # _25124_, run R31), so the global route is made again.
     global_route -allow_congestion
     estimate_parasitics -global_routing
     report_corner_slack "second ECO, global route, chains removed"
