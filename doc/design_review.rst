@@ -845,6 +845,58 @@ RS-10    none      Clock gate, LATMAX, MBIST, flush, stray     No fault (reasone
                    word, scan, crossings.
 =======  ========  ==========================================  ==================================================
 
+Review of the two-lane input FIFO depth
+---------------------------------------
+
+At two lanes a source that kept the rate contract filled the 16-word ``smp_fifo`` at slower ``smp_clk``
+periods, where the read pointer's synchronizer lags by more core cycles, and dropped frames with late
+synchronizers (RF-2). ``smp_fifo`` now has 32 words at both lane counts, with the count into ``seq``
+saturated at 31. A reader given only the requirements and this change worked cases on copies of the
+tree: ``signoff run --only design,bench`` at the change and at the release before it, synthesis,
+floorplan and ``make ci-place`` in both, the crossings check on a scratch configuration that points at
+the floorplan database, ``sby`` on the tag model with 32 words at two lanes, case B and limit runs of
+the rate bench at chosen periods, and an exhaustive Python comparison of the saturated count. No
+layout, STA or gate-level run was part of the review. The outcomes below say what followed.
+
+=======  ========  ==========================================  ==================================================
+finding  severity  case                                        outcome
+=======  ========  ==========================================  ==================================================
+RD-1     high      The bench's two-lane framing run: step      Fixed: the two-lane overflow cases run 40 single
+                   0x500 sends 24 single-frame bursts from     frames and a burst of 29, with the first drop
+                   empty and expects a drop, and 0x600         looked for from frame 24, and the framing case
+                   expects the first drop at frame 12. The     was regenerated (the four-lane cases are
+                   32-word FIFO keeps 26 (bench 13 of 14).     unchanged). The bench passes 14 of 14 on the RTL.
+RD-2     high      Floorplan: cells after scan grow from       Accepted. The die goal binds, so the floorplan
+                   711,287 to 815,364 um2. 53% would need a    holds the 2,370 um outline with starting
+                   2,430 um die, over the die goal, and at     utilization 57.0%, and the floorplan check's
+                   2,370 um ``make ci-place`` failed at 59.3%  ceiling after repair counts 5% from the starting
+                   against the fixed 58%.                      utilization (62.0%). It fails on a floorplan with
+                                                               6.1% of its cells taken out. Routing and timing
+                                                               closure at 57% are measured by run R31.
+RD-3     medium    The crossings entry still named             Fixed: the entry names ``rd_bin[5]``.
+                   ``u_smp_fifo.rd_bin[4]``, and the 32-word
+                   FIFO's merged bit is ``rd_bin[5]``.
+RD-4     medium    The read mux grows to 32 words of 87 bits   Open until run R31's sign-off gives the timing.
+                   and the read pointer's load doubles.
+RD-5     none      The saturated count against every           No fault: identical results over counts 0 to 32,
+                   comparison in ``seq``.                      owed 0 to 7 and pop 0 or 1.
+RD-6     low       The tag proof modelled 16 words at two      Fixed: the model has 32 words at both lane counts,
+                   lanes.                                      and both tasks prove.
+RD-7     none      Case B and limit runs at two and four       No fault: at most 16 of 32 words used, with two-
+                   lanes, normal and three-flop                and three-flop synchronizers.
+                   synchronizers, 20 to 57.142 ns.
+RD-8     none      dp_reset or MBIST with a full FIFO.         No fault (reasoned): the flush of 32 words takes
+                                                               about 47 core cycles at worst, inside the
+                                                               64-cycle minimum.
+RD-9     low       sp_reset with 16 frames queued: their       Documented in the interface specification's
+                   passes take 3.95 us, longer than the        reset table.
+                   shortest reset of 2.4 us.
+RD-10    none      ``dec_fifo`` and the overflow flag.         No fault (read): the pass-start reserve does not
+                                                               depend on the input FIFO's depth.
+RD-11    low       Documents still gave 16 words at two        Fixed in the plan, the design review, a test
+                   lanes.                                      generator's comment and the README.
+=======  ========  ==========================================  ==================================================
+
 Known weaknesses
 ----------------
 

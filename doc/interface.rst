@@ -349,7 +349,10 @@ sp_reset    SPI keeps working. A frame already admitted is written whole, and la
             dropped. The word being sent is cut: dec_valid is low from the first smp_clk cycle in
             which dec_tx sees the synchronized reset, and the remaining nibbles are not sent.
             dec_fifo is read and discarded one word per cycle while the reset lasts. The first
-            word sent afterwards is whole.
+            word sent afterwards is whole. The core goes on with the frames queued in smp_fifo.
+            Under the rate contract they end within 2.2 us, inside the shortest reset, but the 16
+            frames that can queue after an smp_clk stop or beyond the contract take up to 4 us, so
+            their last decision words can be sent after a short reset.
 ==========  ======================================================================================
 
 Test access port

@@ -931,7 +931,7 @@ def run_framing():
     # overflow of single-frame bursts: whole frames are dropped, never half a frame
     s.mark(0x500)
     s.irq(monitor=False)
-    total = 128 if LANES == 4 else 24
+    total = 128 if LANES == 4 else 40
 
     def stopped_port():
         items = singles(s, [l3, l8], total, 0, paced=False, restart=False)
@@ -956,19 +956,19 @@ def run_framing():
     stopped_port()
 
     # overflow inside one burst with LMS on: after the first drop the next frame carries L and LMS
-    # stops. From an empty FIFO the first frame dropped is frame 111 or 112 at four lanes and frame 12
+    # stops. From an empty FIFO the first frame dropped is frame 111 or 112 at four lanes and frame 26
     # at two, counting from 0 (specification, rate contract). At two lanes the FIFO stays full after it,
-    # so the burst ends two frames later.
+    # so the burst ends three frames later.
     s.mark(0x600)
-    count = 123 if LANES == 4 else 15
+    count = 123 if LANES == 4 else 29
     items = []
     for k in range(count):
         s0, s1 = l3.samples()
         index = s.frame(l3.link, k == 0, s0, s1, paced=False, restart=False)
         items.append((index, l3.link, k == 0, 0, s0, s1))
-    # At two lanes the patterns start at the contract's 10 frames. At four lanes the contract's 48 would
-    # need more variants than the bench holds, so the first drop is looked for from frame 108 on. The
-    # burst is long enough for a second drop, about eight frames after the first.
+    # The contract's 10 frames at two lanes and 48 at four would need more variants than the bench holds,
+    # so the first drop is looked for from frame 24 at two lanes and from frame 108 at four. At four lanes
+    # the burst is long enough for a second drop, about eight frames after the first.
     patterns = [()]
     if LANES == 4:
         for d1 in range(108, count):
@@ -976,7 +976,7 @@ def run_framing():
             for d2 in range(d1 + 5, min(d1 + 11, count)):
                 patterns.append((d1, d2))
     else:
-        for d1 in range(10, count):
+        for d1 in range(24, count):
             patterns.append((d1,))
             for d2 in range(d1 + 1, count):
                 patterns.append((d1, d2))

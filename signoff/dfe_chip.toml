@@ -78,11 +78,11 @@ from = ["trst_n"]
 to = ["u_core.u_tap.*", "u_core.u_bsr.*", "tdo_core", "tdo_oe_core", "u_core.bsr_extest", "u_core.g_scan_mux[*].u_scan_mux.sel", "u_core.tap_mbist_start", "u_core.tap_mbist_start_n"]
 reason = "IEEE 1149.1 test reset, asynchronous to tck, where the standard has TMS held high while it is released; it clears the TAP (the registers in u_core.u_tap, some named here by their output nets: tdo_core, tdo_oe_core, u_core.bsr_extest, test_mode on the scan muxes' select, u_core.tap_mbist_start), the boundary register, and the retimed MBIST start u_core.tap_mbist_start_n, which reaches core_clk only through the synchroniser u_mbist_start_sync"
 
-# Synthesis merges each Gray pointer's top bit into the binary pointer's, rd_bin[4] at two lanes; the
-# 32-word FIFO of four lanes would need rd_bin[5] here.
+# Synthesis merges each Gray pointer's top bit into the binary pointer's, rd_bin[5] of the 32-word
+# smp_fifo and rd_bin[3] of dec_fifo.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.tap_mbist_start_n", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[4]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
+from = ["u_core.core_busy", "u_core.ctrl_run", "u_core.ctrl_sp_reset", "u_core.u_dec_fifo.rd_bin[3]", "u_core.u_dec_fifo.rd_gray", "u_core.u_dec_fifo.u_wr_ptr_sync.d", "u_core.u_frm_err_sync.src_toggle", "u_core.tap_mbist_start_n", "u_core.u_ovf_sync.src_toggle", "u_core.u_smp_fifo.rd_bin[5]", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_fifo.u_wr_ptr_sync.d"]
 reason = "two-flop synchronisers: static control bits, Gray-coded FIFO pointers and toggle events"
 
 [[crossing]]

@@ -15,7 +15,7 @@ import gen_cases as gc   # noqa: E402
 PACED_GAP = 7            # idle smp_clk cycles ahead of each frame, 12 cycles a frame
 PACED_BURSTS = 4
 PACED_FRAMES = 24
-STRETCH_FRAMES = 10      # back to back, within the input FIFO's 8 frames at 32 cycles a pass
+STRETCH_FRAMES = 10      # back to back, within the input FIFO's 16 frames at 32 cycles a pass
 
 
 def paced_burst(script, source):

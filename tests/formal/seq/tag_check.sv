@@ -21,8 +21,8 @@ module tag_check #(
   input logic [7:0] wacc_addr
 );
 
-  // Depth as in dfe_core, with the count saturated at 31 as the 32-word FIFO gives it
-  localparam int DEPTH = (LANES == 4) ? 32 : 16;
+  // 32 words as in dfe_core, with the count saturated at 31
+  localparam int DEPTH = 32;
 
   logic [5:0] count;
   logic [4:0] seq_count;
