@@ -1008,12 +1008,12 @@ def run_framing():
 
     # dec_fifo full at other read pointer phases
     # The stop above leaves the read pointer at one phase only, and a full FIFO must hold off the next
-    # pass whatever the pointer's Gray bits. A stop gives 18 words at two lanes, so three more single
+    # pass whatever the pointer's Gray bits. A stop gives 33 words at two lanes, so four more single
     # frames ahead of each repeat move the pointer on by one modulo 4.
     for number in range(4):
         s.mark(0x800 + number)
         s.irq(monitor=False)
-        singles(s, [l3, l8], 3, 0, paced=True, restart=True)
+        singles(s, [l3, l8], 4 if LANES == 2 else 3, 0, paced=True, restart=True)
         s.seg_end()
         stopped_port()
         # A word lost in dec_fifo looks like a dropped frame at the port, but SYMCNT still counts it.
