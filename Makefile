@@ -48,7 +48,7 @@ check-floorplan: $(BUILD)/4_place.odb
 picture: $(BUILD)/4_place.png
 
 # The check must fail on a placed database with one SRAM turned R180, on a floorplan whose core and
-# die are 60 um wider (starting utilization and die goal), and on a floorplan with 6.1% of its area taken
+# die are 120 um wider (starting utilization and die goal), and on a floorplan with 6.1% of its area taken
 # out (utilization after repair).
 test-check-floorplan: $(BUILD)/4_1_global.odb
 	$(OPENROAD) tests/cases/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
