@@ -265,7 +265,7 @@ module dfe_core #(
 
   // 32 words at either lane count: the rate contract's surplus of six frames (12 words), the frame of
   // the pass in flight and the pops not yet carried back through the read pointer's synchronizer, which
-  // lag more at a slower smp_clk.
+  // lag more at a slower smp_clk (specification, rate contract).
   smp_fifo #(
     .AW (5)
   ) u_smp_fifo (
