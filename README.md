@@ -10,10 +10,78 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is release 1.3's finished chip from its release run R30 (`make -o build/dfe_chip/6_final.odb
-readme-picture` in R30's clone): the feed-forward weight macros on the north and south core edges, the
+The picture is release 1.4's finished chip from its release run R31 (`make -o build/dfe_chip/6_final.odb
+readme-picture` in R31's clone): the feed-forward weight macros on the north and south core edges, the
 feedback and delay-line macros turned into columns on the west and east edges with their pins facing
 the logic, the power mesh and the pad ring, within release 1.1's outline and pad ring.
+
+## Release 1.4
+
+Release 1.4 is commit 2f43dc1, built by its release run R31. It repairs the two-lane input FIFO and the
+clock sizing, and rebuilds the chip from synthesis within release 1.1's outline and pad ring:
+
+- RTL: `smp_fifo` has 32 words at both lane counts (16 at two lanes before), so a source that keeps the
+  rate contract loses no frame at any `smp_clk` frequency of the ports table, with one frame of words to
+  spare and with synchronizers that resolve a cycle late (design review, RD-1 to RD-11). The count into
+  the sequencer saturates at 31.
+- Flow: the clock sizing of the second ECO stage judges clock-pin slew at the typical corner, where
+  signoff holds it, at 0.120 ns, with the typical views loaded as a third scene in that stage. The stage
+  takes the rebuffer chains out on placement parasitics and routes globally again afterwards.
+- Checks: `scripts/rate_contract` runs case B and the contract's limit over the `smp_clk` range at both
+  lane counts, again with three-flop pointer synchronizers, and needs one frame of words to spare; it
+  fails 19 checks on release 1.3's RTL. The bench's two-lane framing case, the crossings entry and the
+  tag proof follow the 32-word FIFO. The floorplan check's ceiling after repair counts 5% from the
+  starting utilization.
+- Documents: the rate contract's counts over the `smp_clk` range, weight-access slots between two
+  passes of a burst that start late, and `sp_reset` with 16 frames queued.
+
+R31 was `make signoff RUN=R31 THREADS=8` in a fresh clone of commit e7bd2ad with an empty build folder,
+16:45 to 21:50 UTC (5 h 5 min, with two restarts of the second ECO stage); the clone moved to later
+commits while stages that the moves did not touch were running, and its signoff steps ran 2f43dc1's
+checks and sign-off configuration (runs/release14_runs.rst, excerpts in runs/r31/). signoff's verdict is
+SIGNOFF FAIL with 26 checks passed: crossings fails on one reset synchronizer that the scan stitching
+left feeding a lockup latch, and routing and electrical are open on their pending rows alone. clocks
+now passes (worst clock-pin slew 130.4 ps at typical). Of make signoff's 17 steps 15 pass: the clock
+check fails on insertion (3.626 ns against 3.5 ns), and the signoff step asks for SIGNOFF PASS. The
+design is not signed off, since only SIGNOFF PASS is.
+
+| target (release 1.4) | goal | R30, release 1.3 | R31 (e7bd2ad, checks at 2f43dc1), release run |
+|---|---|---|---|
+| clock insertion, every tree in every mode (`scripts/clock_check`, corner extractions) | at most 3.5 ns | core_clk 3.389 ns, scan_clk 3.389 ns, smp_clk 2.632 ns, tck 2.078 ns (slow) | **core_clk 3.626 ns, scan_clk 3.626 ns, missed** (open); smp_clk 2.903 ns, tck 2.537 ns (slow) |
+| clock skew, same check | at most 0.6 ns | core_clk 0.466, scan_clk 0.570, smp_clk 0.318, tck 0.220 ns (slow) | core_clk 0.389, scan_clk 0.389, smp_clk 0.283, tck 0.264 ns (slow) |
+| clock slew at the registers (signoff, typical) | at most 150 ps | 151.02 ps, missed at 8 pins | 130.4 ps |
+| setup, hold (signoff, every mode and corner) | met | 0.000 ns (lockup latches); hold +0.053 ns fast | 0.000 ns (lockup latches); hold +0.062 ns fast, +0.109 typical, +0.177 slow |
+| crossings (signoff) | pass | pass (15 of 15) | **fails** on `u_rst_sync_smp.stage1` feeding a lockup latch (open) |
+| rate contract (`scripts/rate_contract`, RTL) | no frame within the contract lost, at four and two lanes, over the `smp_clk` range | 111 to 112 kept at four lanes, 12 at two (50 MHz only) | pass, 320 runs: at most 16 of 32 words used, with two- and three-flop synchronizers; 26 kept from empty at two lanes at 50 MHz |
+| capacitance row (`scripts/capacitance_row`) | only the two pad pins | pass | pass, 2 pins in each of 9 items |
+| power, idle / one in four / full (standard cells) | at most 15% / 40% of full load | 2.553 mW, 6.4% / 30.9% / 39.76 mW | 3.341 mW, 7.9% / 31.9% / 42.21 mW |
+| IR at 1.25 times full load | under 2% | VDD 0.544%, VSS 0.516% | VDD 0.613%, VSS 0.568% |
+| DRC, LVS, antennas, bench, coverage, mutants, gate-level (signoff) | pass | pass | pass; lines 99.84%, branches 99.08%; mutants 96.7% (control 90.0%) |
+| cells (signoff size), die, starting utilization | at most 93,000; 2,370 um; 53% | 37,117; 2,370 um; 53.0% | 39,945; 2,370 um; **57.0%** (the die goal binds) |
+
+CI passes in a fresh clone with an empty HOME at commit 7b12ef7 (8 steps, 19 min at four threads),
+which differs from 2f43dc1 only by a comment in `rtl/dfe_core.sv`.
+
+Open in release 1.4:
+
+- Clock insertion misses 3.5 ns: `core_clk` and `scan_clk` reach their latest registers at 3.626 ns at
+  the slow extraction (`scripts/clock_check` fails, 3 misses). The denser core placed lane 0 farther from
+  the `core_clk` pad, and its root gate is reached 0.34 ns later than on R30 (runs/release14_runs.rst).
+  No repair ran.
+- signoff's crossings check fails on `rst_n` into `u_core.u_rst_sync_smp.stage1`, which the scan
+  stitching put at the end of the sample clock's segment of chain 2, so that it also feeds lockup latch
+  `scan_lockup_2_0`. The stitching keeps synchronizer first stages off the end of a chain but not off
+  the end of a segment. No repair ran.
+- Starting utilization is 57.0% against the specification's 53%: the 53% side would give a 2,430 um
+  die, over the die goal, so the floorplan holds the 2,370 um outline.
+- The two pending rows stand: the tri-state pad load of `tdo` and `spi_miso` (`scripts/capacitance_row`
+  stands in) and the routing check's tool row (the 36 bond-pad ports; `scripts/signal_layers` stands
+  in).
+- RS-7 and RS-8 and the four-lane crossing entry (RF-7) of the design review, the small skew margin of
+  `scan_clk`, and the items of release 1.2 below that are not named here (TAP hazard rules, four mutant
+  survivors, workloads).
+- Of the mutants that survive on R31, `select_sync` stuck at 0 in `u_spi.busy` (control) was not examined.
+- A `--release` run has not been made for releases 1.3 and 1.4.
 
 ## Release 1.3
 
@@ -64,7 +132,8 @@ The design is not signed off, since only SIGNOFF PASS is.
 Open in release 1.3:
 
 - signoff's clocks check fails: 8 MBIST clock pins at 151.02 ps at typical. A what-if on R30's database
-  (`runs/r30/clock_slew_probe.tcl`) reads 86.5 ps with the leaf buffer as `sg13g2_buf_4`; no ECO ran.
+  (`runs/r30/clock_slew_probe.tcl`, which runs at commit affedab on R30's build) reads 86.5 ps with the
+  leaf buffer as `sg13g2_buf_4`; no ECO ran. Release 1.4's clock sizing replaces it.
   The clock sizing's slow-corner bound (0.20 ns, taken as 0.65 of it at typical) does not hold on
   every leaf.
 - The two pending rows stand: the tri-state pad load of `tdo` and `spi_miso` (now with its own check,
@@ -187,6 +256,7 @@ Each release is rebuilt from its own commit, with an empty build folder:
 | 1.1 | 289a925 (tag `v1.1`) | `git checkout 289a925 && make signoff RUN=name`: release 1.0 to GDS, the ECO (`make eco`), both signoff runs, `signoff/dfe_chip_eco1.toml` for 1.1, and the project's checks on the ECO |
 | 1.2 | a4fe0f9, with R28's figures at 2ba3fa1 (tag `v1.2`) | `git checkout 2ba3fa1 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks; then `signoff run signoff/dfe_chip.toml --release --out <folder>` |
 | 1.3 | ea37a37, with R30's figures at affedab | `git checkout affedab && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
+| 1.4 | 2f43dc1, with R31's figures at «RECORD» | `git checkout «RECORD» && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
 
 ## Release 1.1
 
@@ -314,7 +384,7 @@ Closed in release 1.2: idle standard-cell power 2.573 mW (6.4% of full load, aga
 one in four 30.8%, full load 40.36 mW, on the locked bench's workloads, with every target of release
 1.1 held on 1.2's database and signoff's verdict OPEN on the same two rows (R28).
 
-Open: the items listed under releases 1.3 and 1.2 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
+Open: the items listed under releases 1.4, 1.3 and 1.2 above. CI passes in a fresh clone with an empty HOME: 8 steps at commits c97daa7, 2ba8486, 5dbf05d and 6ebd86d, and at 288e67d and 9228738 with release 1.1's lock, design and bench on the patched copy and signoff's coverage check in place of the project's (15 min at eight threads), and at 908a70e, R23's record commit (14 min at six threads).
 
 The design is not signed off: signoff's verdict is OPEN, not PASS.
 
@@ -330,7 +400,7 @@ its verdict SIGNOFF PASS counts as signed off.
     make signoff         # the chip to its GDS and views, the signoff run (recorded in runs/signoff.csv) and the project's checks
     make checks          # the project's own scripts on the current databases
     make reports RUN=R19 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
-    make check-rate-contract # the rate contract and smp_clk stops on the RTL at four and two lanes
+    make check-rate-contract # the rate contract over the smp_clk range and smp_clk stops on the RTL at four and two lanes
     make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
 
 build/ may be a link to a folder elsewhere; every stage reruns when its inputs' content changes.
