@@ -17,7 +17,7 @@ the logic, the power mesh and the pad ring, within release 1.1's outline and pad
 
 ## Release 1.4
 
-Release 1.4 is commit 2f43dc1, built by its release run R31. It repairs the two-lane input FIFO and the
+Release 1.4 is commit 2f43dc1 (records at 5ea78ce), built by its release run R31. It repairs the two-lane input FIFO and the
 clock sizing, and rebuilds the chip from synthesis within release 1.1's outline and pad ring:
 
 - RTL: `smp_fifo` has 32 words at both lane counts (16 at two lanes before), so a source that keeps the
@@ -256,7 +256,7 @@ Each release is rebuilt from its own commit, with an empty build folder:
 | 1.1 | 289a925 (tag `v1.1`) | `git checkout 289a925 && make signoff RUN=name`: release 1.0 to GDS, the ECO (`make eco`), both signoff runs, `signoff/dfe_chip_eco1.toml` for 1.1, and the project's checks on the ECO |
 | 1.2 | a4fe0f9, with R28's figures at 2ba3fa1 (tag `v1.2`) | `git checkout 2ba3fa1 && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks; then `signoff run signoff/dfe_chip.toml --release --out <folder>` |
 | 1.3 | ea37a37, with R30's figures at affedab | `git checkout affedab && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
-| 1.4 | 2f43dc1, with R31's figures at «RECORD» | `git checkout «RECORD» && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
+| 1.4 | 2f43dc1, with R31's figures at 5ea78ce | `git checkout 5ea78ce && make signoff RUN=name`: the chip to GDS and views, `signoff run signoff/dfe_chip.toml` and the project's checks |
 
 ## Release 1.1
 
@@ -366,9 +366,9 @@ on the kit's standard-cell Liberty (R19: the platform's copy).
 Closed: the specification and reference model, the RTL at two lanes (release 1.0's frozen as of commit
 83571b4, and release 1.1's ECO change folded into rtl/ since), the bench with coverage in CI, the constraints in func, shift and capture, and the
 flow from RTL to a filled and sealed GDS with three ECO stages, the last of which keeps the slow corner's
-slew, capacitance and fanout limits and repairs setup at sign-off's capacitance. The floorplan meets the
+slew, capacitance and fanout limits and repairs setup at sign-off's capacitance. Up to release 1.3 the floorplan met the
 53% starting utilization and the die goal with the SRAM columns (runs/floorplan_53.rst, design review
-FC-1 to FC-4), and its power grid meets the IR limits since the SRAM grids lost their halo (runs R17 and
+FC-1 to FC-4); release 1.4 starts at 57.0% within the same outline, and its power grid meets the IR limits since the SRAM grids lost their halo (runs R17 and
 R18). On R19 every signoff check passes but electrical and routing, each only on its pending row, and
 every project check passes. `make views` builds and reads back the hand-off views (GDS, LEF, Liberty at three
 corners, netlists, SPEF per corner, SDC per mode), which the release run built from its clean checkout.
