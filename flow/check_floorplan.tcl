@@ -314,6 +314,38 @@ if {$heads == 0} {
     puts "N/A  scan chains: none stitched yet"
 } else {
     item [expr {$heads == $scan_chains}] "$heads scan chains against $scan_chains"
+
+    # A lockup latch fed by a synchroniser's first stage gives that stage a second load.
+    set first_stages {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm D] getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [cell_kind [$driver getMaster]] ne "buffer"} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set name [regsub {\$.*$} [string map {\\ {}} [$driver getName]] {}]
+        foreach pattern $scan_sync_first_stages {
+            if {[string match $pattern $name]} {
+                lappend first_stages "$name into [$inst getName]"
+            }
+        }
+    }
+    item [expr {[llength $first_stages] == 0}] \
+        "lockup latches fed by a synchroniser's first stage: [llength $first_stages] [join $first_stages {, }]"
 }
 
 puts "FLOORPLAN CHECK: [expr {$misses == 0 ? "PASS" : "FAIL ($misses)"}]"

@@ -180,26 +180,29 @@ proc stitch_scan_chains {} {
         }
         set order [concat $falling $rising]
 
-        # A synchroniser's first stage never ends a chain, so the flop from the last segment that is
-        # not one takes the end.
-        set segment [dict get $segment_flops [lindex $order end]]
-        for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
-            set name [regsub {\$.*$} [string map {\\ {}} [[lindex $segment $index] getName]] {}]
-            set first_stage 0
-            foreach pattern $scan_sync_first_stages {
-                if {[string match $pattern $name]} {
-                    set first_stage 1
+        # A synchroniser's first stage never ends a segment: its output would also feed the lockup
+        # latch into the next segment or the chain's scan output (run R31: u_core.u_rst_sync_smp.stage1
+        # into scan_lockup_2_0). The last flop of each segment that is not one takes the end.
+        foreach domain $order {
+            set segment [dict get $segment_flops $domain]
+            for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+                set name [regsub {\$.*$} [string map {\\ {}} [[lindex $segment $index] getName]] {}]
+                set first_stage 0
+                foreach pattern $scan_sync_first_stages {
+                    if {[string match $pattern $name]} {
+                        set first_stage 1
+                    }
+                }
+                if {!$first_stage} {
+                    break
                 }
             }
-            if {!$first_stage} {
-                break
+            if {$index < 0} {
+                error "chain $chain: every flop of segment $domain is a synchroniser's first stage"
             }
+            set end_flop [lindex $segment $index]
+            dict set segment_flops $domain [concat [lreplace $segment $index $index] [list $end_flop]]
         }
-        if {$index < 0} {
-            error "chain $chain: every flop of its last segment is a synchroniser's first stage"
-        }
-        set end_flop [lindex $segment $index]
-        dict set segment_flops [lindex $order end] [concat [lreplace $segment $index $index] [list $end_flop]]
 
         # A chain never starts on a register that the scan input ports feed in func: the SDC's maximum
         # delay into each head's scan data pin frees the port at that register, and signoff's crossings

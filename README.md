@@ -70,8 +70,11 @@ Open in release 1.4:
   No repair ran.
 - signoff's crossings check fails on `rst_n` into `u_core.u_rst_sync_smp.stage1`, which the scan
   stitching put at the end of the sample clock's segment of chain 2, so that it also feeds lockup latch
-  `scan_lockup_2_0`. The stitching keeps synchronizer first stages off the end of a chain but not off
-  the end of a segment. No repair ran.
+  `scan_lockup_2_0`. The stitching kept synchronizer first stages off the end of a chain but not off
+  the end of a segment. The stitching after release 1.4 keeps them off every segment end, and the
+  floorplan check fails on a lockup latch fed by one (it fails on R31's placed database and passes on a
+  placement of the new stitching, `make place` in a scratch build); that stitching has not yet been
+  laid out or signed off.
 - Starting utilization is 57.0% against the specification's 53%: the 53% side would give a 2,430 um
   die, over the die goal, so the floorplan holds the 2,370 um outline.
 - The two pending rows stand: the tri-state pad load of `tdo` and `spi_miso` (`scripts/capacitance_row`
