@@ -60,7 +60,8 @@ design is not signed off, since only SIGNOFF PASS is.
 | cells (signoff size), die, starting utilization | at most 93,000; 2,370 um; 53% | 37,117; 2,370 um; 53.0% | 39,945; 2,370 um; **57.0%** (the die goal binds) |
 
 CI passes in a fresh clone with an empty HOME at commit 7b12ef7 (8 steps, 19 min at four threads),
-which differs from 2f43dc1 only by a comment in `rtl/dfe_core.sv`.
+which differs from 2f43dc1 only by a comment in `rtl/dfe_core.sv`, and at 3441bd4 (8 steps, 12 min at
+eight threads).
 
 Open in release 1.4:
 
@@ -71,7 +72,7 @@ Open in release 1.4:
 - signoff's crossings check fails on `rst_n` into `u_core.u_rst_sync_smp.stage1`, which the scan
   stitching put at the end of the sample clock's segment of chain 2, so that it also feeds lockup latch
   `scan_lockup_2_0`. The stitching kept synchronizer first stages off the end of a chain but not off
-  the end of a segment. The stitching after release 1.4 keeps them off every segment end, and the
+  the end of a segment. The stitching of commit 3441bd4 keeps them off every segment end, and the
   floorplan check fails on a lockup latch fed by one (it fails on R31's placed database and passes on a
   placement of the new stitching, `make place` in a scratch build); that stitching has not yet been
   laid out or signed off.
