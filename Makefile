@@ -48,8 +48,9 @@ check-floorplan: $(BUILD)/4_place.odb
 picture: $(BUILD)/4_place.png
 
 # The check must fail on a placed database with one SRAM turned R180, on a floorplan whose core and
-# die are 120 um wider (starting utilization and die goal), and on a floorplan with 6.1% of its area taken
-# out (utilization after repair).
+# die are 120 um wider (starting utilization below the target and die goal), on one whose core and die
+# are 60 um narrower (starting utilization above the target), and on a placed design grown to 60% of
+# its core (utilization after repair).
 test-check-floorplan: $(BUILD)/4_1_global.odb
 	$(OPENROAD) tests/cases/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
 	@if CHECK_DB=$(BUILD)/rotated_macro.odb CHECK_LEGAL=0 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_rotated.log 2>&1; then \
@@ -63,13 +64,20 @@ test-check-floorplan: $(BUILD)/4_1_global.odb
 	@grep -E "^FAIL (starting utilization|die area)|FLOORPLAN CHECK" $(BUILD)/logs/check_wide_core.log
 	@grep -q "^FAIL starting utilization" $(BUILD)/logs/check_wide_core.log
 	@grep -q "^FAIL die area" $(BUILD)/logs/check_wide_core.log
-	$(OPENROAD) tests/cases/few_cells.tcl > $(BUILD)/logs/few_cells.log 2>&1
-	@if CHECK_DB=$(BUILD)/4_1_global.odb CHECK_FLOORPLAN_DB=$(BUILD)/few_cells.odb CHECK_LEGAL=0 \
-	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_few_cells.log 2>&1; then \
-	    echo "floorplan check passed a design grown past its starting utilization"; exit 1; fi
-	@grep -E "^(PASS|FAIL) (starting utilization|utilization)|FLOORPLAN CHECK" $(BUILD)/logs/check_few_cells.log
-	@grep -q "^PASS starting utilization" $(BUILD)/logs/check_few_cells.log
-	@grep -q "^FAIL utilization" $(BUILD)/logs/check_few_cells.log
+	$(OPENROAD) tests/cases/narrow_core.tcl > $(BUILD)/logs/narrow_core.log 2>&1
+	@if CHECK_DB=$(BUILD)/4_1_global.odb CHECK_FLOORPLAN_DB=$(BUILD)/narrow_core.odb CHECK_LEGAL=0 \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_narrow_core.log 2>&1; then \
+	    echo "floorplan check passed a core narrower than the target's"; exit 1; fi
+	@grep -E "^(PASS|FAIL) (starting utilization|die area)|FLOORPLAN CHECK" $(BUILD)/logs/check_narrow_core.log
+	@grep -q "^FAIL starting utilization" $(BUILD)/logs/check_narrow_core.log
+	@grep -q "^PASS die area" $(BUILD)/logs/check_narrow_core.log
+	$(OPENROAD) tests/cases/grown_design.tcl > $(BUILD)/logs/grown_design.log 2>&1
+	@if CHECK_DB=$(BUILD)/grown_design.odb CHECK_LEGAL=0 \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_grown_design.log 2>&1; then \
+	    echo "floorplan check passed a design grown past the utilization ceiling"; exit 1; fi
+	@grep -E "^(PASS|FAIL) (starting utilization|utilization)|FLOORPLAN CHECK" $(BUILD)/logs/check_grown_design.log
+	@grep -q "^PASS starting utilization" $(BUILD)/logs/check_grown_design.log
+	@grep -q "^FAIL utilization" $(BUILD)/logs/check_grown_design.log
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never on dates alone: each stamp holds the

@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Starting utilization is read at the floorplan stage, before repair and the tree add cells. Rounding
-# the side up to whole sites and rows may take it below the target by that much and no more.
+# Starting utilization is read at the floorplan stage, before repair and the tree add cells. It is the
+# target within the rounding of the core's width to whole sites and its height to whole rows, from
+# either side.
 set floorplan_path [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build_dir/2_2_floorplan.odb"}]
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_path
@@ -46,10 +47,11 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set starting [expr {$started / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
 set ideal_side [expr {sqrt($started / $core_utilization) / $dbu}]
-set rounded [expr {$core_utilization * $ideal_side * $ideal_side / (($ideal_side + $site_width) * ($ideal_side + $row_height))}]
-item [expr {$starting >= $rounded - 1e-6}] \
-    [format "starting utilization %.2f%% at the floorplan stage against %.0f%% (at least %.2f%% after rounding to sites and rows)" \
-        [expr {100 * $starting}] [expr {100 * $core_utilization}] [expr {100 * $rounded}]]
+set lowest [expr {$core_utilization * $ideal_side * $ideal_side / (($ideal_side + $site_width) * ($ideal_side + $row_height))}]
+set highest [expr {$core_utilization * $ideal_side * $ideal_side / (($ideal_side - $site_width) * ($ideal_side - $row_height))}]
+item [expr {$starting >= $lowest - 1e-6 && $starting <= $highest + 1e-6}] \
+    [format "starting utilization %.2f%% at the floorplan stage against %.0f%% (%.2f%% to %.2f%% after rounding to sites and rows)" \
+        [expr {100 * $starting}] [expr {100 * $core_utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 odb::dbDatabase_destroy $floorplan_db
 
 set summary [cell_summary]
@@ -59,13 +61,12 @@ foreach kind [dict keys $summary] {
         set used [expr {$used + [lindex [dict get $summary $kind] 1]}]
     }
 }
-# Where the die outline holds the core, utilization starts above the target, and repair and the tree
-# may add the margin to what it started at.
+# Repair and the tree may add the margin to the target.
 set utilization [expr {$used / [core_area_um2]}]
-set ceiling [expr {max($core_utilization, $starting) + $utilization_margin}]
+set ceiling [expr {$core_utilization + $utilization_margin}]
 item [expr {$utilization <= $ceiling}] \
-    [format "utilization %.1f%% now (at most %.1f%% after repair, %.0f%% over the starting utilization)" \
-        [expr {100 * $utilization}] [expr {100 * $ceiling}] [expr {100 * $utilization_margin}]]
+    [format "utilization %.1f%% now (at most %.1f%% after repair, %.0f%% over the %.0f%% target)" \
+        [expr {100 * $utilization}] [expr {100 * $ceiling}] [expr {100 * $utilization_margin}] [expr {100 * $core_utilization}]]
 
 # DIE
 # The die goal is the specification's, read from its limits file; the die is set at the floorplan stage.
@@ -315,7 +316,7 @@ if {$heads == 0} {
 } else {
     item [expr {$heads == $scan_chains}] "$heads scan chains against $scan_chains"
 
-    # A lockup latch fed by a synchroniser's first stage gives that stage a second load.
+    # A lockup latch fed by a synchronizer's first stage gives that stage a second load.
     set first_stages {}
     foreach inst [$block getInsts] {
         if {![string match scan_lockup_* [$inst getName]] || [$inst findITerm D] eq "NULL"} {
@@ -345,7 +346,7 @@ if {$heads == 0} {
         }
     }
     item [expr {[llength $first_stages] == 0}] \
-        "lockup latches fed by a synchroniser's first stage: [llength $first_stages] [join $first_stages {, }]"
+        "lockup latches fed by a synchronizer's first stage: [llength $first_stages] [join $first_stages {, }]"
 }
 
 puts "FLOORPLAN CHECK: [expr {$misses == 0 ? "PASS" : "FAIL ($misses)"}]"

@@ -10,17 +10,14 @@
 #
 # WINDOWS
 # A smaller buffer makes the sinks below it later and, through its smaller input load, the sinks below its
-# siblings earlier. Run R25 bounded only the lateness, by the latest sink of the clock, and lost setup: an
-# SRAM clocked 0.5 ns later launched its read data late (u_core.u_mbist.dp_q[156]), and a multiplier's
-# launching register moved against its capturing one (u_core.u_fbf.prod_qi[22]). So each sink gets a window
+# siblings earlier. A bound on lateness alone loses setup: an SRAM clocked later launches its read data
+# late, and a launching register moves against its capturing one. So each sink gets a window
 # from the setup slack that it had before sizing: it may come later by half the slack of the paths that it
 # launches (slack_max of its clock pin) and earlier by half the slack of the paths that it captures (its
 # data inputs), less sizing_margin each, and never later than the latest sink of its clocks. Halves, since
 # both ends of one path may move. Every sink below the buffer's driver is checked after each trial size.
-# slew at the typical corner, ns. The bound held 0.20 ns at the slow corner until run R30, which took the
-# typical slew as 0.65 of the slow one: that held at sizing, but the wires grew afterwards, and a leaf left
-# at sg13g2_buf_2 reached 136 ps at typical on the stage's own extraction and 151 ps at the hand-off's
-# typical extraction (u_core.u_mbist.dp_q[114], run R30). The bound keeps back that growth and more.
+# slew at the typical corner, ns, judged on the typical corner itself. It stays 30 ps under sign-off's
+# 150 ps, for the growth of the wires after sizing, up to the hand-off's extraction.
 set sizing_slew 0.120
 # setup slack kept back from each window, ns
 set sizing_margin 0.10

@@ -75,7 +75,6 @@ set keep_masters {sg13g2_dlygate4sd3_1}
 
 # FLOORPLAN
 set core_utilization 0.53
-set die_outline 2370.0            ;# release 1.1's die side, um, which release 1.2 keeps with its pad ring
 set utilization_margin 0.05       ;# repair and the tree may add this much before the core is resized
 set site CoreSite
 set row_height 3.78

@@ -9,10 +9,9 @@ source flow/config.tcl
 # - before its repair, func with smp_clk alone: the hold ECO stage repairs in shift mode, whose case
 #   analysis holds smp_frame, so the sample port's own inputs in func go unrepaired there; the second ECO
 #   stage repairs func with both corners loaded, where the sample clock mux's test input takes the slow
-#   corner's latency at the fast one too. In run R26 signoff then read -0.021 ns at fast in func from
-#   smp_frame to u_core.u_smp_rx.fall_frame.
-# - after its routing, every mode and every clock: in trial P11 the stage's full reroute took the sample
-#   port's shift input u_core.u_smp_rx.fall_data[2] from the repair's 0.10 ns margin to +0.005 ns.
+#   corner's latency at the fast one too, so those inputs are judged here with the fast corner alone.
+# - after its routing, every mode and every clock: the stage's full reroute can take a repaired path
+#   below the repair's margin.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $io_lef

@@ -4,9 +4,9 @@ source flow/clock_report.tcl
 set stage_dir [expr {[info exists ::env(BACKEND_DIR)] ? $::env(BACKEND_DIR) : $build_dir}]
 
 # Last hold repair of the routed chip, in shift mode at the fast corner alone. With both corners loaded,
-# the sample clock mux's test input took the slow corner's latency at the fast one too, and the flow read
-# +0.010 ns where signoff, one corner at a time, read -0.085 ns on the synchronisers that the sample
-# domain feeds in shift and capture. Capture times the same paths, so shift covers both.
+# the sample clock mux's test input takes the slow corner's latency at the fast one too, which hides hold
+# misses on the synchronizers that the sample domain feeds in shift and capture; sign-off times one
+# corner at a time. Capture times the same paths, so shift covers both.
 # VIEWS
 read_lef $tech_lef
 read_lef $cell_lef
@@ -93,8 +93,8 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
-# The margin is twice the stage's first one: in run R26 routing took the repaired shift paths from 0.05 ns
-# to +0.021 ns by this stage's extraction, and signoff read -0.006 ns on the same SRAM address pin.
+# The margin is twice the stage's first one, since routing takes part of a repaired path's margin
+# before this stage's extraction, and sign-off's extraction more.
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 1
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -170,7 +170,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # SLOW CORNER LIMITS AND FAST CORNER HOLD
 # This session sees neither the slow corner's slew, capacitance and fanout limits nor what the new
-# routes and diodes do to them (run R15: u_core.u_fbf.dd_u[4] at 2.658 ns against 2.507 ns). A session
+# routes and diodes do to them. A session
 # with the slow corner alone judges each routed result in each mode and lists repairs, which are routed
 # here: read back into a new session, the router's wires at the SRAM pins fail (DRT-1010). The same
 # session sizes up drivers on paths that miss setup at sign-off's capacitance, and a miss left after

@@ -145,8 +145,7 @@ foreach violation $violations {
 }
 
 # SETUP AT SIGN-OFF CAPACITANCE
-# The ECO stages repair setup on nominal parasitics, and sign-off's slow corner has 12% more capacitance
-# (run R18: the MBIST data tree into u_core.g_wfb[1] at -0.051 ns in sign-off, 0.000 ns in the flow).
+# The ECO stages repair setup on nominal parasitics, and sign-off's slow corner has 12% more capacitance.
 # Drivers on failing paths are sized up here, without new buffers, and the hold stage routes them.
 if {$setup_wns < 0} {
     set candidates {}

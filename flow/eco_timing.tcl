@@ -45,10 +45,8 @@ report_corner_slack "after clock sizing"
 report_clock_tree "after clock sizing"
 
 # EARLIER CHAINS
-# The route and first ECO stages' repairs left rebuffer chains too (67 buffers on R25's first ECO
-# database). They come out here, before global routing: removed after it, the global router's net
-# callback crashed (signal 11 in grt::GlobalRouter::removeNet, on a trial of this stage on R25's first ECO
-# database).
+# The route and first ECO stages' repairs leave rebuffer chains too. They come out here, before global
+# routing, since the global router's net callback fails on a buffer removed after it.
 set earlier_names {}
 foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} {
@@ -126,8 +124,8 @@ set chain_members [rebuffer_chain_members $before_repair]
 puts "ECO rebuffer chains: [llength $chain_members] buffers removed"
 if {[llength $chain_members] > 0} {
     # The parasitics follow placement while the chains come out, and the global route is then made
-    # again: on run R31 the update from the global routes found a merged net in disconnected pieces
-    # during the removal and stopped the stage (GRT-0267 on _25124_).
+    # again: an update from the global routes during the removal finds a merged net in disconnected
+    # pieces and stops (GRT-0267).
     estimate_parasitics -placement
     remove_buffers {*}$chain_members
     global_route -allow_congestion

@@ -66,22 +66,12 @@ puts [format "FLOORPLAN side for the macro rows %.1f um (widest row %.2f um)" $s
 puts [format "FLOORPLAN side for the macro columns %.1f um (tallest column %.2f um, rows %.2f um)" $side_columns $tallest $rows_height]
 puts "FLOORPLAN binding bound: $binding"
 
-# Width in sites and height in rows, each the nearest to the side; the die is square around them.
-# Rounding up by a whole row would push the die over its goal by a few um.
+# Width in sites and height in rows, each the nearest to the side, so that starting utilization is 53%
+# within the rounding to whole sites and rows; the die is square around them with the pad ring.
 set core_width [expr {round($side / $site_width) * $site_width}]
 set core_height [expr {round($side / $row_height) * $row_height}]
 set inset [expr {$core_margin + $pad_depth + $bondpad_size + $sealring_offset}]
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
-# The outline is held: run R26's synthesis came out 2,556 um2 larger, and the side for 53% took the die to
-# 2,372 um. Where the utilization side would pass the outline, the core takes the whole sites and rows
-# that fit inside it, and starting utilization comes out a little above 53%.
-if {$die_side > $die_outline} {
-    set fit [expr {$die_outline - 2 * $inset}]
-    set core_width [expr {floor($fit / $site_width + 1e-9) * $site_width}]
-    set core_height [expr {floor($fit / $row_height + 1e-9) * $row_height}]
-    puts [format "FLOORPLAN held to the %.0f um outline (the utilization side gave %.0f um)" $die_outline $die_side]
-    set die_side $die_outline
-}
 set core_x [expr {round(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan -site $site \

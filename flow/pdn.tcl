@@ -58,7 +58,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # The SRAMs' supply pins run across their short side on Metal4. In the rows, Metal5 straps cross them
 # and rise to TopMetal1; in the turned columns they run east to west, so TopMetal1 straps cross them.
 # No halo: pdngen clears the core grid's shapes of a macro grid's layers within the halo, which took the
-# inner ring beside the columns and the via stacks of the first row above the south macros (run R16).
+# inner ring beside the columns and the via stacks of the first row above the south macros.
 set halo {0 0 0 0}
 define_pdn_grid -name sram_row_grid -macro -cells $sram_masters -orient {R0 MX} \
     -voltage_domains CORE -halo $halo -grid_over_boundary

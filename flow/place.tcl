@@ -148,9 +148,8 @@ if {$step eq "global"} {
         puts "WIDE NET [$net getName]: $macro_pins macro pins"
     }
     puts "WIDE TREE $wide_count buffers"
-    # Timing-driven placement's own repair takes existing buffers out before it buffers afresh, and in run
-    # R25 it took the tree out and chained the net again (33 buffers of fanout 8 on the MBIST write data,
-    # u_core.u_mbist.access_data, 6.9 ns at the slow corner). The tree's buffers are held through global
+    # Timing-driven placement's own repair takes existing buffers out before it buffers afresh, and would
+    # take the tree out and chain the net again. The tree's buffers are held through global
     # placement and released after it: their nets are held, since the placer's repair cannot buffer ahead of
     # a held buffer (RSZ-3006) but leaves a held net alone.
     set wide_nets {}

@@ -1,7 +1,6 @@
 # REBUFFER CHAINS
-# repair_timing strings buffers in series on one net: in run R25 the second ECO stage left 28 of its
-# sg13g2_buf_1 rebuffers, each driving only the next, on u_core.u_fbf.prod_qi[22]'s path (3.4 ns of its
-# 10.16 ns arrival; slack -0.522 ns at slow after extraction). A chain member is a buffer that the given
+# repair_timing strings buffers in series on one net, each driving only the next, which adds delay on
+# the path that it repairs. A chain member is a buffer that the given
 # repair added (its name is not in `before`), with a single load, and whose load or driver is another such
 # buffer. The chains' members are returned; the caller removes them with remove_buffers, never with an
 # empty list, which strips every buffer of the chip.

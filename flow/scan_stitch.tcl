@@ -180,9 +180,9 @@ proc stitch_scan_chains {} {
         }
         set order [concat $falling $rising]
 
-        # A synchroniser's first stage never ends a segment: its output would also feed the lockup
-        # latch into the next segment or the chain's scan output (run R31: u_core.u_rst_sync_smp.stage1
-        # into scan_lockup_2_0). The last flop of each segment that is not one takes the end.
+        # A synchronizer's first stage never ends a segment: its output would also feed the lockup
+        # latch into the next segment or the chain's scan output. The last flop of each segment that
+        # is not one takes the end.
         foreach domain $order {
             set segment [dict get $segment_flops $domain]
             for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
@@ -198,7 +198,7 @@ proc stitch_scan_chains {} {
                 }
             }
             if {$index < 0} {
-                error "chain $chain: every flop of segment $domain is a synchroniser's first stage"
+                error "chain $chain: every flop of segment $domain is a synchronizer's first stage"
             }
             set end_flop [lindex $segment $index]
             dict set segment_flops $domain [concat [lreplace $segment $index $index] [list $end_flop]]
@@ -206,9 +206,8 @@ proc stitch_scan_chains {} {
 
         # A chain never starts on a register that the scan input ports feed in func: the SDC's maximum
         # delay into each head's scan data pin frees the port at that register, and signoff's crossings
-        # check then reads the port's own data path into it as asynchronous (run R27: smp_data[3] into
-        # u_core.u_smp_rx.rise_data_n[3]). The first flop of the first segment that is not one takes
-        # the head.
+        # check then reads the port's own data path into it as asynchronous. The first flop of the first
+        # segment that is not one takes the head.
         set segment [dict get $segment_flops [lindex $order 0]]
         for {set index 0} {$index < [llength $segment]} {incr index} {
             set name [regsub {\$.*$} [string map {\\ {}} [[lindex $segment $index] getName]] {}]

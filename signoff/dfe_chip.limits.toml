@@ -111,7 +111,8 @@ figure = "bench_latency_cycles"
 max = 26
 
 # DIE
-# Square die around a core at 53% starting utilization (side about 1,629 um) and the pad ring.
+# Square die around a core at 53% starting utilization and the pad ring (370 um a side). With the 32-word
+# input FIFO (815,364 um2 of cells after scan) the core side is about 1,690 um and the die about 2,430 um.
 [[goal]]
 figure = "die_area_um2"
-max = 5630000
+max = 5920000

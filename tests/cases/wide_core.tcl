@@ -3,7 +3,7 @@ load_stage $build_dir/2_2_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Grow the die and the core by 120 um a side, about 49% starting utilization and a die over its goal.
+# Grow the die and the core by 120 um a side, about 46% starting utilization and a die over its goal.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set grow [expr {120 * $dbu}]
