@@ -50,8 +50,9 @@ picture: $(BUILD)/4_place.png
 # The check must fail on a placed database with one SRAM turned R180, on a floorplan whose core and
 # die are 120 um wider (starting utilization below the target and die goal), on one whose core and die
 # are 60 um narrower (starting utilization above the target), and on a placed design grown to 60% of
-# its core (utilization after repair).
-test-check-floorplan: $(BUILD)/4_1_global.odb
+# its core (utilization after repair). A scan netlist 3,300 um2 larger must still get a die within the
+# goal at 53% within the rounding.
+test-check-floorplan: $(BUILD)/2_1_scan.odb $(BUILD)/4_1_global.odb
 	$(OPENROAD) tests/cases/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
 	@if CHECK_DB=$(BUILD)/rotated_macro.odb CHECK_LEGAL=0 $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_rotated.log 2>&1; then \
 	    echo "floorplan check passed a rotated macro"; exit 1; fi
@@ -78,6 +79,17 @@ test-check-floorplan: $(BUILD)/4_1_global.odb
 	@grep -E "^(PASS|FAIL) (starting utilization|utilization)|FLOORPLAN CHECK" $(BUILD)/logs/check_grown_design.log
 	@grep -q "^PASS starting utilization" $(BUILD)/logs/check_grown_design.log
 	@grep -q "^FAIL utilization" $(BUILD)/logs/check_grown_design.log
+	rm -rf $(BUILD)/grown_netlist && mkdir -p $(BUILD)/grown_netlist
+	GROWN_DIR=$(BUILD)/grown_netlist $(OPENROAD) tests/cases/grown_netlist.tcl > $(BUILD)/logs/grown_netlist.log 2>&1
+	ln -s $(CURDIR)/flow $(CURDIR)/signoff $(CURDIR)/constraints $(BUILD)/grown_netlist/
+	cd $(BUILD)/grown_netlist && $(OPENROAD) flow/floorplan.tcl > floorplan.log 2>&1
+	@grep "^FLOORPLAN" $(BUILD)/grown_netlist/floorplan.log
+	@if CHECK_DB=$(BUILD)/grown_netlist/build/dfe_chip/2_2_floorplan.odb CHECK_LEGAL=0 \
+	    CHECK_FLOORPLAN_DB=$(BUILD)/grown_netlist/build/dfe_chip/2_2_floorplan.odb \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/logs/check_grown_netlist.log 2>&1; then true; fi
+	@grep -E "^(PASS|FAIL) (starting utilization|die area)" $(BUILD)/logs/check_grown_netlist.log
+	@grep -q "^PASS starting utilization" $(BUILD)/logs/check_grown_netlist.log
+	@grep -q "^PASS die area" $(BUILD)/logs/check_grown_netlist.log
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, never on dates alone: each stamp holds the

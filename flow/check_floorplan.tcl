@@ -61,7 +61,7 @@ foreach kind [dict keys $summary] {
         set used [expr {$used + [lindex [dict get $summary $kind] 1]}]
     }
 }
-# Repair and the tree may add the margin to the target.
+# Timing repair at placement may add the margin to the target.
 set utilization [expr {$used / [core_area_um2]}]
 set ceiling [expr {$core_utilization + $utilization_margin}]
 item [expr {$utilization <= $ceiling}] \

@@ -75,7 +75,7 @@ set keep_masters {sg13g2_dlygate4sd3_1}
 
 # FLOORPLAN
 set core_utilization 0.53
-set utilization_margin 0.05       ;# repair and the tree may add this much before the core is resized
+set utilization_margin 0.05       ;# timing repair at placement may add this much
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -100,9 +100,8 @@ set io_filler_cells {
 
 # Ring order: north and south run west to east, east and west run south to north.
 # Supply entries name the pad master; the pad script hands them out in instance-name order.
-# Signal pads on the north and south sides sit at the ends of the macro rows, so their nets reach the
-# logic without crossing a macro; supply pads fill the slots in front of the rows. The east and west
-# signal nets cross a macro column on Metal5.
+# Most signal pads face a macro row or column, and their nets reach the logic over it on Metal5 or past
+# its end.
 set pads_north {
     tck tms tdi trst_n IOVDD VDD VSS IOVSS VDD tdo rst_n core_clk irq
 }

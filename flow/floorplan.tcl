@@ -72,6 +72,29 @@ set core_width [expr {round($side / $site_width) * $site_width}]
 set core_height [expr {round($side / $row_height) * $row_height}]
 set inset [expr {$core_margin + $pad_depth + $bondpad_size + $sealring_offset}]
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
+
+# DIE GOAL
+# Where rounding up to the nearest site or row takes the die over the specification's goal, the core
+# takes the site or row below, which the check's rounding band still holds.
+set limits [open signoff/dfe_chip.limits.toml]
+set text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $text -> die_goal]} {
+    error "no die_area_um2 goal in signoff/dfe_chip.limits.toml"
+}
+if {$die_side * $die_side > $die_goal} {
+    if {$core_width > $side} {
+        set core_width [expr {$core_width - $site_width}]
+    }
+    if {$core_height > $side} {
+        set core_height [expr {$core_height - $row_height}]
+    }
+    set die_side [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
+    puts [format "FLOORPLAN core rounded down to keep the die within %.0f um2" $die_goal]
+}
+if {$die_side * $die_side > $die_goal} {
+    error [format "die %.0f um square is over the goal of %.0f um2" $die_side $die_goal]
+}
 set core_x [expr {round(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan -site $site \
