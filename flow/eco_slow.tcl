@@ -146,7 +146,7 @@ foreach violation $violations {
 
 # SETUP AT SIGN-OFF CAPACITANCE
 # The ECO stages repair setup on nominal parasitics, and sign-off's slow corner has 12% more capacitance.
-# Drivers on failing paths are sized up here, without new buffers, and the hold stage routes them.
+# Drivers on failing paths are sized up here, and the hold stage routes them.
 if {$setup_wns < 0} {
     set candidates {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
@@ -206,6 +206,41 @@ if {$setup_wns < 0} {
     }
     set sized_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
     puts [format "SLOW SETUP %d drivers sized up, setup WNS %.3f ns after sizing" $resized $sized_wns]
+
+    # A driver that still has a slow edge on a failing path, mostly one with no larger size (a22oi, xnor2),
+    # gets a buffer beside it that takes its wire. The new net has no extracted parasitics here, so the
+    # next round judges the buffer on the routed result.
+    set setup_buffer_slew 0.40
+    set buffered 0
+    if {$sized_wns < 0} {
+        foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]
+                        || [get_property $pin slew_max] < $setup_buffer_slew} {
+                    continue
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set net_name [[$iterm getNet] getName]
+                if {[$inst isDoNotTouch] || [$master isBlock] || [$master isPad] || [$master isSequential]
+                        || [lsearch -exact -index 1 $repairs $net_name] >= 0} {
+                    continue
+                }
+                set dbu [$block getDbUnitsPerMicron]
+                lassign [$iterm getAvgXY] found x y
+                lappend repairs [list buffer $net_name sg13g2_buf_4 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                incr buffered
+                puts [format "SLOW SETUP buffer after %s (%s, %.3f ns edge)" [get_full_name $pin] [$master getName] \
+                    [get_property $pin slew_max]]
+            }
+        }
+    }
+    puts "SLOW SETUP $buffered buffers listed"
 }
 
 set out [open $::env(SLOW_REPAIRS) w]
