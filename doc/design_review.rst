@@ -835,9 +835,10 @@ RS-6     medium    No test covered the fix at two lanes: with  The project's rat
                                                                build.
 RS-7     low       The reserve is set in ``dfe_core`` apart    Open: it holds for the schedule as built. A change
                    from ``seq``'s write time (PL + 15).        of the write time must change it too.
-RS-8     low       New path from the synchronized read         Open until the rebuild's timing: in a wrapper the
-                   pointer through the flag into ``start``     path arrived 0.9 ns later than before, with 1.33
-                   (5.58 ns at slow in a wrapper).             ns of slack. A registered flag would shorten it.
+RS-8     low       New path from the synchronized read         Measured: R30's and R31's sign-off met setup in
+                   pointer through the flag into ``start``     every mode and corner. In a wrapper the path
+                   (5.58 ns at slow in a wrapper).             arrived 0.9 ns later than before, with 1.33 ns of
+                                                               slack.
 RS-9     low       Documents.                                  Fixed: RF-10 and the FIFO review's opening no
                                                                longer call the two-lane netlist unchanged, and
                                                                the pass schedule says why four lanes owe two.
@@ -866,18 +867,17 @@ RD-1     high      The bench's two-lane framing run: step      Fixed: the two-la
                    empty and expects a drop, and 0x600         looked for from frame 24, and the framing case
                    expects the first drop at frame 12. The     was regenerated (the four-lane cases are
                    32-word FIFO keeps 26 (bench 13 of 14).     unchanged). The bench passes 14 of 14 on the RTL.
-RD-2     high      Floorplan: cells after scan grow from       Accepted. The die goal binds, so the floorplan
-                   711,287 to 815,364 um2. 53% would need a    holds the 2,370 um outline with starting
-                   2,430 um die, over the die goal, and at     utilization 57.0%, and the floorplan check's
-                   2,370 um ``make ci-place`` failed at 59.3%  ceiling after repair counts 5% from the starting
-                   against the fixed 58%.                      utilization (62.0%). It fails on a floorplan with
-                                                               6.1% of its cells taken out. Routing and timing
-                                                               closure at 57% are measured by run R31.
+RD-2     high      Floorplan: cells after scan grow from       Fixed: the die goal is now at most 5,920,000
+                   711,287 to 815,364 um2. 53% would need a    um2, a square die around a 53% core of this
+                   2,430 um die, over the die goal, and at     netlist, and the core is sized at 53% on a
+                   2,370 um ``make ci-place`` failed at 59.3%  2,430 um die (review of the 53% floorplan
+                   against the fixed 58%.                      below). The floorplan check holds 53% from both
+                                                               sides and its ceiling after repair at 58%.
 RD-3     medium    The crossings entry still named             Fixed: the entry names ``rd_bin[5]``.
                    ``u_smp_fifo.rd_bin[4]``, and the 32-word
                    FIFO's merged bit is ``rd_bin[5]``.
-RD-4     medium    The read mux grows to 32 words of 87 bits   Open until run R31's sign-off gives the timing.
-                   and the read pointer's load doubles.
+RD-4     medium    The read mux grows to 32 words of 87 bits   Measured: R31's sign-off met setup in every mode
+                   and the read pointer's load doubles.        and corner.
 RD-5     none      The saturated count against every           No fault: identical results over counts 0 to 32,
                    comparison in ``seq``.                      owed 0 to 7 and pop 0 or 1.
 RD-6     low       The tag proof modelled 16 words at two      Fixed: the model has 32 words at both lane counts,
@@ -896,6 +896,107 @@ RD-10    none      ``dec_fifo`` and the overflow flag.         No fault (read): 
 RD-11    low       Documents still gave 16 words at two        Fixed in the plan, the design review, a test
                    lanes.                                      generator's comment and the README.
 =======  ========  ==========================================  ==================================================
+
+Review of the 2,430 um die
+--------------------------
+
+We read the requirements, the change of commit 900641e (its diff and the plan's floorplan and clocking
+sections) and worked its figures by hand. Trial P14's databases of that commit, through the clock tree
+stage, were opened read only with OpenROAD and OpenSTA at four threads, one corner at a time on placement
+estimates. On them we ran the floorplan check on the placed and clock tree databases, a cell count by
+kind, the clock arrival at every register and SRAM clock pin at slow and fast in func and shift, the port
+paths, a TopMetal2 spacing measurement over the supply shapes of the power grid stage, a global route of
+the clock tree database (not saved, no repair) and a vectorless static IR analysis of it. We did not
+rerun make place or make cts, and ran no detailed routing, extraction, sign-off, DRC or IR at 1.25 times
+full load. The spacing measurement leaves out the pad cells, bond pads and metal fill.
+
+=======  ========  ==============================================================  ======================================================================
+finding  severity  case                                                            outcome
+=======  ========  ==============================================================  ======================================================================
+RP-1     medium    The plan lets repair and the tree add 5% to the 53% target,     Fixed in the plan and the check's comments: the 58% ceiling is what
+                   and the check holds 58%, but reads it only on the placed        timing repair at placement may reach, judged on the placed database,
+                   database (55.5%). On trial P14's clock tree database cells and  where the check runs. The plan gives the growth after it (R32: 59.2%
+                   macros take 1,688,677 of 2,854,850 um2, 59.2%, and the check    after the clock tree stage, 59.2% after the second ECO stage). The
+                   run on it reads FAIL utilization 59.2% (at most 58.0%). The     check's scan chain trace runs before hold repair only.
+                   tree stage added 103,600 um2: buffers 71,339 to 148,607 um2
+                   (805 buf_16 and 1,881 buf_8 in all), clock gates 5,275 to
+                   18,815 um2 and 690 dlygate4sd3 cells.
+
+RP-2     medium    The die goal leaves 0.39% of cell area. At 818,573 um2 of       Fixed: where the nearest site or row takes the die over the goal, the
+                   cells after scan (3,209 um2 more than now, where R26's          floorplan script takes the one below. A scan netlist 3,300 um2 larger
+                   synthesis once came out 2,556 um2 larger) the 53% side is       gets a 2,432 um die at 53.06% (make test-check-floorplan), and the
+                   1,691.55 um, the nearest row count is 448 (1,693.44 um) and     plan states the headroom.
+                   the die is ceil(1,693.44 + 740) = 2,434 um, 5,924,356 um2
+                   against the goal of 5,920,000 um2. The floorplan check then
+                   fails the die area in CI. The outline hold that covered this
+                   was removed with no replacement.
+
+RP-3     medium    The change quotes core_clk at 3.065 to 3.300 ns, 0.2 ns under   Measured, not changed: on the second ECO stage's extraction of R32
+                   the limit, but R31 failed on scan_clk as well. In shift at      scan_clk reaches its latest sink at 3.314 ns at slow in shift. The
+                   slow scan_clk reaches u_smp_fifo.mem[10][59] at 3.418 ns. The   clock check on the hand-off extractions gives the routed figure, and
+                   core_clk pad to u_smp_clk_mux at (999, 1191) um takes 1.67 ns   the plan's budget table gives the path through u_smp_clk_mux.
+                   over five buf_16, and the sample subtree 1.75 ns. The margin
+                   is 0.082 ns, and R30's latest sink grew 0.055 ns from this
+                   stage to sign-off (3.334 to 3.389 ns, R31 0.006 ns). The
+                   plan's budget (0.8 + 0.7 + 0.3 + 1.2 = 3.0 ns) has no term for
+                   this path.
+
+RP-4     none      core_clk at slow in func reaches its 4,744 sinks, SRAM clock    No fault at the clock tree stage, measured with OpenSTA at each corner
+                   pins included, at 2.945 to 3.300 ns, skew 0.355 ns. At fast     alone. Skew and slew on the routed layout come from the release run.
+                   1.323 to 1.581 ns. The largest SRAM advance is 0.233 ns
+                   (u_wff[0]) against 0.3 ns. scan_clk skew in shift is 0.473 ns
+                   at slow and 0.297 ns at fast, and smp_clk reaches 3.066 ns at
+                   slow.
+
+RP-5     none      Port paths at the clock tree stage. smp_data[3] to              No fault. The longer pad to logic wires are absorbed by the hold delay
+                   u_smp_rx.fall_data[3] meets setup by 2.85 ns at slow, with      on the data.
+                   3.95 ns of hold delay cells against a 2.62 ns smp_clk arrival.
+                   smp_frame hold is +0.32 ns at slow and +0.05 ns at fast.
+                   dec_valid setup is +8.05 ns, dec_data[0] hold +0.12 ns at
+                   fast, tdo +41.15 ns and tdi and tms +46.07 ns.
+
+RP-6     none      815,364 + 697,938 = 1,513,302 um2, side 1,689.76 um at 53%.     No fault. The check on trial P14's placed database reads PASS at
+                   3,520 sites and 447 rows give 1,689.60 x 1,689.66 um and        53.01% and 55.5%.
+                   53.008%. The die is ceil(1,689.66 + 740) = 2,430 um, 5,904,900
+                   um2 under 5,920,000 um2, and the limits file equals the locked
+                   copy. A whole site and row either way give 52.867% to 53.134%.
+                   The core edge is 49.9 um from the pad cells, and the ring
+                   takes 34 um.
+
+RP-7     none      Thirteen pads a side at a pitch of 133 um, bond pads of 70 um   No fault, from the pad stage's log.
+                   with 63 um between them, the end pads 53 um and 61 um from the
+                   corner cells. 13 x 80 + 2 x 180 = 1,400 um of the 2,150 um pad
+                   row.
+
+RP-8     none      TM2.bR measured on the power grid stage. Of the 146 TopMetal2   No fault on the supply shapes. Pad cells, bond pads and TopMetal2 fill
+                   supply shapes, the closest pair with one over 5 um wide and a   were not measured.
+                   common run over 50 um is 6.0 um apart (the VDD and VSS ring
+                   sides).
+
+RP-9     low       The plan says the north and south signal pads sit at the ends   Fixed: the plan and the pad order's comment say that most signal pads
+                   of the rows. On the 2,430 um die 13 of the 18 stand in front    face a macro row or column, and their nets pass over it on Metal5 or
+                   of a macro row, north tms, tdi, trst_n, tdo, rst_n and          past its end.
+                   core_clk, south smp_data[8] to smp_data[14]. The north row
+                   spans x 511.68 to 1,917.34 um and the core_clk bond pad x
+                   1,841 to 1,911 um, so its trunk goes round the row's east end.
+
+RP-10    none      Column to row gaps are 56.95 and 52.03 um (west) and 147.67     No fault at global route. Detailed routing was not run.
+                   and 142.75 um (east), as the plan gives. The rows now end 4.63
+                   um and 5.06 um beyond the columns, so no row pin faces a
+                   column, and the plan's note on pins escaping above a column no
+                   longer applies. A global route of the clock tree database with
+                   the flow's adjustments and 10 congestion rounds, without
+                   repair, left no overflow on Metal2 to Metal5, with Metal2
+                   33.3% and Metal3 30.9% used.
+
+RP-11    none      Vectorless static IR on the clock tree database, 44.7 mW in     No fault shown. The release run's IR check at 1.25 times full load
+                   all (16.4 mW of it in pads), reads 0.53% on VDD and 0.59% on    gives the figure.
+                   VSS. The worst VSS node is at the core_clk trunk buffers at
+                   (1,868, 1,837) um, and the core centre reaches 4.85 mV. Scaled
+                   by 1.25 times R30's full-load power over this run's (61.03
+                   over 44.7 mW) it is about 1.0%, against the limits file's
+                   1.6%.
+=======  ========  ==============================================================  ======================================================================
 
 Known weaknesses
 ----------------

@@ -583,19 +583,22 @@ standard cells (31,000 at 16 to 18)                         496,000 to 558,000
 hold repair on SRAM inputs                                  18,000
 ======================================  ==================  ==================
 
-With the synthesized netlist and its scan flops (815,364 um2 of cells, run R31) the 53% side is
-1,689.8 um, which with the 370 um a side below gives a 2,430 um die, over the die goal of 5,630,000 um2.
-The script therefore holds the 2,370 um outline of release 1.1 and fills it with whole sites and rows,
-3,395 sites and 431 rows, so the core is 1,629.60 x 1,629.18 um and starting utilization is 57.0%. The
-floorplan check lets repair and the tree add 5% to that. The widest macro row is two 2P macros,
-1,405.66 um. A column holds one 2P and the 256x48 macro turned, 702.83 + 2 + 596.48 = 1,301.31 um, and
-with the two rows (2 x 136.97 um), 20 um of clearance at each end and a row of rounding at each, it
-needs 1,622.8 um. Neither binds.
+With the synthesized netlist and its scan flops (815,364 um2 of cells, run R32) the 53% side is
+1,689.8 um. The core takes the nearest whole sites and rows, 3,520 sites and 447 rows, so it is
+1,689.60 x 1,689.66 um and starting utilization is 53.0%. The floorplan check holds that figure within
+the rounding to sites and rows (52.87% to 53.13%) and lets timing repair at placement add 5% to the
+target, 58%, on the placed database. The clock tree and the ECO stages add more: in R32 cells and macros
+fill 59.2% of the core after the clock tree stage and 59.2% after the second ECO stage. The
+widest macro row is two 2P macros, 1,405.66 um. A column holds one 2P and the 256x48 macro turned,
+702.83 + 2 + 596.48 = 1,301.31 um, and with the two rows (2 x 136.97 um), 20 um of clearance at each end
+and a row of rounding at each, it needs 1,622.8 um. Neither binds.
 
 The die adds 370 um a side: a 50 um margin for the core ring (two TopMetal rails of 10 um with the 5 um
 spacing of TM2.bR, plus clearances), the 180 um pad, and 140 um for the 70 um bond pad and the seal-ring
-offset. The die is 2,370 um square (5,616,900 um2, against the goal of at most 5,630,000 um2). Thirteen
-80 um pads and two 180 um corners need 1,400 um a side, so the pad ring does not bind.
+offset. The die is 2,430 um square (5,904,900 um2, against the goal of at most 5,920,000 um2). Thirteen
+80 um pads and two 180 um corners need 1,400 um a side, so the pad ring does not bind. The die leaves
+15,100 um2 of the goal, so about 3,200 um2 more cells would take the nearest row count over it. The
+script then takes the site or row below, which keeps starting utilization within the check's band.
 
 Macros, from north to south:
 
@@ -606,12 +609,12 @@ Macros, from north to south:
    turned MXR90 so that their pins face west.
 4. ``u_wff[1]`` and ``u_wff[3]`` abutted at the middle of the south core edge, pins facing north (MX).
 
-Each column is centred between the rows and snapped to whole rows. The west column leaves 27 and 22 um
-to the north and south rows, and the east column 117 and 112 um. The rows overhang the columns by 112 um
-at each end, and the row pins above and below a column escape along that clearance on Metal3 and Metal5.
+Each column is centred between the rows and snapped to whole rows. The west column leaves 57 and 52 um
+to the north and south rows, and the east column 148 and 143 um. The rows end 142 um short of the west
+and east core edges, about 5 um past the columns' inner edges.
 
 At two lanes lane l owns ``u_wff[l]`` and ``u_wff[l + 2]``, so each lane's pair shares a row. All logic
-lies in one region of about 1,356 x 1,355 um between the rows and columns, with no placement blockage
+lies in one region of about 1,415 x 1,413 um between the rows and columns, with no placement blockage
 and no wiring gap, so the placer puts every unit next to the macros that it reads and writes. In the
 earlier plan the feedback and delay-line macros formed two middle rows with a 280 um gap at the centre.
 Every net between the two channels passed that gap (266 on the R15 placement), the gap set the core at
@@ -625,8 +628,8 @@ the router reaches them with short Metal2 stubs and Metal3. The macro halo of 10
 away from every macro, and the 2 um between the macros of a column keeps their edge shapes apart: abutted,
 the SRAMs broke Metal2 and Metal4 spacing (M2.b, M4.a, M4.b) along the whole seam.
 
-Signal pads on the north and south sides sit at the ends of the rows, and supply pads take the slots in
-front of the macros. ``mbist`` sits in the centre and the TAP at the north-west pads.
+Most signal pads face a macro row or column (13 of the 17 on the north and south sides stand in front
+of a row), and their nets reach the logic over it on Metal5 or past its end. ``mbist`` sits in the centre and the TAP at the north-west pads.
 
 Clocking
 --------
@@ -666,6 +669,10 @@ path at the slow corner                                   budget
 ========================================================  =======================================================
 insertion delay, pad to sink                              pad 0.8 + trunk 0.7 + root gate 0.3 + subtree 1.2 =
                                                           3.0 ns, limit 3.5 ns
+scan_clk into the sample domain, pad to sink              pad and test branch to the mux's test input 1.3 + mux
+                                                          and sample subtree 2.1 = 3.4 ns on placement
+                                                          estimates (R32's clock tree stage), 3.3 ns after the
+                                                          second ECO stage, limit 3.5 ns
 skew over all sinks, SRAM clock pins included             0.6 ns
 SRAM DOUT to register                                     7.14 + 0.3 early clock - 0.2 uncertainty - 5.61 access
                                                           - 0.35 setup = 1.28 ns for wire
@@ -811,8 +818,6 @@ Verification status
 The reference model implements the arithmetic, the LMS rounding, the warm-up passes and the offset
 taken at burst start, and its 16 unit tests run and pass. The pass schedule above is read from the RTL
 (``seq``, the lanes and ``fbf``), and the latency of 12 and 14 cycles was measured in RTL simulation
-against the model at both lane counts. The bench runs that cover the review findings are planned until
-they pass (design review). The rate-contract frame counts are measured by ``scripts/rate_contract`` (the
+against the model at both lane counts. The rate-contract frame counts are measured by ``scripts/rate_contract`` (the
 RTL at four and two lanes, back-to-back frames from empty and paced bursts at the contract's limit, over
-16 clock phases and with ``smp_clk`` up to 1% slow), which make signoff and CI run. The floorplan figures use the instance
-estimate and will be replaced by the floorplan script's report.
+16 clock phases and with ``smp_clk`` up to 1% slow), which make signoff and CI run.

@@ -55,7 +55,9 @@ R28    a4fe0f9     GDS, signoff          0.000   0.00      +0.06  0         0   
 R29    d5cc69a     GDS, views            0.000   0.00      +0.06  0         0      \-           release13_runs.rst
 R30    ea37a37     GDS, signoff          0.000   0.00      +0.05  0         0      847,833 um2  release13_runs.rst
 R31    e7bd2ad     GDS, signoff          0.000   0.00      +0.06  0         0      994,953 um2  release14_runs.rst
+P14    900641e+    clock tree            -0.122  -1.11     0.049  \-        \-     \-           release15_runs.rst
+R32    900641e     second ECO            0.000   0.00      0.029  0         0      \-           release15_runs.rst
 =====  ==========  ====================  ======  ========  =====  ========  =====  ===========  ==================
 
 R01, R02, T01 and T02 are at four lanes, R03 to R06 at two. R06 is the clock tree on the R04 placement and R07 on R05. T01 and T02 are trials of the back-end scripts on the
-four-lane placement; their hold column is the worst of the slow and fast corners. Hold, overflow and DRC wait for the clock tree and routing. R10 has two rows, its global route and its detailed route; R10E is R10 after the ECO stage, with signoff's slack and the ECO router's violation count, and its cell area from signoff. R12 and R13 give signoff's slack; R13 is R12 after the second ECO stage, and its setup of 0.000 ns is a lockup latch's path, which borrows. R14 is the fixed RTL from synthesis, with the always-on clock buffers sized down; its hold misses are in shift and capture. R15 is R14 after the hold ECO stage. F1 and F2 are the two floorplans at 53% (F1 the rows with a 223.6 um gap, F2 the SRAM columns), on the RTL of 83571b4. R16 is F2 built from synthesis to the GDS, with signoff's slack and its cell area. R17 is R16 rebuilt from the power grid with the SRAM grids' halo removed, at detailed route on global-route parasitics (hold at slow). R18 is the first release attempt from an empty build, with signoff's slack. R19 is the release run of release 1.0, from an empty build, with signoff's slack. R20 and R22 are release 1.1's ECO on a copy of R19's build: R20 the first cut of the fix, with signoff's slack on the platform's Liberty, R22 the revised fix, with signoff's slack on the kit's Liberty (R21, the stage attempts between them, reached no database). R23 is the release run of release 1.1 from an empty build, with signoff's slack on the kit's Liberty; its release 1.0 database is bit for bit R19's and its ECO database R22's. P1 to P6 are release 1.2's clock tree trials, on the flow's placement parasitics (P1 stopped in the stage's repair, and P2's timing lines were not kept). R24 is P5 taken on to the second ECO stage, with that stage's extracted slack, and stopped in the hold ECO stage. R25 is R24 from the second ECO stage with every clock buffer sized; its hold ECO stage stopped on one setup miss in func at slow, the stage's own figure. P10 is R25's first ECO database through the second ECO stage of commit 8be9b62 (sizing windows, chains removed), with that stage's extracted slack. R26 is commit 8be9b62 from an empty build to the GDS and signoff, with signoff's slack; its hold is the worst of every mode and corner (func at fast). P13 is P11's files with the hold ECO stage of commit 22e516a (its fast-corner check after routing), on P11's database, with signoff's slack; its hold is the worst of every mode and corner (fast). R27 is the release run of release 1.2 from an empty build (a clone of ebb9c7d, with 22e516a pulled before the hold ECO stage, which alone it changes), with signoff's slack; its hold is the worst of every mode and corner. R28 is release 1.2's release run, commit a4fe0f9 from an empty build in a fresh clone, with signoff's slack and its cell area; its hold is the worst of every mode and corner (fast). R29 is release 1.2's files rebuilt to the GDS and views from an empty build, with the hold ECO stage's own figures; no signoff run. R30 is release 1.3's release run, commit ea37a37 from an empty build (moved to 602b73a, which changes checks and documents only, during its first ECO stage), with signoff's slack and its cell area. R31 is release 1.4's release run, commit e7bd2ad from an empty build (its clone moved to later commits, as its record gives), with signoff's slack and its cell area.
+four-lane placement; their hold column is the worst of the slow and fast corners. Hold, overflow and DRC wait for the clock tree and routing. R10 has two rows, its global route and its detailed route; R10E is R10 after the ECO stage, with signoff's slack and the ECO router's violation count, and its cell area from signoff. R12 and R13 give signoff's slack; R13 is R12 after the second ECO stage, and its setup of 0.000 ns is a lockup latch's path, which borrows. R14 is the fixed RTL from synthesis, with the always-on clock buffers sized down; its hold misses are in shift and capture. R15 is R14 after the hold ECO stage. F1 and F2 are the two floorplans at 53% (F1 the rows with a 223.6 um gap, F2 the SRAM columns), on the RTL of 83571b4. R16 is F2 built from synthesis to the GDS, with signoff's slack and its cell area. R17 is R16 rebuilt from the power grid with the SRAM grids' halo removed, at detailed route on global-route parasitics (hold at slow). R18 is the first release attempt from an empty build, with signoff's slack. R19 is the release run of release 1.0, from an empty build, with signoff's slack. R20 and R22 are release 1.1's ECO on a copy of R19's build: R20 the first cut of the fix, with signoff's slack on the platform's Liberty, R22 the revised fix, with signoff's slack on the kit's Liberty (R21, the stage attempts between them, reached no database). R23 is the release run of release 1.1 from an empty build, with signoff's slack on the kit's Liberty; its release 1.0 database is bit for bit R19's and its ECO database R22's. P1 to P6 are release 1.2's clock tree trials, on the flow's placement parasitics (P1 stopped in the stage's repair, and P2's timing lines were not kept). R24 is P5 taken on to the second ECO stage, with that stage's extracted slack, and stopped in the hold ECO stage. R25 is R24 from the second ECO stage with every clock buffer sized; its hold ECO stage stopped on one setup miss in func at slow, the stage's own figure. P10 is R25's first ECO database through the second ECO stage of commit 8be9b62 (sizing windows, chains removed), with that stage's extracted slack. R26 is commit 8be9b62 from an empty build to the GDS and signoff, with signoff's slack; its hold is the worst of every mode and corner (func at fast). P13 is P11's files with the hold ECO stage of commit 22e516a (its fast-corner check after routing), on P11's database, with signoff's slack; its hold is the worst of every mode and corner (fast). R27 is the release run of release 1.2 from an empty build (a clone of ebb9c7d, with 22e516a pulled before the hold ECO stage, which alone it changes), with signoff's slack; its hold is the worst of every mode and corner. R28 is release 1.2's release run, commit a4fe0f9 from an empty build in a fresh clone, with signoff's slack and its cell area; its hold is the worst of every mode and corner (fast). R29 is release 1.2's files rebuilt to the GDS and views from an empty build, with the hold ECO stage's own figures; no signoff run. R30 is release 1.3's release run, commit ea37a37 from an empty build (moved to 602b73a, which changes checks and documents only, during its first ECO stage), with signoff's slack and its cell area. R31 is release 1.4's release run, commit e7bd2ad from an empty build (its clone moved to later commits, as its record gives), with signoff's slack and its cell area. P14 is commit 900641e's flow, with two added clock tree reports, through the clock tree stage in a scratch clone, on placement parasitics. R32 is release 1.5's release run, commit 900641e from an empty build (the hold ECO script of a2c6e46 from its restart), here with the second ECO stage's extracted slack.
