@@ -286,9 +286,30 @@ for {set round 1} {1} {incr round} {
                 set net $delay_net
             }
         } else {
+            # By odb too: insert_buffer stopped on EST-0104 here in R33, after the resizes above. The
+            # buffer takes every load of the net and goes in at the listed point for legalisation below.
             incr slow_buffers
-            insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
-                -buffer_name slow_limit_buffer_$slow_buffers -net_name slow_limit_net_$slow_buffers
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "slow limit: net $name not found"
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                error "slow limit: net $name reaches a port"
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] slow_limit_buffer_$slow_buffers]
+            set buffer_net [odb::dbNet_create $block slow_limit_net_$slow_buffers]
+            $buffer_net setSigType SIGNAL
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    $iterm disconnect
+                    $iterm connect $buffer_net
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            set dbu [$block getDbUnitsPerMicron]
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
         }
     }
     set locked {}
