@@ -931,11 +931,11 @@ RP-2     medium    The die goal leaves 0.39% of cell area. At 818,573 um2 of    
                    fails the die area in CI. The outline hold that covered this
                    was removed with no replacement.
 
-RP-3     medium    The change quotes core_clk at 3.065 to 3.300 ns, 0.2 ns under   Measured, not changed: on the second ECO stage's extraction of R32
-                   the limit, but R31 failed on scan_clk as well. In shift at      scan_clk reaches its latest sink at 3.314 ns at slow in shift. The
-                   slow scan_clk reaches u_smp_fifo.mem[10][59] at 3.418 ns. The   clock check on the hand-off extractions gives the routed figure, and
-                   core_clk pad to u_smp_clk_mux at (999, 1191) um takes 1.67 ns   the plan's budget table gives the path through u_smp_clk_mux.
-                   over five buf_16, and the sample subtree 1.75 ns. The margin
+RP-3     medium    The change quotes core_clk at 3.065 to 3.300 ns, 0.2 ns under   Measured, not changed: the clock check on R33's sign-off
+                   the limit, but R31 failed on scan_clk as well. In shift at      extractions passes, with scan_clk at 3.413 ns at slow in shift and
+                   slow scan_clk reaches u_smp_fifo.mem[10][59] at 3.418 ns. The   capture (latest sink u_dec_fifo.u_wr_ptr_sync.q[0], behind
+                   core_clk pad to u_smp_clk_mux at (999, 1191) um takes 1.67 ns   u_smp_clk_mux), 0.087 ns inside the limit. The margin stays thin,
+                   over five buf_16, and the sample subtree 1.75 ns. The margin    and the plan's budget table gives the path through u_smp_clk_mux.
                    is 0.082 ns, and R30's latest sink grew 0.055 ns from this
                    stage to sign-off (3.334 to 3.389 ns, R31 0.006 ns). The
                    plan's budget (0.8 + 0.7 + 0.3 + 1.2 = 3.0 ns) has no term for

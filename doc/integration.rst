@@ -8,20 +8,23 @@ programs the chip over SPI, and a JTAG probe or a tester reaches its TAP, bounda
 memory test. The core runs at 140 MHz from its own clock pad with two multiply-accumulate lanes and
 decides one symbol per stream every 32 core cycles (4.375 Msym/s).
 
-What is seen at each port and register is specified in the interface specification, and the design
-behind it in the specification.
+These notes describe release 1.5. What is seen at each port and register is specified in the interface
+specification, and the design behind it in the specification. Figures measured on the layout are those
+of release 1.5's release run R33.
 
 Pads
 ----
 
-The die is square with 13 pads on each side, 36 signal pads and 16 supply pads, a corner cell in each
-corner, a seal ring and fill. The pad cells are 80 um wide and 180 um deep, each with a 70 um square
-bond pad between it and the die edge. The die is 2,370 um square (run R19), and the bond pad positions
-are taken from the LEF of the released run.
+The die is 2,430 um square (5,904,900 um2), with 13 pads on each side, 36 signal pads and 16 supply
+pads, a corner cell in each corner, a seal ring and fill. The pad cells are 80 um wide and 180 um deep,
+each with a 70 um square bond pad between it and the die edge.
 
 Slots are counted from west to east on the north and south sides and from south to north on the east
 and west sides. Slot 1 of the west side and slot 1 of the south side meet at the south-west corner,
-where ``smp_clk`` enters.
+where ``smp_clk`` enters. The bond pads of every side share one set of positions. The centre of slot k
+lies 413 + (k - 1) x 133 um from the corner where the side's
+count starts, and 105 um in from the die edge. The LEF of the hand-off views gives
+every bond pad as a pin shape on TopMetal2.
 
 ====  ==========  ============  ============  ============
 slot  north       east          south         west
@@ -42,7 +45,8 @@ slot  north       east          south         west
 ====  ==========  ============  ============  ============
 
 Each signal pad is the instance ``u_pad_`` followed by its port name (``u_pad_smp_data_7`` for
-``smp_data[7]``).
+``smp_data[7]``). The supply pads of each kind take their instance numbers in ring order, north, east,
+south and then west, so ``u_pad_vdd_0`` is north slot 6 and ``u_pad_vdd_4`` west slot 7.
 
 ======================  =====  ===================================================================
 pad cell                count  pads
@@ -61,8 +65,8 @@ The input pads have no pull resistor, and the board must drive each input, ``trs
 ``tdo`` is driven only in Shift-IR and Shift-DR, and ``spi_miso`` only while the SPI slave is selected.
 Where the receiver needs a level outside those times, the board holds the net with a resistor.
 
-Supplies
---------
+Supplies and power
+------------------
 
 ============  =====  =========================  =======  ==========  ==========
 supply        pads   instances                  typical  slow        fast
@@ -77,23 +81,27 @@ VDD and VSS supply the core, and IOVDD and IOVSS the pad ring. Each side has at 
 VSS pad, and a core ring on TopMetal1 and TopMetal2 joins all ten. The signal pads switch at the IOVDD
 level.
 
-The static drop inside the die must stay under 2% per rail at 1.25 times full-load power. In run R19 it
-is 0.614% on VDD and 0.570% on VSS at that power. The package and the board need a separate drop budget
-on top of this.
+The static drop inside the die must stay under 2% per rail at 1.25 times full-load power. At that power
+it is 0.619% on VDD and 0.581% on VSS. The package and the board need a
+separate drop budget on top of this.
 
-Power in run R19, on the full-load workload at the typical corner, is 65.3 mW, of which 44.0 mW is
-standard cells, 12.3 mW the SRAMs and 9.0 mW the pads. Idle standard-cell power is 14.4% of full load,
-and with one burst slot in four it is 36.6%.
+Power is taken on the bench's three workloads at the typical corner. Standard-cell power is the total
+less SRAM and pad power, and its idle and one-in-four shares are the specification's targets.
 
-Release 1.2 (commit a4fe0f9, release run R28) changes the power figures and nothing else that the
-board sees: no port, pad, register, register field or integration rule changes, and its LEF's pins and
-pad ring are release 1.1's. R28 reads, on the bench's workloads at the typical corner: full load 61.6 mW,
-of which 40.4 mW is standard cells, 12.3 mW the SRAMs and 9.0 mW the pads; idle 8.8 mW for the whole
-chip, of which 2.6 mW (6.4% of full load) is standard cells and 6.2 mW the pads; one burst slot in
-four 19.9 mW, with standard cells at 30.8% of full load. Release 1.1's run R23 read 66.1 mW at full
-load and 12.6 mW in idle. An SPI frame keeps the sequencer's root clock gate open for about 340 core
-cycles, so a host that polls over SPI in idle adds clock power for those cycles; the idle figure has no
-SPI traffic. Static IR in R28 at 1.25 times full load: VDD 0.567%, VSS 0.522%.
+=================  ========  =========  =========  ========  ============  =====
+workload           chip, mW  cells, mW  SRAMs, mW  pads, mW  cells, share  limit
+=================  ========  =========  =========  ========  ============  =====
+full load          64.39     43.13      12.28      8.99      100%
+one burst in four  21.34     13.92      0.49       6.93      32.3%         40%
+idle               9.83      3.62       0.001      6.21      8.4%          15%
+=================  ========  =========  =========  ========  ============  =====
+
+In idle the seven root clock gates are closed: one for each lane's multiply-accumulate registers, one
+for each lane's LMS registers, the delay line, the feedback filter with the slicer, and the sequencer
+with MBIST (``u_cg_seq``). Only the SPI slave, the register file, the FIFO ends on ``core_clk``, the
+synchronizers and the trunk to the root gates keep a running ``core_clk``. No SRAM is enabled. An SPI
+frame opens the sequencer's gate for about 340 core cycles, so a host that polls over SPI in idle adds
+clock power for those cycles. The idle figure has no SPI traffic.
 
 Board loads and the pad tables
 ------------------------------
@@ -112,11 +120,12 @@ sg13g2_IOPadIn          input transition 0.12 to     0.22 pF                    
 ======================  ===========================  =========================  =========================
 
 ``tdo`` and ``spi_miso`` use tri-state pads. Their pad pins carry the board's 10 pF and the pad's own
-0.25 pF, 10.25 pF in all (10,250 fF at slow and 10,240 fF at typical and fast in run R19), while their
-tables end at 10 pF. Their delay and transition at a 10 pF board load are therefore extrapolated beyond
-the tables. Linear extrapolation from the last two table points adds about 0.04 ns of delay and 0.08 ns
-of transition at the slow corner. No tri-state pad of the kit has longer tables (the TriOut and InOut
-pads at 4, 16 and 30 mA all end at 10 pF), and no choice of pad removes this.
+0.25 pF, while their tables end at 10 pF. Sign-off reads 10,250 fF on each at slow,
+10,240 fF at typical and 10,240 fF at fast. Their delay and transition
+at a 10 pF board load are therefore extrapolated beyond the tables. Linear extrapolation from the last
+two table points adds about 0.04 ns of delay and 0.08 ns of transition at the slow corner. No tri-state
+pad of the kit has longer tables (the TriOut and InOut pads at 4, 16 and 30 mA all end at 10 pF), and
+no choice of pad removes this.
 
 The ``max_capacitance`` of each output pad pin lies below the board load (2.10 pF for the 16 mA output
 pad and 2.22 pF for the tri-state pad at slow). The sign-off configuration holds these pad pins to their
@@ -201,15 +210,17 @@ one ``core_clk`` period can already end a frame.
 Sample source and decision receiver
 -----------------------------------
 
-The FPGA's frame logic keeps three rules that the chip cannot check:
+The input FIFO holds 32 words, which is 16 frames, and the decision FIFO 8 words. The FPGA's frame
+logic keeps three rules that the chip cannot check:
 
 * Rate. In every interval of T core cycles it sends at most T x 2 / 64 + 6 frames, and a frame counts in
   the interval when all five of its ``smp_clk`` cycles lie in it. A back-to-back stream (one frame per
   100 ns) is faster than the core, and at most 10 back-to-back frames may follow an empty input FIFO.
   Deriving both clocks from one reference and pacing bursts by count keeps the contract, and so does
-  pacing with margin for the worst frequency difference. A frame beyond the contract may find the input
-  FIFO full. It is then dropped whole and sets STATUS[0] (overflow), with ``irq`` if enabled, and the
-  next frame taken carries the loss tag.
+  pacing with margin for the worst frequency difference. At the contract's limit no frame is dropped
+  over the whole ``smp_clk`` range, and the input FIFO fills to at most 16 of its 32 words in RTL
+  simulation. A frame beyond the contract may find the input FIFO full. It is then dropped whole and
+  sets STATUS[0] (overflow), with ``irq`` if enabled, and the next frame taken carries the loss tag.
 * Whole frames. A started frame is always sent whole, also across a reset of the FPGA's own frame
   logic. A frame cut short and followed by a gap is taken with the gap's beats as its missing bits,
   with no loss tag and no status bit. LMS then trains on it, and the receiver gets one decision word
@@ -221,6 +232,11 @@ The FPGA's frame logic keeps three rules that the chip cannot check:
 The receiver discards the first o // 2 decision words of every burst. They are warm-up words with code 0
 in both streams (the word is link x 4096), and the burst's decisions follow them in order. It also
 discards a word with fewer than four valid nibbles, which a reset has cut.
+
+If ``smp_clk`` stops, no decision word of an admitted frame is lost, because the core starts a pass only
+while the decision FIFO has room beside the words that passes in flight still owe, and frames wait in
+the input FIFO. The rate contract does not count a stop, so frames sent just after the restart may find
+the input FIFO full and are then dropped with STATUS[0] and the loss tag.
 
 The host writes ``OFFSET`` between bursts, because a new value applies only from the next burst start.
 It changes ``mu_ff`` or ``mu_fb`` only while LMS is off or the equalizer is idle, because each LMS step
@@ -269,8 +285,7 @@ from the TAP runs once, is lost, or starts a run that ``rst_n`` stops, by the ti
 rising edge that leaves Update-DR) against the reset, and it never runs twice (specification, resets).
 A start whose strobe is still active at the release is lost, however long TCK then stays in
 Run-Test/Idle, and a start held in Update-DR across the reset is taken at its E. A tester that needs
-the run takes E past the specification's bound after the release, with ``core_clk`` running. The TAP
-is not affected.
+the run takes E past the specification's bound after the release, with ``core_clk`` running. The TAP is not affected.
 
 ``trst_n`` alone abandons a TAP shift and puts the TAP in Test-Logic-Reset with IDCODE in the
 instruction register. EXTEST and SCAN end, and the pads return to the core. It may fall at any time,
@@ -283,7 +298,10 @@ the first one taken afterwards carries the loss tag. Words already in the decisi
 
 ``sp_reset`` alone keeps SPI working. A sample frame already admitted is written whole and later frames
 are dropped. The decision word being sent is cut (``dec_valid`` goes low), the decision FIFO is
-drained, and the first word sent after the release is whole.
+drained while the reset lasts, and the first word sent after the release is whole. The core goes on
+with the frames queued in the input FIFO. Under the rate contract they end within 2.2 us, inside the
+shortest software reset, but the 16 frames that can queue after an ``smp_clk`` stop or beyond the
+contract take up to 4 us, so their last decision words can be sent after a short reset.
 
 Resets together:
 
@@ -335,9 +353,9 @@ smp_clk,           held low
 smp_data[15:4]
 =================  ===========================================================================
 
-In release 1.1 the four chains hold 1,598 flops each, stitched by location (release 1.0: 1,598, 1,599,
-1,598 and 1,599, run R19). Their order is in the final netlist. The TAP and the retimed MBIST start
-strobe on tck are not scanned.
+The four chains hold 1,949 flops each, stitched by location after placement, with five lockup
+latches where a chain changes clock segment.
+Their order is in the final netlist. The TAP and the retimed MBIST start strobe on tck are not scanned.
 
 A session ends with ``rst_n`` low for 200 ns or more, falling before or together with ``trst_n``.
 ``core_clk`` may run or be stopped. ``rst_n`` clears the core, whose state the scan load has made
@@ -355,12 +373,12 @@ tested. During a run the datapath is held reset, frames are dropped, and the wei
 are overwritten.
 
 STATUS[2] is set 5,138 core cycles after ``spi_cs_n`` rises at the end of the starting SPI frame, or
-5,137 after the TAP's edge E (the rising TCK edge that leaves Update-DR). Metastability in the
-synchronizer can add one cycle, so the result is ready 5,139 core cycles (36.7 us) after either start.
-During a run done reads 0 and fail holds the failures found so far. At the end done[i] is set for each
-memory tested and fail[i] for each that failed, and STATUS[2] is set (with ``irq`` if enabled). SPI
-reads the result as {fail[7:0], done[7:0]} from the ``MBIST`` register, and the TAP captures the same
-16 bits in its MBIST data register. Bit i stands for memory index i of the register map.
+5,137 after the TAP's edge E. Metastability in the synchronizer can add one cycle, so the result is
+ready 5,139 core cycles (36.7 us) after either start. During a run done reads 0 and fail holds the
+failures found so far. At the end done[i] is set for each memory tested and fail[i] for each that
+failed, and STATUS[2] is set (with ``irq`` if enabled). SPI reads the result as {fail[7:0], done[7:0]}
+from the ``MBIST`` register, and the TAP captures the same 16 bits in its MBIST data register. Bit i
+stands for memory index i of the register map.
 
 Registers
 ---------
@@ -372,7 +390,7 @@ not repeat them here.
 Restrictions
 ------------
 
-These rules stand in release 1.1. The design review gives the failing case behind each finding.
+These rules stand in release 1.5. The design review gives the failing case behind each finding.
 
 =========  =================================================  ===============================================
 item       restriction                                        rule for the board, host or tester
@@ -385,8 +403,8 @@ RG-1       The scan load leaves the core_clk end of the       End each scan sess
                                                               exit.
 RG2-10     Under the MBIST instruction, a DR pass with no     Every DR pass of the MBIST instruction shifts
            Shift-DR after a completed run starts a run, and   all 16 bits, with bit 0 set only to start a
-           so can a pass shorter than 16 bits or one that     run. Release 1.0 has the same fault, and
-           shifts the captured status back in (RG3-5).        release 1.1 does not fix it.
+           so can a pass shorter than 16 bits or one that     run.
+           shifts the captured status back in (RG3-5).
 CR-1       Latency is met (14 core cycles against 26) when    If the window's newest sample is meant, keep
            counted from the frame that carries the symbol's   OFFSET at 0 or 1. Which reading holds is open
            decision. For the window's newest sample it is     with the customer.
@@ -399,185 +417,82 @@ pad load   tdo and spi_miso carry 10.25 pF beyond their       None. Their timing
            tables' 10 pF (section on board loads).            on extrapolation.
 =========  =================================================  ===============================================
 
-Changes from release 1.0 to 1.1
--------------------------------
-
-Release 1.1 is a functional ECO on the final database of release 1.0 (commit 7ffe1c5). It fixes the
-reset-domain crossing of the TAP's MBIST start (design review, RG-2). In 1.0 the start crossed into
-``core_clk`` as a toggle whose ``core_clk`` end was cleared by ``trst_n`` through a reset synchronizer,
-and ``trst_n`` could clear the start pulse asynchronously to MBIST. In 1.1 a new tck flop retimes the
-TAP's start strobe onto the rising TCK edge that leaves Update-DR, and the strobe crosses as a level
-into flops on the core reset. No ``core_clk`` flop takes ``trst_n`` (specification, resets).
-
-At the ports this changes only the MBIST start and the resets:
-
-* ``trst_n`` may fall at any time. The 1 us rule of release 1.0 is gone.
-* A scan session ends with ``rst_n`` low, falling no later than ``trst_n``, and ``core_clk`` may be
-  stopped. Release 1.0 needed both low together with ``core_clk`` running.
-* The timing of a TAP start against the release of ``rst_n`` counts from the rising TCK edge that
-  leaves Update-DR (section on resets).
-* A TAP start needs ``core_clk`` running during the TCK period after that edge, and is lost without
-  it. Release 1.0 kept such a start and ran it once ``core_clk`` started.
-
-=====================  ============================================================================
-item                   change
-=====================  ============================================================================
-RTL                    ``strobe_sync`` replaces ``pulse_sync`` for the TAP's MBIST start, the new
-                       tck flop ``u_core.tap_mbist_start_n`` is added, and ``u_rst_sync_tap`` is
-                       removed
-cells removed          the source toggle, both flops of ``u_rst_sync_tap`` and its bypass mux, and
-                       nine cells left driving nothing: the old toggle's gates, its clock gate and
-                       clock branch, two hold buffers on the removed flops' scan outputs and a
-                       reset buffer
-cells added            one AND-NOT gate (the start pulse), the new tck flop with its output
-                       inverter, a clock delay cell that brings the flop's clock latency into the
-                       range of tck's other registers, and two hold delay cells on moved scan links
-registers rewired      the three flops of the MBIST start's synchronizer and edge detector and
-                       ``tap_mbist_start_core``, now cleared by the core reset
-scan chains            repaired round the two removed scan flops, then rebalanced to 1,598 flops
-                       each by moving two flops into the shortened chain
-routing                only the 32 nets whose pins changed lose their wires and are routed again;
-                       signoff counts 49 nets whose wires differ from release 1.0's (runs R22
-                       and R23),
-                       since the detailed router moves some neighbours
-placement              every cell of release 1.0 stays where it was, and new cells take free sites
-pins and LEF           unchanged
-sign-off Liberty       the kit's standard-cell Liberty, revision 0.1.4 (release 1.0 signed off
-                       with the platform's revision 0.1.3)
-=====================  ============================================================================
-
-Figures in these notes that name run R19 are release 1.0's, and those that name R23 are release 1.1's.
-R23 is release 1.1's release run from an empty build (runs/signoff_r23.rst); R22 built the same ECO on a
-copy of R19's build, and its ECO database is bit for bit R23's.
-
-Building release 1.1
-~~~~~~~~~~~~~~~~~~~~
-
-This section describes commit 289a925, which builds release 1.1. There, release 1.0's RTL and scripts
-are unchanged, and the RTL and bench changes of 1.1 are the patches ``eco/rtl.patch`` and
-``eco/tb.patch``. ``make eco`` rebuilds release 1.0's final database when needed,
-builds the patched copy under ``build/eco1``, runs the ECO stage on the 1.0 database and writes release
-1.1's database, GDS and hand-off views under ``build/eco1/build/dfe_chip/``. ``make views`` builds the
-views of both releases (section on hand-off views). ``make signoff`` runs the sign-off configurations of both releases side by side
-(``signoff/dfe_chip.toml`` and ``signoff/dfe_chip_eco1.toml``) and the project's checks on the ECO's
-database.
-
-Sign-off status of release 1.2 (run R28)
-----------------------------------------
-
-Release 1.2's release run R28 was ``make signoff RUN=R28 THREADS=8`` in a fresh clone of commit a4fe0f9
-with an empty build folder, in 3 h 48 min 36 s. Its signoff run of ``signoff/dfe_chip.toml`` ended
-SIGNOFF OPEN with 27 checks passed, open only on the two items of releases 1.0 and 1.1. The design is
-not signed off, since only SIGNOFF PASS is.
-
-* Passed: setup and hold in func, shift and capture at slow, typical and fast on the kit's Liberty
-  (worst hold +0.059 ns at fast), clock slew at the registers (139.8 ps at typical), slew, capacitance
-  and fanout apart from the two tri-state pads, static IR (VDD 0.454% at full load), DRC, LVS, antennas,
-  the power grid, crossings, equivalence, gate-level simulation, the testbench, coverage and mutants.
-* Passed among the project's own checks: clock insertion 3.200 ns and skew 0.364 ns at slow on
-  core_clk (scan_clk 0.466 ns), scan shift through four chains with the session exit, MBIST on the final
-  netlist, no control output unknown after reset, the reset-domain crossings out of ``trst_n``, no
-  signal wire above Metal5, static IR at 1.25 times full load, and the power ratios (idle 6.4%, one in
-  four 30.8%).
-* Open: the same two rows as release 1.0's, in ``signoff/pending``.
-
-The hand-off views of release 1.2 are the same files as release 1.0's, written by ``make views`` from
-R28's final database; the LEF's 40 pins (names, directions, uses and shapes) equal release 1.0's.
-
-Sign-off status of release 1.1 (run R23)
-----------------------------------------
-
-Release 1.1's release run R23 was ``make signoff RUN=R23 THREADS=8`` in a fresh clone of commit 289a925
-with an empty build folder. Its signoff run of ``signoff/dfe_chip_eco1.toml`` ended SIGNOFF OPEN
-with 28 checks passed, open only on the two items below, the same as release 1.0's. The design is
-not signed off, since only SIGNOFF PASS is.
-
-* Passed: setup and hold in func, shift and capture at slow, typical and fast on the kit's Liberty (worst
-  hold +0.024 ns at fast), slew, capacitance and fanout apart from the two tri-state pads, static IR (VDD
-  0.498% at full load), DRC, LVS, antennas, the power grid, crossings, equivalence with the patched RTL,
-  gate-level simulation of the patched bench, the testbench, coverage, mutants, and the frozen check with
-  its goals (6 cells added, 13 removed, 0 resized, 0 moved, 49 nets rerouted).
-* Passed among the project's own checks on the ECO: clock insertion 3.096 ns and skew 0.367 ns at slow
-  on core_clk and 0.379 ns on tck, scan shift through four chains of 1,598 flops with the session exit,
-  MBIST on the final netlist, no control output unknown after reset, the reset-domain crossings out of
-  ``trst_n`` (7,654, one synchronized and the rest held), no signal wire above Metal5, static IR at 1.25
-  times full load, and the power ratios (idle 14.3%, one in four 36.5%).
-* Open: the same two rows as release 1.0's, keyed for ``dfe_chip_eco1`` in ``signoff/pending``.
-
-Sign-off status of release 1.0 (run R19)
-----------------------------------------
-
-R23 rebuilt release 1.0's final database bit for bit as R19 built it, and its signoff run of
-``signoff/dfe_chip.toml`` ended SIGNOFF OPEN with 28 checks passed, open on the same two rows as in R19; its
-record check passes against R19's committed figures.
-
-Release 1.0 is commit 7ffe1c5. Its release run R19 built the RTL frozen at commit 83571b4 on the
-2,370 um die from a fresh clone with an empty build folder, and ``make signoff`` ended SIGNOFF OPEN with
-27 checks passed. The design is not signed off, since only SIGNOFF PASS is.
-
-* Passed: setup and hold in func, shift and capture at slow, typical and fast (worst hold +0.042 ns),
-  slew, capacitance and fanout apart from the two tri-state pads, static IR (VDD 0.491% at full load),
-  DRC, LVS, antennas, the power grid, crossings, equivalence, gate-level simulation, the testbench,
-  coverage and mutants.
-* Passed among the project's own checks: clock insertion 3.096 ns and skew 0.367 ns at slow, scan shift
-  through all four chains with the session exit, MBIST on the final netlist, no control output unknown
-  after reset, no signal wire above Metal5, static IR at 1.25 times full load, and the power ratios
-  (idle 14.4%, one in four 36.6%).
-* Open, as listed in ``signoff/pending``:
-
-  ==================================  ======================================================================
-  item                                figure
-  ==================================  ======================================================================
-  electrical, capacitance             tdo and spi_miso pad pins at 10.25 pF beyond their tables' 10 pF
-  routing, top layer                  the check counts the 36 bond-pad ports on TopMetal2 as signal
-                                      routing above Metal5, a fault of the check
-  ==================================  ======================================================================
-
-The sign-off command's clock_skew_ns figure reads 0.692 ns. It is not judged, and it spans every scan_clk
-sink at slow including the five scan lockup latches, which are clocked on the other phase.
-
 Hand-off views
 --------------
 
-``make views`` writes release 1.0's views from its final database into ``build/dfe_chip/handoff/``, and
-release 1.1's from the ECO's database into ``build/eco1/build/dfe_chip/handoff/``, with the same rules.
-It reads each back once: OpenSTA times the netlist with each SPEF and SDC at slow and fast, OpenROAD
-reads the LEF, the timing models and the LVS netlist, and KLayout reads the GDS. ``make signoff`` builds
-them too. The table gives release 1.0's views. Release 1.1 has the same files, and its LEF is the same
-as 1.0's.
+``make views`` writes the views from the final database into ``build/dfe_chip/handoff/``, and ``make
+signoff`` builds them too. Each view is read back once: OpenSTA times the netlist with each SPEF and SDC
+at slow and fast, OpenROAD reads the LEF, the timing models and the LVS netlist, and KLayout reads the
+GDS. The release's views are those of R33 (commit 72068fa, the hold ECO stage at d96c49a).
 
-====================  =================================================================  ======  =======
-file                  contents                                                           run     commit
-====================  =================================================================  ======  =======
-dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill        R19     7ffe1c5
-dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of the  R19     7ffe1c5
-                      bond pads, with blockages on Metal1 to TopMetal2
-dfe_chip.v            final netlist with scan, without fill, pad fillers, corners and    R19     7ffe1c5
+====================  =================================================================
+file                  contents
+====================  =================================================================
+dfe_chip.gds          the whole chip with pad ring, bond pads, seal ring and fill
+dfe_chip.lef          abstract of ``dfe_chip``: 40 pins on the TopMetal2 squares of
+                      its 52 bond pads, with blockages on Metal1 to TopMetal2
+dfe_chip.v            final netlist with scan, without fill, pad fillers, corners and
                       bond pads
-dfe_chip_lvs.v        final netlist with every cell and its supply connections, as LVS   R19     7ffe1c5
+dfe_chip_lvs.v        final netlist with every cell and its supply connections, as LVS
                       reads it
-dfe_chip_slow.spef    parasitics of the final layout, capacitance at 1.12 times nominal  R19     7ffe1c5
-dfe_chip_typ.spef     parasitics of the final layout at nominal capacitance              R19     7ffe1c5
-dfe_chip_fast.spef    parasitics of the final layout, capacitance at 0.88 times nominal  R19     7ffe1c5
-dfe_chip_func.sdc     functional constraints with propagated clocks, as the final        R19     7ffe1c5
+dfe_chip_slow.spef    parasitics of the final layout, capacitance at 1.12 times nominal
+dfe_chip_typ.spef     parasitics of the final layout at nominal capacitance
+dfe_chip_fast.spef    parasitics of the final layout, capacitance at 0.88 times nominal
+dfe_chip_func.sdc     functional constraints with propagated clocks, as the final
                       database was timed
-dfe_chip_shift.sdc    scan shift constraints, likewise                                   R19     7ffe1c5
-dfe_chip_capture.sdc  scan capture constraints, likewise                                 R19     7ffe1c5
-dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C                      R19     7ffe1c5
-dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C                        R19     7ffe1c5
-dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C                      R19     7ffe1c5
-====================  =================================================================  ======  =======
+dfe_chip_shift.sdc    scan shift constraints, likewise
+dfe_chip_capture.sdc  scan capture constraints, likewise
+dfe_chip_slow.lib     timing model in func mode at 1.08 V and 125 C
+dfe_chip_typ.lib      timing model in func mode at 1.2 V and 25 C
+dfe_chip_fast.lib     timing model in func mode at 1.32 V and -40 C
+====================  =================================================================
 
 The timing models leave out the board's driver on the clock pins, because the integrator's timing adds
 its own. They carry no arc into ``dec_clk``, which is a generated clock on an output.
 
-The flow and the views of both releases use the kit's standard-cell Liberty (revision 0.1.4), whose
-input pins carry a range of capacitance that OpenSTA applies at the upper end on late paths. Release
-1.1's sign-off configuration reads the same file. Release 1.0's reads the OpenROAD platform's copy
-(revision 0.1.3), with one capacitance a pin, so in release 1.0 the same netlist, parasitics and
-constraints time slightly worse with the hand-off views than in sign-off. On run R15 the worst
-slow func setup was -0.150 ns at ``u_core.fb_a_first`` with the kit's file and +0.073 ns in sign-off, and
-with the platform's file the hand-off check reproduced sign-off's figure exactly. On run R19 the hand-off
-check meets setup and hold in every mode (hold +0.096 ns at slow and +0.024 ns at fast). On run R23 release 1.1's
-hand-off check, on the same Liberty as its sign-off, meets setup and hold in every mode (setup 0.000 ns on
-the lockup latches, hold +0.095 ns at slow and +0.024 ns at fast).
+The flow, the views and the sign-off configuration all read the kit's standard-cell Liberty (revision
+0.1.4), so the hand-off check times the same netlist, parasitics and constraints as sign-off does. Over
+func, shift and capture it reads a worst setup slack of 0.000 ns at slow and
+a worst hold slack of +0.071 ns at slow and +0.054 ns at
+fast.
+
+Sign-off status
+---------------
+
+Release 1.5's release run R33 was ``make signoff RUN=R33 THREADS=8`` in a fresh clone of commit 72068fa
+with an empty build folder, restarted from the hold ECO stage at commit d96c49a, which changes that
+stage's script alone. Its signoff run of ``signoff/dfe_chip.toml`` ended SIGNOFF OPEN
+with 27 checks passed. Only SIGNOFF PASS counts as signed off.
+
+============================================  ==============  ====================================================================================
+check                                         target          R33
+============================================  ==============  ====================================================================================
+signoff checks failed or open                 none            routing and electrical, open on their pending rows alone
+setup slack, every mode and corner (signoff)  0 ns or more    0.000 ns
+hold slack, every mode and corner (signoff)   0 ns or more    +0.054 ns
+register clock-pin slew, typical (signoff)    at most 150 ps  135.9 ps
+clock insertion (project check)               at most 3.5 ns  core_clk 3.301 ns, scan_clk 3.413 ns at slow, the worst corner
+clock skew at slow (project check)            at most 0.6 ns  0.491 ns (scan_clk at slow in shift and capture)
+make signoff steps                            17 of 17 pass   16 of 17, the signoff step fails on SIGNOFF OPEN
+============================================  ==============  ====================================================================================
+
+Power, IR drop, scan chain lengths and the tri-state pads' load are given in the sections above.
+
+Two rows stand in the pending list. Each covers only the items named here, and a project script that
+``make signoff`` runs fails when the item counts anything else:
+
+==================================  ======================================================================
+item                                figure
+==================================  ======================================================================
+electrical, capacitance             tdo and spi_miso pad pins at 10.25 pF beyond their tables' 10 pF
+                                    (section on board loads)
+routing, top layer                  the check counts the 36 bond-pad ports on TopMetal2 as signal routing
+                                    above Metal5, a fault of the check. No signal or clock wire runs
+                                    above Metal5
+==================================  ======================================================================
+
+Earlier releases are rebuilt from their own commits with an empty build folder by ``git checkout
+<commit> && make signoff RUN=<name>``: release 1.0 at 7ffe1c5 (tag ``v1.0``), release 1.1 at 289a925
+(tag ``v1.1``, which rebuilds release 1.0 and applies its ECO with ``make eco``), release 1.2 at a4fe0f9
+(tag ``v1.2``), release 1.3 at ea37a37 and release 1.4 at 2f43dc1. Releases 1.0 to 1.4 use the 2,370 um
+die with the same pad order, so their bond pad positions differ from release 1.5's.

@@ -583,12 +583,12 @@ standard cells (31,000 at 16 to 18)                         496,000 to 558,000
 hold repair on SRAM inputs                                  18,000
 ======================================  ==================  ==================
 
-With the synthesized netlist and its scan flops (815,364 um2 of cells, run R32) the 53% side is
+With the synthesized netlist and its scan flops (815,364 um2 of cells, run R33) the 53% side is
 1,689.8 um. The core takes the nearest whole sites and rows, 3,520 sites and 447 rows, so it is
 1,689.60 x 1,689.66 um and starting utilization is 53.0%. The floorplan check holds that figure within
 the rounding to sites and rows (52.87% to 53.13%) and lets timing repair at placement add 5% to the
-target, 58%, on the placed database. The clock tree and the ECO stages add more: in R32 cells and macros
-fill 59.2% of the core after the clock tree stage and 59.2% after the second ECO stage. The
+target, 58%, on the placed database. The clock tree and the ECO stages add more: in R33 cells and macros
+fill 59.2% of the core after the clock tree stage and 59.5% at sign-off. The
 widest macro row is two 2P macros, 1,405.66 um. A column holds one 2P and the 256x48 macro turned,
 702.83 + 2 + 596.48 = 1,301.31 um, and with the two rows (2 x 136.97 um), 20 um of clearance at each end
 and a row of rounding at each, it needs 1,622.8 um. Neither binds.
@@ -671,8 +671,8 @@ insertion delay, pad to sink                              pad 0.8 + trunk 0.7 + 
                                                           3.0 ns, limit 3.5 ns
 scan_clk into the sample domain, pad to sink              pad and test branch to the mux's test input 1.3 + mux
                                                           and sample subtree 2.1 = 3.4 ns on placement
-                                                          estimates (R32's clock tree stage), 3.3 ns after the
-                                                          second ECO stage, limit 3.5 ns
+                                                          estimates (R33's clock tree stage), 3.41 ns on the
+                                                          sign-off extraction (R33), limit 3.5 ns
 skew over all sinks, SRAM clock pins included             0.6 ns
 SRAM DOUT to register                                     7.14 + 0.3 early clock - 0.2 uncertainty - 5.61 access
                                                           - 0.35 setup = 1.28 ns for wire

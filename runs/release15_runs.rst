@@ -98,4 +98,113 @@ the decision loop. 0.84 ns of the path is ``sg13g2_a22oi_1`` ``_69266_``, which 
 0.575 ns edge, and the ``sg13g2_xnor2_1`` behind it; the kit has no larger size of either. The slow
 session of commit a2c6e46 lists a buffer beside such a driver when sizing leaves a miss, and on the
 stage's last routed database it lists one, after ``_69266_/Y``, and no other (``SLOW SETUP 1 buffers
-listed``). The restarted stage was running when this record was written.
+listed``). The machine that ran R32 was replaced while the restarted stage was running, and its build
+folder went with it, so R32 has no database after the second ECO stage. R33 repeats it.
+
+R33, the release run of release 1.5
+-----------------------------------
+
+R33 is ``make signoff RUN=R33 THREADS=8`` in a fresh clone of commit 72068fa with an empty build folder,
+started at 15:10:27 UTC. Every stage up to the second ECO stage gave R32's figures to the last digit
+(below). The hold ECO stage stopped at 17:06 on its first repair list:
+
+.. code-block:: text
+
+   HOLD ECO slow check 1 in func: setup WNS -0.133 ns, 0 pins over a limit
+   HOLD ECO repair buffer _29734_ sg13g2_buf_4
+   [ERROR EST-0104] inconsistent parasitics state
+
+``_29734_`` is the net after ``_69266_/Y``, the slow driver of R32's miss. ``insert_buffer`` refuses to
+work once the stage has resized cells on a routed database, which the stage's delay cells had already
+met, so the buffer of commit a2c6e46 had never been placed in any run. Commit d96c49a places it by odb
+as the delay cells are placed: a ``sg13g2_buf_4`` at the listed point takes every load of the net, and
+legalisation and the stage's own routing follow. The clone was moved to d96c49a, which changes
+``flow/eco_hold.tcl`` alone, and ``make signoff RUN=R33 THREADS=8`` restarted at 17:08:53 from the hold ECO
+stage, every earlier stamp unchanged.
+
+Route and ECO stages
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ======  =======  ======
+step, slow corner                          setup   TNS      hold
+=========================================  ======  =======  ======
+clock tree, after repair                   -0.122  -1.11    0.049
+global route, after repair                 -2.776  -63.79   0.062
+routed, extracted                          -2.160  -2.34    -0.041
+first ECO, extracted                       -1.906  -2.16    -0.096
+second ECO, chains removed, global route   -0.408  -10.67   -0.170
+second ECO, extracted                      0.000   0.00     0.029
+hold ECO, check 1, func, 1.12 x C          -0.133
+hold ECO, check 2, every mode, 1.12 x C    0.000
+=========================================  ======  =======  ======
+
+Global route ended with no overflow (Metal2 33.24%, Metal3 30.80%) and detailed route with no
+violation. ``runs/r32/clock_probe.tcl``, run at d96c49a on R33's second ECO database at slow in func,
+gives R32's clock arrivals to the picosecond (``core_clk`` 2.856 to 3.241 ns). The hold ECO stage's first list held four resizes, the buffer and five delay cells at SRAM
+inputs, which held fast-corner hold at 0.014 to 0.049 ns. After routing them its second check met
+setup in every mode at slow with 1.12 times capacitance and hold at fast with the 0.05 ns margin:
+
+.. code-block:: text
+
+   HOLD ECO slow round 1: 21 nets routed again
+   HOLD ECO slow check 2 in func: setup WNS 0.000 ns, 0 pins over a limit
+   HOLD ECO fast check 2 in func: hold WNS 0.054 ns, 0 endpoints under 0.050 ns
+   HOLD ECO end, shift at fast: worst hold 0.056 ns
+
+Stage times at eight threads: synthesis to placement 3 min, clock tree 2.6 min, global route 7.5 min,
+detailed route 13 min, first ECO 24 min, second ECO 38 min, hold ECO 48 min (its restart), finish and
+views 6 min. make signoff's steps took 66 min, of which signoff's run took 64 min.
+
+Sign-off
+~~~~~~~~
+
+signoff's run of ``signoff/dfe_chip.toml`` ended SIGNOFF OPEN with 27 checks passed, open on the two
+pending rows alone (``runs/r33/signoff.txt``). make signoff's steps ended ``16 passed, 1 failed``, the
+failed step being the signoff step, which passes only on SIGNOFF PASS.
+
+==============================================  ======================  =====================================
+target                                          R31, release 1.4        R33
+==============================================  ======================  =====================================
+signoff verdict                                 FAIL, 26 passed         OPEN, 27 passed
+crossings (signoff)                             fails, ``rst_n`` stage  15 of 15 items pass
+                                                1 feeds a lockup latch
+clock insertion at slow (clock check)           3.626 ns, FAIL          core_clk 3.301, scan_clk 3.413,
+                                                                        smp_clk 3.012, tck 2.611 ns, PASS
+clock skew at slow (clock check)                0.389 ns                at most 0.491 ns (scan_clk in shift)
+setup, every mode and corner (signoff)          0.000 ns                0.000 ns (lockup latch paths)
+hold, every mode and corner (signoff)           +0.062 ns               +0.054 ns (func at fast)
+clock-pin slew at typical (signoff)             130.4 ps                135.9 ps
+starting utilization, die                       57.00%, 2,370 um        53.01%, 2,430 um
+utilization at sign-off (signoff)               63.8%                   59.5%
+power, full load, typical                       63.49 mW                64.39 mW
+standard-cell power, one in four and idle       31.9%, 7.9%             32.3%, 8.4%
+static IR at 1.25 times full load               0.613%, 0.568%          0.619%, 0.581%
+DRC, LVS, antennas, TopMetal2 spacing           pass                    pass
+==============================================  ======================  =====================================
+
+The clock check passes at slow, typical and fast in every mode (``runs/r33/clock.txt``). The tightest
+figure is ``scan_clk`` in shift and capture at slow, 3.413 ns, 87 ps inside the limit, at the sample
+domain's ``u_dec_fifo.u_wr_ptr_sync.q[0]`` behind the sample clock mux. The design review gave that path
+0.2 ns of margin on the second ECO stage's extraction (RP-3); the hold ECO stage's delay cells and the
+sign-off extraction took a further 0.1 ns of it.
+
+The mutants check passes at 93.3% (28 of 30) and 90.0% for control (18 of 20). Its survivors are
+``u_mbist.pass`` without its reset, which R31's draw caught, lane 0's MAC gate enable stuck at 1 and
+``frame_done`` inverted in ``u_smp_rx.hdr_loss``, all three with block proofs (``make check-survivors``, not
+run on R33), and ``select_sync`` stuck at 0 in ``u_spi.busy``, which has not been examined.
+
+R34, release 1.4 rebuilt
+------------------------
+
+R34 is ``make build/dfe_chip/6_final.gds views THREADS=8`` of commit 2f43dc1, release 1.4, in a fresh clone
+with an empty build folder, run beside R33 at a lower priority. Its hold ECO stage ended at R31's +0.062
+ns. Commit d96c49a's clock check on its final database and extractions fails as on R31, and signoff's
+crossings check, with 2f43dc1's configuration, fails on the same item (``runs/r34``):
+
+.. code-block:: text
+
+   CLOCK CHECK FAIL: 3 misses, first: core_clk at slow func insertion 3.626 ns over 3.5 ns
+   FAIL  crossings    14 of 15 items passed, 27 s
+           fail reset/rst_n: rst_n to u_core.u_rst_sync_smp.stage1: stage 1 of 2 (u_core.u_rst_sync_smp.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_2_0, u_core.u_rst_sync_smp.stage2
+
+Both checks therefore fail on release 1.4's layout and pass on R33's.

@@ -10,80 +10,78 @@ eight SRAMs.
 
 ![Routed dfe_chip](doc/images/dfe_chip_routed.png)
 
-The picture is release 1.4's finished chip from its release run R31 (`make -o build/dfe_chip/6_final.odb
-readme-picture` in R31's clone): the feed-forward weight macros on the north and south core edges, the
+The picture is release 1.5's finished chip from its release run R33 (`make -o build/dfe_chip/6_final.odb
+readme-picture` in R33's clone): the feed-forward weight macros on the north and south core edges, the
 feedback and delay-line macros turned into columns on the west and east edges with their pins facing
-the logic, the power mesh and the pad ring, within release 1.1's outline and pad ring.
+the logic, the power mesh and the pad ring on the 2,430 um die.
 
-## State of main: release 1.5 in progress
+## State of main: release 1.5
 
-Release 1.4 (commit 2f43dc1, run R31) is the latest release with a whole release run. Main since then
-lays release 1.4's RTL out again at the specification's 53% starting utilization and with the scan
-stitching that keeps synchronizer first stages off every clock segment's end. Its release run R32 has
-not finished, so release 1.5 is not yet cut:
+Release 1.5 lays release 1.4's RTL out at the specification's 53% starting utilization, with scan
+stitching that keeps synchronizer first stages off every clock segment's end. Main at commit d96c49a
+builds it. Its release run R33 is `make signoff RUN=R33 THREADS=8` in a fresh clone of commit 72068fa
+with an empty build folder; the hold ECO stage stopped on EST-0104 when it placed its setup buffer,
+and the run went on from that stage at d96c49a, which changes that stage's script alone
+(runs/release15_runs.rst). signoff's run ended **SIGNOFF OPEN** with 27 checks passed, open on the two
+pending rows alone, so release 1.5 is not signed off. Every figure below is R33's final database.
 
-- Floorplan: the core takes the 53% side of the present netlist, 1,689.60 x 1,689.66 um, and the die is
-  the 2,430 um square around it with the pad ring (5,904,900 um2 against the die goal of at most
+- Floorplan: the core takes the 53% side of the netlist, 1,689.60 x 1,689.66 um, and the die is the
+  2,430 um square around it with the pad ring (5,904,900 um2 against the die goal of at most
   5,920,000 um2). Where the nearest whole site or row would take the die over the goal, the core takes
-  the one below. Pad order, macro placement and the power grid follow the larger core unchanged (design
-  review, RP-1 to RP-11).
-- Checks: the floorplan check holds starting utilization at 53% within the rounding to whole sites and
-  rows (52.87% to 53.13%) from both sides, and its ceiling after placement's repair counts 5% from the
-  target (58%). It fails on R31's databases (57.00% and 59.6%), on a core 60 um narrower and on a
-  placed design grown to 60%, and a scan netlist 3,300 um2 larger gets a die within the goal.
-- Scan: no synchronizer first stage ends a clock segment, so none feeds a lockup latch; the floorplan
-  check fails on a lockup latch fed by one.
+  the one below. Pad order, macro placement and the power grid follow the larger core (design review,
+  RP-1 to RP-11).
+- Scan: no synchronizer first stage ends a clock segment, so none feeds a lockup latch, and signoff's
+  crossings check passes. The floorplan check fails on a lockup latch fed by one.
 - Hold ECO stage: when sizing leaves a setup miss at sign-off capacitance, a driver on the failing path
-  with an edge over 0.40 ns gets a buffer beside it (commit a2c6e46).
+  with an edge over 0.40 ns gets a `sg13g2_buf_4` beside it, placed by odb as the delay cells are.
 
-R32 is `make signoff RUN=R32 THREADS=8` in a fresh clone of commit 900641e with an empty build folder,
-started at 04:01 UTC. Its hold ECO stage stopped at 06:39 on setup in func at slow with sign-off's
-capacitance (-0.102 ns on `u_core.code[10]`, the decision loop); the clone took a2c6e46's hold ECO
-script and the run restarted from that stage at 07:58 (runs/release15_runs.rst).
-The figures below come from R32's stage logs and from OpenSTA on its second ECO database; the stages
-after it had not run when this was written.
-
-| target | goal | R31, release 1.4 | R32 so far (stage) |
+| target | goal | R31, release 1.4 | R33, release 1.5 |
 |---|---|---|---|
-| starting utilization, die (floorplan check) | 53% within the rounding to sites and rows; square, at most 5,920,000 um2 | **57.00%**; 2,370 um | 53.01%; 2,430 um (5,904,900 um2) (floorplan) |
-| utilization after placement's repair (floorplan check) | at most 58% | **59.6%** | 55.5% (placement); 59.2% after the clock tree and the second ECO stage |
-| lockup latches fed by a synchronizer's first stage (floorplan check) | none | **1** (`scan_lockup_2_0`) | none (placement) |
-| clock insertion at slow | at most 3.5 ns | **core_clk and scan_clk 3.626 ns** (clock check, slow extraction) | core_clk 3.241 ns, scan_clk 3.314 ns, smp_clk 2.926 ns, tck 2.539 ns (second ECO stage's extraction, OpenSTA) |
-| clock skew at slow | at most 0.6 ns | core_clk 0.389, scan_clk 0.389 ns | core_clk 0.386, scan_clk 0.459, smp_clk 0.293, tck 0.229 ns (same) |
-| setup, hold | met in every mode and corner | 0.000 ns (lockup latches); hold +0.062 ns fast | setup 0.000 ns, hold +0.029 ns at slow (second ECO stage, nominal extraction); setup -0.102 ns at sign-off capacitance before the hold ECO stage's repair |
+| starting utilization, die (floorplan check) | 53% within the rounding to sites and rows; square, at most 5,920,000 um2 | **57.00%**; 2,370 um | 53.01%; 2,430 um (5,904,900 um2) |
+| utilization after placement's repair (floorplan check) | at most 58% | **59.6%** | 55.5%; 59.5% at sign-off (signoff) |
+| crossings (signoff) | pass | **fails**: `u_rst_sync_smp.stage1` feeds `scan_lockup_2_0` | 15 of 15 items pass |
+| clock insertion, every tree, mode and corner (clock check) | at most 3.5 ns | **core_clk and scan_clk 3.626 ns** at slow | core_clk 3.301, scan_clk 3.413, smp_clk 3.012, tck 2.611 ns at slow |
+| clock skew (clock check) | at most 0.6 ns | 0.389 ns | 0.491 ns (scan_clk at slow in shift) |
+| clock-pin slew at typical (signoff) | at most 150 ps | 130.4 ps | 135.9 ps |
+| setup, hold in every mode and corner (signoff, 1.12 and 0.88 times capacitance) | met | 0.000 ns (lockup latches); hold +0.062 ns | 0.000 ns (lockup latches); hold +0.054 ns (func at fast) |
 | global route overflow, detailed route violations | none | none | none |
-| crossings, clock slew, power, IR, DRC, LVS, antennas, bench, mutants (signoff) and the project's checks on the final database | pass | crossings **fails**; the rest pass | not yet run |
+| power at full load, typical (signoff) | reported | 63.49 mW | 64.39 mW |
+| standard-cell power, one in four and idle (power check) | at most 40% and 15% of full load | 31.9%, 7.9% | 32.3%, 8.4% |
+| static IR at 1.25 times full load (IR check) | under 2% per rail | VDD 0.613%, VSS 0.568% | VDD 0.619%, VSS 0.581% |
+| DRC, LVS, antennas, TopMetal2 spacing, bench, mutants, gatesim, equivalence | pass | pass | pass |
+| the project's checks in make signoff | pass | clock check **fails** | all pass; the signoff step fails on SIGNOFF OPEN (16 of 17 steps) |
 
-Open on main:
+R33's records are runs/release15_runs.rst and runs/r33/ (signoff's check lines, the clock check,
+power, IR and scan excerpts). The clock check of this commit and signoff's crossings check both fail on
+release 1.4's layout rebuilt from commit 2f43dc1 (run R34, runs/r34/): 3.626 ns at slow, and the same
+lockup latch.
 
-- R32 has not reached its GDS or sign-off, so the clock check, signoff's crossings and every sign-off
-  figure of the 53% layout are unmeasured, and none of the targets above counts as met on a final
-  database.
-- `scan_clk` reaches the sample domain through the sample clock mux 0.2 ns inside the 3.5 ns limit on
-  the second ECO stage's extraction (design review, RP-3).
-- The integration notes still describe the hand-off of releases 1.0 to 1.2 (the 2,370 um die and R19's
-  figures); their rewrite for release 1.5 waits for R32's final database and sign-off.
-- The two pending rows stand: the tri-state pad load of `tdo` and `spi_miso`, 10.25 pF against their
-  tables' 10 pF, where every tri-state pad of the kit ends its tables at 10 pF (`scripts/capacitance_row`
-  stands in), and signoff's routing check, which counts the 36 bond-pad ports on TopMetal2 as signal
-  routing above Metal5, a 'tool:' row (`scripts/signal_layers` stands in and finds no signal or clock
-  wire above Metal5). Under `--release` both fail, so a release run with that flag ends SIGNOFF FAIL.
-- Mutants: on R31 the lane 0 MAC gate's enable stuck at 1 and `frame_done` inverted in
-  `u_smp_rx.hdr_loss` survive (both with block proofs, `make check-survivors`), and `select_sync` stuck at
-  0 in `u_spi.busy` (control), which has not been examined.
+Open:
+
+- signoff's verdict is SIGNOFF OPEN on the two pending rows: the tri-state pad load of `tdo` and
+  `spi_miso`, 10.25 pF against their tables' 10 pF, where every tri-state pad of the kit ends its tables
+  at 10 pF (`scripts/capacitance_row` stands in), and signoff's routing check, which counts the 36
+  bond-pad ports on TopMetal2 as signal routing above Metal5, a 'tool:' row (`scripts/signal_layers`
+  stands in and finds no signal or clock wire above Metal5). The routing row was tried again on R33 and
+  the check still counts the bond-pad ports.
+- `scan_clk` reaches the sample domain through the sample clock mux 87 ps inside the 3.5 ns limit at slow
+  (design review, RP-3).
+- Mutants: on R33 `u_mbist.pass` without its reset, the lane 0 MAC gate's enable stuck at 1 and
+  `frame_done` inverted in `u_smp_rx.hdr_loss` survive (block proofs, `make check-survivors`, which
+  passes at d96c49a), and `select_sync` stuck at 0 in `u_spi.busy` (control), which has not been
+  examined.
 - Design review: RS-7 (the `dec_fifo` reserve is set apart from `seq`'s write time), the four-lane
-  crossing entry and area (RF-7, RF-8), and the thin `scan_clk` insertion margin through the sample clock
-  mux (RP-3).
+  crossing entry and area (RF-7, RF-8).
 - The TAP hazard of RG2-10 and RG3-5 (a DR pass under the MBIST instruction that does not shift all 16
   bits starts another run) stays a rule for the tester, and the 22 ns bound of a start against the
   release of `rst_n` has margin that no constraint holds (RG3-6).
 - The strict antenna probe (a copy of the kit's antenna deck that does not count a driver that only a
   higher metal joins) last ran on R30's GDS (2 pairs above a ratio of 200, none above 220); signoff's
-  antenna check and the kit's deck pass on R31.
+  antenna check passes on R33, and the probe has not run on it.
 - The one-in-four and full-load figures come from the locked bench's workloads; an SPI frame holds the
   sequencer's root gate open for about 340 cycles (RG4-4), which the idle window does not contain.
 
-CI passes in a fresh clone with an empty HOME at commit 900641e (8 steps at four threads).
+CI passed in a fresh clone with an empty HOME at commit 72068fa (8 steps, 988 s).
 
 ## Releases
 
@@ -101,6 +99,7 @@ and 1.4 were not.
 | 1.2 | a4fe0f9 (2ba3fa1, tag `v1.2`) | R28 | OPEN, 27 passed | idle power: a root gate for the sequencer and MBIST, leaf gates, clock sizing | runs/release12_runs.rst |
 | 1.3 | ea37a37 (affedab) | R30 | FAIL, 26 passed (clock slew 151.02 ps) | sample-port FIFOs, the clock check of every tree | runs/release13_runs.rst |
 | 1.4 | 2f43dc1 (5ea78ce) | R31 | FAIL, 26 passed (crossings); clock check fails at 3.626 ns; 57.0% | 32-word input FIFO at two lanes, clock sizing at typical | runs/release14_runs.rst |
+| 1.5 | d96c49a (RECORDS) | R33 | OPEN, 27 passed | the 53% floorplan on the 2,430 um die, scan stitching off segment ends, the hold ECO stage's setup buffer | runs/release15_runs.rst |
 
 Scripts and patches that the present layout does not use stay outside the build and CI. Each runs at the
 commit named here, on the database named:
@@ -113,6 +112,8 @@ commit named here, on the database named:
 | `runs/r28/worst_register_setup.tcl` | worst setup paths at slow in func on the hand-off views that do not end on a lockup latch | 5f95af9 | R28's hand-off views |
 | `runs/r30/clock_slew_probe.tcl` | what-if of one leaf clock buffer at `sg13g2_buf_4` on the routed wires | affedab | R30's final database; run again at affedab on R30's build: 151.02 ps before, 86.5 ps as `buf_4` |
 | `runs/r31/clock_path_probe.tcl` | latest `core_clk` registers and their clock path on a clock tree database | 5ea78ce | R30's and R31's clock tree databases; run again at 5ea78ce on R31's build with the same result |
+| `runs/r32/clock_probe.tcl` | latest and earliest clock arrival of every tree, one corner and mode a session | a2c6e46 | R32's second ECO database (runs/r32/clock_eco_timing.txt); run again at d96c49a on R33's, with the same figures |
+| `runs/r32/slow_path_probe.tcl` | the worst setup path at slow on the hold ECO stage's routed database | a2c6e46 | R32's hold ECO stage's last routed database (runs/r32/slow_setup_path.txt); the stage deletes that database, and the probe has not run on R33's |
 
 ## Use
 
@@ -125,7 +126,7 @@ its verdict SIGNOFF PASS counts as signed off.
     make gds views       # clock tree, routing, ECO stages, finish, GDS and the hand-off views
     make signoff         # the chip to its GDS and views, the signoff run (recorded in runs/signoff.csv) and the project's checks
     make checks          # the project's own scripts on the current databases
-    make reports RUN=R31 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
+    make reports RUN=R33 # excerpts of power, IR map, scan, MBIST and four-state runs, in build/dfe_chip/reports/deliverables/
     make check-rate-contract # the rate contract over the smp_clk range and smp_clk stops on the RTL at four and two lanes
     make check-survivors # block proofs for the surviving mutants (SymbiYosys, a few minutes)
 
@@ -144,4 +145,4 @@ build/ may be a link to a folder elsewhere; every stage reruns when its inputs' 
 | scripts/ | the project's own checks and the CI and sign-off sequences |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, constraints, design review, integration notes |
-| runs/ | the run table and run records; runs/r19/ to runs/r31/ hold report excerpts of the release runs |
+| runs/ | the run table and run records; runs/r19/ to runs/r34/ hold report excerpts of the release runs and probes |
