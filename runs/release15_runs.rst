@@ -193,6 +193,21 @@ The mutants check passes at 93.3% (28 of 30) and 90.0% for control (18 of 20). I
 ``frame_done`` inverted in ``u_smp_rx.hdr_loss``, all three with block proofs (``make check-survivors``, not
 run on R33), and ``select_sync`` stuck at 0 in ``u_spi.busy``, which has not been examined.
 
+Release bars and the strict antenna probe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dfe_chip.toml --release -j 4 --out <folder>`` on R33's files ran from 19:34 to
+20:14 UTC. It ended ``SIGNOFF FAIL dfe_chip (not signed off): 28 passed; failed: routing, electrical``:
+under the release bars the two pending rows count as failures, and the record check, which compares the
+figures with the committed ``runs/signoff.csv``, passed 19 of 19 items.
+
+The strict copy of the kit's antenna deck (the recipe of signoff's closing notes for IHP, which does
+not count a driver that only a higher metal joins) ran on R33's ``6_final.gds`` at four threads from
+19:35 to 19:57 UTC. It flags one pair of gate polygons, at (1,961.3, 1,406.8) and (1,962.9, 1,406.8) um,
+with a cumulative ratio of 218.4 over Metal1 to Metal4, reported again under each higher metal's rule.
+That is one pair above 200 and none above 220 (R30: 2 pairs, largest 203.9). signoff's antenna check
+passes.
+
 R34, release 1.4 rebuilt
 ------------------------
 

@@ -76,12 +76,12 @@ Open:
   bits starts another run) stays a rule for the tester, and the 22 ns bound of a start against the
   release of `rst_n` has margin that no constraint holds (RG3-6).
 - The strict antenna probe (a copy of the kit's antenna deck that does not count a driver that only a
-  higher metal joins) last ran on R30's GDS (2 pairs above a ratio of 200, none above 220); signoff's
-  antenna check passes on R33, and the probe has not run on it.
+  higher metal joins) flags one pair of gates on R33's GDS at a ratio of 218.4, above 200 and under the
+  220 that may stand; signoff's antenna check and the kit's deck pass.
 - The one-in-four and full-load figures come from the locked bench's workloads; an SPI frame holds the
   sequencer's root gate open for about 340 cycles (RG4-4), which the idle window does not contain.
 
-CI passed in a fresh clone with an empty HOME at commit 72068fa (8 steps, 988 s).
+CI passes in a fresh clone with an empty HOME at commit d3d93fc (`HOME=$(mktemp -d) THREADS=4 .ci/run`, 8 steps in 18 min 38 s beside other runs).
 
 ## Releases
 
@@ -89,8 +89,8 @@ Each release is rebuilt from its own commit with an empty build folder by `git c
 signoff RUN=<name>`: the chip to its GDS and views, `signoff run signoff/dfe_chip.toml` and the
 project's checks (release 1.1 builds release 1.0, its ECO with `make eco`, and signs off both
 configurations). Releases 1.0 to 1.2 were also run with `signoff run signoff/dfe_chip.toml --release
---out <folder>` on their release runs' files (SIGNOFF FAIL on the two pending rows alone); releases 1.3
-and 1.4 were not.
+--out <folder>` on their release runs' files (SIGNOFF FAIL on the two pending rows alone), and so was release 1.5 on
+R33's (SIGNOFF FAIL, 28 passed, failed on the two pending rows alone); releases 1.3 and 1.4 were not.
 
 | release | commit (records) | release run | signoff verdict | what it changed | record |
 |---|---|---|---|---|---|
@@ -99,7 +99,7 @@ and 1.4 were not.
 | 1.2 | a4fe0f9 (2ba3fa1, tag `v1.2`) | R28 | OPEN, 27 passed | idle power: a root gate for the sequencer and MBIST, leaf gates, clock sizing | runs/release12_runs.rst |
 | 1.3 | ea37a37 (affedab) | R30 | FAIL, 26 passed (clock slew 151.02 ps) | sample-port FIFOs, the clock check of every tree | runs/release13_runs.rst |
 | 1.4 | 2f43dc1 (5ea78ce) | R31 | FAIL, 26 passed (crossings); clock check fails at 3.626 ns; 57.0% | 32-word input FIFO at two lanes, clock sizing at typical | runs/release14_runs.rst |
-| 1.5 | d96c49a (RECORDS) | R33 | OPEN, 27 passed | the 53% floorplan on the 2,430 um die, scan stitching off segment ends, the hold ECO stage's setup buffer | runs/release15_runs.rst |
+| 1.5 | d96c49a (d3d93fc) | R33 | OPEN, 27 passed | the 53% floorplan on the 2,430 um die, scan stitching off segment ends, the hold ECO stage's setup buffer | runs/release15_runs.rst |
 
 Scripts and patches that the present layout does not use stay outside the build and CI. Each runs at the
 commit named here, on the database named:
