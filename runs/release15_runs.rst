@@ -182,6 +182,17 @@ static IR at 1.25 times full load               0.613%, 0.568%          0.619%, 
 DRC, LVS, antennas, TopMetal2 spacing           pass                    pass
 ==============================================  ======================  =====================================
 
+``make check-floorplan``, which make signoff does not run, was run in R33's clone after it on the
+placed database and passes:
+
+.. code-block:: text
+
+   PASS starting utilization 53.01% at the floorplan stage against 53% (52.87% to 53.13% after rounding to sites and rows)
+   PASS utilization 55.5% now (at most 58.0% after repair, 5% over the 53% target)
+   PASS die area 5904900 um2 against the goal of at most 5920000 um2
+   PASS lockup latches fed by a synchronizer's first stage: 0
+   FLOORPLAN CHECK: PASS
+
 The clock check passes at slow, typical and fast in every mode (``runs/r33/clock.txt``). The tightest
 figure is ``scan_clk`` in shift and capture at slow, 3.413 ns, 87 ps inside the limit, at the sample
 domain's ``u_dec_fifo.u_wr_ptr_sync.q[0]`` behind the sample clock mux. The design review gave that path

@@ -18,12 +18,13 @@ the logic, the power mesh and the pad ring on the 2,430 um die.
 ## State of main: release 1.5
 
 Release 1.5 lays release 1.4's RTL out at the specification's 53% starting utilization, with scan
-stitching that keeps synchronizer first stages off every clock segment's end. Main at commit d96c49a
+stitching that keeps synchronizer first stages off every clock segment's end. Main from commit d96c49a on
 builds it. Its release run R33 is `make signoff RUN=R33 THREADS=8` in a fresh clone of commit 72068fa
 with an empty build folder; the hold ECO stage stopped on EST-0104 when it placed its setup buffer,
 and the run went on from that stage at d96c49a, which changes that stage's script alone
 (runs/release15_runs.rst). signoff's run ended **SIGNOFF OPEN** with 27 checks passed, open on the two
-pending rows alone, so release 1.5 is not signed off. Every figure below is R33's final database.
+pending rows alone, so release 1.5 is not signed off. The R33 column below is R33's databases, and
+`make check-floorplan` ran in R33's clone after make signoff.
 
 - Floorplan: the core takes the 53% side of the netlist, 1,689.60 x 1,689.66 um, and the die is the
   2,430 um square around it with the pad ring (5,904,900 um2 against the die goal of at most
@@ -37,13 +38,13 @@ pending rows alone, so release 1.5 is not signed off. Every figure below is R33'
 
 | target | goal | R31, release 1.4 | R33, release 1.5 |
 |---|---|---|---|
-| starting utilization, die (floorplan check) | 53% within the rounding to sites and rows; square, at most 5,920,000 um2 | **57.00%**; 2,370 um | 53.01%; 2,430 um (5,904,900 um2) |
-| utilization after placement's repair (floorplan check) | at most 58% | **59.6%** | 55.5%; 59.5% at sign-off (signoff) |
+| starting utilization, die (floorplan check) | 53% within the rounding to sites and rows; square, at most 5,920,000 um2 | **57.00%**; 2,370 um | 53.01%; 2,430 um (5,904,900 um2); PASS |
+| utilization after placement's repair (floorplan check) | at most 58% | **59.6%** | 55.5%, PASS; 59.5% at sign-off (signoff) |
 | crossings (signoff) | pass | **fails**: `u_rst_sync_smp.stage1` feeds `scan_lockup_2_0` | 15 of 15 items pass |
 | clock insertion, every tree, mode and corner (clock check) | at most 3.5 ns | **core_clk and scan_clk 3.626 ns** at slow | core_clk 3.301, scan_clk 3.413, smp_clk 3.012, tck 2.611 ns at slow |
 | clock skew (clock check) | at most 0.6 ns | 0.389 ns | 0.491 ns (scan_clk at slow in shift) |
 | clock-pin slew at typical (signoff) | at most 150 ps | 130.4 ps | 135.9 ps |
-| setup, hold in every mode and corner (signoff, 1.12 and 0.88 times capacitance) | met | 0.000 ns (lockup latches); hold +0.062 ns | 0.000 ns (lockup latches); hold +0.054 ns (func at fast) |
+| setup, hold in every mode and corner (signoff) | met | 0.000 ns (lockup latches); hold +0.062 ns | 0.000 ns (lockup latches); hold +0.054 ns (func at fast) |
 | global route overflow, detailed route violations | none | none | none |
 | power at full load, typical (signoff) | reported | 63.49 mW | 64.39 mW |
 | standard-cell power, one in four and idle (power check) | at most 40% and 15% of full load | 31.9%, 7.9% | 32.3%, 8.4% |
@@ -52,7 +53,7 @@ pending rows alone, so release 1.5 is not signed off. Every figure below is R33'
 | the project's checks in make signoff | pass | clock check **fails** | all pass; the signoff step fails on SIGNOFF OPEN (16 of 17 steps) |
 
 R33's records are runs/release15_runs.rst and runs/r33/ (signoff's check lines, the clock check,
-power, IR and scan excerpts). The clock check of this commit and signoff's crossings check both fail on
+power, IR and scan excerpts). The clock check of commit d96c49a and signoff's crossings check both fail on
 release 1.4's layout rebuilt from commit 2f43dc1 (run R34, runs/r34/): 3.626 ns at slow, and the same
 lockup latch.
 
